@@ -114,9 +114,12 @@ early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD_DIR)/signoff/early
 
 # The whole sign-off, then the project's own checks. Both run, and either one failing fails.
+# SIGNOFF_FLAGS passes options such as --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
