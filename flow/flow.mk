@@ -72,7 +72,7 @@ VIEWS_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_SHIFT_SDC) \
   $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_FLOW)/mode_sdc.tcl $(LAYOUT_FLOW)/timing_view.tcl
 ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 
-.PHONY: floorplan place cts route gds views eco picture picture-final check-floorplan layout-force
+.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final check-floorplan layout-force
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
@@ -178,12 +178,116 @@ $(LAYOUT_STAMPS)/eco.done: $(LAYOUT_STAMPS)/eco.key $(LAYOUT_STAMPS)/gds.done
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(LAYOUT_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 	touch $@
 
+# VIEW CHECKS
+# Each view is read back in a session of its own, as the chip will read it: the LEF on a test die
+# with the kit's LEFs, each mode's SDC against the mode's own SDC on the final netlist and SPEF, and
+# each corner's Liberty cell against the flat timing of that corner. The antenna areas of a few pins
+# are counted again from the netlist and the cell LEFs.
+VIEWS_CHECK = $(LAYOUT_WORK)/views_check
+ANTENNA_COUNT_PINS = in_data[0] ack_data[11] core_clk eg_data[0]
+LIBERTY_IN_PIN = in_data[0]
+LIBERTY_OUT_PIN = eg_data[0]
+LIBERTY_OUT_LOAD = 0.020
+VIEWS_CHECK_INPUTS = $(LAYOUT_STAMPS)/views.key $(LAYOUT_ROOT)/constraints/derates.tcl \
+  $(LAYOUT_FLOW)/lef_readback.tcl $(LAYOUT_FLOW)/sdc_slack.tcl $(LAYOUT_FLOW)/liberty_compare.tcl \
+  $(LAYOUT_ROOT)/scripts/pin_antenna_count.py $(LAYOUT_ROOT)/scripts/netlist.py $(LAYOUT_ROOT)/scripts/view_compare.py
+
+define sdc_slack
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/sdc_slack.tcl RUN_LOG_NAME_STEM=8_slack_$(notdir $(basename $(2))) \
+	  VIEWS_DIR=$(LAYOUT_VIEWS) SLACK_SDC=$(1) SLACK_RESULT=$(2) > /dev/null
+endef
+
+define liberty_side
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/liberty_compare.tcl RUN_LOG_NAME_STEM=8_liberty_$(2)_$(1) \
+	  CORNERS=$(1) LIBERTY_SIDE=$(2) LIBERTY_FILE=$(or $(3),$(LAYOUT_VIEWS)/cumbres_cmp_$(1).lib) \
+	  LIBERTY_CHECK_DIR=$(VIEWS_CHECK)/liberty LIBERTY_RESULT=$(VIEWS_CHECK)/liberty/$(1)_$(2)$(4).txt \
+	  LIBERTY_IN_PIN='$(LIBERTY_IN_PIN)' LIBERTY_OUT_PIN='$(LIBERTY_OUT_PIN)' LIBERTY_OUT_LOAD=$(LIBERTY_OUT_LOAD) \
+	  LIBERTY_DERATES=$(LAYOUT_ROOT)/constraints/derates.tcl VIEWS_DIR=$(LAYOUT_VIEWS) \
+	  VIEWS_SDC=$(LAYOUT_WORK)/views_func.sdc > /dev/null
+endef
+
+$(LAYOUT_STAMPS)/views_check.key: $(LAYOUT_STAMPS)/views.key layout-force
+	$(call content_key,$(VIEWS_CHECK_INPUTS))
+
+$(LAYOUT_STAMPS)/views_check.done: $(LAYOUT_STAMPS)/views_check.key $(LAYOUT_STAMPS)/views.done
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)/readback $(VIEWS_CHECK)/liberty
+	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --lef $(LAYOUT_VIEWS)/cumbres_cmp.lef \
+	  --netlist $(LAYOUT_RESULTS)/6_final.v --cell-lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) \
+	  --pins $(ANTENNA_COUNT_PINS) | tee $(VIEWS_CHECK)/pin_antenna_count.txt
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/lef_readback.tcl RUN_LOG_NAME_STEM=8_lef_readback \
+	  READBACK_DIR=$(VIEWS_CHECK)/readback READBACK_LEF=$(LAYOUT_VIEWS)/cumbres_cmp.lef \
+	  READBACK_NETLIST=$(LAYOUT_VIEWS)/cumbres_cmp.v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def > /dev/null
+	cat $(VIEWS_CHECK)/readback/readback.txt
+	$(foreach mode,func shift, \
+	  $(call sdc_slack,$(LAYOUT_VIEWS)/cumbres_cmp_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_view.txt) && \
+	  $(call sdc_slack,$(dir $(LAYOUT_SDC))cumbres_cmp_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_mode.txt) && \
+	  python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode $(mode) --sdc $(LAYOUT_VIEWS)/cumbres_cmp_$(mode).sdc \
+	    --view $(VIEWS_CHECK)/slack_$(mode)_view.txt --reference $(VIEWS_CHECK)/slack_$(mode)_mode.txt \
+	    $(if $(filter func,$(mode)),--flow-report $(LAYOUT_REPORTS)/6_final_timing.rpt) \
+	    --record $(VIEWS_CHECK)/sdc_$(mode).txt &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(call liberty_side,$(corner),flat) && $(call liberty_side,$(corner),model) &&) true
+	python3 $(LAYOUT_ROOT)/scripts/view_compare.py liberty --record $(VIEWS_CHECK)/liberty.txt \
+	  --flat $(VIEW_CORNERS:%=$(VIEWS_CHECK)/liberty/%_flat.txt) --model $(VIEW_CORNERS:%=$(VIEWS_CHECK)/liberty/%_model.txt)
+	touch $@
+
+# PLANTED FAULTS IN THE VIEWS
+# Each view check must fail on a view with a known fault, and the antenna data must stop on a cell
+# LEF without the data or with a layer the technology lacks.
+VIEWS_PLANTED = $(LAYOUT_WORK)/views_planted
+PLANT_CELL = sg13g2_buf_1
+
+define expect_view_failure
+	if $(1) > $(2) 2>&1; then echo "$(3): the planted fault passed, see $(2)" >&2; exit 1; fi
+	grep -q -- '$(4)' $(2) || { echo "$(3): failed without naming the planted fault, see $(2)" >&2; exit 1; }
+	@echo "$(3): fails on the planted fault as it must"
+endef
+
+planted_antenna = $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=9_planted_$(1) \
+  VIEWS_DIR=$(VIEWS_PLANTED) PIN_ANTENNA_REPORT=$(VIEWS_PLANTED)/$(1).rpt \
+  ANTENNA_LEFS="$(VIEWS_PLANTED)/$(1).lef $(SRAM_MACROS:%=$(LAYOUT_PLATFORM)/lef/%.lef)"
+
+views-check-selftest: $(LAYOUT_STAMPS)/views_check.done
+	rm -rf $(VIEWS_PLANTED)
+	mkdir -p $(VIEWS_PLANTED)/liberty
+	awk '/^MACRO /{ macro = $$2 } /^  PIN /{ pin = $$2 } !(macro == "$(PLANT_CELL)" && pin == "A" && /ANTENNA/)' \
+	  $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_PLANTED)/no_model.lef
+	awk '/^MACRO /{ macro = $$2 } /^  PIN /{ pin = $$2 } macro == "$(PLANT_CELL)" && pin == "A" && /ANTENNA/ { sub(/Metal1/, "Metal9") } 1' \
+	  $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_PLANTED)/unknown_layer.lef
+	$(call expect_view_failure,$(call planted_antenna,no_model),$(VIEWS_PLANTED)/no_model.log,antenna model,$(PLANT_CELL)/A)
+	$(call expect_view_failure,$(call planted_antenna,unknown_layer),$(VIEWS_PLANTED)/unknown_layer.log,antenna layer,Metal9)
+	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --selftest --lef $(LAYOUT_VIEWS)/cumbres_cmp.lef \
+	  --netlist $(LAYOUT_RESULTS)/6_final.v --cell-lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) --pins $(ANTENNA_COUNT_PINS)
+	awk '/^  PIN /{ pin = $$2 } /LAYER TopMetal1/{ sub(/TopMetal1/, "Metal5") } \
+	  pin == "$(LIBERTY_IN_PIN)" && $$1 == "RECT" && !moved { $$2 += 5; $$4 += 5; moved = 1 } 1' \
+	  $(LAYOUT_VIEWS)/cumbres_cmp.lef > $(VIEWS_PLANTED)/cumbres_cmp.lef
+	mkdir -p $(VIEWS_PLANTED)/readback
+	$(call expect_view_failure,$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/lef_readback.tcl RUN_LOG_NAME_STEM=9_planted_readback \
+	  READBACK_DIR=$(VIEWS_PLANTED)/readback READBACK_LEF=$(VIEWS_PLANTED)/cumbres_cmp.lef \
+	  READBACK_NETLIST=$(LAYOUT_VIEWS)/cumbres_cmp.v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def, \
+	  $(VIEWS_PLANTED)/readback.log,lef read-back,touches no edge)
+	grep -q 'VDD has a shape on Metal5' $(VIEWS_PLANTED)/readback.log
+	{ cat $(LAYOUT_VIEWS)/cumbres_cmp_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_PLANTED)/sourcing.sdc
+	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode func --sdc $(VIEWS_PLANTED)/sourcing.sdc \
+	  --view $(VIEWS_CHECK)/slack_func_view.txt --reference $(VIEWS_CHECK)/slack_func_mode.txt \
+	  --record $(VIEWS_PLANTED)/sdc_sourcing.txt,$(VIEWS_PLANTED)/sdc_sourcing.log,sdc sourcing,not self-contained)
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(LAYOUT_VIEWS)/cumbres_cmp_func.sdc > $(VIEWS_PLANTED)/unreferenced.sdc
+	$(call sdc_slack,$(VIEWS_PLANTED)/unreferenced.sdc,$(VIEWS_PLANTED)/slack_unreferenced.txt)
+	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode func --sdc $(VIEWS_PLANTED)/unreferenced.sdc \
+	  --view $(VIEWS_PLANTED)/slack_unreferenced.txt --reference $(VIEWS_CHECK)/slack_func_mode.txt \
+	  --record $(VIEWS_PLANTED)/sdc_unreferenced.txt,$(VIEWS_PLANTED)/sdc_unreferenced.log,sdc reference pins,input_)
+	$(call liberty_side,slow,model,$(LAYOUT_VIEWS)/cumbres_cmp_fast.lib,_planted)
+	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py liberty --record $(VIEWS_PLANTED)/liberty.txt \
+	  --flat $(VIEWS_CHECK)/liberty/slow_flat.txt --model $(VIEWS_CHECK)/liberty/slow_model_planted.txt, \
+	  $(VIEWS_PLANTED)/liberty.log,liberty corners,the model is)
+
 floorplan: $(LAYOUT_STAMPS)/floorplan.done
 place: $(LAYOUT_STAMPS)/place.done
 cts: $(LAYOUT_STAMPS)/cts.done
 route: $(LAYOUT_STAMPS)/route.done
 gds: $(LAYOUT_STAMPS)/gds.done
 views: $(LAYOUT_STAMPS)/views.done
+views-check: $(LAYOUT_STAMPS)/views_check.done
 eco: $(LAYOUT_STAMPS)/eco.done
 
 # PICTURE OF THE PLACED BLOCK
