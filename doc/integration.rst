@@ -6,7 +6,7 @@ Cumbres-CMP is delivered as one hardened block, ``cumbres_cmp``, and the extende
 Hand-off views
 --------------
 
-``make views`` rebuilds every view from a clean checkout and the installed tools, after ``make gds``. Nothing below is committed, because all of it is generated.
+``make views`` rebuilds every view from a clean checkout and the installed tools, after ``make gds``, and ``make views-check`` reads each one back as the chip will. Both are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
 
 .. list-table::
    :header-rows: 1
@@ -15,28 +15,176 @@ Hand-off views
      - where ``make`` writes it
      - notes
    * - GDS
-     - ``build/layout/results/ihp-sg13g2/cumbres_cmp/base/6_final.gds``
+     - ``build/layout/views/cumbres_cmp.gds``
      - cells, SRAMs and fill merged, pins on their drawing layers with labels
    * - LEF abstract
      - ``build/layout/views/cumbres_cmp.lef``
-     - pins on Metal2 (north) and Metal3 (west, east), supply pins on TopMetal1, obstruction up to TopMetal1
+     - pins on Metal2 (north) and Metal3 (west, east), supply pins on TopMetal1, obstruction up to TopMetal1, antenna data on every signal pin
    * - Liberty
      - ``build/layout/views/cumbres_cmp_{slow,typ,fast}.lib``
      - one session a corner, from an SDC without the driving cells
    * - netlist
-     - ``build/layout/results/ihp-sg13g2/cumbres_cmp/base/6_final.v``
-     - scan-inserted, eight chains
+     - ``build/layout/views/cumbres_cmp.v``
+     - scan-inserted, eight chains, antenna diodes left out
    * - SPEF
      - ``build/layout/views/cumbres_cmp_{slow,typ,fast}.spef``
-     - extracted from the final layout
-   * - SDC
+     - extracted from the final layout, scaled for each corner
+   * - SDC for the chip
+     - ``build/layout/views/cumbres_cmp_{func,shift}.sdc``
+     - one a mode, self-contained, port delays referenced to resolved register pins
+   * - SDC for the block
      - ``constraints/cumbres_cmp_func.sdc``, ``constraints/cumbres_cmp_shift.sdc``
-     - by mode, each sourcing its files by clock and by edge
+     - by mode, each sourcing its files by clock and by edge and the sign-off install's clock-arrival helper
    * - kit set-up
      - ``flow/kit/setup_platform.py``
      - builds the run-time platform copy whose memory list lacks ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
 
-The chip's own flow must read the memories from a platform built by the same script, so that the withdrawn 2048x64 shape can never be bound.
+Kit set-up
+~~~~~~~~~~
+
+The chip's flow must read the kit from the platform copy that ``flow/kit/setup_platform.py`` builds, or make the same removal itself, so that the withdrawn 2048x64 shape can never be bound. The copy is made with ``python3 flow/kit/setup_platform.py --out DIR`` (``FLOW_HOME`` and ``PDK_ROOT`` set) and checked with ``--check``. It leaves out every file of ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` and fails if any file of the copy still names it. ``make platform`` does both for ``build/platform``.
+
+Antenna data at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's wires into the block's input pins end on gates inside the block, so the chip's antenna check needs those gates' area at each pin. We give the chip this as LEF data rather than diodes at the pins: the block adds no diodes for the chip, and the chip's own check and repair decide where its wires need them.
+
+The views stage writes the data from the final database. For every signal pin it walks the pin's net to the cell pins it reaches and takes their areas from the kit's cell LEFs, under the kit's model (``ANTENNAMODEL OXIDE1``). The areas are given on the block pin's own layer, as the kit gives a cell's on its pin layer.
+
+* ``ANTENNAGATEAREA`` is the sum of the gate areas of every cell input on the net.
+* ``ANTENNADIFFAREA`` is the diffusion area of the output's driver. Antenna diodes that the router placed on an input net are left out, because a single-layer model cannot say whether the diode is joined below the chip's layer. The chip therefore sees the bare gate, which errs on the safe side.
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wiring on each layer, pin shape and via enclosures included.
+
+A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the baseline layout read as follows:
+
+.. code-block:: text
+
+   PIN in_data[0]
+     DIRECTION INPUT ;
+     USE SIGNAL ;
+     ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+     ANTENNAPARTIALMETALAREA 0.5789 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 4.8780 LAYER Metal3 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+     ANTENNAMODEL OXIDE1 ;
+       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
+   PIN eg_data[0]
+     DIRECTION OUTPUT ;
+     USE SIGNAL ;
+     ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+     ANTENNAPARTIALMETALAREA 1.4269 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 2.2860 LAYER Metal3 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+     ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
+
+Which SDC to use
+~~~~~~~~~~~~~~~~
+
+The chip times the block with the SDCs of the views folder, one a mode. Each is written from the final timing session, with the mode's SDC read on the final parasitics as sign-off reads it, so every port delay already names the register clock pin that stands for the mean clock arrival. The file sources nothing and needs nothing outside the views. The SDCs in ``constraints/`` are the block's own and serve its synthesis, layout and sign-off. They source the sign-off install's helper, which measures the clock tree of the session they are read in, so they must not be used outside the block's flow.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view holds the block's clock tree as clock-tree path arcs, so the chip must time it with propagated clocks. The setup and hold arcs already carry the block's on-chip variation derates. The clock-to-output arcs do not, and the chip must derate the block's cell delays as its own (late 1.05, early 0.95) to match the flat timing.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` runs the checks below, and ``make views-check-selftest`` plants a fault for each one and requires it to fail. The planted faults are a cell LEF without the antenna data of ``sg13g2_buf_1/A``, the same with its layer renamed, a view LEF off by 0.01 um2 at one pin, a LEF with a pin moved off its edge and the supply pins on Metal5, an SDC that sources the helper, an SDC with its reference pins taken out, and the fast Liberty view timed as the slow one.
+
+* Antenna: the areas of ``in_data[0]``, ``ack_data[11]``, ``core_clk`` and ``eg_data[0]`` are counted again from the final netlist and the cell LEFs.
+* LEF read-back: a fresh session reads the kit's technology and cell LEFs and the block LEF, makes a test die of 2,912.64 by 1,985.76 um and places the block once at (200, 150). Every port of the netlist must have exactly one pin on its own edge and layer, at its place after the shift. ``VDD`` and ``VSS`` must have TopMetal1 shapes only, and Metal1 to TopMetal1 must be obstructed, TopMetal2 not.
+* SDC: a fresh session reads the final netlist, each corner's SPEF and Liberty, and either the view SDC or the mode's own SDC. The worst setup and hold slacks, overall and on the paths from the inputs and to the outputs, must agree within 1 ps. The view must contain no ``source`` and no call of the helper.
+* Liberty: at each corner the block is timed once flat and once as its Liberty cell in a wrapper, with ``in_data[0]`` and ``eg_data[0]`` timed from the clock edge at the pin and propagated clocks. The input's setup slack and the output's arrival must agree within 10 ps.
+
+Figures of the baseline layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from ``make views`` and ``make views-check`` on the baseline layout, the design before the last RTL change. The same targets are rerun on the release layout, and this section is then replaced. The records are in ``build/layout/views_check``.
+
+.. list-table:: Antenna count against the LEF view
+   :header-rows: 1
+
+   * - pin
+     - cell pin on the net
+     - area in the cell LEF (um2)
+     - LEF view (um2)
+   * - ``in_data[0]``
+     - ``sg13g2_buf_1/A``
+     - gate 0.1807
+     - gate 0.1807
+   * - ``ack_data[11]``
+     - ``sg13g2_buf_2/A``
+     - gate 0.2132
+     - gate 0.2132
+   * - ``core_clk``
+     - ``sg13g2_buf_16/A``
+     - gate 1.4508
+     - gate 1.4508
+   * - ``eg_data[0]``
+     - ``sg13g2_buf_1/X``
+     - diffusion 0.7086
+     - diffusion 0.7086
+
+The LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 on the north, and 33 TopMetal1 stripes each for ``VDD`` and ``VSS``.
+
+.. list-table:: Worst slack (ns), view SDC and mode SDC in fresh sessions, and the final timing report
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, view and mode SDC
+     - hold, view and mode SDC
+     - setup, final timing report
+     - hold, final timing report
+   * - func
+     - slow
+     - 0.6544
+     - 0.2005
+     - 0.65
+     - 0.20
+   * - func
+     - fast
+     - 3.4637
+     - 0.0687
+     - 3.48
+     - 0.08
+   * - shift
+     - slow
+     - 3.7657
+     - 0.2006
+     - not reported
+     - not reported
+   * - shift
+     - fast
+     - 7.5380
+     - 0.0687
+     - not reported
+     - not reported
+
+The view and mode SDCs agree to the last digit in both modes. The final timing report differs by up to 17 ps at the fast corner because it reads the SDC written after routing, whose reference pin was chosen before the final parasitics, and because it reads the database with its antenna diodes. The report times the functional mode only.
+
+.. list-table:: Liberty views against the flat timing (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``in_data[0]`` setup slack, flat and view
+     - ``eg_data[0]`` arrival, flat
+     - ``eg_data[0]`` arrival, view
+   * - slow
+     - 11.1841
+     - 4.8575
+     - 4.8579
+   * - typ
+     - 10.7037
+     - 3.0208
+     - 3.0211
+   * - fast
+     - 10.4445
+     - 1.9913
+     - 1.9914
 
 Placement and pins
 ------------------
