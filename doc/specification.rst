@@ -808,7 +808,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``workload``
      - sustained input at two bytes a cycle, eight lost batches found by one selective acknowledgment, replay rate, replay latency from an idle egress, then an idle stretch for the power ratio
    * - ``frames``
-     - frames of 1 to 2,112 bytes and every length modulo four, an odd-length chain followed by silence, repeats across chains, batches at the 1 KB limit and other limits, the compression floor, backpressure
+     - frames of 1 to 2,112 bytes and every length modulo four, an odd-length chain followed by silence, repeats across chains, batches at the 1 KB limit and other limits, the compression floor (also with every head lookup in bank 1), backpressure
    * - ``loss``
      - losses found by selective acknowledgments, replay bursts under random ``eg_ready``
    * - ``late_ack``
@@ -818,7 +818,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``wrap``
      - a full window across the descriptor and sequence wrap, a selective acknowledgment just past it, many missing batches at once
    * - ``timer``
-     - lost last batch with the port quiet, lost replay, an interval of 0, repeated expiries, no expiry with nothing outstanding
+     - lost last batch with the port quiet, lost replay, an interval of 0, repeated expiries, no expiry with nothing outstanding, lost last batch with the tail in the upper half of the window
    * - ``core_reset``
      - core reset alone in mid-batch with ring accesses in flight, an access right after the release, a one-cycle pulse, old-epoch acknowledgments, both resets together
    * - ``reset_wrap``
@@ -828,7 +828,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``random``
      - random frames, limits, ``eg_ready`` patterns, losses and acknowledgment delays (seeds 1 and 2)
 
-All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 27, and 19 of 20 in control logic, within the bars (sign-off r05).
+All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
 
 Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``) and the replay priority search (``cmp_replay_first_tb``).
 
