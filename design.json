@@ -85,7 +85,7 @@
       "+test=reset_wrap",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=replay_short"
     ],
     "timescale": "1ns/1ps"
   },
