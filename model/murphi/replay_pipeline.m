@@ -10,6 +10,10 @@ const
   RANGE_CHECK_AT_COMMIT: true;   -- false: the acknowledged bit alone
   RELEASE_FROM_REGISTERS: true;  -- false: updated tail with the previous read state
   HOLD_READ: true;
+  HOLD_QUEUED: true;             -- false: a batch is held only from its header read
+  HOLD_YOUNGER: true;            -- false: the window holds the older entry only
+  OLDEST_FIRST: true;            -- false: the younger entry goes first once ready
+  EXCLUDE_OLDER: true;           -- false: the search does not skip the older entry
 
 type
   Seq: 0..SEQ_SPACE-1;
@@ -17,6 +21,16 @@ type
   Address: 0..BUFFER_WORDS-1;
   Word: 0..BATCH_WORDS-1;
   AckInput: 0..2*SEQ_SPACE;     -- 0 idle, then cumulative 0 to 7, then selective 0 to 7
+  Entry: 0..1;                   -- 0 older, 1 younger
+  Stage: enum { SELECTED, MACRO, READY };   -- PORT left out
+
+  Fetch: record
+    valid: boolean;
+    stage: Stage;
+    replay: boolean;
+    seq: Seq;
+    start: Address;              -- captured in the MACRO stage
+  end;
 
   Content: record
     seq: Seq;
@@ -40,16 +54,15 @@ var
   mark: array [Slot] of Seq;     -- newest sent when the batch last went out
   descriptor: array [Slot] of Address;
 
-  -- SCHEDULER AND DESCRIPTOR READ
-  pick_valid: boolean;
-  pick_replay: boolean;
-  pick_seq: Seq;
-  fetch_valid: boolean;
-  fetch_replay: boolean;
-  fetch_seq: Seq;
-  fetch_start: Address;
+  -- SCHEDULER AND DESCRIPTOR ENTRIES
+  entry: array [Entry] of Fetch;
 
   -- READ ISSUE AND BANKS
+  next_valid: boolean;
+  next_replay: boolean;
+  next_seq: Seq;
+  next_start: Address;
+  next_acked: boolean;           -- acknowledged bit of the next batch, one cycle late
   read_valid: boolean;
   read_seq: Seq;
   read_start: Address;
@@ -89,12 +102,32 @@ begin
   return distance(tail, s) < distance(tail, next_send);
 end;
 
-function release_point(): Seq;
+function older_than(s: Seq; point: Seq): boolean;
 begin
-  if HOLD_READ & read_valid & distance(read_seq, next_post) > distance(tail, next_post) then
-    return read_seq;
+  return distance(s, next_post) > distance(point, next_post);
+end;
+
+function entry_held(e: Entry): boolean;
+begin
+  return HOLD_QUEUED & entry[e].valid & (HOLD_YOUNGER | e = 0);
+end;
+
+function release_point(): Seq;
+var point: Seq;
+begin
+  point := tail;
+  if HOLD_READ & read_valid & older_than(read_seq, point) then
+    point := read_seq;
   end;
-  return tail;
+  if HOLD_QUEUED & next_valid & older_than(next_seq, point) then
+    point := next_seq;
+  end;
+  for e: Entry do
+    if entry_held(e) & older_than(entry[e].seq, point) then
+      point := entry[e].seq;
+    end;
+  end;
+  return point;
 end;
 
 function commit_allowed(s: Seq): boolean;
@@ -105,9 +138,23 @@ begin
   return !acked[slot(s)];
 end;
 
-function in_flight(s: Seq): boolean;
+function queued(s: Seq): boolean;
 begin
-  return (pick_valid & pick_seq = s) | (fetch_valid & fetch_seq = s);
+  for e: Entry do
+    if entry[e].valid & entry[e].seq = s then
+      return true;
+    end;
+  end;
+  return next_valid & next_seq = s;
+end;
+
+function excluded(s: Seq): boolean;
+begin
+  -- a pick needs the younger entry free, so only the older one can hold s
+  if EXCLUDE_OLDER & entry[0].valid & entry[0].seq = s then
+    return true;
+  end;
+  return next_valid & next_seq = s;
 end;
 
 -- WINDOW UPDATE
@@ -156,14 +203,21 @@ begin
     undefine ack_selective;
     undefine ack_seq;
   end;
-  if !pick_valid then
-    undefine pick_replay;
-    undefine pick_seq;
+  for e: Entry do
+    if !entry[e].valid then
+      undefine entry[e].stage;
+      undefine entry[e].replay;
+      undefine entry[e].seq;
+    end;
+    if !entry[e].valid | entry[e].stage != READY then
+      undefine entry[e].start;
+    end;
   end;
-  if !fetch_valid then
-    undefine fetch_replay;
-    undefine fetch_seq;
-    undefine fetch_start;
+  if !next_valid then
+    undefine next_replay;
+    undefine next_seq;
+    undefine next_start;
+    undefine next_acked;
   end;
   if !read_valid then
     undefine read_seq;
@@ -196,8 +250,10 @@ ruleset ack_in: AckInput; expire_in: boolean; ready_in: boolean; write_in: boole
     -- inputs that cannot change the outcome are left out
     (ack_in = 0 | distance(tail, (ack_in - 1) % SEQ_SPACE) <= distance(tail, next_send))
     & (!expire_in | (tail != next_send & !expiry))
-    & (!ready_in | read_valid | fetch_valid)
-    & (!write_in | write_count > 0 | distance(tail, next_post) < WINDOW | ack_valid)
+    & (!ready_in | read_valid
+       | (next_valid & !next_acked & (!next_replay | commit_allowed(next_seq))))
+    & (!write_in | write_count > 0 | distance(release_point(), next_post) < WINDOW
+       | (!RELEASE_FROM_REGISTERS & ack_valid))
   ==>
   var release: Seq;
   var old_release: Seq;
@@ -208,6 +264,10 @@ ruleset ack_in: AckInput; expire_in: boolean; ready_in: boolean; write_in: boole
   var picking: boolean;
   var new_pick_replay: boolean;
   var new_pick_seq: Seq;
+  var free: Entry;
+  var handing: boolean;
+  var hand: Entry;
+  var watch_acked: boolean;
   var address: Address;
   var s: Seq;
   var c: Content;
@@ -248,27 +308,39 @@ ruleset ack_in: AckInput; expire_in: boolean; ready_in: boolean; write_in: boole
     word_read := false;
     if read_valid then
       word_read := ready_in;
-    elsif fetch_valid then
-      if fetch_replay & !commit_allowed(fetch_seq) then
+    elsif next_valid then
+      if next_acked | (next_replay & !commit_allowed(next_seq)) then
         drop := true;
       else
         commit := ready_in;
       end;
     end;
 
+    -- HAND-OVER, OLDER ENTRY FIRST
+    hand := 0;
+    if !OLDEST_FIRST & entry[1].valid & entry[1].stage = READY then
+      hand := 1;
+    end;
+    handing := !next_valid & entry[hand].valid & entry[hand].stage = READY;
+    if handing then
+      watch_acked := entry[hand].replay & acked[slot(entry[hand].seq)];
+    elsif next_valid then
+      watch_acked := next_replay & acked[slot(next_seq)];
+    end;
+
     -- SCHEDULER DECISION ON REGISTERED STATE
     picking := false;
     for i: 0..WINDOW-1 do
       s := forward(tail, i);
-      if !picking & outstanding(s) then
-        if missing[slot(s)] & !acked[slot(s)] & !in_flight(s) then
+      if !picking & !entry[1].valid & outstanding(s) then
+        if missing[slot(s)] & !acked[slot(s)] & !excluded(s) then
           picking := true;
           new_pick_replay := true;
           new_pick_seq := s;
         end;
       end;
     end;
-    if !picking & next_pick != next_post then
+    if !picking & !entry[1].valid & next_pick != next_post then
       picking := true;
       new_pick_replay := false;
       new_pick_seq := next_pick;
@@ -299,38 +371,67 @@ ruleset ack_in: AckInput; expire_in: boolean; ready_in: boolean; write_in: boole
       end;
     end;
     if commit then
+      if !next_replay & next_seq != old_next_send then
+        error "order: first transmission committed out of sequence";
+      end;
       bank_valid := true;
-      bank_address := fetch_start;
-      bank_seq := fetch_seq;
+      bank_address := next_start;
+      bank_seq := next_seq;
       bank_word := 0;
       read_valid := true;
-      read_seq := fetch_seq;
-      read_start := fetch_start;
+      read_seq := next_seq;
+      read_start := next_start;
       read_word := 1;
-      if fetch_replay then
-        mark[slot(fetch_seq)] := forward(old_next_send, SEQ_SPACE - 1);
+      if next_replay then
+        mark[slot(next_seq)] := forward(old_next_send, SEQ_SPACE - 1);
       else
-        mark[slot(fetch_seq)] := fetch_seq;
+        mark[slot(next_seq)] := next_seq;
         next_send := forward(next_send, 1);
       end;
-      missing[slot(fetch_seq)] := false;
+      missing[slot(next_seq)] := false;
     end;
 
-    -- DESCRIPTOR READ AND NEXT PICK
+    -- NEXT REGISTER
     if commit | drop then
-      fetch_valid := false;
+      next_valid := false;
+    elsif handing then
+      next_valid := true;
+      next_replay := entry[hand].replay;
+      next_seq := entry[hand].seq;
+      next_start := entry[hand].start;
+      next_acked := watch_acked;
+    elsif next_valid then
+      next_acked := watch_acked;
     end;
-    if pick_valid & !fetch_valid then
-      fetch_valid := true;
-      fetch_replay := pick_replay;
-      fetch_seq := pick_seq;
-      fetch_start := descriptor[slot(pick_seq)];
-      pick_valid := false;
+
+    -- DESCRIPTOR FETCH AND PICK
+    for e: Entry do
+      if entry[e].valid then
+        switch entry[e].stage
+          case SELECTED: entry[e].stage := MACRO;
+          case MACRO:
+            entry[e].stage := READY;
+            entry[e].start := descriptor[slot(entry[e].seq)];
+          case READY:
+        end;
+      end;
     end;
-    if picking & !pick_valid then
-      pick_valid := true;
-      pick_replay := new_pick_replay;
-      pick_seq := new_pick_seq;
+    if handing then
+      if hand = 0 then
+        entry[0] := entry[1];
+      end;
+      entry[1].valid := false;
+    end;
+    if picking then
+      if entry[0].valid then
+        free := 1;
+      else
+        free := 0;
+      end;
+      entry[free].valid := true;
+      entry[free].stage := SELECTED;
+      entry[free].replay := new_pick_replay;
+      entry[free].seq := new_pick_seq;
       if !new_pick_replay then
         next_pick := forward(next_pick, 1);
       end;
@@ -342,6 +443,9 @@ ruleset ack_in: AckInput; expire_in: boolean; ready_in: boolean; write_in: boole
       address := slot(next_post) * BATCH_WORDS + write_count;
       if read_valid & slot(read_seq) = slot(next_post) then
         error "ownership: buffer word of a committed batch reused before its last read";
+      end;
+      if HOLD_QUEUED & queued(forward(next_post, SEQ_SPACE - WINDOW)) then
+        error "ownership: window row of a queued batch reused before its hand-over or read";
       end;
       write_valid := true;
       write_address := address;
@@ -389,8 +493,10 @@ begin
   undefine missing;
   undefine mark;
   undefine descriptor;
-  pick_valid := false;
-  fetch_valid := false;
+  for e: Entry do
+    entry[e].valid := false;
+  end;
+  next_valid := false;
   read_valid := false;
   bank_valid := false;
   undefine header_seq;
@@ -407,14 +513,44 @@ invariant "pointers in order"
   & distance(tail, next_pick) <= distance(tail, next_post)
   & distance(release_point(), next_post) <= WINDOW;
 
+invariant "descriptor port used by one entry at a time"
+  !(entry[0].valid & entry[1].valid
+    & (entry[0].stage = entry[1].stage & entry[0].stage != READY));
+
+invariant "no batch in two entries or in an entry and next"
+  !(entry[0].valid & entry[1].valid & entry[0].seq = entry[1].seq)
+  & forall e: Entry do !(entry[e].valid & next_valid & entry[e].seq = next_seq) end;
+
+invariant "first transmissions queued in sequence order"
+  forall e: Entry do
+    (entry[e].valid & !entry[e].replay & next_valid & !next_replay
+       -> distance(next_send, next_seq) < distance(next_send, entry[e].seq))
+  end
+  & (entry[0].valid & !entry[0].replay & entry[1].valid & !entry[1].replay
+     -> distance(next_send, entry[0].seq) < distance(next_send, entry[1].seq));
+
 -- Collisions the checks above must reach.
 cover "replay read while its batch is already acknowledged"
   read_valid & distance(read_seq, next_post) > distance(tail, next_post);
 
-cover "picked replay whose slot is reused before its commit"
-  fetch_valid & fetch_replay & distance(fetch_seq, next_post) > WINDOW;
+cover "queued replay whose batch is freed before its commit"
+  (next_valid & next_replay & !outstanding(next_seq))
+  | exists e: Entry do entry[e].valid & entry[e].replay & !outstanding(entry[e].seq) end;
 
 cover "registered ack covers the batch being read"
   ack_valid & read_valid & outstanding(read_seq)
   & ((!ack_selective & distance(tail, ack_seq) >= distance(tail, read_seq))
      | (ack_selective & ack_seq = read_seq));
+
+cover "two entries queued, a replay behind a first transmission"
+  entry[0].valid & entry[1].valid & !entry[0].replay & entry[1].replay;
+
+cover "registered ack covers a queued replay before its hand-over"
+  ack_valid & exists e: Entry do
+    entry[e].valid & entry[e].replay & outstanding(entry[e].seq)
+    & ((!ack_selective & distance(tail, ack_seq) >= distance(tail, entry[e].seq))
+       | (ack_selective & ack_seq = entry[e].seq))
+  end;
+
+cover "batch queued again while its replay is read"
+  read_valid & queued(read_seq);

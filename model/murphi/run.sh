@@ -84,13 +84,22 @@ check messages_window_not_dividing "$messages" 1 \
   's/^  SEQ_SPACE: 12;/  SEQ_SPACE: 8; /'
 check pipeline_bit_only_commit "$pipeline" 1 \
   "ownership: release point moved back" \
-  's/^  RANGE_CHECK_AT_COMMIT: true;/  RANGE_CHECK_AT_COMMIT: false;/'
+  's/^  RANGE_CHECK_AT_COMMIT: true;/  RANGE_CHECK_AT_COMMIT: false;/; s/^  HOLD_QUEUED: true;/  HOLD_QUEUED: false;/'
 check pipeline_late_release "$pipeline" 1 \
   "ownership: buffer word of a committed batch reused before its last read" \
-  's/^  RELEASE_FROM_REGISTERS: true;/  RELEASE_FROM_REGISTERS: false;/'
+  's/^  RELEASE_FROM_REGISTERS: true;/  RELEASE_FROM_REGISTERS: false;/; s/^  HOLD_QUEUED: true;/  HOLD_QUEUED: false;/'
 check pipeline_no_hold "$pipeline" 1 \
   "ownership: buffer word of a committed batch reused before its last read" \
   's/^  HOLD_READ: true;/  HOLD_READ: false;/'
+check pipeline_hold_older_only "$pipeline" 1 \
+  "ownership: release point moved back" \
+  's/^  HOLD_YOUNGER: true;/  HOLD_YOUNGER: false;/'
+check pipeline_younger_first "$pipeline" 1 \
+  'invariant "first transmissions queued in sequence order" failed' \
+  's/^  OLDEST_FIRST: true;/  OLDEST_FIRST: false;/'
+check pipeline_search_keeps_older "$pipeline" 1 \
+  'invariant "no batch in two entries or in an entry and next" failed' \
+  's/^  EXCLUDE_OLDER: true;/  EXCLUDE_OLDER: false;/'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
