@@ -226,9 +226,11 @@ The acknowledgment masks start from the tail of the cycle before, through a regi
 
 A selective acknowledgment of *n* marks missing every unacknowledged batch *m* from the tail up to *n*\ −1 for which (*n*\ −\ *m*) mod ``WINDOW`` > *D*. A batch whose last replay went out after *n* was first sent has *D* ≥ *n*\ −\ *m* and is left alone.
 
-Missing batches are resent oldest first, ahead of any first transmission, one whole batch at a time. The scheduler picks on registered state and decides up to two descriptors ahead (one being fetched, one waiting for the read issue). A fetch takes three cycles through the descriptor macro before the hand-over. Batches of five words or more follow each other at one word a cycle. Shorter batches leave gaps between them.
+Missing batches are resent oldest first, ahead of any first transmission, one whole batch at a time. The scheduler has two descriptor entries. It picks on registered state in any cycle in which an entry is free, at most one pick a cycle, and excludes from the search the batches in both entries, in the read issue's waiting register and in a commit. Each entry fetches its row through the descriptor macro in three cycles and then waits. The entries are handed to the read issue in the order of their picks, so first transmissions keep their sequence order. With the waiting register of the read issue the scheduler decides up to three descriptors ahead.
 
-A batch is held from the cycle its descriptor is picked until its last read has been issued, or until its read is cancelled at the hand-over. A batch is freed when it is acknowledged, every older batch is freed and it is not held. The tail, and with it the release point given to the sequencer (the start of the tail batch, read back from its descriptor row), stop at the first batch that is not freed. A picked batch is thus in the tail's stop mask from the pick on, and a cumulative acknowledgment applied in the pick cycle can neither free it nor let a post reuse its row. This is the case that the pipeline model found (see Protocol model findings). The assertions ``a_pick_outstanding`` and ``a_replay_commit_outstanding`` state it.
+An entry that is handed over in cycle *h* picks again in *h*\ +1 and is ready in *h*\ +5. With three-word batches the header reads come every third cycle and each entry serves every other hand-over, six cycles apart, so the smallest batches follow each other at one word a cycle with one cycle to spare. The first descriptor after an idle period takes the same path as before, so the latency from a selective acknowledgment to the header is unchanged. A replay picked behind first transmissions already in the entries and the waiting register waits for at most three batches.
+
+A batch is held from the cycle its descriptor is picked, in either entry, until its last read has been issued, or until its read is cancelled at the hand-over. A batch is freed when it is acknowledged, every older batch is freed and it is not held. The tail, and with it the release point given to the sequencer (the start of the tail batch, read back from its descriptor row), stop at the first batch that is not freed. A picked batch is thus in the tail's stop mask from the pick on, and a cumulative acknowledgment applied in the pick cycle can neither free it nor let a post reuse its row. This is the case that the pipeline model found (see Protocol model findings). The assertions ``a_pick_outstanding`` and ``a_replay_commit_outstanding`` state it.
 
 A replay is committed at its header read, and only while its batch is outstanding and unacknowledged. An acknowledgment applied at edge *a*\ +1 cancels a header read issued at edge *a*\ +2 or later. A committed replay is sent to its end whatever acknowledgment arrives meanwhile. The commit clears the missing bit and records *D* one cycle after the header read, before that cycle's acknowledgments and expiry are applied. A batch first counts as sent one cycle after its first header read. ``STATUS`` bits 8:0 show the posted batches that are not freed.
 
@@ -826,13 +828,15 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``ring``
      - the register map, forwarding, busy answers, answers beside passing packets, a ring reset alone after an odd number of accesses and around a write, requests at the first three edges after a ring reset
    * - ``random``
-     - random frames, limits, ``eg_ready`` patterns, losses and acknowledgment delays (seeds 1 and 2)
+     - random frames, limits, ``eg_ready`` patterns, losses and acknowledgment delays (seed 1; seed 2 runs by hand, because the sign-off takes at most twelve runs)
+   * - ``replay_short``
+     - 24 lost three-word batches replayed back to back with ``eg_ready`` high for the short-batch rate, then 20 lost batches and 7 whose acknowledgments were lost, with a cumulative acknowledgment over queued replays and ``eg_ready`` low for one cycle
 
-All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
+All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay, 8.000 bytes a cycle of replay across three-word batches and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
 
 Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``) and the replay priority search (``cmp_replay_first_tb``).
 
-The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12) checks ownership, data, order and liveness over 1,262,088 states in 36 s. The pipeline model (``WINDOW`` 4, sequence space 8, batches of two words) checks ownership and order over 682,280 states in 77 s. Each protection switched off is caught. The counterexamples have their cases in the runs ``acks``, ``late_ack``, ``timer``, ``core_reset`` and ``wrap`` and in the replay unit bench.
+The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12) checks ownership, data, order and liveness over 1,262,088 states in 36 s. The pipeline model (``WINDOW`` 4, sequence space 8, batches of two words, two descriptor entries, the fetch shortened to two stages) checks ownership and order over 1,673,530 states in 226 s. Each protection switched off is caught. The counterexamples have their cases in the runs ``acks``, ``late_ack``, ``timer``, ``core_reset`` and ``wrap`` and in the replay unit bench.
 
 The project's own checks cover the rest. The four-state simulation passes on the RTL and on the synthesized netlist. The power check gives the figures under Clock gating and wake-up. The figures check holds the bench's throughput and latency to their targets. The scan shift simulation through every chain, the clock report (utilization, clock arrival by group, hold into every macro input) and the withdrawn-shape check run on the final layout as part of the sign-off run.
 
@@ -842,5 +846,4 @@ Open points
 * **Sign-off.** The whole sign-off run passes (runs r05 and r06) and so do the project's own checks (r06). The kit's extra DRC rules and the density rules were not run.
 * **Idle power ratio (estimate).** 5.4% idle against full load and 96.1% of flops gated, on the final netlist with its parasitics, at the typical corner only.
 * **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.05% (r05).
-* **Short batches on the egress.** Batches of fewer than five words leave gaps between them, while *Cumbres-CMP interface*, section Replay, states one word a cycle across batch boundaries. Either the scheduler or the interface must change.
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.

@@ -155,12 +155,10 @@ module cmp_replay_manager
   logic                  post_write;
   logic                  held_valid_next;
 
-  fetch_stage_t          fetch_stage;
-  logic                  fetch_valid;
   logic                  fetch_port;
+  logic [SEQ_W-1:0]      fetch_port_seq;
 
   assign post_take       = post_valid & post_ready;
-  assign fetch_port      = fetch_valid & (fetch_stage == FETCH_SELECTED);
   assign post_write      = held_valid & (held_ahead == 2'd0) & ~fetch_port;
   assign held_valid_next = (held_valid & ~post_write) | post_take;
 
@@ -195,48 +193,93 @@ module cmp_replay_manager
   // SCHEDULER
 
   // Replays of missing batches, oldest first, go ahead of first transmissions.
-  // One descriptor is fetched at a time and handed to the read issue once its
-  // own next slot is free.
+  // Two descriptor entries are fetched and handed to the read issue in the
+  // order of their picks. A free entry picks again in the cycle after its
+  // hand-over, so three-word batches follow each other without a gap.
   logic                  candidate_found;
   logic [SEQ_W-1:0]      candidate_seq;
-  logic [SEQ_W-1:0]      fetch_seq;
-  logic                  fetch_replay;
   logic                  select;
   logic                  hand_take;
+  logic                  oldest;        // entry handed over next; holds the older of two
+  logic                  pick_entry;
 
-  assign select    = ~fetch_valid & (candidate_found | (send_seq != head_seq));
-  assign hand_take = hand_valid & ~next_valid;
+  logic [1:0]            entry_valid;
+  fetch_stage_t          entry_stage  [2];
+  logic [SEQ_W-1:0]      entry_seq    [2];
+  logic [1:0]            entry_replay;
+  logic [BUF_ADDR_W-1:0] entry_start  [2];
+  logic [7:0]            entry_words  [2];
+
+  assign select     = ~(entry_valid[0] & entry_valid[1]) & (candidate_found | (send_seq != head_seq));
+  assign pick_entry = entry_valid[oldest] ? ~oldest : oldest;
+  assign hand_valid = entry_valid[oldest] & (entry_stage[oldest] == FETCH_READY);
+  assign hand_take  = hand_valid & ~next_valid;
+
+  assign hand_seq    = entry_seq[oldest];
+  assign hand_replay = entry_replay[oldest];
+  assign hand_start  = entry_start[oldest];
+  assign hand_words  = entry_words[oldest];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid  <= 1'b0;
-      fetch_stage  <= FETCH_SELECTED;
-      fetch_seq    <= '0;
-      fetch_replay <= 1'b0;
-      send_seq     <= '0;
+      oldest   <= 1'b0;
+      send_seq <= '0;
     end else begin
-      if (select) begin
-        fetch_valid  <= 1'b1;
-        fetch_stage  <= FETCH_SELECTED;
-        fetch_seq    <= candidate_found ? candidate_seq : send_seq;
-        fetch_replay <= candidate_found;
-        if (!candidate_found) begin
-          send_seq <= send_seq + 1'b1;
-        end
-      end else if (fetch_valid) begin
-        case (fetch_stage)
-          FETCH_SELECTED : fetch_stage <= FETCH_PORT;
-          FETCH_PORT     : fetch_stage <= FETCH_MACRO;
-          FETCH_MACRO    : fetch_stage <= FETCH_READY;
-          FETCH_READY    : fetch_valid <= ~hand_take;
-        endcase
+      if (hand_take) begin
+        oldest <= ~oldest;
+      end
+      if (select && !candidate_found) begin
+        send_seq <= send_seq + 1'b1;
       end
     end
   end
 
-  assign hand_valid  = fetch_valid & (fetch_stage == FETCH_READY);
-  assign hand_seq    = fetch_seq;
-  assign hand_replay = fetch_replay;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic picked;
+    logic handed;
+
+    assign picked = select & (pick_entry == 1'(e));
+    assign handed = hand_take & (oldest == 1'(e));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[e]  <= 1'b0;
+        entry_stage[e]  <= FETCH_SELECTED;
+        entry_seq[e]    <= '0;
+        entry_replay[e] <= 1'b0;
+      end else if (picked) begin
+        entry_valid[e]  <= 1'b1;
+        entry_stage[e]  <= FETCH_SELECTED;
+        entry_seq[e]    <= candidate_found ? candidate_seq : send_seq;
+        entry_replay[e] <= candidate_found;
+      end else if (entry_valid[e]) begin
+        case (entry_stage[e])
+          FETCH_SELECTED : entry_stage[e] <= FETCH_PORT;
+          FETCH_PORT     : entry_stage[e] <= FETCH_MACRO;
+          FETCH_MACRO    : entry_stage[e] <= FETCH_READY;
+          FETCH_READY    : entry_valid[e] <= ~handed;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_start[e] <= '0;
+        entry_words[e] <= '0;
+      end else if (entry_valid[e] && entry_stage[e] == FETCH_MACRO) begin
+        entry_start[e] <= desc_rd_data[11:0];
+        entry_words[e] <= desc_rd_data[19:12];
+      end
+    end
+
+    a_pick_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
+      entry_valid[e] |-> (entry_seq[e] - tail) < (head_seq - tail));
+  end
+
+  // Picks come in different cycles, so one entry at most reads the port.
+  assign fetch_port     = (entry_valid[0] & (entry_stage[0] == FETCH_SELECTED))
+                        | (entry_valid[1] & (entry_stage[1] == FETCH_SELECTED));
+  assign fetch_port_seq = (entry_valid[1] & (entry_stage[1] == FETCH_SELECTED)) ? entry_seq[1] : entry_seq[0];
 
   // DESCRIPTOR PORT
 
@@ -265,7 +308,7 @@ module cmp_replay_manager
       port_rel  <= rel_read;
       macro_rel <= port_rel;
       if (fetch_port) begin
-        desc_addr <= row(fetch_seq[WW-1:0]);
+        desc_addr <= row(fetch_port_seq[WW-1:0]);
       end else if (post_write) begin
         desc_addr    <= row(held_seq[WW-1:0]);
         desc_wr_data <= {12'b0, held_words, held_start};
@@ -273,16 +316,6 @@ module cmp_replay_manager
         desc_addr    <= row(tail[WW-1:0]);
         rel_read_seq <= tail;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hand_start <= '0;
-      hand_words <= '0;
-    end else if (fetch_valid && fetch_stage == FETCH_MACRO) begin
-      hand_start <= desc_rd_data[11:0];
-      hand_words <= desc_rd_data[19:12];
     end
   end
 
@@ -331,8 +364,8 @@ module cmp_replay_manager
   logic          watch_replay;
   logic          watch_acked;
 
-  assign watch_slot   = hand_take ? fetch_seq[WW-1:0] : next_slot;
-  assign watch_replay = hand_take ? fetch_replay : next_replay;
+  assign watch_slot   = hand_take ? hand_seq[WW-1:0] : next_slot;
+  assign watch_replay = hand_take ? hand_replay : next_replay;
 
   cmp_replay_window u_window (
     .clk             (clk),
@@ -345,8 +378,10 @@ module cmp_replay_manager
     .commit_distance (commit_distance),
     .timer_mark      (timer_mark),
     .sent_end        (sent_end),
-    .hold_fetch      (fetch_valid),
-    .fetch_slot      (fetch_seq[WW-1:0]),
+    .hold_entry0     (entry_valid[0]),
+    .entry0_slot     (entry_seq[0][WW-1:0]),
+    .hold_entry1     (entry_valid[1]),
+    .entry1_slot     (entry_seq[1][WW-1:0]),
     .hold_next       (next_valid),
     .next_slot       (next_slot),
     .hold_current    (current_valid),
@@ -374,14 +409,14 @@ module cmp_replay_manager
     end else begin
       next_acked     <= watch_acked & watch_replay;
       st_outstanding <= 10'(head_seq - tail);
-      st_replay      <= candidate_found | (fetch_valid & fetch_replay)
+      st_replay      <= candidate_found | (entry_valid[0] & entry_replay[0]) | (entry_valid[1] & entry_replay[1])
                       | (next_valid & next_replay) | (current_valid & current_replay);
       candidate_seen <= candidate_found;
       mark_seen      <= expiry_record;
     end
   end
 
-  assign busy = held_valid | fetch_valid | desc_en | port_rel | macro_rel | (rel_tag != tail)
+  assign busy = held_valid | (entry_valid != 2'b00) | desc_en | port_rel | macro_rel | (rel_tag != tail)
               | (send_seq != head_seq) | candidate_seen | check_valid | inc_replay
               | inc_ack_dropped | commit | mark_seen;
 
@@ -396,8 +431,8 @@ module cmp_replay_manager
   a_first_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     (commit && !current_replay) |-> current_seq == sent_end);
 
-  a_pick_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_valid |-> (fetch_seq - tail) < (head_seq - tail));
+  a_entries_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    (entry_valid == 2'b11) |-> entry_seq[0] != entry_seq[1]);
 
   a_replay_commit_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
     commit_replay |-> (current_seq - tail) < (sent_end - tail));

@@ -17,8 +17,10 @@ module cmp_replay_window
 
   input  logic [SEQ_W-1:0]    sent_end,         // one past the newest first-sent batch
 
-  input  logic                hold_fetch,
-  input  logic [WINDOW_W-1:0] fetch_slot,
+  input  logic                hold_entry0,      // picked, in fetch or waiting for the read issue
+  input  logic [WINDOW_W-1:0] entry0_slot,
+  input  logic                hold_entry1,
+  input  logic [WINDOW_W-1:0] entry1_slot,
   input  logic                hold_next,
   input  logic [WINDOW_W-1:0] next_slot,
   input  logic                hold_current,
@@ -163,12 +165,16 @@ module cmp_replay_window
 
   // OLDEST MISSING BATCH
 
+  logic [W-1:0]  entries;
   logic [W-1:0]  excluded;
   logic [W-1:0]  candidates;
   logic          candidate_wrapped;
   logic [WW-1:0] candidate_index;
 
-  assign excluded   = (hold_next ? one_hot(next_slot) : '0)
+  assign entries    = (hold_entry0 ? one_hot(entry0_slot) : '0)
+                    | (hold_entry1 ? one_hot(entry1_slot) : '0);
+  assign excluded   = entries
+                    | (hold_next ? one_hot(next_slot) : '0)
                     | (exclude_current ? current_one : '0);
   assign candidates = missing & ~acked & ~excluded;
 
@@ -185,16 +191,17 @@ module cmp_replay_window
   // TAIL
 
   // The tail stops at the first batch that is not acknowledged, at the first
-  // batch not yet sent, or at a batch held by the read path (selected, handed
-  // over, or being read). Admission keeps one slot free, so the first batch not
-  // yet sent always lies in another slot than the tail and ends the search.
+  // batch not yet sent, or at a batch held by the read path (in a descriptor
+  // entry, handed over, or being read). Admission keeps one slot free, so the
+  // first batch not yet sent always lies in another slot than the tail and
+  // ends the search.
   logic [W-1:0]     held;
   logic [W-1:0]     stop;
   logic             stop_found;
   logic             stop_wrapped;
   logic [WW-1:0]    stop_index;
 
-  assign held = (hold_fetch   ? one_hot(fetch_slot)   : '0)
+  assign held = entries
               | (hold_next    ? one_hot(next_slot)    : '0)
               | (hold_current ? current_one : '0);
   assign stop = ~(acked & ~held) | end_one;
