@@ -12,6 +12,7 @@ from bench_log import RunLog  # noqa: E402
 # run, figure, comparison, limit
 TARGETS = [
     ("replay_read", "replay_read_latency_cycles", "<=", 4),
+    ("replay_read", "replay_short_bytes_per_cycle", ">=", 8.0),
     ("workload", "input_bytes_per_cycle", ">=", 2.0),
     ("workload", "replay_bytes_per_cycle", ">=", 8.0),
     ("workload", "replay_latency_cycles", "<=", 16),
@@ -42,17 +43,19 @@ def judge(out):
 
 
 def selftest():
-    """A replay read one cycle too slow and a workload run without its replay latency must fail."""
+    """A replay read one cycle too slow, a gap between short replays and a workload run without its replay latency must fail."""
     with tempfile.TemporaryDirectory() as folder:
         out = Path(folder)
-        (out / "replay_read.log").write_text("FIGURE replay_read_latency_cycles 5\nBENCH PASS\n")
+        (out / "replay_read.log").write_text("FIGURE replay_read_latency_cycles 5\n"
+                                             "FIGURE replay_short_bytes_per_cycle 7.890\nBENCH PASS\n")
         (out / "workload.log").write_text("FIGURE input_bytes_per_cycle 2.000\n"
                                           "FIGURE replay_bytes_per_cycle 8.000\nBENCH PASS\n")
         for name in ("replay_read", "workload"):
             (out / f"{name}.status").write_text("0\n")
         lines, problems = judge(out)
     print("\n".join(lines))
-    expected = ["replay_read_latency_cycles is 5", "has no FIGURE replay_latency_cycles"]
+    expected = ["replay_read_latency_cycles is 5", "replay_short_bytes_per_cycle is 7.89",
+                "has no FIGURE replay_latency_cycles"]
     missed = [text for text in expected if not any(text in problem for problem in problems)]
     if missed:
         print(f"figures: selftest FAIL: the planted faults were not all found ({'; '.join(missed)})")
