@@ -27,6 +27,27 @@ global_route -end_incremental
 route_and_repair_antennas $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_repair_antennas.log
 
+# ELECTRICAL ROUND
+# The router can take a net of the first round far round a full region (2.5 mm for a 0.3 mm hold
+# buffer net at the west edge), past the slew and capacitance limits. The layout is extracted
+# again and the nets over a limit are buffered and routed once more.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_first.spef
+read_corner_spefs $::env(RESULTS_DIR)/5_2_route_first.spef
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "route_repair: $limit_violations slew and capacitance violations after the first round"
+if { $limit_violations > 0 } {
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  puts "route_repair: [unroute_touched $snapshot] nets routed again in the electrical round"
+  global_route -end_incremental
+  route_and_repair_antennas $::env(REPORTS_DIR)/5_2_route_electrical_drc.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_electrical_antennas.log
+}
+
 # FILL AND SAVE
 filler_placement $::env(FILL_CELLS)
 global_connect
