@@ -279,11 +279,13 @@ The tail moves past every acknowledged batch, so a batch is freed once it and ev
 Replay
 ------
 
-Missing batches are resent oldest first, ahead of any first transmission, one whole batch at a time, word for word as first sent (header, payload and trailer with the same CRC). A replay is committed when its header word is read from the buffer. At that moment the batch must still be outstanding and unacknowledged, otherwise it is not sent. Checking the acknowledged bit alone is not enough, because a cumulative acknowledgment in the cycle of the pick can free the batch and a new post can reuse its window row. Once committed, a replay is sent to its end, whatever acknowledgment arrives meanwhile, and its buffer space is kept until its last word has been read. A batch acknowledged during its own replay is freed after the replay.
+Missing batches are resent oldest first, ahead of any first transmission whose header has not yet been scheduled, one whole batch at a time, word for word as first sent (header, payload and trailer with the same CRC). A replay is committed when its header word is read from the buffer. At that moment the batch must still be outstanding and unacknowledged, otherwise it is not sent. Checking the acknowledged bit alone is not enough, because a cumulative acknowledgment in the cycle of the pick can free the batch and a new post can reuse its window row. Once committed, a replay is sent to its end, whatever acknowledgment arrives meanwhile, and its buffer space is kept until its last word has been read. A batch acknowledged during its own replay is freed after the replay.
 
 A retransmission timer watches the oldest unacknowledged batch. It runs only while batches are outstanding, restarts whenever the tail moves, and expires after ``RTX_INTERVAL`` × 64 cycles. On expiry the oldest unacknowledged batch is marked missing, whatever its replay history, and the timer restarts. So a lost last batch, or a lost replay, is always resent within one interval.
 
-Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across batch boundaries too. From a selective acknowledgment taken on the ack port to the header of the batch that it marks missing on ``eg_data`` is at most 16 cycles, when the egress is idle and ``eg_ready`` is high.
+The engine schedules up to three batches ahead of the one being sent. A first transmission already scheduled goes ahead of a replay marked later, so a replay waits behind at most three first transmissions whose headers had not left when its batch was marked missing.
+
+Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across batch boundaries too, for batches of any length. A scheduled replay that an acknowledgment cancels before its header leaves costs up to two cycles on the egress. From a selective acknowledgment taken on the ack port to the header of the batch that it marks missing on ``eg_data`` is at most 16 cycles, when the egress is idle, ``eg_ready`` is high and no first transmission is scheduled before the acknowledgment is applied. A first transmission scheduled in that window is sent first, which adds its length to the bound.
 
 Replay buffer and window
 ------------------------
