@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=1.5, help="core width over height")
     parser.add_argument("--margin", type=float, default=10.08, help="die edge to core edge, um")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen outline, um, in place of one sized from the netlist")
     parser.add_argument("--mk", required=True, help="make include with DIE_AREA and CORE_AREA")
     parser.add_argument("--json", required=True, help="the figures used, for the checks")
     args = parser.parse_args()
@@ -108,16 +110,27 @@ def main():
 
     # OUTLINE
     placed_area = cell_area + scan_area + macro_area
-    core_target = placed_area / args.utilization
-    core_width = snap(math.sqrt(core_target * args.aspect), site_width)
-    core_height = snap(core_width / args.aspect, row_height)
     # The rows start on whole row heights from the die corner, so the margin is rounded up
     # to sites across and to rows upward.
     margin_x = math.ceil(args.margin / site_width - 1e-9) * site_width
     margin_y = math.ceil(args.margin / row_height - 1e-9) * row_height
-    die_width = core_width + 2 * margin_x
-    die_height = core_height + 2 * margin_y
+    if args.die:
+        die_width, die_height = args.die
+        core_width = die_width - 2 * margin_x
+        core_height = die_height - 2 * margin_y
+        if abs(core_width - snap(core_width, site_width)) > 1e-6 or abs(core_height - snap(core_height, row_height)) > 1e-6:
+            sys.exit(f"floorplan: the outline {die_width} x {die_height} um leaves a core off the site grid")
+    else:
+        core_target = placed_area / args.utilization
+        core_width = snap(math.sqrt(core_target * args.aspect), site_width)
+        core_height = snap(core_width / args.aspect, row_height)
+        die_width = core_width + 2 * margin_x
+        die_height = core_height + 2 * margin_y
     utilization = placed_area / (core_width * core_height)
+    # A frozen outline takes small netlist changes, but not a netlist that no longer fits the plan.
+    if utilization > args.utilization + 0.01:
+        sys.exit(f"floorplan: {100 * utilization:.2f}% of the core is over the planned "
+                 f"{100 * args.utilization:.0f}% by more than one point")
 
     figures = {
         "netlist": args.netlist,

@@ -30,11 +30,12 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   NUM_CORES=$(LAYOUT_THREADS)
 
 # STAGE KEYS
-# A stage's key is a hash of the previous key and of its own inputs' content. The key file
-# is rewritten only when the hash changes, so a stage reruns only when some content changed.
+# A stage's key is a hash of the previous key, of its own inputs' content and of any settings
+# given as the second argument. The key file is rewritten only when the hash changes, so a
+# stage reruns only when some content changed.
 define content_key
 	@mkdir -p $(@D)
-	@sha256sum $(1) | cut -d ' ' -f 1 | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "$(2)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -49,6 +50,9 @@ define write_netlist
 endef
 
 LAYOUT_TOOL = $(shell command -v $(OPENROAD_EXE))
+
+# The outline was frozen with the RTL, 3:2 at 52% utilization of the netlist of that time.
+FROZEN_OUTLINE = 2512.80 1685.88
 
 FLOORPLAN_INPUTS = \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.tcl) \
@@ -76,7 +80,7 @@ ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
-	$(call content_key,$(FLOORPLAN_INPUTS))
+	$(call content_key,$(FLOORPLAN_INPUTS),outline $(FROZEN_OUTLINE))
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
@@ -93,7 +97,7 @@ $(LAYOUT_STAMPS)/eco.key: $(LAYOUT_STAMPS)/gds.key layout-force
 # FLOORPLAN
 $(LAYOUT_STAMPS)/floorplan.done: $(LAYOUT_STAMPS)/floorplan.key
 	python3 $(LAYOUT_FLOW)/floorplan.py --netlist $(LAYOUT_NETLIST) --lef $(LAYOUT_LEFS) \
-	  --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
+	  --die $(FROZEN_OUTLINE) --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
