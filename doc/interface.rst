@@ -283,7 +283,7 @@ Missing batches are resent oldest first, ahead of any first transmission whose h
 
 A retransmission timer watches the oldest unacknowledged batch. It runs only while batches are outstanding, restarts whenever the tail moves, and expires after ``RTX_INTERVAL`` × 64 cycles. On expiry the oldest unacknowledged batch is marked missing, whatever its replay history, and the timer restarts. So a lost last batch, or a lost replay, is always resent within one interval.
 
-The engine schedules up to three batches ahead of the one being sent. A first transmission already scheduled goes ahead of a replay marked later, so a replay waits behind at most three first transmissions whose headers had not left when its batch was marked missing.
+The engine reads up to seven words ahead of ``eg_data`` (the egress register and a six-word skid buffer) and schedules up to three batches beyond those words. A first transmission already read or scheduled goes ahead of a replay marked later. So, after the seven words that were already read when its batch was marked missing, a replay waits behind at most three first transmissions.
 
 Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across batch boundaries too, for batches of any length. A scheduled replay that an acknowledgment cancels before its header leaves costs up to two cycles on the egress. From a selective acknowledgment taken on the ack port to the header of the batch that it marks missing on ``eg_data`` is at most 16 cycles, when the egress is idle, ``eg_ready`` is high and no first transmission is scheduled before the acknowledgment is applied. A first transmission scheduled in that window is sent first, which adds its length to the bound.
 
