@@ -154,8 +154,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     lappend failures "no obstruction on $layer"
   }
 }
-if { [dict exists $obstructed TopMetal2] } {
-  lappend failures "an obstruction on TopMetal2, which is the chip's"
+# Every layer above TopMetal1 is the chip's.
+set above_top 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] ne "ROUTING" } {
+    continue
+  }
+  if { $above_top && [dict exists $obstructed [$layer getName]] } {
+    lappend failures "an obstruction on [$layer getName], which is the chip's"
+  }
+  if { [$layer getName] eq "TopMetal1" } {
+    set above_top 1
+  }
 }
 
 write_def $work/readback_top.def
