@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. Every fix is in *Cumbres-CMP specification*.
+We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -128,4 +128,58 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - medium
      - Every clock gate open while its reset is asserted.
      - Every top-level run starts from a power-up reset, ``ring`` reads the whole register map, the four-state check
+     - passing
+   * - C1
+     - Three-word batches (header, one payload word, trailer), which short chains make, left gaps on the egress. The scheduler decided two descriptors ahead and picked again only after each hand-over, one descriptor every five cycles. Twenty-four such replays took 118 cycles for 72 words (4.88 bytes a cycle) against one word a cycle across batch boundaries in *Cumbres-CMP interface*, section Replay.
+     - high
+     - Two descriptor entries, each with its own fetch, handed over in the order of their picks. The window holds both entries and the candidate search excludes them. Pipeline model updated first.
+     - ``replay_short`` (8.000 bytes a cycle, cumulative acknowledgment over queued replays, ``eg_ready`` low for one cycle), ``cmp_replay_read_tb`` (8.000, read latency 4 cycles), ``replay_pipeline`` with three new removal variants
+     - passing
+   * - C2
+     - Four mutants survived: the tail decode's top level, head bank 1's read enable, the reset term of the compressor gate's enable and the low bit of the chain-end spacing counter.
+     - medium
+     - Two new cases. The other two cannot change any output, argued in run r07.
+     - ``timer`` (lost last batch with the tail in the upper half), ``frames`` (frames whose every lookup is in bank 1, against the 4:1 floor)
+     - passing, two survivors argued equivalent
+   * - C3
+     - The block's LEF view had no antenna data that the project had checked, so the chip's long wires into the input pins could break the antenna rule in the chip's GDS while the block passes its own checks.
+     - medium
+     - Antenna gate, diffusion and partial metal areas for every signal pin, written from the final database into the LEF view. No diodes were added.
+     - ``make views-check`` (hand count of pins against the cell LEF, read-back and placement of the LEF, a planted pin without antenna data stops the stage)
+     - passing
+   * - C4
+     - CI linked build/ to a fixed folder, so a run on the same machine could start from an earlier run's results.
+     - low
+     - A new, empty folder under /var/cache for each CI run, removed when the run passes.
+     - ``.ci/run``
+     - passing
+   * - C5
+     - No run record showed the sign-off's worst paths.
+     - low
+     - The closing run's record lists the five worst setup paths at slow and hold paths at fast in the functional mode, and the worst of each in the shift mode.
+     - run record of the closing run
+     - passing
+   * - C6
+     - The kit's extra DRC rules had never been run on the layout, because a release over 10,000 cells leaves them out.
+     - low
+     - A second sign-off configuration with the extra rules, run with ``--only drc``.
+     - ``signoff/cumbres_cmp_extra.toml`` on the closing layout
+     - passing
+   * - V1
+     - With ``eg_ready`` low, batches 7, 8 and 9 were scheduled (one waiting in the read issue, two in the entries) when a selective acknowledgment marked 0 to 2 missing. All three went out ahead of the replay of 0, while the interface said replays go ahead of any first transmission. Words already read into the egress register and the skid buffer also go first.
+     - medium
+     - The interface states that a replay waits behind the seven words read ahead and then at most three scheduled first transmissions. The entries keep the order of their picks, so first transmissions stay in sequence.
+     - ``acks`` (six short first transmissions behind a closed ``eg_ready``: three read ahead, three scheduled)
+     - passing
+   * - V2
+     - In a burst of three-word replays, a cumulative acknowledgment covered the replays in the read issue and the older entry. Each was handed over and then cancelled, and the egress was idle for four cycles with later replays still missing.
+     - low
+     - The interface states that a scheduled replay cancelled by an acknowledgment costs up to two cycles. The data stays correct.
+     - ``replay_short`` (second burst: 4 idle cycles for 5 cancelled replays, at most two each)
+     - passing
+   * - V3
+     - With the egress idle, a 130-word first transmission was posted one cycle before a selective acknowledgment. The pick on registered state took the first transmission, and the replay's header left about 141 cycles after the acknowledgment, against 16 in the interface. The design before C1 did the same.
+     - medium
+     - The interface gives the 16-cycle bound with no first transmission scheduled before the acknowledgment is applied, and adds the length of one that is.
+     - ``acks`` (129-word first transmission, acknowledgment 1, 17 and 18 cycles after its chain end: 12, 12 and 140 cycles against 16, 16 and 145), ``workload`` (12 cycles from an idle egress)
      - passing
