@@ -55,7 +55,7 @@ The views stage writes the data from the final database. For every signal pin it
 * ``ANTENNADIFFAREA`` is the diffusion area of the output's driver. Antenna diodes that the router placed on an input net are left out, because a single-layer model cannot say whether the diode is joined below the chip's layer. The chip therefore sees the bare gate, which errs on the safe side.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wiring on each layer, pin shape and via enclosures included.
 
-A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the baseline layout read as follows:
+A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the layout of run r08 read as follows:
 
 .. code-block:: text
 
@@ -64,7 +64,7 @@ A cell pin on the net without antenna data, with a model other than ``OXIDE1`` o
      USE SIGNAL ;
      ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
      ANTENNAPARTIALMETALAREA 0.5789 LAYER Metal2 ;
-     ANTENNAPARTIALMETALAREA 4.8780 LAYER Metal3 ;
+     ANTENNAPARTIALMETALAREA 7.1820 LAYER Metal3 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
      ANTENNAMODEL OXIDE1 ;
@@ -73,8 +73,8 @@ A cell pin on the net without antenna data, with a model other than ``OXIDE1`` o
      DIRECTION OUTPUT ;
      USE SIGNAL ;
      ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
-     ANTENNAPARTIALMETALAREA 1.4269 LAYER Metal2 ;
-     ANTENNAPARTIALMETALAREA 2.2860 LAYER Metal3 ;
+     ANTENNAPARTIALMETALAREA 1.2509 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 2.3820 LAYER Metal3 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
      ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
@@ -99,10 +99,10 @@ Checks of the views
 * SDC: a fresh session reads the final netlist, each corner's SPEF and Liberty, and either the view SDC or the mode's own SDC. The worst setup and hold slacks, overall and on the paths from the inputs and to the outputs, must agree within 1 ps. The view must contain no ``source`` and no call of the helper.
 * Liberty: at each corner the block is timed once flat and once as its Liberty cell in a wrapper, with ``in_data[0]`` and ``eg_data[0]`` timed from the clock edge at the pin and propagated clocks. The input's setup slack and the output's arrival must agree within 10 ps.
 
-Figures of the baseline layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``make views`` and ``make views-check`` on the baseline layout, the design before the last RTL change. The same targets are rerun on the release layout, and this section is then replaced. The records are in ``build/layout/views_check``.
+These figures come from ``make views`` and ``make views-check`` on the layout of run r08, built from a clean checkout of commit 3ba435c. The records are in ``build/layout/views_check``.
 
 .. list-table:: Antenna count against the LEF view
    :header-rows: 1
@@ -116,9 +116,9 @@ These figures come from ``make views`` and ``make views-check`` on the baseline 
      - gate 0.1807
      - gate 0.1807
    * - ``ack_data[11]``
-     - ``sg13g2_buf_2/A``
-     - gate 0.2132
-     - gate 0.2132
+     - ``sg13g2_buf_1/A``
+     - gate 0.1807
+     - gate 0.1807
    * - ``core_clk``
      - ``sg13g2_buf_16/A``
      - gate 1.4508
@@ -128,7 +128,7 @@ These figures come from ``make views`` and ``make views-check`` on the baseline 
      - diffusion 0.7086
      - diffusion 0.7086
 
-The LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 on the north, and 33 TopMetal1 stripes each for ``VDD`` and ``VSS``.
+The LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 on the north, 33 TopMetal1 stripes each for ``VDD`` and ``VSS``, and obstructions on Metal1 to TopMetal1 only.
 
 .. list-table:: Worst slack (ns), view SDC and mode SDC in fresh sessions, and the final timing report
    :header-rows: 1
@@ -141,30 +141,30 @@ The LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 o
      - hold, final timing report
    * - func
      - slow
-     - 0.6544
-     - 0.2005
-     - 0.65
-     - 0.20
+     - 0.4474
+     - 0.2544
+     - 0.45
+     - 0.25
    * - func
      - fast
-     - 3.4637
-     - 0.0687
-     - 3.48
-     - 0.08
+     - 3.4971
+     - 0.0972
+     - 3.50
+     - 0.10
    * - shift
      - slow
-     - 3.7657
-     - 0.2006
+     - 2.9746
+     - 0.2542
      - not reported
      - not reported
    * - shift
      - fast
-     - 7.5380
-     - 0.0687
+     - 7.2630
+     - 0.0972
      - not reported
      - not reported
 
-The view and mode SDCs agree to the last digit in both modes. The final timing report differs by up to 17 ps at the fast corner because it reads the SDC written after routing, whose reference pin was chosen before the final parasitics, and because it reads the database with its antenna diodes. The report times the functional mode only.
+The view and mode SDCs agree to the last digit in both modes. The final timing report times the functional mode only. The sign-off's own timing of the same layout is given under Timing.
 
 .. list-table:: Liberty views against the flat timing (ns)
    :header-rows: 1
@@ -174,17 +174,17 @@ The view and mode SDCs agree to the last digit in both modes. The final timing r
      - ``eg_data[0]`` arrival, flat
      - ``eg_data[0]`` arrival, view
    * - slow
-     - 11.1841
-     - 4.8575
-     - 4.8579
+     - 12.0415
+     - 5.0839
+     - 5.0842
    * - typ
-     - 10.7037
-     - 3.0208
-     - 3.0211
+     - 11.2095
+     - 3.1653
+     - 3.1656
    * - fast
-     - 10.4445
-     - 1.9913
-     - 1.9914
+     - 10.7504
+     - 2.0944
+     - 2.0946
 
 Placement and pins
 ------------------
@@ -210,12 +210,17 @@ The block is a rectangle of 2,512.80 by 1,685.88 um with the long side east-west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
      - resets asynchronous, scan ports for shift only
 
-Budgets count from the mean clock arrival at the block's port registers, which is about 3.0 ns after ``core_clk`` at the pin at the slow corner (the block's insertion delay). The chip's clock tree must account for that insertion delay when it balances the block against its neighbours.
+Budgets count from the mean clock arrival at the block's port registers, which is the block's insertion delay. In run r08 that is 3.74 ns after ``core_clk`` at the pin at the slow corner, 2.36 ns at typical and 1.59 ns at fast, with a port skew of 0.20 ns at slow (sign-off clocks check, 155 port registers). ``ring_clk`` arrives 0.46 ns after its pin at slow. The budgets assume that the chip brings ``core_clk`` to the pin early by that insertion delay, as for any hardened block, so that the chip's registers and the block's port registers see the same edge. The port timing in the Liberty views assumes propagated clocks.
+
+Timing
+------
+
+The sign-off run r08 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is +0.488 ns at slow, and its worst hold slack is +0.091 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. TopMetal2 is the chip's: the block draws nothing on it.
+The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. Fed at those points, the sign-off run r08 reads a worst static drop of 0.05% on each rail over the workload's activity. TopMetal2 is the chip's: the block draws nothing on it.
 
 Clocks and resets
 -----------------
@@ -225,4 +230,12 @@ Clocks and resets
 Scan
 ----
 
-Eight chains run through every flop: chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``. ``scan_en`` and ``test_mode`` are both 1 in shift. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
+Eight chains run through every flop: chains 0 to 6 on ``core_clk`` (752 flops each, and 753 on chain 6), chain 7 on ``ring_clk`` (163 flops), 5,428 flops in all in run r08. ``scan_en`` and ``test_mode`` are both 1 in shift, and both clocks run at 25 MHz. Resets must be held inactive during shift, because ``test_mode`` drives every clear from the reset pins. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
+
+Open items
+----------
+
+* The static IR-drop figure assumes feed points where the block's TopMetal1 pins cross the chip's TopMetal2 straps every 150 um. Until the chip fixes its straps this is an assumption.
+* Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
+* The kit's density rules were not run. The extra DRC rules were run once on the layout of run r08, apart from the release run.
+* The SRAM macros are the kit's and are checked as black boxes.

@@ -793,7 +793,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Not-ready after a core reset.** The plan answers not-ready until the synchronized core reset clears. The core's ready flag must also cross back, and the first top-level run stopped at the first register access after reset. Requests are now answered not-ready for about 11 ring cycles after the release, and *Cumbres-CMP interface* allows 16.
 * **Ring pass-through.** The plan does not count the slave's delay on the ring. The slave must see the hop count behind a command byte before it forwards the command, so a byte leaves three ring cycles after it arrives, and each engine adds three cycles to the ring's round trip.
 * **Admission and chain ends.** The plan bounds the input by buffer space. A run of one-byte chains closes a batch for every input word, so up to seven batches can be inside the compressor when room falls, and each needs three buffer writes for its one payload word. Room therefore also needs nine free window slots and a nearly empty payload queue, and the framer takes chain ends three cycles apart, which *Cumbres-CMP interface* states at the port.
-* **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. The built tree has a target of 3.34 ns, with register latencies of 2.97 to 3.50 ns in the final timing report. The replay trunks are long and the trees below them about 16 levels deep. Port budgets count from the mean arrival, so the ports keep their budgets, but the chip sees about 3.3 ns of insertion delay, and the path from ``in_valid`` to the compressor root gate has about 2.4 ns left where we had estimated 4 ns. It meets timing.
+* **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. In run r08 the port registers see a mean clock arrival of 3.74 ns at slow (sign-off clocks check), and the registers 3.43 to 3.91 ns in the final timing report. The replay trunks are long and the trees below them about 16 levels deep. Port budgets count from the mean arrival, so the ports keep their budgets, but the chip sees about 3.7 ns of insertion delay, and the path from ``in_valid`` to the compressor root gate keeps 1.08 ns of slack at slow (r08) where we had estimated 4 ns. It meets timing.
 * **Compressor logic.** The plan places the framer at the compressor channel's west mouth and the decision loop at its east mouth. The placer puts the compressor logic south of the compressor macros and leaves the channel nearly empty (see the figure under Floorplan). Timing closes this way, so we have not forced the logic into the channel. The compressor trunk ends at the middle of the compressor registers instead of at the channel's mouth.
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
 
@@ -843,7 +843,7 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
-* **Sign-off.** The whole sign-off run passes (runs r05 and r06) and so do the project's own checks (r06). The kit's extra DRC rules and the density rules were not run.
-* **Idle power ratio (estimate).** 5.4% idle against full load and 96.1% of flops gated, on the final netlist with its parasitics, at the typical corner only.
-* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.05% (r05).
+* **Sign-off.** The whole sign-off run passes on the changed scheduler, and so do the project's own checks (run r08). The kit's extra DRC rules were run once on that layout (run r08), and the density rules were not run.
+* **Idle power ratio (estimate).** 5.5% idle against full load and 96.2% of flops gated (run r08), on the final netlist with its parasitics, at the typical corner only.
+* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.05% (r08).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.

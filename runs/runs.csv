@@ -7,3 +7,4 @@ r03_window_masks,ae686d7,detailed placement,-0.49,-6.11,,,,,,,r03_window_masks.r
 r04_first_signoff,a84ff8d,sign-off,0.16,0.00,0.11,0,0,26419,,54,r04_first_signoff.rst
 r05_signoff_pass,f05c6f9,sign-off,0.78,0.00,0.065,0,0,26467,675481,54.5,r05_signoff_pass.rst
 r06_rebuild_own_checks,d23dbdf,sign-off and own checks,0.78,0.00,0.065,0,0,26467,675481,54.5,r06_rebuild_own_checks.rst
+r08_closing_signoff,3ba435c,sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r08_closing_signoff.rst
