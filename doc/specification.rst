@@ -228,7 +228,7 @@ A selective acknowledgment of *n* marks missing every unacknowledged batch *m* f
 
 Missing batches are resent oldest first, ahead of any first transmission, one whole batch at a time. The scheduler has two descriptor entries. It picks on registered state in any cycle in which an entry is free, at most one pick a cycle, and excludes from the search the batches in both entries, in the read issue's waiting register and in a commit. Each entry fetches its row through the descriptor macro in three cycles and then waits. The entries are handed to the read issue in the order of their picks, so first transmissions keep their sequence order. With the waiting register of the read issue the scheduler decides up to three descriptors ahead.
 
-An entry that is handed over in cycle *h* picks again in *h*\ +1 and is ready in *h*\ +5. With three-word batches the header reads come every third cycle and each entry serves every other hand-over, six cycles apart, so the smallest batches follow each other at one word a cycle with one cycle to spare. The first descriptor after an idle period takes the same path as before, so the latency from a selective acknowledgment to the header is unchanged. A replay picked behind first transmissions already in the entries and the waiting register waits for at most three batches.
+An entry that is handed over in cycle *h* picks again in *h*\ +1 and is ready in *h*\ +5. With three-word batches the header reads come every third cycle and each entry serves every other hand-over, six cycles apart, so the smallest batches follow each other at one word a cycle with one cycle to spare. The first descriptor after an idle period takes the same path as before, so the latency from a selective acknowledgment to the header is unchanged. A replay marked behind first transmissions already in the entries and the waiting register waits for at most those three batches, after the words already read into the egress register and the skid buffer.
 
 A batch is held from the cycle its descriptor is picked, in either entry, until its last read has been issued, or until its read is cancelled at the hand-over. A batch is freed when it is acknowledged, every older batch is freed and it is not held. The tail, and with it the release point given to the sequencer (the start of the tail batch, read back from its descriptor row), stop at the first batch that is not freed. A picked batch is thus in the tail's stop mask from the pick on, and a cumulative acknowledgment applied in the pick cycle can neither free it nor let a post reuse its row. This is the case that the pipeline model found (see Protocol model findings). The assertions ``a_pick_outstanding`` and ``a_replay_commit_outstanding`` state it.
 

@@ -87,6 +87,17 @@ From the sign-off's timing reports (``scripts/worst_paths.py``):
 
 The worst setup path is new. The older-entry pointer selects the slot to be handed over, which feeds the window's 128-way lookup of acknowledged bits and the registered ``next_acked``. The next ones are the known window paths: the tail's decode into the wake flop and into the missing bits, the acknowledgment's masks into the missing bits, and ``in_valid`` into the compressor gate within its port budget. The worst hold paths are register-to-register transfers with little or no logic between them (pipeline copies of the insert row, and scan neighbours), held by the hold buffers at the fast corner. In shift the worst setup is the reset pin's maximum delay into the egress register, and the worst hold is the same path as in the functional mode.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules were run once on this layout, through the second configuration ``signoff/cumbres_cmp_extra.toml`` (the block's configuration with ``extra_rules = true``), as ``signoff run signoff/cumbres_cmp_extra.toml --only drc -j 4``. It ran the main decks and six extra decks in 56 minutes and found no marker. The same run on the layout before the scheduler change (commit 2ca515c) had also found none.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3333 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
 Not run or not judged
 ---------------------
 

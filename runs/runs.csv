@@ -8,3 +8,4 @@ r04_first_signoff,a84ff8d,sign-off,0.16,0.00,0.11,0,0,26419,,54,r04_first_signof
 r05_signoff_pass,f05c6f9,sign-off,0.78,0.00,0.065,0,0,26467,675481,54.5,r05_signoff_pass.rst
 r06_rebuild_own_checks,d23dbdf,sign-off and own checks,0.78,0.00,0.065,0,0,26467,675481,54.5,r06_rebuild_own_checks.rst
 r08_closing_signoff,3ba435c,sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r08_closing_signoff.rst
+r09_release_1_0,17bd1dc,release sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r09_release_1_0.rst
