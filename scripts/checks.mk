@@ -13,6 +13,7 @@ TYPICAL_LIBERTY = \
 .PHONY: scan-flush-bench xcheck-inputs power-ratio-inputs power-ratio-windows figures-inputs
 .PHONY: own-checks-selftest scan-flush-selftest xcheck-selftest power-ratio-selftest
 .PHONY: withdrawn-shape-selftest figures-selftest clock-report-selftest
+.PHONY: clock-survey clock-survey-selftest clock-survey-summary
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -98,6 +99,35 @@ clock-report: | $(PLATFORM_DIR)/memories.txt
 	  --sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --macros $(SRAM_MACROS) --out $(CHECKS_DIR)/clock_report \
 	  $(if $(CLOCK_SPEF_SLOW),--spef-slow $(CLOCK_SPEF_SLOW)) $(if $(CLOCK_SPEF_FAST),--spef-fast $(CLOCK_SPEF_FAST))
 
+# CLOCK TREE SURVEY
+# A measurement, not a check: for every clock sink of the final database, the cells and wire
+# from the port, split at its gate of synthesis, and the arrival at the gate and the sink, at
+# each corner in a session of its own; the summary gives them by branch and kind.
+SURVEY_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+SURVEY_DIR ?= $(CHECKS_DIR)/clock_survey
+SURVEY_CORNERS = slow typ fast
+
+clock-survey: | $(PLATFORM_DIR)/memories.txt
+	mkdir -p $(SURVEY_DIR)
+	$(foreach corner,$(SURVEY_CORNERS), \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SURVEY_CORNER=$(corner) SURVEY_OUT=$(SURVEY_DIR) \
+	  SURVEY_LAYOUT=$(SURVEY_ODB) SURVEY_SDC=$(SDC_FUNC) SURVEY_MACROS="$(SRAM_MACROS)" \
+	  $(OPENROAD_EXE) -exit scripts/clock_tree_survey.tcl > $(SURVEY_DIR)/survey_$(corner).log 2>&1 &) wait
+	$(foreach corner,$(SURVEY_CORNERS),grep -q "^clock_tree_survey: $(corner) corner, extracted" $(SURVEY_DIR)/survey_$(corner).log \
+	  || { tail -5 $(SURVEY_DIR)/survey_$(corner).log; echo "clock-survey: the $(corner) corner did not finish on extracted wires" >&2; exit 1; };)
+	python3 scripts/clock_tree_survey.py $(SURVEY_DIR) $(SURVEY_CORNERS) > $(SURVEY_DIR)/summary.txt
+	@sed -n '1,/^$$/p' $(SURVEY_DIR)/summary.txt
+
+clock-survey-selftest:
+	mkdir -p $(CHECKS_DIR)/planted/clock_survey
+	# Tables with a row each but without the columns of levels, wire and arrival.
+	for table in sinks nets cells; do \
+	  printf 'branch\tkind\ncompressor\tregister\n' > $(CHECKS_DIR)/planted/clock_survey/$${table}_slow.tsv; done
+	$(call expect_failure,clock-survey-summary SURVEY_DIR=$(CHECKS_DIR)/planted/clock_survey,$(CHECKS_DIR)/planted/clock_survey/check.log,lacks)
+
+clock-survey-summary:
+	python3 scripts/clock_tree_survey.py $(SURVEY_DIR) slow
+
 # PLANTED FAULTS
 # Each check must fail on an input with a known fault. A selftest passes only when the
 # check fails and names that fault.
@@ -148,6 +178,7 @@ clock-report-selftest: | $(PLATFORM_DIR)/memories.txt
 	python3 scripts/clock_report.py --selftest
 	rm -rf $(CLOCK_PLANT_DIR)
 	mkdir -p $(CLOCK_PLANT_DIR)
+	cp scripts/clock_paths.tcl $(CLOCK_PLANT_DIR)/
 	grep -v '^ *read_spef $$out/extracted_' scripts/clock_arrivals.tcl > $(CLOCK_PLANT_DIR)/arrivals_unloaded.tcl
 	if PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_PLANT_DIR) CLOCK_MACROS="$(SRAM_MACROS)" \
 	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF= \

@@ -66,61 +66,8 @@ puts "clock_arrivals: $corner corner, $loaded of [expr { $loaded + $unloaded }] 
 
 report_clock_latency > $out/latency_$corner.rpt
 
-# CELL CLASSES
-set pass_through [dict create]
-foreach lib_cell [get_lib_cells */*] {
-  set name [get_name $lib_cell]
-  dict set pass_through $name [expr { [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] }]
-}
-
-proc is_clock_gate { master_name } {
-  return [string match sg13g2_*lgcp_* $master_name]
-}
-
-# Follows a clock net back to its port, through buffers, inverters and clock gates.
-# Returns the port, or "other" for any other driver, and the gates passed from the port down.
-proc clock_source { net } {
-  global source_of pass_through
-  set key [$net getName]
-  if { [info exists source_of($key)] } {
-    return $source_of($key)
-  }
-  set result [list other {}]
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] eq "INPUT" } {
-      set result [list [$bterm getName] {}]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set next_pin ""
-    if { [is_clock_gate $master] } {
-      set next_pin CLK
-    } elseif { [dict exists $pass_through $master] && [dict get $pass_through $master] } {
-      foreach input [$inst getITerms] {
-        if { [$input isInputSignal] } {
-          set next_pin [[$input getMTerm] getName]
-        }
-      }
-    }
-    if { $next_pin ne "" } {
-      set upstream [[$inst findITerm $next_pin] getNet]
-      if { $upstream ne "NULL" } {
-        lassign [clock_source $upstream] port gates
-        if { [is_clock_gate $master] } {
-          lappend gates [$inst getName]
-        }
-        set result [list $port $gates]
-      }
-    }
-  }
-  set source_of($key) $result
-  return $result
-}
+# CELL CLASSES AND CLOCK PATHS
+source [file join [file dirname [info script]] clock_paths.tcl]
 
 # CLOCK SINKS
 # Flip-flops by their clock pins, and every macro by its port clocks. The BIST clocks are tied.
