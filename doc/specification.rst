@@ -558,9 +558,66 @@ Clock tree
 * The ungated registers hang on a net of their own near the root. The gates on the ungated clock (epoch, register file, counters) hang on another, so that their trees can take a delay of their own.
 * Each macro takes its clock from a trunk of its own, ahead of the leaf level of the registers that drive its inputs. Macros that face each other across a channel share one trunk, which ends between their pins.
 
-The tree builder works below the trunks. After the tree every register group and every macro trunk is padded to one target with ``sg13g2_buf_2`` cells at the head of its tree, the macro trunks at a lead of 1.0 ns. The target is 3.34 ns at slow, set by the slowest register group before padding (the manager trunk at 3.26 ns). The padding added 781 cells. The trees below the trunks are about 16 levels deep.
+The tree builder works below the trunks. After the tree every register group and every macro trunk is padded to one target with ``sg13g2_buf_2`` cells at the head of its tree, the macro trunks at a lead of 1.0 ns. ``ring_clk`` has its own small tree from the north edge to the ring slave, at about 0.46 ns at slow.
 
-In the final timing report the register clock latency at slow lies between 2.97 and 3.50 ns, with branch means of 3.27 to 3.40 ns, and between 1.19 and 1.46 ns at fast. This keeps the paths between the branches (the sequencer into the write buffer) free of hold trouble, and keeps the port registers on the west and east edges together, since port budgets count from their mean arrival. ``ring_clk`` has its own small tree from the north edge to the ring slave, at about 0.47 ns at slow.
+Insertion delay of the release 1.0 tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.0 (run r08) the port registers see a mean clock arrival of 3.74 ns at slow, 2.36 ns at typical and 1.59 ns at fast (sign-off clocks check), 2.15 ns of spread between the corners, where the plan estimated 1.6 to 1.9 ns at slow. We measured the tree of that layout, rebuilt from the release commit, with ``make clock-survey`` (every clock sink, extracted wires, one corner a session) and with the tree stage's own reports (placement estimates, slow corner). The cause lies below the trunks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks (behind gates)
+     - levels, port to gate, min / mean / max
+     - trunk / builder / pad cells on the mean path
+     - builder's tree below the trunk end, slow
+     - group before padding, slow
+     - registers, slow / typ / fast (mean)
+   * - compressor
+     - 2,229 (1,842)
+     - 22 / 26.9 / 29
+     - 6 / 10.9 / 9.0
+     - 8 to 13 levels, 1.51 to 1.68 ns
+     - 2.71 ns
+     - 3.81 / 2.42 / 1.64 ns
+   * - replay channel
+     - 741 (733)
+     - 21 / 27.5 / 30
+     - 7 / 17.5 / 2.0
+     - 13 to 20 levels, 2.07 to 2.23 ns
+     - 3.43 ns
+     - 3.85 / 2.46 / 1.67 ns
+   * - manager and window
+     - 1,948 (1,479)
+     - 15 / 24.8 / 27
+     - 5 / 18.8 / 0
+     - 11 to 22 levels, 2.43 to 2.77 ns
+     - 3.71 ns
+     - 3.82 / 2.43 / 1.63 ns
+   * - acknowledgment
+     - 25
+     - 38
+     - 5 / 8 / 24
+     - 8 levels
+     - 1.48 ns
+     - 3.97 / 2.51 / 1.72 ns
+   * - ungated
+     - 45
+     - 38
+     - 2 / 6 / 30
+     - 6 levels, 0.48 ns
+     - 0.77 ns
+     - 3.94 / 2.48 / 1.70 ns
+
+* Each of the three large groups had one trunk, ending at one tap at the middle of its registers, and the tree builder had to span the whole group from there. Its cells stood up to 1,384 um apart (CTS-0945), at most 151 um from each other along a branch (the least that it takes), mostly in pairs and single-fanout chains, so that the trees were 8 to 22 levels deep and took 1.5 to 2.8 ns. The builder also made trees end up to 449 ps later than they could, so that paths into later trees keep hold (CTS-0957).
+* The root took 0.61 ns to the output of the buffer behind each root gate, and the trunks about 0.13 ns for each ``sg13g2_buf_16`` every 400 um, priced at the flow's average clock wire (2.49 ohm/um).
+* Below the trunk end every gate of synthesis (914 ``sg13g2_slgcp_1`` below the root gates, of three to five registers each) added its own delay and that of its cluster buffer (1,126 ``sg13g2_buf_8``), about 0.45 ns at slow. The placer had left some gates far from their registers (one 400 um away), which cost up to 0.5 ns more on the gate's drive-1 output.
+* The slowest group before padding, the manager at 3.71 ns, set the target, and every other group and macro trunk was padded up to it: 317 ``sg13g2_buf_2`` in total, 30 levels on the ungated registers and 24 on the acknowledgment register. (An earlier text here gave 781 padding cells and a 3.34 ns target; those came from an earlier layout.)
+* The clock network had 3,139 cells and 232 mm of wire: 44 trunk cells, 728 cells of the builder, 921 gates, 1,126 cluster buffers and 317 pads. Over the workload window it took 13.8 mW of the 51.3 mW (r08, typical, estimate).
+
+The delay thus came from building the groups' trees from one far tap and then padding every other group to the slowest one, not from the trunks.
 
 SRAM reads bind the clock, and SRAM inputs need more hold than a nearby flop gives. The macro clock pins are therefore clocked early by design, and their capture flops sit at their pins and are clocked no earlier than the macro. In the final timing report the macro clocks lead the registers that drive them by 0.94 to 1.16 ns at slow and 0.37 to 0.46 ns at fast. The worst hold slack into any SRAM input is +0.41 ns at slow and +0.14 ns at fast, on replay banks 0 and 2 (and at fast also on the descriptor macro).
 
