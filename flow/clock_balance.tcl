@@ -11,10 +11,13 @@ set pad_cell sg13g2_buf_2
 # ack_valid, which arrives with the port budget counted from the registers' mean latency.
 set groups [dict create \
   ungated clock_ungated \
-  compressor [trunk_end clock_trunk_compressor] \
-  channel [trunk_end clock_trunk_channel] \
-  manager [trunk_end clock_trunk_manager] \
   ack [trunk_end clock_trunk_ack]]
+
+# Each tile of the group trees is a group of its own. Its registers are counted through the
+# gates of synthesis, since most of a tile's sinks are gates.
+foreach net $::tile_nets {
+  dict set groups [$net getName] [$net getName]
+}
 
 # Gates on the ungated tree (epoch and ring counters) each have a tree of their own.
 set root_gates {u_gate_cmp.u_cell u_gate_rep.u_cell u_gate_ack.u_cell}
@@ -37,7 +40,7 @@ puts $report [format "%-26s %-34s %7s %9s %9s" group "tree net" pins "before ns"
 set means {}
 set probes {}
 dict for {name net} $groups {
-  lassign [clock_sinks $net [expr { $name eq "ack" }]] registers macros
+  lassign [clock_sinks $net [expr { $name eq "ack" || [string match clock_tile_* $name] }]] registers macros
   dict set means $name [lindex [arrival_spread $registers $corner] 1]
   dict set probes $name [lindex $registers 0]
   dict set offsets $name [expr { [clock_arrival [lindex $registers 0] $corner] - [dict get $means $name] }]
@@ -83,7 +86,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
 
 # LATENCIES AFTER
 dict for {name net} [dict merge $groups $macro_trunks] {
-  lassign [clock_sinks $net [expr { $name eq "ack" }]] registers macros
+  lassign [clock_sinks $net [expr { $name eq "ack" || [string match clock_tile_* $name] }]] registers macros
   set pins [expr { [dict exists $macro_trunks $name] ? $macros : $registers }]
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] find_macro.tcl]
 # Hooks are sourced inside a procedure, so what the procedures below share is global.
 set ::clock_block [ord::get_db_block]
 set ::clock_dbu [$::clock_block getDbUnitsPerMicron]
-set ::trunk_pitch 400.0
+# Trunk nets reach no register, so global routing puts them on Metal4 and Metal5 (see
+# fastroute.tcl), where one sg13g2_buf_16 carries 700 um.
+set ::trunk_pitch 700.0
 set ::trunk_cell sg13g2_buf_16
 set halo $::env(MACRO_HALO)
 
@@ -149,6 +151,65 @@ set mouth_x [expr { [lindex $bank2 0] - $halo }]
 set band_y [expr { ([lindex $bank2 3] + [lindex $hist1 1]) / 2.0 }]
 set compressor_channel_y [expr { ([lindex $hist1 3] + [lindex $hist0 1]) / 2.0 }]
 
+# GATES AT THEIR REGISTERS
+# The placer leaves some gates of synthesis far from their registers (one 400 um away), and a
+# gate's drive-1 output then cost up to 0.5 ns. Each gate below the root gates moves to the
+# middle of its loads before the trees are built; legalization follows the trees.
+#
+# Each gate's loads are cut into clusters of at most the fanout limit and gate_span_um along the
+# longer side of their box (GATES BELOW THE ROOT GATES). A gate whose registers lie apart, as on
+# both sides of a macro, has more than one cluster and gets a driver of its own. It is marked
+# here, so that the tile trees can take it one level earlier.
+set gate_fanout 8
+set gate_buffer_cell sg13g2_buf_8
+set gate_span_um 150.0
+
+proc load_clusters { loads size span } {
+  set points {}
+  foreach iterm $loads {
+    lappend points [list $iterm {*}[location $iterm]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $wide ? 1 : 2 }]
+  set clusters {}
+  set cluster {}
+  foreach point [lsort -real -index $axis $points] {
+    if { [llength $cluster] == $size
+         || ([llength $cluster] > 0 && [lindex $point $axis] - [lindex $cluster 0 $axis] > $span) } {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $point
+  }
+  lappend clusters $cluster
+  return $clusters
+}
+
+set moved 0
+set ::spread_gates [dict create]
+foreach inst [$::clock_block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated eq "NULL" || [string match u_gate_*.u_cell [$inst getName]] } {
+    continue
+  }
+  set net [$gated getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads [clock_loads $net]
+  if { [llength $loads] > 0 } {
+    place_centred $inst {*}[middle $loads]
+    incr moved
+    if { [llength $loads] <= $gate_fanout * $gate_fanout
+         && [llength [load_clusters $loads $gate_fanout $gate_span_um]] > 1 } {
+      dict set ::spread_gates [$inst getName] 1
+    }
+  }
+}
+puts "cts: $moved gates moved to the middle of their registers, [dict size $::spread_gates] with registers apart"
+
 # SINKS
 set gate_cmp u_gate_cmp.u_cell
 set gate_rep u_gate_rep.u_cell
@@ -196,12 +257,143 @@ set gates [clock_buffer clock_gates $::trunk_cell $root $root_x [expr { $root_y 
 move_loads $local_gates $gates
 set tree_nets [list $ungated $gates]
 
+# GROUP TREES
+# A trunk that ends at one tap leaves the tree builder to span its whole group, up to 1.4 mm
+# with cells at most 151 um apart: 11 to 22 levels and 1.5 to 2.8 ns at slow. The compressor,
+# channel and manager groups therefore get trees of their own. Their sinks (the clock pins of
+# the gates of synthesis and of the registers on no such gate) are halved at the median along
+# the longer side of their box until each part holds at most tile_sinks sinks within tile_span.
+# Each node of trunk cells drives up to four parts, the halves halved once more, and stands at
+# the median of its sinks. A part that is small enough is a tile: its tap drives one leaf
+# buffer for each cluster of up to eight sinks. Registers on no gate get two more cells behind
+# their leaf, of about the delay of a gate and the buffer behind it, so that the groups are
+# built alike rather than padded to each other.
+set ::tile_sinks 32
+set ::tile_span 150.0
+set ::leaf_size 8
+set ::leaf_cell sg13g2_buf_8
+set ::match_cell sg13g2_buf_1
+set ::local_cell sg13g2_buf_8
+set ::tile_nets {}
+
+proc sink_points { iterms } {
+  return [lmap iterm $iterms { list $iterm {*}[location $iterm] }]
+}
+
+proc box_span { points } {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  return [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+}
+
+proc point_middle { points } {
+  return [list [median [lmap point $points { lindex $point 1 }]] [median [lmap point $points { lindex $point 2 }]]]
+}
+
+# Halves points at the median along the longer side of their box.
+proc halve { points } {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set points [lsort -real -index $axis $points]
+  set cut [expr { [llength $points] / 2 }]
+  return [list [lrange $points 0 [expr { $cut - 1 }]] [lrange $points $cut end]]
+}
+
+proc small_enough { points size span } {
+  return [expr { [llength $points] <= $size && [box_span $points] <= $span }]
+}
+
+# Cuts points into parts of at most size points within span.
+proc cut_points { points size span } {
+  if { [llength $points] == 0 } {
+    return {}
+  }
+  if { [small_enough $points $size $span] } {
+    return [list $points]
+  }
+  set parts {}
+  foreach half [halve $points] {
+    lappend parts {*}[cut_points $half $size $span]
+  }
+  return $parts
+}
+
+proc build_tile { name net from points } {
+  lassign $from x0 y0
+  lassign [point_middle $points] x1 y1
+  set tap [repeat_along $name $net [list $from [list $x1 $y0] [list $x1 $y1]]]
+  set gated {}
+  set spread {}
+  set plain {}
+  foreach point $points {
+    set inst [[lindex $point 0] getInst]
+    if { [dict exists $::spread_gates [$inst getName]] } {
+      lappend spread $point
+    } elseif { [$inst findITerm GCLK] ne "NULL" } {
+      lappend gated $point
+    } else {
+      lappend plain $point
+    }
+  }
+  # Gates with registers apart go on the tap, one level ahead of the other gates, which makes up
+  # for their driver, if the tap can drive them beside its leaves.
+  set leaves [expr { [llength [cut_points $gated $::leaf_size $::tile_span]]
+                     + [llength [cut_points $plain $::leaf_size $::tile_span]] }]
+  if { $leaves + [llength $spread] <= $::leaf_size } {
+    move_loads [lmap point $spread { lindex $point 0 }] $tap
+  } else {
+    set gated [concat $gated $spread]
+  }
+  set index 0
+  foreach cluster [cut_points $gated $::leaf_size $::tile_span] {
+    set leaf [clock_buffer ${name}_leaf$index $::leaf_cell $tap {*}[point_middle $cluster]]
+    move_loads [lmap point $cluster { lindex $point 0 }] $leaf
+    incr index
+  }
+  foreach cluster [cut_points $plain $::leaf_size $::tile_span] {
+    lassign [point_middle $cluster] x y
+    set leaf [clock_buffer ${name}_leaf$index $::leaf_cell $tap $x $y]
+    set match [clock_buffer ${name}_match$index $::match_cell $leaf $x $y]
+    set local [clock_buffer ${name}_local$index $::local_cell $match $x $y]
+    move_loads [lmap point $cluster { lindex $point 0 }] $local
+    incr index
+  }
+  lappend ::tile_nets $tap
+}
+
+# Carries net from a point to every tile of the given sinks.
+proc distribute { name net from points } {
+  if { [small_enough $points $::tile_sinks $::tile_span] } {
+    build_tile $name $net $from $points
+    return
+  }
+  lassign $from x0 y0
+  set parts {}
+  foreach half [halve $points] {
+    if { [small_enough $half $::tile_sinks $::tile_span] } {
+      lappend parts $half
+    } else {
+      lappend parts {*}[halve $half]
+    }
+  }
+  set node [point_middle $points]
+  set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
+  set index 0
+  foreach part $parts {
+    distribute ${name}_[string index abcd $index] $node_net $node $part
+    incr index
+  }
+}
+
 # COMPRESSOR TRUNK
+# Straight down the middle to the height of the compressor registers, then tapped.
 lassign [middle $compressor_registers] tap_x tap_y
 set tap [repeat_along clock_trunk_compressor $compressor_root \
-  [list $compressor_start [list $root_x $tap_y] [list $tap_x $tap_y]]]
-move_loads $compressor_registers $tap
-lappend tree_nets $tap
+  [list $compressor_start [list $root_x $tap_y]]]
+distribute clock_tile_compressor $tap [list $root_x $tap_y] [sink_points $compressor_registers]
 
 # REPLAY TRUNKS
 # The datapath registers in the channel take the trunk that enters at the west mouth. The
@@ -218,16 +410,15 @@ foreach iterm $replay_registers {
 }
 
 set channel_path [list $replay_start [list $root_x $band_y] [list $mouth_x $band_y] [list $mouth_x $channel_y]]
-set tap [repeat_along clock_trunk_channel $replay_root \
-  [concat $channel_path [list [list [expr { $mouth_x + 2 * $halo }] $channel_y]]]]
-move_loads $channel_registers $tap
-lappend tree_nets $tap
+set channel_entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
+set tap [repeat_along clock_trunk_channel $replay_root [concat $channel_path [list $channel_entry]]]
+distribute clock_tile_channel $tap $channel_entry [sink_points $channel_registers]
 
 lassign [middle $manager_registers] tap_x tap_y
 set tap [repeat_along clock_trunk_manager $replay_root \
-  [list $replay_start [list $root_x $tap_y] [list $tap_x $tap_y]]]
-move_loads $manager_registers $tap
-lappend tree_nets $tap
+  [list $replay_start [list $root_x $tap_y]]]
+distribute clock_tile_manager $tap [list $root_x $tap_y] [sink_points $manager_registers]
+puts "cts: [llength $::tile_nets] tiles"
 
 # MACRO CLOCKS
 # Each macro takes its clock from a trunk of its own, ahead of the leaf level of the registers
@@ -274,13 +465,11 @@ lappend tree_nets [[$::clock_block findBTerm ring_clk] getNet]
 
 # GATES BELOW THE ROOT GATES
 # A gate of synthesis has a drive-1 output, so its registers would see slow edges over a long
-# net. Each gate's loads are cut into clusters of at most the fanout limit and 80 um along the
-# longer side of their box, and each cluster gets one buffer in its middle. The registers
-# then stay one buffer behind the rest of their group, which keeps the port registers within
-# the skew window. A gate with more clusters than the fanout limit gets a tree instead.
-set gate_fanout 8
-set gate_buffer_cell sg13g2_buf_8
-set gate_span_um 80.0
+# net. Each cluster of a gate's loads gets one buffer in its middle. A gate with more than one
+# cluster drives one more buffer beside it, which carries the wire to the clusters: across such
+# a gap a drive-1 output cost up to 0.6 ns, and one cluster buffer spanning it gave 146 ps of
+# clock slew at typical (the limit is 150). A gate with more clusters than the fanout limit
+# gets a tree instead.
 set buffered_gates {}
 foreach inst [$::clock_block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -299,33 +488,20 @@ foreach inst [$::clock_block getInsts] {
   }
 }
 
-proc load_clusters { loads size span } {
-  set points {}
-  foreach iterm $loads {
-    lappend points [list $iterm {*}[location $iterm]]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set axis [expr { $wide ? 1 : 2 }]
-  set clusters {}
-  set cluster {}
-  foreach point [lsort -real -index $axis $points] {
-    if { [llength $cluster] == $size
-         || ([llength $cluster] > 0 && [lindex $point $axis] - [lindex $cluster 0 $axis] > $span) } {
-      lappend clusters $cluster
-      set cluster {}
-    }
-    lappend cluster $point
-  }
-  lappend clusters $cluster
-  return $clusters
-}
-
 set gate_buffers 0
+set gate_drivers 0
 foreach gate $buffered_gates {
   lassign $gate name loads
-  foreach cluster [load_clusters $loads $gate_fanout $gate_span_um] {
+  set clusters [load_clusters $loads $gate_fanout $gate_span_um]
+  if { [llength $clusters] > 1 } {
+    set gate_inst [[[$::clock_block findNet $name] getFirstOutput] getInst]
+    insert_buffer -net $name -buffer_cell $gate_buffer_cell -buffer_name gate_driver -net_name gate_driven
+    set driver [[[[lindex $clusters 0 0 0] getNet] getFirstOutput] getInst]
+    set box [$gate_inst getBBox]
+    place_centred $driver [expr { [$box xCenter] / double($::clock_dbu) }] [expr { [$box yCenter] / double($::clock_dbu) }]
+    incr gate_drivers
+  }
+  foreach cluster $clusters {
     set pins [lmap point $cluster { set iterm [lindex $point 0]; string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     insert_buffer -load_pins $pins -buffer_cell $gate_buffer_cell -buffer_name gate_buffer -net_name gated_clock
     set buffer [[[[lindex $cluster 0 0] getNet] getFirstOutput] getInst]
@@ -333,14 +509,20 @@ foreach gate $buffered_gates {
     incr gate_buffers
   }
 }
-puts "cts: [llength $buffered_gates] gates with $gate_buffers cluster buffers"
+puts "cts: [llength $buffered_gates] gates with $gate_buffers cluster buffers, $gate_drivers of them with a driver for clusters apart"
 
 global_connect
 detailed_placement
 
 # The builder reads its arguments from CTS_ARGS after this hook, so the nets that it builds on
-# are named there. Trunks and macro clocks are on no such net and stay as they are.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# are named there. Trunks, group trees and macro clocks are on no such net and stay as they are.
+# The builder now serves only the small trees near the root, the acknowledgment gate and the
+# ring clock, which the balance below pads to the target anyway, so it need not make a tree
+# wait for a later one (-no_tree_balance). The layers are those of fastroute.tcl, so that its
+# estimates price the upper levels as routed.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_tree_balance \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [lmap net $tree_nets { $net getName }]]
 puts "cts: trees on [llength $tree_nets] nets behind the trunks"
