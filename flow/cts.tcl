@@ -219,12 +219,15 @@ lassign [split_macros [clock_loads [gate_output $gate_rep]]] replay_registers re
 set root_net [$port getNet]
 set local_gates {}
 set ungated_registers {}
+set spare_flops {}
 foreach iterm [clock_loads $root_net] {
   set inst [$iterm getInst]
   if { [$inst getName] in [list $gate_cmp $gate_rep $gate_ack] } {
     continue
   } elseif { [$inst findITerm GCLK] ne "NULL" } {
     lappend local_gates $iterm
+  } elseif { [string match spare_* [$inst getName]] } {
+    lappend spare_flops $iterm
   } else {
     lappend ungated_registers $iterm
   }
@@ -387,6 +390,28 @@ proc distribute { name net from points } {
     incr index
   }
 }
+
+# SPARE FLOPS
+# The spare flops come on core_clk. Each joins the group of its region: the channel's if it
+# lies in the channel, else that of the compressor or the manager, whichever has its middle
+# nearer, so that a later change finds its clock at hand.
+set compressor_middle [middle $compressor_registers]
+set replay_middle [middle $replay_registers]
+foreach iterm $spare_flops {
+  lassign [location $iterm] x y
+  if { $x > $mouth_x - $halo && $y > [lindex $bank0 3] && $y < [lindex $bank2 1] } {
+    lappend replay_registers $iterm
+    continue
+  }
+  set to_compressor [expr { abs($x - [lindex $compressor_middle 0]) + abs($y - [lindex $compressor_middle 1]) }]
+  set to_replay [expr { abs($x - [lindex $replay_middle 0]) + abs($y - [lindex $replay_middle 1]) }]
+  if { $to_compressor < $to_replay } {
+    lappend compressor_registers $iterm
+  } else {
+    lappend replay_registers $iterm
+  }
+}
+puts "cts: [llength $spare_flops] spare flops join the trees of their regions"
 
 # COMPRESSOR TRUNK
 # Straight down the middle to the height of the compressor registers, then tapped.

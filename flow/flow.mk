@@ -63,7 +63,7 @@ FLOORPLAN_INPUTS = \
   $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_macro_place.tcl \
   $(LAYOUT_FLOW)/hooks/tapcell.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
-  $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
+  $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
 CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
   $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl \
   $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
