@@ -77,7 +77,31 @@ proc pad_tree { net probe aim corner cell name step } {
   return $count
 }
 
+# SHARED PADDING
+# Delay that every tile below a node of the group trees needs goes in once, at the node, and
+# each tile then takes only what is left. A node comes before the nodes below it. A node drives
+# trunk cells over long wires, on which one sg13g2_buf_2 added up to 0.5 ns and overshot, so
+# node padding takes the trunk cell.
 set padded 0
+foreach node [lreverse $::tile_nodes] {
+  lassign $node node_net tiles
+  set least Inf
+  set least_tile ""
+  foreach tile $tiles {
+    set tile [$tile getName]
+    set need [expr { $target + [dict get $offsets $tile] - [clock_arrival [dict get $probes $tile] $corner] }]
+    if { $need < $least } {
+      set least $need
+      set least_tile $tile
+    }
+  }
+  if { $least_tile ne "" && $least > $pad_step / 2.0 } {
+    incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { $target + [dict get $offsets $least_tile] }] \
+      $corner $::trunk_cell [string map {. _} clock_$node_net] $pad_step]
+  }
+}
+set shared $padded
+
 dict for {name net} [dict merge $groups $macro_trunks] {
   set aim [expr { [dict exists $macro_trunks $name] ? $target - $macro_lead : $target }]
   set aim [expr { $aim + [dict get $offsets $name] }]
@@ -91,9 +115,9 @@ dict for {name net} [dict merge $groups $macro_trunks] {
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]
 }
-puts $report "target $target ns at $corner, macro lead $macro_lead ns, $padded buffers of $pad_cell added"
+puts $report "target $target ns at $corner, macro lead $macro_lead ns, $padded buffers added: $shared $::trunk_cell at nodes of the group trees, the rest $pad_cell"
 close $report
 
 set_dont_touch [get_cells [concat clock_* $root_gates]]
 detailed_placement
-puts "clock_balance: $padded buffers added"
+puts "clock_balance: $padded buffers added, $shared of them at nodes of the group trees"

@@ -278,6 +278,7 @@ set ::leaf_cell sg13g2_buf_8
 set ::match_cell sg13g2_buf_1
 set ::local_cell sg13g2_buf_8
 set ::tile_nets {}
+set ::tile_nodes {}
 
 proc sink_points { iterms } {
   return [lmap iterm $iterms { list $iterm {*}[location $iterm] }]
@@ -384,11 +385,14 @@ proc distribute { name net from points } {
   }
   set node [point_middle $points]
   set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
+  set first [llength $::tile_nets]
   set index 0
   foreach part $parts {
     distribute ${name}_[string index abcd $index] $node_net $node $part
     incr index
   }
+  # Each node with the tiles below it, for the shared padding after the tree.
+  lappend ::tile_nodes [list [$node_net getName] [lrange $::tile_nets $first end]]
 }
 
 # SPARE FLOPS
@@ -464,15 +468,11 @@ foreach {name macros pins driver path} [list \
 }
 
 # ACK GATE
-# The ack input registers have a gate of their own at the east edge, under the ack ports.
-set ack_ys {}
-foreach bterm [$::clock_block getBTerms] {
-  if { [string match ack_* [$bterm getName]] } {
-    lappend ack_ys [expr { [[$bterm getBBox] yCenter] / double($::clock_dbu) }]
-  }
-}
-set ack_y [median $ack_ys]
-set ack_x [expr { $core_right - 2 * $halo }]
+# The ack input registers have a gate of their own, which stands at the middle of its
+# registers. The placer puts them by their fanout: in the first layout with the group trees
+# they stood 1,000 um west of the ack pins, where the gate then stood, and its tree was 11
+# levels deep.
+lassign [middle [clock_loads [gate_output $gate_ack]]] ack_x ack_y
 set ack_clock [repeat_along clock_trunk_ack $root [list [list $root_x $root_y] [list $root_x $ack_y] [list $ack_x $ack_y]]]
 set inst [$::clock_block findInst $gate_ack]
 place_centred $inst $ack_x [expr { $ack_y - $row }]
