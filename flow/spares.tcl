@@ -1,8 +1,9 @@
 # SPARE CELLS
-# Small groups of ordinary cells for later metal-only changes, one group on each point of a
-# grid of spare_pitch over the core where the logic sits: at least spare_least standard cells
-# within the square of the pitch around the point, and no macro or halo at the point. Each
-# group has its own tie cells. Every input is tied low, except the flop's reset, which is tied
+# Small groups of ordinary cells for later metal-only changes, one group in each square of a
+# grid of spare_pitch over the core where the logic sits: a square with at least spare_least
+# standard cells gets a group at the median of those cells, unless a macro or its halo covers
+# that point. Squares at the core's north and east edges are cut short. Each group has its own
+# tie cells. Every input is tied low, except the flop's reset, which is tied
 # inactive, and its scan enable, which joins scan_en so that scan stitching takes the flop into
 # a chain. The flop's clock is core_clk; the clock tree script hangs it on the tree of its
 # region. Outputs stay open, except the flop's, which the scan chain reads. Cells are named spare_<group>_<kind>.
@@ -69,15 +70,20 @@ set core_x0 [expr { [$core xMin] / double($spare_dbu) }]
 set core_y0 [expr { [$core yMin] / double($spare_dbu) }]
 set core_x1 [expr { [$core xMax] / double($spare_dbu) }]
 set core_y1 [expr { [$core yMax] / double($spare_dbu) }]
-set columns [expr { int(floor(($core_x1 - $core_x0) / $spare_pitch)) }]
-set rows [expr { int(floor(($core_y1 - $core_y0) / $spare_pitch)) }]
+set columns [expr { int(ceil(($core_x1 - $core_x0) / $spare_pitch)) }]
+set rows [expr { int(ceil(($core_y1 - $core_y0) / $spare_pitch)) }]
 
-# Cells counted in each square of the grid.
-set counts [dict create]
+# Cells in each square of the grid.
+set squares [dict create]
 foreach point $cell_points {
   lassign $point x y
   set key [list [expr { int(floor(($x - $core_x0) / $spare_pitch)) }] [expr { int(floor(($y - $core_y0) / $spare_pitch)) }]]
-  dict incr counts $key
+  dict lappend squares $key $point
+}
+
+proc spare_median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
 set scan_enable [[$::spare_block findBTerm scan_en] getNet]
@@ -87,12 +93,14 @@ set report [open $::env(REPORTS_DIR)/spares.rpt w]
 puts $report [format "%-6s %9s %9s %6s" group x_um y_um cells]
 for { set column 0 } { $column < $columns } { incr column } {
   for { set row 0 } { $row < $rows } { incr row } {
-    set x [expr { $core_x0 + ($column + 0.5) * $spare_pitch }]
-    set y [expr { $core_y0 + ($row + 0.5) * $spare_pitch }]
-    set count [expr { [dict exists $counts [list $column $row]] ? [dict get $counts [list $column $row]] : 0 }]
+    set key [list $column $row]
+    set points [expr { [dict exists $squares $key] ? [dict get $squares $key] : {} }]
+    set count [llength $points]
     if { $count < $spare_least } {
       continue
     }
+    set x [spare_median [lmap point $points { lindex $point 0 }]]
+    set y [spare_median [lmap point $points { lindex $point 1 }]]
     set blocked 0
     foreach box $macro_boxes {
       lassign $box bx0 by0 bx1 by1
@@ -142,4 +150,4 @@ for { set column 0 } { $column < $columns } { incr column } {
   }
 }
 close $report
-puts "spares: $group groups of [expr { [llength $spare_kinds] / 2 }] cells and two tie cells, on a grid of $spare_pitch um"
+puts "spares: $group groups of [expr { [llength $spare_kinds] / 2 }] cells and two tie cells, one in each square of $spare_pitch um with logic"
