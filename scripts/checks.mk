@@ -13,7 +13,7 @@ TYPICAL_LIBERTY = \
 .PHONY: scan-flush-bench xcheck-inputs power-ratio-inputs power-ratio-windows figures-inputs
 .PHONY: own-checks-selftest scan-flush-selftest xcheck-selftest power-ratio-selftest
 .PHONY: withdrawn-shape-selftest figures-selftest clock-report-selftest
-.PHONY: clock-survey clock-survey-selftest clock-survey-summary
+.PHONY: clock-survey clock-survey-selftest clock-survey-summary clock-power clock-power-selftest
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -127,6 +127,20 @@ clock-survey-selftest:
 
 clock-survey-summary:
 	python3 scripts/clock_tree_survey.py $(SURVEY_DIR) slow
+
+# CLOCK NETWORK POWER BY KIND
+# A measurement from the sign-off run's power table (workload window, typical corner).
+CLOCK_POWER_TABLE ?= $(BUILD_DIR)/signoff/cumbres_cmp/power/instances.tsv
+
+clock-power:
+	mkdir -p $(CHECKS_DIR)/clock_survey
+	python3 scripts/clock_power.py $(CLOCK_POWER_TABLE) > $(CHECKS_DIR)/clock_survey/power.txt
+	@cat $(CHECKS_DIR)/clock_survey/power.txt
+
+clock-power-selftest:
+	mkdir -p $(CHECKS_DIR)/planted/clock_power
+	printf 'instance\tcell\tinternal_w\tswitching_w\nu_x\tsg13g2_nand2_1\t1e-6\t1e-6\n' > $(CHECKS_DIR)/planted/clock_power/instances.tsv
+	$(call expect_failure,clock-power CLOCK_POWER_TABLE=$(CHECKS_DIR)/planted/clock_power/instances.tsv CHECKS_DIR=$(CHECKS_DIR)/planted/clock_power,$(CHECKS_DIR)/planted/clock_power/check.log,no clock cell)
 
 # PLANTED FAULTS
 # Each check must fail on an input with a known fault. A selftest passes only when the
