@@ -6,6 +6,7 @@ source $::env(PROJECT_FLOW_DIR)/clock_procs.tcl
 set corner slow
 set macro_lead 1.0
 set pad_cell sg13g2_buf_2
+set node_pad_cell sg13g2_buf_8
 
 # The ack group is padded ahead of its gate, so that the gate's clock comes late enough for
 # ack_valid, which arrives with the port budget counted from the registers' mean latency.
@@ -81,7 +82,7 @@ proc pad_tree { net probe aim corner cell name step } {
 # Delay that every tile below a node of the group trees needs goes in once, at the node, and
 # each tile then takes only what is left. A node comes before the nodes below it. A node drives
 # trunk cells over long wires, on which one sg13g2_buf_2 added up to 0.5 ns and overshot, so
-# node padding takes the trunk cell.
+# node padding takes sg13g2_buf_8.
 set padded 0
 foreach node [lreverse $::tile_nodes] {
   lassign $node node_net tiles
@@ -97,7 +98,7 @@ foreach node [lreverse $::tile_nodes] {
   }
   if { $least_tile ne "" && $least > $pad_step / 2.0 } {
     incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { $target + [dict get $offsets $least_tile] }] \
-      $corner $::trunk_cell [string map {. _} clock_$node_net] $pad_step]
+      $corner $node_pad_cell [string map {. _} clock_$node_net] $pad_step]
   }
 }
 set shared $padded
@@ -115,7 +116,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]
 }
-puts $report "target $target ns at $corner, macro lead $macro_lead ns, $padded buffers added: $shared $::trunk_cell at nodes of the group trees, the rest $pad_cell"
+puts $report "target $target ns at $corner, macro lead $macro_lead ns, $padded buffers added: $shared $node_pad_cell at nodes of the group trees, the rest $pad_cell"
 close $report
 
 set_dont_touch [get_cells [concat clock_* $root_gates]]

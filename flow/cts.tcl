@@ -31,7 +31,11 @@ proc clock_buffer { name master net x y } {
 
 # Repeats a net along a path of waypoints, one repeater every trunk pitch and the last one at
 # the end, and returns the net of the last repeater.
-proc repeat_along { name net points } {
+# The last repeater may be of another cell.
+proc repeat_along { name net points { cell "" } } {
+  if { $cell eq "" } {
+    set cell $::trunk_cell
+  }
   set length 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     set length [expr { $length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
@@ -51,7 +55,7 @@ proc repeat_along { name net points } {
       }
       set left [expr { $left - $step }]
     }
-    set net [clock_buffer ${name}_$index $::trunk_cell $net $x $y]
+    set net [clock_buffer ${name}_$index [expr { $index == $count ? $cell : $::trunk_cell }] $net $x $y]
   }
   return $net
 }
@@ -161,7 +165,8 @@ set compressor_channel_y [expr { ([lindex $hist1 3] + [lindex $hist0 1]) / 2.0 }
 # both sides of a macro, has more than one cluster and gets a driver of its own. It is marked
 # here, so that the tile trees can take it one level earlier.
 set gate_fanout 8
-set gate_buffer_cell sg13g2_buf_8
+set gate_buffer_cell sg13g2_buf_4
+set gate_driver_cell sg13g2_buf_8
 set gate_span_um 150.0
 
 proc load_clusters { loads size span } {
@@ -271,12 +276,18 @@ set tree_nets [list $ungated $gates]
 # buffer for each cluster of up to eight sinks. Registers on no gate get two more cells behind
 # their leaf, of about the delay of a gate and the buffer behind it, so that the groups are
 # built alike rather than padded to each other.
+#
+# Cells shrink toward the registers: nodes are trunk cells, taps sg13g2_buf_8, and leaves and
+# the buffers behind the gates sg13g2_buf_4, each of which drives at most eight pins within
+# 150 um. With sg13g2_buf_16 taps and sg13g2_buf_8 below them the clock network took 15.9 mW
+# over the workload window, with these 12.3 mW (typical corner, estimate).
 set ::tile_sinks 32
 set ::tile_span 150.0
 set ::leaf_size 8
-set ::leaf_cell sg13g2_buf_8
+set ::leaf_cell sg13g2_buf_4
+set ::tap_cell sg13g2_buf_8
 set ::match_cell sg13g2_buf_1
-set ::local_cell sg13g2_buf_8
+set ::local_cell sg13g2_buf_4
 set ::tile_nets {}
 set ::tile_nodes {}
 
@@ -328,7 +339,7 @@ proc cut_points { points size span } {
 proc build_tile { name net from points } {
   lassign $from x0 y0
   lassign [point_middle $points] x1 y1
-  set tap [repeat_along $name $net [list $from [list $x1 $y0] [list $x1 $y1]]]
+  set tap [repeat_along $name $net [list $from [list $x1 $y0] [list $x1 $y1]] $::tap_cell]
   set gated {}
   set spread {}
   set plain {}
@@ -520,7 +531,7 @@ foreach gate $buffered_gates {
   set clusters [load_clusters $loads $gate_fanout $gate_span_um]
   if { [llength $clusters] > 1 } {
     set gate_inst [[[$::clock_block findNet $name] getFirstOutput] getInst]
-    insert_buffer -net $name -buffer_cell $gate_buffer_cell -buffer_name gate_driver -net_name gate_driven
+    insert_buffer -net $name -buffer_cell $gate_driver_cell -buffer_name gate_driver -net_name gate_driven
     set driver [[[[lindex $clusters 0 0 0] getNet] getFirstOutput] getInst]
     set box [$gate_inst getBBox]
     place_centred $driver [expr { [$box xCenter] / double($::clock_dbu) }] [expr { [$box yCenter] / double($::clock_dbu) }]
