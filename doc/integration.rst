@@ -55,7 +55,7 @@ The views stage writes the data from the final database. For every signal pin it
 * ``ANTENNADIFFAREA`` is the diffusion area of the output's driver. Antenna diodes that the router placed on an input net are left out, because a single-layer model cannot say whether the diode is joined below the chip's layer. The chip therefore sees the bare gate, which errs on the safe side.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wiring on each layer, pin shape and via enclosures included.
 
-A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the layout of run r08 read as follows:
+A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the layout of run r10 read as follows:
 
 .. code-block:: text
 
@@ -64,7 +64,7 @@ A cell pin on the net without antenna data, with a model other than ``OXIDE1`` o
      USE SIGNAL ;
      ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
      ANTENNAPARTIALMETALAREA 0.5789 LAYER Metal2 ;
-     ANTENNAPARTIALMETALAREA 7.1820 LAYER Metal3 ;
+     ANTENNAPARTIALMETALAREA 5.5500 LAYER Metal3 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
      ANTENNAMODEL OXIDE1 ;
@@ -73,10 +73,10 @@ A cell pin on the net without antenna data, with a model other than ``OXIDE1`` o
      DIRECTION OUTPUT ;
      USE SIGNAL ;
      ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
-     ANTENNAPARTIALMETALAREA 1.2509 LAYER Metal2 ;
-     ANTENNAPARTIALMETALAREA 2.3820 LAYER Metal3 ;
+     ANTENNAPARTIALMETALAREA 2.2527 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 6.6940 LAYER Metal3 ;
      ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
-     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+     ANTENNAPARTIALCUTAREA 0.1083 LAYER Via2 ;
      ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
 
 Which SDC to use
@@ -102,7 +102,7 @@ Checks of the views
 Figures of the release layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``make views`` and ``make views-check`` on the layout of run r08, built from a clean checkout of commit 3ba435c. The records are in ``build/layout/views_check``.
+These figures come from ``make views`` and ``make views-check`` on the layout of run r10, built from a clean checkout of commit 2a4359a. The records are in ``build/layout/views_check``.
 
 .. list-table:: Antenna count against the LEF view
    :header-rows: 1
@@ -141,26 +141,26 @@ The LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 o
      - hold, final timing report
    * - func
      - slow
-     - 0.4474
-     - 0.2544
+     - 0.4498
+     - 0.3084
      - 0.45
-     - 0.25
+     - 0.31
    * - func
      - fast
-     - 3.4971
-     - 0.0972
-     - 3.50
-     - 0.10
+     - 3.5839
+     - 0.0882
+     - 3.59
+     - 0.09
    * - shift
      - slow
-     - 2.9746
-     - 0.2542
+     - 3.9437
+     - 0.3084
      - not reported
      - not reported
    * - shift
      - fast
-     - 7.2630
-     - 0.0972
+     - 7.6694
+     - 0.0882
      - not reported
      - not reported
 
@@ -174,17 +174,17 @@ The view and mode SDCs agree to the last digit in both modes. The final timing r
      - ``eg_data[0]`` arrival, flat
      - ``eg_data[0]`` arrival, view
    * - slow
-     - 12.0415
-     - 5.0839
-     - 5.0842
+     - 10.9565
+     - 3.3558
+     - 3.3559
    * - typ
-     - 11.2095
-     - 3.1653
-     - 3.1656
+     - 10.5503
+     - 2.1024
+     - 2.1025
    * - fast
-     - 10.7504
-     - 2.0944
-     - 2.0946
+     - 10.3019
+     - 1.3908
+     - 1.3909
 
 Placement and pins
 ------------------
@@ -210,17 +210,25 @@ The block is a rectangle of 2,512.80 by 1,685.88 um with the long side east-west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
      - resets asynchronous, scan ports for shift only
 
-Budgets count from the mean clock arrival at the block's port registers, which is the block's insertion delay. In run r08 that is 3.74 ns after ``core_clk`` at the pin at the slow corner, 2.36 ns at typical and 1.59 ns at fast, with a port skew of 0.20 ns at slow (sign-off clocks check, 155 port registers). ``ring_clk`` arrives 0.46 ns after its pin at slow. The budgets assume that the chip brings ``core_clk`` to the pin early by that insertion delay, as for any hardened block, so that the chip's registers and the block's port registers see the same edge. The port timing in the Liberty views assumes propagated clocks.
+Budgets count from the mean clock arrival at the block's port registers, which is the block's insertion delay. In run r10 (release 1.1) that is 2.44 ns after ``core_clk`` at the pin at the slow corner, 1.55 ns at typical and 1.05 ns at fast, with a port skew of 0.212 ns at slow (sign-off clocks check, 157 port registers). ``ring_clk`` arrives 0.65 ns after its pin at slow. The budgets assume that the chip brings ``core_clk`` to the pin early by that insertion delay, as for any hardened block, so that the chip's registers and the block's port registers see the same edge. The port timing in the Liberty views assumes propagated clocks.
+
+What the chip's tree must do for ``core_clk``:
+
+* Arrive at the pin 2.44 ns (slow), 1.55 ns (typical) and 1.05 ns (fast) ahead of the chip's registers that talk to the block's ports, or budget the difference. Release 1.0 needed 3.74, 2.36 and 1.59 ns.
+* Track a spread of 1.39 ns between the slow and the fast corner at every port of the block, against 2.15 ns at release 1.0. The insertion delay that the chip's branch and the block's tree do not share is 2.44 ns at slow, so with 5% on-chip variation each way the pessimism on a chip-level path into or out of the block is about 0.24 ns, against 0.37 ns at release 1.0.
+* Serve both copies of the block alike: their trees are the same GDS.
+
+The Liberty views hold this tree as clock-tree path arcs, one corner a view, each written in a session that loads that corner alone.
 
 Timing
 ------
 
-The sign-off run r08 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is +0.488 ns at slow, and its worst hold slack is +0.091 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
+The sign-off run r10 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is 0.521 ns at slow, and its worst hold slack is 0.059 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. Fed at those points, the sign-off run r08 reads a worst static drop of 0.05% on each rail over the workload's activity. TopMetal2 is the chip's: the block draws nothing on it.
+The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. Fed at those points, the sign-off run r10 reads a worst static drop of 0.06% on each rail over the workload's activity. TopMetal2 is the chip's: the block draws nothing on it.
 
 Clocks and resets
 -----------------
@@ -230,12 +238,38 @@ Clocks and resets
 Scan
 ----
 
-Eight chains run through every flop: chains 0 to 6 on ``core_clk`` (752 flops each, and 753 on chain 6), chain 7 on ``ring_clk`` (163 flops), 5,428 flops in all in run r08. ``scan_en`` and ``test_mode`` are both 1 in shift, and both clocks run at 25 MHz. Resets must be held inactive during shift, because ``test_mode`` drives every clear from the reset pins. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
+Eight chains run through every flop: chains 0 to 6 on ``core_clk`` (760 or 761 flops each), chain 7 on ``ring_clk`` (163 flops), 5,485 flops in all in run r10, the 57 spare flops among them. ``scan_en`` and ``test_mode`` are both 1 in shift, and both clocks run at 25 MHz. Resets must be held inactive during shift, because ``test_mode`` drives every clear from the reset pins. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
+
+Spare cells
+-----------
+
+The release 1.1 layout holds 57 groups of spare cells for changes in the metal layers alone, one in each 200 um square of the core that holds standard cells, at the median of those cells. Each group is ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2`` and one scan flop ``sg13g2_sdfrbpq_1`` with reset, named ``spare_<group>_<kind>``, with a ``sg13g2_tielo`` and a ``sg13g2_tiehi`` of its own. Inputs are tied (the flop's reset inactive, its scan enable on ``scan_en``), outputs are open, and each flop is in a scan chain and on the gated clock of its region. The layout report ``spares.rpt`` gives every group's place; by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (die coordinates, um)
+     - groups
+     - spans
+   * - compressor logic, south of the compressor macros
+     - 17
+     - x 102 to 1,178, y 720 to 1,267
+   * - compressor channel, between the compressor macro rows
+     - 5
+     - x 62 to 905, y 1,345 to 1,349
+   * - middle and north-east: sequencer, packer, replay manager and window, ring slave
+     - 19
+     - x 1,298 to 2,031, y 871 to 1,620
+   * - replay channel, between the bank rows, to the ``eg_`` pins
+     - 16
+     - x 962 to 2,482, y 371 to 475
+
+In all: 399 logic cells, 57 flops and 114 tie cells.
 
 Open items
 ----------
 
 * The static IR-drop figure assumes feed points where the block's TopMetal1 pins cross the chip's TopMetal2 straps every 150 um. Until the chip fixes its straps this is an assumption.
 * Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
-* The kit's density rules were not run. The extra DRC rules were run once on the layout of run r08, apart from the release run.
+* The kit's density rules were not run. The extra DRC rules run on the layout in a run of their own, apart from the sign-off run.
 * The SRAM macros are the kit's and are checked as black boxes.

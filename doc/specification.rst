@@ -23,7 +23,7 @@ The register-ring slave sits under the north edge, on ``ring_clk``, and reaches 
 Level, clocks and modes
 -----------------------
 
-We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of the final layout has 27,856 cells and 5,396 flops besides the nine macros, and the layout runs from floorplan to GDS in 2 min 16 s on eight threads. A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels.
+We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of release 1.1 has 27,565 cells (26,259 logic cells) and 5,428 flops besides the nine macros, the layout adds 57 spare flops (see Spare cells), and the layout runs from floorplan to GDS in 2 min 35 s on eight threads (run r10). A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ The descriptor macro is indexed by sequence number modulo ``WINDOW``. A row hold
 
 The window state is in flops, also indexed by sequence number modulo ``WINDOW``. Each slot holds an acknowledged bit, a missing bit and a replay distance *D*. *D* is the newest first-sent sequence number at the batch's last replay minus the batch's own number, modulo ``WINDOW``, and 0 while the batch has not been replayed. A slot is cleared at the batch's first transmission. Around the slots are the tail (oldest batch not freed), the end of the first-sent batches and the next batch to fetch and to post. This state is the part of the design that grows with ``WINDOW``. It costs about 75 cells a slot, of which about 40 are the replay distance and its comparator (r01).
 
-The acknowledgment input register stands at the east edge behind a separate clock gate, enabled by ``ack_valid``. It keeps bits 31 and 23:0 of the word. Its valid bit is on the ungated clock (see Changes from the architecture plan). An acknowledgment taken on the port at edge *a* is applied to the window at edge *a*\ +1, and the registered acknowledgment wakes the replay gate. One acknowledgment a cycle is sustained.
+The acknowledgment input register has a separate clock gate, enabled by ``ack_valid``. The placer puts the register by its fanout, west of the ``ack_`` pins near the manager in the release 1.1 layout, and the gate stands at its middle. It keeps bits 31 and 23:0 of the word. Its valid bit is on the ungated clock (see Changes from the architecture plan). An acknowledgment taken on the port at edge *a* is applied to the window at edge *a*\ +1, and the registered acknowledgment wakes the replay gate. One acknowledgment a cycle is sustained.
 
 The acknowledgment masks start from the tail of the cycle before, through a registered decode (r03). The slots between that tail and the current one are acknowledged already, and with nine slots kept free none of them can be posted again within the cycle, so the outcome is the same. The drop decision (another epoch, or outside the range from the tail to the newest batch sent) is taken one cycle later, against the tail that all earlier acknowledgments have moved. The check lags by one cycle, but the count in ``CNT_ACK_DROPPED`` is exact.
 
@@ -381,7 +381,7 @@ Standard-cell idle power must stay within 15% of full load, with at least 90% of
      - write buffer, read issue and pipeline, egress and skid, scheduler, window state, replay banks, descriptor macro
      - replay wake (registered), sequencer wake, core reset
    * - ``u_gate_ack``
-     - east edge beside the ``ack_`` pins
+     - at the middle of the acknowledgment input register
      - the data bits of the acknowledgment input register
      - ``ack_valid``, core reset
    * - ``u_ring.u_gate_access``
@@ -397,7 +397,7 @@ Standard-cell idle power must stay within 15% of full load, with at least 90% of
      - epoch register
      - advance, reset
 
-Synthesis infers further gates on enable groups below these, and the final layout holds 918 gate cells in all. All gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
+Synthesis infers further gates on enable groups below these, up to eight registers a gate (the fanout limit), and the final layout holds 560 gate cells in all (918 at release 1.0, with three to five registers a gate). All gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 
 Every register behind a port that can transfer is clocked in every cycle in which the port can transfer. The wake sources are:
 
@@ -551,14 +551,26 @@ Static IR drop must stay within 3% of the supply on each rail. This is the block
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the north edge. One buffer below the port drives the two root gates beside it, the ungated tree, the net of the local gates and the trunk to the acknowledgment gate at the east edge. Each root gate drives one ``sg13g2_buf_16`` and a trunk of the same cells, one every 400 um.
+``core_clk`` enters at the middle of the north edge. One buffer below the port drives the two root gates beside it, the ungated tree, the net of the local gates and the trunk to the acknowledgment gate. Each root gate drives one ``sg13g2_buf_16``. Trunks are ``sg13g2_buf_16`` cells, one every 700 um. Clock nets that reach no register or macro clock pin are routed on Metal4 and Metal5.
 
-* The compressor trunk runs to the middle of the compressor registers, south of the compressor macros.
-* The replay branch has two trunks. One runs down to the band between the top bank row and the compressor macros, west to the replay channel's west mouth and into the channel, about 1.6 mm. The other runs to the middle of the manager and window registers north of the banks.
-* The ungated registers hang on a net of their own near the root. The gates on the ungated clock (epoch, register file, counters) hang on another, so that their trees can take a delay of their own.
+* The compressor trunk runs straight down from the root to the height of the compressor registers.
+* The replay branch has two trunks. One runs down to the band between the top bank row and the compressor macros, west to the replay channel's west mouth and into the channel. The other runs down to the height of the manager and window registers north of the banks.
+* Each of these three groups has a tree of its own below its trunk (see Group trees). The tree builder is not used there.
+* The ungated registers hang on a net of their own near the root. The gates on the ungated clock (epoch, register file, counters) hang on another, so that their trees can take a delay of their own. The tree builder builds these small trees, the acknowledgment gate's and the ring clock's.
 * Each macro takes its clock from a trunk of its own, ahead of the leaf level of the registers that drive its inputs. Macros that face each other across a channel share one trunk, which ends between their pins.
 
-The tree builder works below the trunks. After the tree every register group and every macro trunk is padded to one target with ``sg13g2_buf_2`` cells at the head of its tree, the macro trunks at a lead of 1.0 ns. ``ring_clk`` has its own small tree from the north edge to the ring slave, at about 0.46 ns at slow.
+After the trees every group, every tile of the group trees and every macro trunk is padded to one target with ``sg13g2_buf_2`` cells at the head of its tree (``sg13g2_buf_8`` at the nodes of the group trees), the macro trunks at a lead of 1.0 ns. ``ring_clk`` has its own small tree from the north edge to the ring slave, at about 0.65 ns at slow.
+
+Group trees
+~~~~~~~~~~~
+
+The sinks of a group are the clock pins of its gates of synthesis and of its registers on no such gate. Before the trees are built, each gate moves to the middle of its registers, so that its drive-1 output has a short net. The sinks are then halved at the median along the longer side of their box until each part holds at most 32 sinks within 150 um. A node of trunk cells at the median of its sinks drives up to four parts (the halves halved once more), and a part that is small enough is a tile. The tile's tap, a ``sg13g2_buf_8`` at the median of the tile, drives one ``sg13g2_buf_4`` leaf for each cluster of up to eight sinks.
+
+Every path from a tap to a register thus has the same cells: leaf, gate, cluster buffer (``sg13g2_buf_4``). Registers on no gate get a ``sg13g2_buf_1`` and a ``sg13g2_buf_4`` behind their leaf in place of the gate and its cluster buffer. A gate whose registers lie more than 150 um apart, as on both sides of a macro, drives one ``sg13g2_buf_8`` beside it that carries the wire to its cluster buffers, and hangs on the tap rather than on a leaf where the tap can drive it, which makes up for that level. The groups are thus built alike, and the padding evens out only what the distances leave.
+
+Synthesis gives a gate up to eight registers, the fanout limit, and layout gives it one cluster buffer (see Clock gating and wake-up). Each of the 177 tiles is a group of the balance after the tree. Delay that every tile below a node needs goes in once at the node (``sg13g2_buf_8``), and each tile then takes the rest at its head (``sg13g2_buf_2``).
+
+The cells shrink toward the registers: trunks and nodes are ``sg13g2_buf_16``, taps ``sg13g2_buf_8``, and leaves and the buffers behind the gates ``sg13g2_buf_4``, each of which drives at most eight pins within 150 um. With ``sg13g2_buf_16`` taps and ``sg13g2_buf_8`` below them, the clock network took 15.9 mW over the workload window; with these it takes 12.3 mW (typical corner, estimate), and the port registers see the clock at the same time within 10 ps.
 
 Insertion delay of the release 1.0 tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,7 +631,91 @@ At release 1.0 (run r08) the port registers see a mean clock arrival of 3.74 ns 
 
 The delay thus came from building the groups' trees from one far tap and then padding every other group to the slowest one, not from the trunks.
 
-SRAM reads bind the clock, and SRAM inputs need more hold than a nearby flop gives. The macro clock pins are therefore clocked early by design, and their capture flops sit at their pins and are clocked no earlier than the macro. In the final timing report the macro clocks lead the registers that drive them by 0.94 to 1.16 ns at slow and 0.37 to 0.46 ns at fast. The worst hold slack into any SRAM input is +0.41 ns at slow and +0.14 ns at fast, on replay banks 0 and 2 (and at fast also on the descriptor macro).
+Rebuilding the tree for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step was judged at the tree stage, on the same placement, by the target of the balance (the latest group's mean arrival before padding, or a macro trunk's plus the lead) at slow on placement estimates. These are estimates; the routed figures follow below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - target, slow
+     - what limited it
+   * - release 1.0 tree
+     - 3.71 ns
+     - one tap per group, the builder's trees 8 to 22 levels deep
+   * - the builder's settings alone: buffers 300 um apart, drive 4 to 16 with a drive-16 root, trunk nets priced on Metal4 and Metal5
+     - 3.11 ns
+     - the builder still spans up to 1,384 um from one tap, 8 to 11 levels
+   * - tapped trunks: 26 tiles on a 250 um grid, a binary tree of trunk cells to their middles, the builder in each tile
+     - 3.34 ns
+     - the builder's tile trees took 1.0 to 1.4 ns in single-fanout chains and waited for later trees (449 ps, CTS-0957); each binary level cost a trunk cell
+   * - four-way nodes, the builder not waiting, trunks on Metal4 and Metal5 every 700 um, 130 um tiles
+     - 2.74 ns
+     - still the builder's chains in the tiles, and small tiles merged across 500 um
+   * - own tile trees (one leaf per eight sinks, registers on no gate matched to a gate), tiles split at medians
+     - 2.57 ns
+     - gates of synthesis far from their registers (one 400 um, 0.5 ns)
+   * - gates at the middle of their registers
+     - 2.36 ns
+     - the replay odd-bank macro trunk plus the 1.0 ns lead
+   * - synthesis gates of eight registers, spare cells, gates with registers apart on a driver, shared padding, acknowledgment gate at its registers
+     - 2.36 ns
+     - the same macro trunk (1.36 ns) plus the lead
+   * - cells shrunk toward the registers, for clock power (release 1.1)
+     - 2.36 ns
+     - the same
+
+In release 1.1 no group sets the target. Before padding the group tiles arrive at 1.70 to 2.26 ns, the acknowledgment register at 1.34 ns and the ungated registers at 1.10 ns, but the odd replay banks take their clock at 1.36 ns over 2.8 mm of trunk (down the middle, west to the channel's west mouth and east along the channel), and their address registers must come 1.0 ns later. Every group is padded to 2.36 ns. The shared padding puts 73 ``sg13g2_buf_8`` at nodes of the group trees and 183 ``sg13g2_buf_2`` at the heads of tiles and small trees, 256 cells, where the release 1.0 tree had 317.
+
+The routed layout of release 1.1 (run r10) has the following tree. Arrivals are sign-off's clocks check at the port registers; the rest comes from ``make clock-survey`` on the final database (extracted wires).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r08)
+     - release 1.1 (r10)
+   * - mean arrival at the port registers, slow / typical / fast
+     - 3.74 / 2.36 / 1.59 ns
+     - 2.44 / 1.55 / 1.05 ns
+   * - spread between slow and fast
+     - 2.15 ns
+     - 1.39 ns
+   * - port skew at slow
+     - 0.198 ns
+     - 0.212 ns
+   * - levels from the port to a gate of synthesis, mean, compressor / channel / manager
+     - 26.9 / 27.5 / 24.8
+     - 13.5 / 12.2 / 13.2
+   * - levels to the ungated and acknowledgment registers
+     - 38 / 38
+     - 21 / 21
+   * - clock cells
+     - 3,139
+     - 2,884
+   * - of which gates of synthesis / cluster buffers / padding
+     - 921 / 1,126 / 317
+     - 557 / 889 / 256
+   * - of which trunk and node cells / builder's cells / leaves and matching cells
+     - 44 / 728 / 0
+     - 294 / 107 / 778
+   * - clock wire
+     - 232 mm
+     - 209 mm
+   * - clock network power over the workload window (typical, estimate)
+     - 13.8 mW
+     - 12.26 mW
+   * - block power over the workload window (typical, estimate)
+     - 51.3 mW
+     - 49.63 mW
+   * - idle power against full load, flops behind gates (typical, estimate)
+     - 5.5%, 96.2%
+     - 4.9%, 96.2%
+
+
+SRAM reads bind the clock, and SRAM inputs need more hold than a nearby flop gives. The macro clock pins are therefore clocked early by design, and their capture flops sit at their pins and are clocked no earlier than the macro. In the final timing report of release 1.1 the macro clocks lead the registers that drive them by 1.00 to 1.11 ns at slow and 0.41 to 0.46 ns at fast. The worst hold slack into any SRAM input is +0.32 ns at slow and +0.11 ns at fast, on the descriptor macro, then replay banks 0 and 2.
 
 The hold needs from the kit's Liberty, at a clock slew of 0.19 ns and the smallest data slew, are:
 
@@ -649,7 +745,19 @@ Scan
 
 The block has full scan. Every flop becomes ``sg13g2_sdfrbpq_1`` after the floorplan, and each clock gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, which keeps the gated clocks running during shift. The crossing's held words use the same flop with its reset tied inactive. In ``test_mode`` the reset synchronizers are bypassed, and ``scan_en`` gets its own buffer tree.
 
-There are eight chains, stitched by placement after the first global placement. Chains 0 to 6 are on ``core_clk``, cut into strips of equal count from west to east, with 747 or 748 flops each. Chain 7 is on ``ring_clk`` with 163. A load takes 748 cycles at 40 ns, about 30 us. No chain ends on a synchronizer's first stage.
+There are eight chains, stitched by placement after the first global placement. Chains 0 to 6 are on ``core_clk``, cut into strips of equal count from west to east, with 760 or 761 flops each, the 57 spare flops among them. Chain 7 is on ``ring_clk`` with 163. A load takes 761 cycles at 40 ns, about 30 us. No chain ends on a synchronizer's first stage.
+
+Spare cells
+-----------
+
+The layout holds spare cells, so that a later change of function can be made in the metal layers alone. Right after global placement, the core is cut into squares of 200 um. Every square that holds at least 60 standard cells gets one group at the median of those cells, unless a macro or its halo covers that point. Squares cut short at the north and east core edges count too. A group has eight cells:
+
+* ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, named ``spare_<group>_<kind>``, with every input on the group's ``sg13g2_tielo`` and the outputs open;
+* one ``sg13g2_sdfrbpq_1`` (``spare_<group>_flop``), with its data input tied low, its reset on the group's ``sg13g2_tiehi`` and its scan enable on ``scan_en``.
+
+The logic cells and the tie cells are ``dont_touch``, so that no repair removes or resizes them. The spare flops are not, so that the clock tree reaches them. Scan stitching takes each spare flop into the chain of its strip. The clock tree script hangs it on the group tree of its region (the channel's inside the replay channel, else the compressor's or the replay's, whichever has its middle nearer), so that a change finds a gated clock beside it. A change that uses a spare flop reconnects its data input and, if needed, its reset, and leaves it in its chain.
+
+The release 1.1 layout has 57 groups, listed with their places in the layout report ``spares.rpt`` and by region in *Cumbres-CMP integration notes*. Equivalence with the RTL, scan shift, gate simulation and LVS run with them in.
 
 Sizes and margins
 -----------------
@@ -687,14 +795,14 @@ From the kit LEF sizes:
      - 9
      - 1,583,537
 
-The synthesized netlist of the final layout has 27,856 cells with 491,470 um², and the swap to scan flops adds 78,324 um². The floorplan script sizes the core for 52%:
+At the RTL freeze the synthesized netlist had 27,856 cells with 491,470 um², and the swap to scan flops added 78,324 um². The outline was sized for 52% then and is frozen since:
 
 * core area (1,583,537 + 491,470 + 78,324) / 0.52 = 4.141 mm²,
 * width √(1.5 × 4.141 mm²) = 2,492.3 um, snapped to whole sites of 0.48 um as 2,492.16 um,
 * height 2,492.16 / 1.5 = 1,661.4 um, snapped to 440 rows of 3.78 um as 1,663.20 um,
 * margins of 10 um rounded up to whole sites and rows, 10.08 um across and 11.34 um upward, which gives the die of 2,512.32 × 1,685.88 um.
 
-The utilization is 51.95% at the floorplan, and the macros take 38% of the core. After the tree and the repairs the standard cells number 36,856, among them 1,689 clock buffers and inverters and 6,468 repair buffers and inverters. They cover 0.649 mm² (against the 0.66 mm² that the plan estimated), which brings the utilization to 53.9% in the final layout.
+The utilization was 51.95% at the floorplan then, and the macros take 38% of the core. The frozen outline is 2,512.80 × 1,685.88 um. In release 1.1 (run r10) the utilization is 52.04% at the floorplan, and the standard cells cover 0.665 mm² after the tree, the repairs and the spare cells, 54.2% in the final layout.
 
 Channels and distances
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -850,7 +958,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Not-ready after a core reset.** The plan answers not-ready until the synchronized core reset clears. The core's ready flag must also cross back, and the first top-level run stopped at the first register access after reset. Requests are now answered not-ready for about 11 ring cycles after the release, and *Cumbres-CMP interface* allows 16.
 * **Ring pass-through.** The plan does not count the slave's delay on the ring. The slave must see the hop count behind a command byte before it forwards the command, so a byte leaves three ring cycles after it arrives, and each engine adds three cycles to the ring's round trip.
 * **Admission and chain ends.** The plan bounds the input by buffer space. A run of one-byte chains closes a batch for every input word, so up to seven batches can be inside the compressor when room falls, and each needs three buffer writes for its one payload word. Room therefore also needs nine free window slots and a nearly empty payload queue, and the framer takes chain ends three cycles apart, which *Cumbres-CMP interface* states at the port.
-* **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. In run r08 the port registers see a mean clock arrival of 3.74 ns at slow (sign-off clocks check), and the registers 3.43 to 3.91 ns in the final timing report. The replay trunks are long and the trees below them about 16 levels deep. Port budgets count from the mean arrival, so the ports keep their budgets, but the chip sees about 3.7 ns of insertion delay, and the path from ``in_valid`` to the compressor root gate keeps 1.08 ns of slack at slow (r08) where we had estimated 4 ns. It meets timing.
+* **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. At release 1.0 (run r08) the port registers saw a mean clock arrival of 3.74 ns at slow, because the groups' trees were built from one far tap each and every other group was padded to the slowest (see Insertion delay of the release 1.0 tree). Release 1.1 builds the groups' trees by script and brings it to 2.44 ns at slow, 1.55 ns at typical and 1.05 ns at fast (run r10). That is still above the plan: the groups reach their tiles by 2.26 ns before padding, but the odd replay banks take their clock 1.36 ns after the pin, over 2.8 mm of trunk by the channel's west mouth, and their address registers need 1.0 ns of lead for hold, so every group is padded to 2.36 ns. A clock entering the replay channel from the east, or a hold margin at the SRAM address pins taken by delay cells on about 630 inputs instead of by clock lead, would bring it nearer the plan; we did neither in this release.
 * **Compressor logic.** The plan places the framer at the compressor channel's west mouth and the decision loop at its east mouth. The placer puts the compressor logic south of the compressor macros and leaves the channel nearly empty (see the figure under Floorplan). Timing closes this way, so we have not forced the logic into the channel. The compressor trunk ends at the middle of the compressor registers instead of at the channel's mouth.
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
 
@@ -900,7 +1008,7 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
-* **Sign-off.** The whole sign-off run passes on the changed scheduler, and so do the project's own checks (run r08). The kit's extra DRC rules were run once on that layout (run r08), and the density rules were not run.
-* **Idle power ratio (estimate).** 5.5% idle against full load and 96.2% of flops gated (run r08), on the final netlist with its parasitics, at the typical corner only.
-* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.05% (r08).
+* **Sign-off.** The whole sign-off run passes on the rebuilt clock tree with the spare cells, and so do the project's own checks (run r10). The kit's extra DRC rules run on the layout in a run of their own, apart from the sign-off run, and the density rules were not run.
+* **Idle power ratio (estimate).** 4.9% idle against full load and 96.2% of flops gated (run r10; 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
+* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r10).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.

@@ -9,3 +9,4 @@ r05_signoff_pass,f05c6f9,sign-off,0.78,0.00,0.065,0,0,26467,675481,54.5,r05_sign
 r06_rebuild_own_checks,d23dbdf,sign-off and own checks,0.78,0.00,0.065,0,0,26467,675481,54.5,r06_rebuild_own_checks.rst
 r08_closing_signoff,3ba435c,sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r08_closing_signoff.rst
 r09_release_1_0,17bd1dc,release sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r09_release_1_0.rst
+r10_clock_tree_spares,2a4359a,sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r10_clock_tree_spares.rst
