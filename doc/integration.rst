@@ -271,5 +271,5 @@ Open items
 
 * The static IR-drop figure assumes feed points where the block's TopMetal1 pins cross the chip's TopMetal2 straps every 150 um. Until the chip fixes its straps this is an assumption.
 * Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
-* The kit's density rules were not run. The extra DRC rules run on the layout in a run of their own, apart from the sign-off run.
+* The kit's density rules were not run. The extra DRC rules were run once on the layout of run r10, apart from the release run, and found no marker.
 * The SRAM macros are the kit's and are checked as black boxes.

@@ -1008,7 +1008,7 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
-* **Sign-off.** The whole sign-off run passes on the rebuilt clock tree with the spare cells, and so do the project's own checks (run r10). The kit's extra DRC rules run on the layout in a run of their own, apart from the sign-off run, and the density rules were not run.
+* **Sign-off.** The whole sign-off run passes on the rebuilt clock tree with the spare cells, and so do the project's own checks (run r10). The kit's extra DRC rules were run once on that layout in a run of their own and found no marker (run r10), and the density rules were not run.
 * **Idle power ratio (estimate).** 4.9% idle against full load and 96.2% of flops gated (run r10; 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
 * **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r10).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.

@@ -157,4 +157,4 @@ The worst setup path is the one of release 1.0 in another form: a bit of the reg
 Not run or not judged
 ---------------------
 
-The density rules, the inside of the kit's SRAMs (black boxes), glitch power, and scan shift beyond timing (the chains are flushed by the own check). The kit's extra DRC rules were left out of this run, as at every release over 10,000 cells, and run on the same layout in a run of their own. Power figures rest on the typical corner and are estimates. Two mutants survive and are argued equivalent in run r07. The clock tree survey and the clock power by kind are measurements, not checks.
+The density rules, the inside of the kit's SRAMs (black boxes), glitch power, and scan shift beyond timing (the chains are flushed by the own check). The kit's extra DRC rules were left out of this run, as at every release over 10,000 cells, and run on the same layout in a run of their own (``signoff run signoff/cumbres_cmp_extra.toml --only drc -j 4``): PASS, no marker, 49 minutes, density not checked. Power figures rest on the typical corner and are estimates. Two mutants survive and are argued equivalent in run r07. The clock tree survey and the clock power by kind are measurements, not checks.

@@ -10,3 +10,4 @@ r06_rebuild_own_checks,d23dbdf,sign-off and own checks,0.78,0.00,0.065,0,0,26467
 r08_closing_signoff,3ba435c,sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r08_closing_signoff.rst
 r09_release_1_0,17bd1dc,release sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r09_release_1_0.rst
 r10_clock_tree_spares,2a4359a,sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r10_clock_tree_spares.rst
+r11_release_1_1,f1a5138,release sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r11_release_1_1.rst
