@@ -360,8 +360,8 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
    * - 8'h00
      - ``ID``
      - RO
-     - 32'h434D_5001
-     - block identity and version
+     - 32'h434D_5002
+     - block identity and version: bits 31:16 32'h434D (``CM``), bits 15:12 4'h5, bits 11:0 the version, which steps with each revision of the function (12'h001 at release 1.0 and 1.1, 12'h002 from release 1.2)
    * - 8'h01
      - ``CONTROL``
      - RW
@@ -381,7 +381,7 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
      - ``STATUS``
      - RO
      - 
-     - bits 8:0 outstanding batches, bit 16 replay pending or running, bit 17 compressor idle, bits 31:24 epoch
+     - bits 8:0 outstanding batches, bit 16 replay pending or running, bit 17 compressor idle, bit 18 ``WINDOW_FULL_SEEN`` (sticky, see below), bits 31:24 epoch
    * - 8'h05
      - ``SEQUENCE``
      - RO
@@ -418,6 +418,8 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
      - 0
      - retransmission timer expiries
 
+``STATUS`` bit 18, ``WINDOW_FULL_SEEN``, is sticky. It is set in every ``core_clk`` cycle in which the window is full, that is, in which the count in ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more (120 at ``WINDOW`` = 128). The window then has fewer than the nine free slots that the engine needs to take input (see Replay buffer and window), so no new batch can be started, whether or not input is waiting. A read of ``STATUS`` returns the bit as it was before the read and clears it, except that if the window is full in the cycle in which the read is executed, which the count returned by that read shows, the bit stays set: a set wins over the read's clear, as increments do for the RC counters. A core reset clears it; a ring reset does not. Firmware learns from it whether the window, rather than the channel, held input back since its last read of ``STATUS``, which a sampled outstanding count cannot show. The bit is kept while the replay side and the register file are asleep (see Clock gating and wake-up).
+
 RC counters saturate at 32'hFFFF_FFFF and clear on read: the read returns the count, and increments in the cycle of the read are kept in the new count. A write to an RC counter has no effect. ``BATCH_LIMIT`` and ``CONTROL`` take effect at the next batch that opens and the next input word.
 
 Resets
@@ -434,4 +436,4 @@ A reset of one domain alone never fires a request or an answer across the crossi
 Clock gating and wake-up
 ------------------------
 
-The compressor pipeline and the replay datapath each stand behind a root clock gate. The compressor wakes on ``in_valid``, in one cycle during which ``in_ready`` stays low. The replay side wakes on a registered acknowledgment, on a pending buffer write or descriptor post, and on a timer expiry. The acknowledgment input register has a gate of its own, enabled by ``ack_valid``, so no acknowledgment is lost while the replay side sleeps.
+The compressor pipeline and the replay datapath each stand behind a root clock gate. The compressor wakes on ``in_valid``, in one cycle during which ``in_ready`` stays low. The replay side wakes on a registered acknowledgment, on a pending buffer write or descriptor post, and on a timer expiry. The acknowledgment input register has a gate of its own, enabled by ``ack_valid``, so no acknowledgment is lost while the replay side sleeps. The register file's clock is gated open only for a register access. ``WINDOW_FULL_SEEN`` is the one register bit on the ungated ``core_clk``: it is set while the window is full even when the replay side sleeps (the window fills and stays full while no acknowledgment arrives) and the register file is idle.

@@ -22,11 +22,11 @@ class Register:
 
 
 REGISTERS = [
-    Register(0x00, "ID", Access.RO, 0x434D5001, 0xFFFFFFFF),
+    Register(0x00, "ID", Access.RO, 0x434D5002, 0xFFFFFFFF),
     Register(0x01, "CONTROL", Access.RW, 0x1, 0x1),
     Register(0x02, "BATCH_LIMIT", Access.RW, 1024, 0x7FF),
     Register(0x03, "RTX_INTERVAL", Access.RW, 256, 0xFFFF),
-    Register(0x04, "STATUS", Access.RO, 0, 0xFF0301FF),
+    Register(0x04, "STATUS", Access.RO, 0, 0xFF0701FF),
     Register(0x05, "SEQUENCE", Access.RO, 0, 0xFFFFFFFF),
     Register(0x08, "CNT_IN_BYTES", Access.RC, 0, 0xFFFFFFFF),
     Register(0x09, "CNT_EG_WORDS", Access.RC, 0, 0xFFFFFFFF),
@@ -54,6 +54,18 @@ class RegisterFile:
 
     def reset(self):
         self.values = {register.name: register.reset for register in REGISTERS}
+        self.window_full_seen = False
+
+    # WINDOW FULL SEEN
+
+    def _window_full(self):
+        source = self.status_source
+        return source is not None and source.outstanding == source.window
+
+    def note_window(self):
+        """STATUS bit 18 is set in every cycle in which the window is full."""
+        if self._window_full():
+            self.window_full_seen = True
 
     # COUNTERS
 
@@ -87,6 +99,7 @@ class RegisterFile:
                 (source.outstanding & 0x1FF)
                 | (int(source.replay_pending) << 16)
                 | (int(source.compressor_idle) << 17)
+                | (int(self.window_full_seen) << 18)
                 | ((source.epoch & 0xFF) << 24)
             )
         return (source.next_post & 0xFFFF) | ((source.tail & 0xFFFF) << 16)
@@ -96,7 +109,12 @@ class RegisterFile:
         register = BY_ADDRESS.get(address)
         if register is None:
             return 0
-        if register.name in ("STATUS", "SEQUENCE"):
+        if register.name == "STATUS":
+            value = self._live(register.name) & register.mask
+            # The read clears the bit, but a full window in the read's cycle sets it again.
+            self.window_full_seen = self._window_full()
+            return value
+        if register.name == "SEQUENCE":
             return self._live(register.name) & register.mask
         value = self.values[register.name] & register.mask
         if register.access is Access.RC:

@@ -145,6 +145,7 @@ class ReplayWindow:
         self.missing[row] = False
         self.next_post = (sequence + 1) % SEQUENCE_SPACE
         self.registers.count("CNT_BATCHES")
+        self.registers.note_window()
         return sequence
 
     # SCHEDULING AND READS
@@ -179,6 +180,7 @@ class ReplayWindow:
             self.mark[row] = sequence
             self.next_send = (sequence + 1) % SEQUENCE_SPACE
         self.missing[row] = False
+        self.registers.note_window()
         descriptor = self.descriptors[row]
         self.reading = sequence
         self.reading_replay = replay
@@ -235,6 +237,7 @@ class ReplayWindow:
             moved = True
         if moved:
             self.elapsed = 0
+        self.registers.note_window()
         return True
 
     # RETRANSMISSION TIMER

@@ -10,7 +10,7 @@ def address(name):
 
 @pytest.mark.parametrize(
     "name, value",
-    [("ID", 0x434D5001), ("CONTROL", 1), ("BATCH_LIMIT", 1024), ("RTX_INTERVAL", 256),
+    [("ID", 0x434D5002), ("CONTROL", 1), ("BATCH_LIMIT", 1024), ("RTX_INTERVAL", 256),
      ("SEQUENCE", 0), ("CNT_IN_BYTES", 0), ("CNT_TIMEOUTS", 0)],
 )
 def test_reset_values(name, value):
@@ -33,7 +33,7 @@ def test_read_only_and_unlisted_addresses():
     registers = RegisterFile()
     registers.write(address("ID"), 0)
     registers.write(0x06, 5)
-    assert registers.read(address("ID")) == 0x434D5001
+    assert registers.read(address("ID")) == 0x434D5002
     assert registers.read(0x06) == 0
     assert registers.read(0xFF) == 0
 
@@ -85,3 +85,45 @@ def test_core_reset_returns_registers_to_reset_values():
     model.core_reset()
     assert model.registers.read(address("RTX_INTERVAL")) == 256
     assert model.registers.read(address("CNT_BATCHES")) == 0
+
+
+def full_window(size=4):
+    model = ReplayWindow(window=size, epoch=3)
+    for sequence in range(size):
+        model.post([sequence])
+        model.send()
+    return model
+
+
+def test_window_full_seen_is_set_when_the_window_fills():
+    model = ReplayWindow(window=4, epoch=3)
+    for sequence in range(3):
+        model.post([sequence])
+        model.send()
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+    model.post([3])
+    model.send()
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
+
+
+def test_window_full_seen_is_held_while_the_window_drains_and_cleared_by_a_read():
+    model = full_window()
+    model.acknowledge(Ack(Kind.CUMULATIVE, 3, 1))
+    status = model.registers.read(address("STATUS"))
+    assert status & 0x1FF == 2 and status >> 18 & 1 == 1
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+
+
+def test_a_full_window_in_the_read_cycle_keeps_the_bit():
+    model = full_window()
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
+    model.acknowledge(Ack(Kind.CUMULATIVE, 3, 0))
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+
+
+def test_core_reset_clears_window_full_seen():
+    model = full_window()
+    model.core_reset()
+    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0

@@ -43,14 +43,14 @@ def test_request_past_the_last_engine_returns_with_its_hop_spent():
 def test_read_answer_carries_the_value():
     slave = RingSlave(RegisterFile())
     assert slave.receive(Packet(Command.READ_REQUEST, 0, 0x00)) is None
-    assert slave.answer() == Packet(Command.READ_ANSWER, 0, 0x00, 0x434D5001)
+    assert slave.answer() == Packet(Command.READ_ANSWER, 0, 0x00, 0x434D5002)
 
 
 def test_write_to_read_only_register_is_answered():
     slave = RingSlave(RegisterFile())
     slave.receive(Packet(Command.WRITE_REQUEST, 0, 0x00, 5))
     assert slave.answer() == Packet(Command.WRITE_ANSWER, 0, 0x00, 5)
-    assert slave.registers.read(0x00) == 0x434D5001
+    assert slave.registers.read(0x00) == 0x434D5002
 
 
 def test_second_request_while_busy():
