@@ -269,6 +269,12 @@ A request crosses to the core as a held word (address, write flag and data, 41 b
 
 The register file and the counters live in the core domain behind their own clock gates. Counters are 32 bits, saturate, and are sampled on a read. ``STATUS`` bit 17 (compressor idle) is high while neither the compressor nor the sequencer is busy.
 
+``STATUS`` bit 18, ``WINDOW_FULL_SEEN`` (from release 1.2, with ``ID`` at 32'h434D_5002), is one flop in the register file, ``u_regfile.window_full_seen``. Its next state is set while the registered count of ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more, else cleared by a read access of ``STATUS``, else held, so a set wins over the read's clear. The read and the flop see the same count in the same cycle, so the count that a read returns tells whether that read's clear was overridden. The core reset clears the flop asynchronously.
+
+The window is full at ``WINDOW`` − 8 and not at ``WINDOW``. One slot always stays free, and admission keeps eight more for the batches inside the compressor (Window reservation), so the count never reaches ``WINDOW``: with every acknowledgment held back the ``ring`` bench run stops the input at 122 to 124 outstanding batches. A bit set only at ``WINDOW`` would never be set. From ``WINDOW`` − 8 on, the window alone holds input back, whatever the buffer holds. Admission counts the batch being assembled as well, so for the cycles in which 119 batches are outstanding and a batch is open the input is held and the bit is not yet set. The bit is set only once that batch is posted.
+
+The flop takes ``core_clk`` before every gate. The bit must be set in every cycle in which the window is full, and the window fills and stays full while no acknowledgment arrives, which is when the replay side's gate is closed. Its clear comes with a register access, but its set comes without one, when the register file's gate is closed. On either gated clock the bit would be lost: on the register file's it is never set unless firmware reads while the window is full, and on the replay side's a read while the replay side sleeps does not clear it. The ``ring`` bench run has a case for each (Verification). Synthesis puts no clock gate on it, and in the release 1.2 patch it is a spare flop moved to the ungated tree (Spare cells).
+
 LZS token format
 ----------------
 
@@ -991,7 +997,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``reset_wrap``
      - core reset shortly after the stream position wraps, with the same frames before and after
    * - ``ring``
-     - the register map, forwarding, busy answers, answers beside passing packets, a ring reset alone after an odd number of accesses and around a write, requests at the first three edges after a ring reset
+     - the register map, forwarding, busy answers, answers beside passing packets, a ring reset alone after an odd number of accesses and around a write, requests at the first three edges after a ring reset; ``ID``; ``WINDOW_FULL_SEEN`` set when the window fills with acknowledgments held back, held while it drains, cleared by a read, kept by a read while full and by a ring reset, cleared by a core reset, set and cleared with the replay side and the register file asleep, and an acknowledgment swept across a read of ``STATUS`` at the end of a full window (set wins)
    * - ``random``
      - random frames, limits, ``eg_ready`` patterns, losses and acknowledgment delays (seed 1; seed 2 runs by hand, because the sign-off takes at most twelve runs)
    * - ``replay_short``
@@ -999,7 +1005,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
 
 All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay, 8.000 bytes a cycle of replay across three-word batches and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
 
-Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``) and the replay priority search (``cmp_replay_first_tb``).
+Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``, which also drives the outstanding count across ``WINDOW`` − 8 for ``WINDOW_FULL_SEEN``, one full cycle at a time) and the replay priority search (``cmp_replay_first_tb``).
 
 The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12) checks ownership, data, order and liveness over 1,262,088 states in 36 s. The pipeline model (``WINDOW`` 4, sequence space 8, batches of two words, two descriptor entries, the fetch shortened to two stages) checks ownership and order over 1,673,530 states in 226 s. Each protection switched off is caught. The counterexamples have their cases in the runs ``acks``, ``late_ack``, ``timer``, ``core_reset`` and ``wrap`` and in the replay unit bench.
 

@@ -53,7 +53,7 @@ package cmp_pkg;
   localparam logic [7:0] REG_CNT_REPLAYS  = 8'h0B;
   localparam logic [7:0] REG_CNT_ACK_DROP = 8'h0C;
   localparam logic [7:0] REG_CNT_TIMEOUTS = 8'h0D;
-  localparam logic [31:0] ID_VALUE        = 32'h434D_5001;
+  localparam logic [31:0] ID_VALUE        = 32'h434D_5002;
 
   // HEAD SWEEP
   localparam int SWEEP_CYCLES  = 512;

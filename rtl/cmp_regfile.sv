@@ -3,6 +3,7 @@ module cmp_regfile
   import cmp_pkg::*;
 (
   input  logic             clk,              // core_clk, gated open only on an access
+  input  logic             clk_free,         // core_clk, never gated, for WINDOW_FULL_SEEN
   input  logic             rst_n,
 
   input  logic             access_valid,
@@ -49,6 +50,28 @@ module cmp_regfile
     end
   end
 
+  // WINDOW FULL SEEN
+  // Sticky STATUS bit 18. It is set in every cycle in which the outstanding count
+  // leaves fewer than the nine free slots that admission needs, and cleared by a
+  // read of STATUS, and a set wins over the read's clear. The window stays full
+  // while the replay side sleeps and clk is gated, so the flop takes the ungated
+  // core clock: it must see an edge in each such cycle.
+  logic window_full;
+  logic window_full_seen;
+  logic status_read;
+
+  assign window_full = (st_outstanding >= 9'(WINDOW - 8));
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      window_full_seen <= 1'b0;
+    end else if (window_full) begin
+      window_full_seen <= 1'b1;
+    end else if (status_read) begin
+      window_full_seen <= 1'b0;
+    end
+  end
+
   // READ MULTIPLEXER
   logic [31:0] read_value;
 
@@ -58,7 +81,7 @@ module cmp_regfile
       REG_CONTROL:      read_value = {31'd0, cfg_enable};
       REG_BATCH_LIMIT:  read_value = {21'd0, cfg_batch_limit};
       REG_RTX_INTERVAL: read_value = {16'd0, cfg_rtx_interval};
-      REG_STATUS:       read_value = {st_epoch, 6'd0, st_cmp_idle, st_replay, 7'd0, st_outstanding};
+      REG_STATUS:       read_value = {st_epoch, 5'd0, window_full_seen, st_cmp_idle, st_replay, 7'd0, st_outstanding};
       REG_SEQUENCE:     read_value = {st_tail, st_next_seq};
       REG_CNT_IN_BYTES: read_value = counter_value[0];
       REG_CNT_EG_WORDS: read_value = counter_value[1];
@@ -77,6 +100,7 @@ module cmp_regfile
   logic read_access;
 
   assign read_access = access_valid && !access_write;
+  assign status_read = read_access && (access_addr == REG_STATUS);
   assign counter_clear[0] = read_access && (access_addr == REG_CNT_IN_BYTES);
   assign counter_clear[1] = read_access && (access_addr == REG_CNT_EG_WORDS);
   assign counter_clear[2] = read_access && (access_addr == REG_CNT_BATCHES);

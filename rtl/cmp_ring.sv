@@ -109,6 +109,7 @@ module cmp_ring
   // access pulse of the request synchronizer.
   cmp_regfile u_regfile (
     .clk              (clk_access),
+    .clk_free         (core_clk),
     .rst_n            (rst_core_n),
     .access_valid     (access_valid),
     .access_addr      (request_addr),
