@@ -96,6 +96,10 @@ FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
 
 $(LAYOUT_STAMPS)/floorplan.key: $(SYNTH_NETLIST) | $(PLATFORM_DIR)/memories.txt
 
+# RELEASE 1.2
+# A metal-only patch on the release 1.1 layout, which eco/eco.mk rebuilds from its commit.
+include eco/eco.mk
+
 # SIGN-OFF
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
@@ -117,10 +121,11 @@ early: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS passes options such as --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+# The released layout is the patch of release 1.1, so the own checks read its folder.
+signoff: synth patch patch-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_WORK=$(PATCH_WORK) || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS

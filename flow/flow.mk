@@ -72,7 +72,10 @@ ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tc
   $(LAYOUT_FLOW)/hooks/post_global_route.tcl $(LAYOUT_FLOW)/hooks/pre_detail_route.tcl \
   $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/route_repair.tcl
 GDS_INPUTS = $(LAYOUT_STAMPS)/route.key $(LAYOUT_FLOW)/final_timing.tcl
-VIEWS_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_SHIFT_SDC) \
+# The views are made from the routed layout's final stage, or from another one, such as a patch.
+LAYOUT_FINAL_KEY ?= $(LAYOUT_STAMPS)/gds.key
+LAYOUT_FINAL_DONE ?= $(LAYOUT_STAMPS)/gds.done
+VIEWS_INPUTS = $(LAYOUT_FINAL_KEY) $(LAYOUT_SHIFT_SDC) \
   $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_FLOW)/mode_sdc.tcl $(LAYOUT_FLOW)/timing_view.tcl
 ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 
@@ -89,7 +92,7 @@ $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/route.key layout-force
 	$(call content_key,$(GDS_INPUTS))
-$(LAYOUT_STAMPS)/views.key: $(LAYOUT_STAMPS)/gds.key layout-force
+$(LAYOUT_STAMPS)/views.key: $(LAYOUT_FINAL_KEY) layout-force
 	$(call content_key,$(VIEWS_INPUTS))
 $(LAYOUT_STAMPS)/eco.key: $(LAYOUT_STAMPS)/gds.key layout-force
 	$(call content_key,$(ECO_INPUTS))
@@ -146,7 +149,7 @@ LAYOUT_VIEWS = $(LAYOUT_WORK)/views
 LAYOUT_SHIFT_SDC ?= $(dir $(LAYOUT_SDC))cumbres_cmp_shift.sdc
 VIEW_CORNERS = slow typ fast
 
-$(LAYOUT_STAMPS)/views.done: $(LAYOUT_STAMPS)/views.key $(LAYOUT_STAMPS)/gds.done
+$(LAYOUT_STAMPS)/views.done: $(LAYOUT_STAMPS)/views.key $(LAYOUT_FINAL_DONE)
 	rm -rf $(LAYOUT_VIEWS)
 	mkdir -p $(LAYOUT_VIEWS)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/cumbres_cmp.gds
