@@ -37,7 +37,7 @@ PATCH_ENV = ECO_START_ODB=$(BASE_RESULTS)/6_final.odb \
   ECO_ROUTE_DRC=$(PATCH_SCRATCH)/2_route_drc.rpt ECO_ROUTED_DEF=$(PATCH_SCRATCH)/2_routed.def \
   ECO_SPLICED_DEF=$(PATCH_SCRATCH)/3_spliced.def ECO_FILL_ODB=$(PATCH_RESULTS)/6_1_fill.odb
 
-.PHONY: release-1.1 patch patch-views patch-views-check patch-selftest
+.PHONY: release-1.1 patch patch-views patch-views-check patch-selftest mask-xor mask-xor-selftest
 
 $(PATCH_STAMPS)/patch.key: layout-force | $(BASE_DIR)/built
 	$(call content_key,$(PATCH_INPUTS))
@@ -76,3 +76,14 @@ patch-views-check: patch-views
 patch-selftest: patch
 	python3 eco/splice.py --patched $(PATCH_SCRATCH)/1_patched.def --routed $(PATCH_SCRATCH)/2_routed.def \
 	  --start $(PATCH_SCRATCH)/6_final.def --touched $(PATCH_SCRATCH)/touched.txt --selftest
+
+# MASKS
+# A layer-by-layer XOR of the release 1.1 and release 1.2 GDS. Every base layer and the masks
+# from Via4 up must be equal, and the record lists the layers that changed.
+mask-xor: patch
+	$(CHECK_PYTHON) scripts/gds_xor.py --old $(BASE_RESULTS)/6_final.gds --new $(PATCH_RESULTS)/6_final.gds \
+	  --held base Via4 Metal5 TopVia1 TopMetal1 --threads 4 --record $(PATCH_WORK)/masks.txt
+
+# The XOR must fail on a copy of release 1.1 with one cell moved.
+mask-xor-selftest: release-1.1
+	$(CHECK_PYTHON) scripts/gds_xor.py --selftest --old $(BASE_RESULTS)/6_final.gds --scratch $(PATCH_WORK)/xor_selftest --threads 4
