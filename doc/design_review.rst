@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. Every fix is in *Cumbres-CMP specification*.
+We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -182,4 +182,34 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - medium
      - The interface gives the 16-cycle bound with no first transmission scheduled before the acknowledgment is applied, and adds the length of one that is.
      - ``acks`` (129-word first transmission, acknowledgment 1, 17 and 18 cycles after its chain end: 12, 12 and 140 cycles against 16, 16 and 145), ``workload`` (12 cycles from an idle egress)
+     - passing
+   * - E1
+     - The window holds input back from ``WINDOW`` − 8 outstanding batches (one slot always free, eight kept for the batches inside the compressor), so with every acknowledgment held back the input stopped at 122 to 124. A ``WINDOW_FULL_SEEN`` set only at a count of ``WINDOW`` was never set.
+     - high
+     - The bit is set from ``WINDOW`` − 8 outstanding batches on, the count at which the window alone holds input back. *Cumbres-CMP interface* states it.
+     - ``ring`` (case full_set: input held at 123, bit read 1), ``cmp_ring_tb`` (count driven across ``WINDOW`` − 8; fails at ``WINDOW`` − 7)
+     - passing
+   * - E2
+     - The window fills while no acknowledgment arrives, so the replay side's gate is closed, and firmware may not read while it is full, so the register file's gate is closed too. A flop on the register file's gated clock was never set, and on the replay side's a read while the replay side slept did not clear it.
+     - high
+     - The flop takes ``core_clk`` before every gate. In the patch, the spare flop's clock pin moves from its region's gated tree to the ungated leaf ``clknet_leaf_5_clock_ungated``, which ``[frozen]`` lists as its one change to the clock tree.
+     - ``ring`` (case full_seen_while_gated: fails with the flop on the register file's clock; the flop on the replay side's clock failed its second read in a trial copy), gate simulation of the patched netlist, sign-off ``frozen`` (run r12)
+     - passing
+   * - E3
+     - A read of ``STATUS`` in the last cycle of a full window returns a count that shows the window full. If its clear won, the bit was 0 at the next read although no later read had seen the window not full.
+     - medium
+     - A set wins over the read's clear, as increments do for the counters.
+     - ``ring`` (case full_set_wins: an acknowledgment swept across the read; fails on a copy where the clear wins at offset 7), ``cmp_ring_tb`` (read in the last full cycle)
+     - passing
+   * - E4
+     - Rerouted nets can break antenna rules or hold, and diodes or hold buffers would change the base layers.
+     - medium
+     - The routing of the touched nets stops on any antenna or routing violation, and no diode or buffer is added. Hold needed no repair: the new paths start at registers of the same clock and pass two to four cells.
+     - sign-off ``antenna``, ``slack`` (hold +0.059 ns at fast, as in release 1.1) and ``frozen`` placement and base layers (run r12)
+     - passing
+   * - E5
+     - The router rips up neighbours and clock trunks when it routes on a whole database, which would change Metal5 and its vias.
+     - medium
+     - The touched nets are routed alone, with every other net held as special wires, and only their wires are spliced in. The splice stops if any other net or cell differs from release 1.1, and the patch stops if a touched net had a wire above Metal4.
+     - sign-off ``frozen`` (Via4, Metal5, TopVia1, TopMetal1: 0 changes), the layer-by-layer XOR of the release 1.1 and 1.2 GDS, ``make patch-selftest`` (run r12)
      - passing

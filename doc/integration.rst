@@ -3,10 +3,20 @@ Cumbres-CMP integration notes
 
 Cumbres-CMP is delivered as one hardened block, ``cumbres_cmp``, and the extender chip places two copies of the same GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
 
+Changes at release 1.2
+----------------------
+
+Release 1.2 is a change of function made in the metal layers of the release 1.1 layout. ``ID`` reads 32'h434D_5002, and ``STATUS`` bit 18, ``WINDOW_FULL_SEEN``, shows whether the window held input back since the last read of ``STATUS`` (*Cumbres-CMP interface*, section Registers). For the chip:
+
+* The GDS, the netlist, the SPEF and the Liberty views change. The masks that change are Metal1 to Metal4 and Via1 to Via3; every base layer, Via4, Metal5, TopVia1 and TopMetal1 are those of release 1.1 (run r12).
+* The LEF view holds the same pins, shapes, antenna data and obstructions as release 1.1, pin by pin. Only the place of the two supply pins in the file moved, so a chip that keeps the release 1.1 LEF sees no difference. Ports, pins and their order are frozen in sign-off.
+* The clock arrivals at the port registers are those of release 1.1 to the picosecond at every corner, and the Liberty arcs of the two pins that the view check times differ by at most 0.1 ps, so the chip's budgets and its clock tree need no change.
+* The new register takes the ungated ``core_clk`` and the synchronized core reset, and keeps the scan chain place of the spare flop that it is made from, so the chains keep their lengths.
+
 Hand-off views
 --------------
 
-``make views`` rebuilds every view from a clean checkout and the installed tools, after ``make gds``, and ``make views-check`` reads each one back as the chip will. Both are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
+Release 1.2 is the patch of release 1.1 (``make patch``), and ``make patch-views`` rebuilds every view of it from a clean checkout and the installed tools, after rebuilding release 1.1 from its commit and patching it. ``make patch-views-check`` reads each one back as the chip will. They use the rules of ``make views`` and ``make views-check``, which serve the new RTL's own layout in ``build/layout``, the start of the next change of the base layers. All are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
 
 .. list-table::
    :header-rows: 1
@@ -15,22 +25,22 @@ Hand-off views
      - where ``make`` writes it
      - notes
    * - GDS
-     - ``build/layout/views/cumbres_cmp.gds``
+     - ``build/layout_patch/views/cumbres_cmp.gds``
      - cells, SRAMs and fill merged, pins on their drawing layers with labels
    * - LEF abstract
-     - ``build/layout/views/cumbres_cmp.lef``
+     - ``build/layout_patch/views/cumbres_cmp.lef``
      - pins on Metal2 (north) and Metal3 (west, east), supply pins on TopMetal1, obstruction up to TopMetal1, antenna data on every signal pin
    * - Liberty
-     - ``build/layout/views/cumbres_cmp_{slow,typ,fast}.lib``
+     - ``build/layout_patch/views/cumbres_cmp_{slow,typ,fast}.lib``
      - one session a corner, from an SDC without the driving cells
    * - netlist
-     - ``build/layout/views/cumbres_cmp.v``
+     - ``build/layout_patch/views/cumbres_cmp.v``
      - scan-inserted, eight chains, antenna diodes left out
    * - SPEF
-     - ``build/layout/views/cumbres_cmp_{slow,typ,fast}.spef``
+     - ``build/layout_patch/views/cumbres_cmp_{slow,typ,fast}.spef``
      - extracted from the final layout, scaled for each corner
    * - SDC for the chip
-     - ``build/layout/views/cumbres_cmp_{func,shift}.sdc``
+     - ``build/layout_patch/views/cumbres_cmp_{func,shift}.sdc``
      - one a mode, self-contained, port delays referenced to resolved register pins
    * - SDC for the block
      - ``constraints/cumbres_cmp_func.sdc``, ``constraints/cumbres_cmp_shift.sdc``
@@ -55,7 +65,7 @@ The views stage writes the data from the final database. For every signal pin it
 * ``ANTENNADIFFAREA`` is the diffusion area of the output's driver. Antenna diodes that the router placed on an input net are left out, because a single-layer model cannot say whether the diode is joined below the chip's layer. The chip therefore sees the bare gate, which errs on the safe side.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give the area of the net's own wiring on each layer, pin shape and via enclosures included.
 
-A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the layout of run r10 read as follows:
+A cell pin on the net without antenna data, with a model other than ``OXIDE1`` or with a layer that the technology lacks stops the views stage. The abstract writer's own antenna lines are replaced. Its gate and diffusion sums agree with ours on all 180 signal pins, and its metal areas are smaller because it counts fewer layers. Seven inputs (``ack_data[24]`` to ``ack_data[30]``) reach no cell and carry only their wiring area. Two pins of the release layout read as follows (the same in release 1.1 and 1.2):
 
 .. code-block:: text
 
@@ -92,7 +102,7 @@ Each Liberty view holds the block's clock tree as clock-tree path arcs, so the c
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` runs the checks below, and ``make views-check-selftest`` plants a fault for each one and requires it to fail. The planted faults are a cell LEF without the antenna data of ``sg13g2_buf_1/A``, the same with its layer renamed, a view LEF off by 0.01 um2 at one pin, a LEF with a pin moved off its edge and the supply pins on Metal5, an SDC that sources the helper, an SDC with its reference pins taken out, and the fast Liberty view timed as the slow one.
+``make views-check`` (``make patch-views-check`` for the release) runs the checks below, and ``make views-check-selftest`` plants a fault for each one and requires it to fail. The planted faults are a cell LEF without the antenna data of ``sg13g2_buf_1/A``, the same with its layer renamed, a view LEF off by 0.01 um2 at one pin, a LEF with a pin moved off its edge and the supply pins on Metal5, an SDC that sources the helper, an SDC with its reference pins taken out, and the fast Liberty view timed as the slow one.
 
 * Antenna: the areas of ``in_data[0]``, ``ack_data[11]``, ``core_clk`` and ``eg_data[0]`` are counted again from the final netlist and the cell LEFs.
 * LEF read-back: a fresh session reads the kit's technology and cell LEFs and the block LEF, makes a test die of 2,912.64 by 1,985.76 um and places the block once at (200, 150). Every port of the netlist must have exactly one pin on its own edge and layer, at its place after the shift. ``VDD`` and ``VSS`` must have TopMetal1 shapes only, and Metal1 to TopMetal1 must be obstructed, TopMetal2 not.
@@ -102,7 +112,7 @@ Checks of the views
 Figures of the release layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``make views`` and ``make views-check`` on the layout of run r10, built from a clean checkout of commit 2a4359a. The records are in ``build/layout/views_check``.
+These figures come from ``make patch-views`` and ``make patch-views-check`` on the release 1.2 layout of run r12. The records are in ``build/layout_patch/views_check``. Every figure equals that of the release 1.1 layout (run r10).
 
 .. list-table:: Antenna count against the LEF view
    :header-rows: 1
@@ -210,7 +220,7 @@ The block is a rectangle of 2,512.80 by 1,685.88 um with the long side east-west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
      - resets asynchronous, scan ports for shift only
 
-Budgets count from the mean clock arrival at the block's port registers, which is the block's insertion delay. In run r10 (release 1.1) that is 2.44 ns after ``core_clk`` at the pin at the slow corner, 1.55 ns at typical and 1.05 ns at fast, with a port skew of 0.212 ns at slow (sign-off clocks check, 157 port registers). ``ring_clk`` arrives 0.65 ns after its pin at slow. The budgets assume that the chip brings ``core_clk`` to the pin early by that insertion delay, as for any hardened block, so that the chip's registers and the block's port registers see the same edge. The port timing in the Liberty views assumes propagated clocks.
+Budgets count from the mean clock arrival at the block's port registers, which is the block's insertion delay. In run r12 (release 1.2, as in release 1.1) that is 2.44 ns after ``core_clk`` at the pin at the slow corner, 1.55 ns at typical and 1.05 ns at fast, with a port skew of 0.212 ns at slow (sign-off clocks check, 157 port registers). ``ring_clk`` arrives 0.65 ns after its pin at slow. The budgets assume that the chip brings ``core_clk`` to the pin early by that insertion delay, as for any hardened block, so that the chip's registers and the block's port registers see the same edge. The port timing in the Liberty views assumes propagated clocks.
 
 What the chip's tree must do for ``core_clk``:
 
@@ -223,12 +233,12 @@ The Liberty views hold this tree as clock-tree path arcs, one corner a view, eac
 Timing
 ------
 
-The sign-off run r10 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is 0.521 ns at slow, and its worst hold slack is 0.059 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
+The sign-off run r12 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is 0.521 ns at slow, and its worst hold slack is 0.059 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. Fed at those points, the sign-off run r10 reads a worst static drop of 0.06% on each rail over the workload's activity. TopMetal2 is the chip's: the block draws nothing on it.
+The block's supply pins are its TopMetal1 stripes, 4 um wide at a pitch of 75.6 um per net, running north-south over the whole core. The chip joins them from TopMetal2 straps running east-west, which must cross every TopMetal1 pin. The block was signed off for static drop with each net fed where its TopMetal1 pins cross the chip's TopMetal2 straps of that net every 150 um. The block's share of the chip's drop budget is 3% on each rail, and the chip's own grid must stay within what is left of its budget. Fed at those points, the sign-off run r12 reads a worst static drop of 0.06% on each rail over the workload's activity. TopMetal2 is the chip's: the block draws nothing on it.
 
 Clocks and resets
 -----------------
@@ -238,7 +248,7 @@ Clocks and resets
 Scan
 ----
 
-Eight chains run through every flop: chains 0 to 6 on ``core_clk`` (760 or 761 flops each), chain 7 on ``ring_clk`` (163 flops), 5,485 flops in all in run r10, the 57 spare flops among them. ``scan_en`` and ``test_mode`` are both 1 in shift, and both clocks run at 25 MHz. Resets must be held inactive during shift, because ``test_mode`` drives every clear from the reset pins. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
+Eight chains run through every flop: chains 0 to 6 on ``core_clk`` (760 or 761 flops each), chain 7 on ``ring_clk`` (163 flops), 5,485 flops in all, the 57 spare flops among them (one of which is ``WINDOW_FULL_SEEN`` from release 1.2). ``scan_en`` and ``test_mode`` are both 1 in shift, and both clocks run at 25 MHz. Resets must be held inactive during shift, because ``test_mode`` drives every clear from the reset pins. The chain lengths are in the layout report ``scan_chains.rpt`` of each run.
 
 Spare cells
 -----------
@@ -266,10 +276,33 @@ The release 1.1 layout holds 57 groups of spare cells for changes in the metal l
 
 In all: 399 logic cells, 57 flops and 114 tie cells.
 
+Release 1.2 uses 16 logic cells and one flop of five groups, with their tie cells where an input stays tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups used, cells
+     - left
+   * - compressor logic
+     - 24: ``nor2``, ``a21oi``, ``mux2``
+     - 116 logic cells, 17 flops
+   * - compressor channel
+     - none
+     - 35 logic cells, 5 flops
+   * - middle and north-east
+     - 28: ``mux2``, ``a21oi``, ``inv``, ``nand2``; 29: ``a21oi``, ``nand2``, ``nor2``, ``mux2``; 34: ``a21oi``, ``nand2``, ``nor2``; 35: ``nand2``, ``a21oi`` and the flop
+     - 120 logic cells, 18 flops
+   * - replay channel
+     - none
+     - 112 logic cells, 16 flops
+
+383 logic cells and 56 flops are left. *Cumbres-CMP specification*, section Spare cells, gives the function of each cell used, and ``eco/patch.tcl`` every connection.
+
 Open items
 ----------
 
 * The static IR-drop figure assumes feed points where the block's TopMetal1 pins cross the chip's TopMetal2 straps every 150 um. Until the chip fixes its straps this is an assumption.
 * Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
-* The kit's density rules were not run. The extra DRC rules were run once on the layout of run r10, apart from the release run, and found no marker.
+* The kit's density rules were not run. The extra DRC rules were run once on the release 1.1 layout (run r10), apart from the release run, and found no marker. They were not run on the release 1.2 patch, whose base layers are those of release 1.1.
 * The SRAM macros are the kit's and are checked as black boxes.

@@ -23,7 +23,7 @@ The register-ring slave sits under the north edge, on ``ring_clk``, and reaches 
 Level, clocks and modes
 -----------------------
 
-We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of release 1.1 has 27,565 cells (26,259 logic cells) and 5,428 flops besides the nine macros, the layout adds 57 spare flops (see Spare cells), and the layout runs from floorplan to GDS in 2 min 35 s on eight threads (run r10). A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels.
+We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of release 1.1 has 27,565 cells (26,259 logic cells) and 5,428 flops besides the nine macros, the layout adds 57 spare flops (see Spare cells), and the layout runs from floorplan to GDS in 2 min 35 s on eight threads (run r10). The RTL of release 1.2 synthesizes to 27,688 cells (26,271 logic cells), and the release 1.2 layout is a metal-only patch of the release 1.1 layout (see Release 1.2 patch). A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels.
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +765,43 @@ The logic cells and the tie cells are ``dont_touch``, so that no repair removes 
 
 The release 1.1 layout has 57 groups, listed with their places in the layout report ``spares.rpt`` and by region in *Cumbres-CMP integration notes*. Equivalence with the RTL, scan shift, gate simulation and LVS run with them in.
 
+Release 1.2 patch
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``WINDOW_FULL_SEEN`` and steps ``ID`` in the metal layers of the release 1.1 layout. ``make release-1.1`` rebuilds that layout from its commit (1a27de1) with eight layout threads and stops unless the DEF has the pinned hash. ``make patch`` then runs three scripts on it:
+
+* ``eco/patch.tcl`` reconnects 16 spare logic cells and one spare flop from a table, cuts their inputs from the tie cells they need no more, and checks that no cell was added, removed, moved or resized. Every net whose pins change loses its wires, and the script stops if one of them had a wire on Via4 or above.
+* ``eco/route.tcl`` routes those nets alone, within Metal1 to Metal4, in a scratch session in which every other net is held as special wires, and stops on any routing or antenna violation. Antennas are not repaired, so no diode is added.
+* ``eco/splice.py`` puts their wires into the patched DEF and stops unless every other net, every cell and the supply grid are those of release 1.1 to the character.
+
+The result becomes the fill stage of a flow folder of its own, from which the final report, the SPEF, the GDS and the views are made as for any layout. The new RTL's own layout (``make gds``) stays buildable as the start of the next change of the base layers.
+
+The patch uses five groups, all in the middle of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - 34
+     - ``a21oi`` (B1 tied low), ``nand2``, ``nor2``
+     - outstanding count bits 6 to 3 all set
+   * - 28
+     - ``mux2`` (A1 tied high), ``a21oi`` (A2 tied high); ``inv``, ``nand2``
+     - count bit 8 or 7, and the window not full; ``ID`` bit 1 set on an ``ID`` read
+   * - 35
+     - ``nand2``, ``a21oi`` (B1 tied low), ``sdfrbpq`` flop
+     - next state of ``WINDOW_FULL_SEEN`` and its register
+   * - 29
+     - ``a21oi`` (B1 tied low), ``nand2``, ``nor2``, ``mux2`` (A1 tied high)
+     - read access of ``STATUS``, and bit 18 of the answer word
+   * - 24
+     - ``nor2``, ``a21oi`` (B1 tied low), ``mux2`` (A0 tied low)
+     - read of ``ID``, and ``ID`` bit 0 cleared
+
+The logic reuses nets of the release 1.1 netlist: the outstanding count bits 8 to 3, the read access (access valid and not a write), the decode of address 8'h04, the decode of addresses 8'h00 to 8'h03 and of address bits 1:0, the write flag, and the answer word's next value for bits 0, 1 and 18, whose answer registers take the new nets on their D pins. The flop ``spare_35_flop`` keeps its scan connections, takes the synchronized core reset (``net5686``, a buffer of ``u_rst_core``'s output) on its reset pin, and moves its clock pin from its region's gated tree (``clock_tile_manager_b_b_a_local0``) to the ungated leaf ``clknet_leaf_5_clock_ungated``, 170 um south. That leaf and the old one have no wire above Metal4, so both are routed again within Metal4. The table in ``eco/patch.tcl`` gives every connection.
+
 Sizes and margins
 -----------------
 
@@ -966,6 +1003,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Admission and chain ends.** The plan bounds the input by buffer space. A run of one-byte chains closes a batch for every input word, so up to seven batches can be inside the compressor when room falls, and each needs three buffer writes for its one payload word. Room therefore also needs nine free window slots and a nearly empty payload queue, and the framer takes chain ends three cycles apart, which *Cumbres-CMP interface* states at the port.
 * **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. At release 1.0 (run r08) the port registers saw a mean clock arrival of 3.74 ns at slow, because the groups' trees were built from one far tap each and every other group was padded to the slowest (see Insertion delay of the release 1.0 tree). Release 1.1 builds the groups' trees by script and brings it to 2.44 ns at slow, 1.55 ns at typical and 1.05 ns at fast (run r10). That is still above the plan: the groups reach their tiles by 2.26 ns before padding, but the odd replay banks take their clock 1.36 ns after the pin, over 2.8 mm of trunk by the channel's west mouth, and their address registers need 1.0 ns of lead for hold, so every group is padded to 2.36 ns. A clock entering the replay channel from the east, or a hold margin at the SRAM address pins taken by delay cells on about 630 inputs instead of by clock lead, would bring it nearer the plan; we did neither in this release.
 * **Compressor logic.** The plan places the framer at the compressor channel's west mouth and the decision loop at its east mouth. The placer puts the compressor logic south of the compressor macros and leaves the channel nearly empty (see the figure under Floorplan). Timing closes this way, so we have not forced the logic into the channel. The compressor trunk ends at the middle of the compressor registers instead of at the channel's mouth.
+* **Window full at release 1.2.** The change of function of release 1.2 asks for ``WINDOW_FULL_SEEN`` to be set when the outstanding count equals the window. Admission keeps nine slots free, so the count never gets there (the ``ring`` run holds the input at 122 to 124 outstanding batches with every acknowledgment held back), and the bit would never be set. We set it from ``WINDOW`` − 8, where the window alone holds input back (see Register-ring slave and counters).
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
 
 Verification
@@ -1014,7 +1052,8 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
-* **Sign-off.** The whole sign-off run passes on the rebuilt clock tree with the spare cells, and so do the project's own checks (run r10). The kit's extra DRC rules were run once on that layout in a run of their own and found no marker (run r10), and the density rules were not run.
-* **Idle power ratio (estimate).** 4.9% idle against full load and 96.2% of flops gated (run r10; 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
-* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r10).
+* **Sign-off.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
+* **New RTL's own layout.** The layout of the release 1.2 RTL from synthesis on (``make gds``) is placed in CI and built to GDS, with a setup slack of 1.11 ns and a hold slack of 0.09 ns in the flow's own final timing, but it has not been signed off. It is the start of the next change of the base layers.
+* **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
+* **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r12).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.

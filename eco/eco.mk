@@ -37,7 +37,7 @@ PATCH_ENV = ECO_START_ODB=$(BASE_RESULTS)/6_final.odb \
   ECO_ROUTE_DRC=$(PATCH_SCRATCH)/2_route_drc.rpt ECO_ROUTED_DEF=$(PATCH_SCRATCH)/2_routed.def \
   ECO_SPLICED_DEF=$(PATCH_SCRATCH)/3_spliced.def ECO_FILL_ODB=$(PATCH_RESULTS)/6_1_fill.odb
 
-.PHONY: release-1.1 patch patch-views patch-views-check patch-selftest mask-xor mask-xor-selftest
+.PHONY: release-1.1 patch patch-views patch-views-check patch-selftest mask-xor mask-xor-selftest patch-picture
 
 $(PATCH_STAMPS)/patch.key: layout-force | $(BASE_DIR)/built
 	$(call content_key,$(PATCH_INPUTS))
@@ -87,3 +87,9 @@ mask-xor: patch
 # The XOR must fail on a copy of release 1.1 with one cell moved.
 mask-xor-selftest: release-1.1
 	$(CHECK_PYTHON) scripts/gds_xor.py --selftest --old $(BASE_RESULTS)/6_final.gds --scratch $(PATCH_WORK)/xor_selftest --threads 4
+
+# PICTURE OF THE PATCHED LAYOUT
+patch-picture: patch
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PATCH_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(PATCH_WORK)/reports/ihp-sg13g2/cumbres_cmp/base/6_final.png \
+	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/picture.tcl

@@ -11,3 +11,4 @@ r08_closing_signoff,3ba435c,sign-off and own checks,0.488,0.00,0.091,0,0,26684,6
 r09_release_1_0,17bd1dc,release sign-off and own checks,0.488,0.00,0.091,0,0,26684,680349,54.6,r09_release_1_0.rst
 r10_clock_tree_spares,2a4359a,sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r10_clock_tree_spares.rst
 r11_release_1_1,f1a5138,release sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r11_release_1_1.rst
+r12_release_1_2_patch,1be321b,metal-only patch: sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r12_release_1_2_patch.rst

@@ -14,13 +14,13 @@ cumbres_cmp,bench_workload_start_ns,15585
 cumbres_cmp,cell_area_um2,664655
 cumbres_cmp,core_area_um2,4.14576e+06
 cumbres_cmp,die_area_um2,4.23628e+06
-cumbres_cmp,excepted_endpoints,11890
+cumbres_cmp,excepted_endpoints,11896
 cumbres_cmp,exceptions,10
-cumbres_cmp,hold_slack_ns,0.058849
+cumbres_cmp,hold_slack_ns,0.058917
 cumbres_cmp,max_delays_ns,10
 cumbres_cmp,period_ns,10
-cumbres_cmp,power_mw,49.6335
-cumbres_cmp,setup_slack_ns,0.521296
-cumbres_cmp,synth_cells,27565
-cumbres_cmp,timed_endpoints,34917
-cumbres_cmp,wire_length_um,2.75257e+06
+cumbres_cmp,power_mw,49.6408
+cumbres_cmp,setup_slack_ns,0.521386
+cumbres_cmp,synth_cells,27688
+cumbres_cmp,timed_endpoints,34921
+cumbres_cmp,wire_length_um,2.75608e+06
