@@ -40,12 +40,42 @@ The start is the release 1.1 layout, rebuilt from commit 1a27de1 to a DEF whose 
      - ``nor2``: ``_08281_`` (address bits 7:2 not zero), ``net3616`` (write), Y = ``eco_id_read_0_3``; ``a21oi``: A1 = ``eco_id_read_0_3``, A2 = ``_08276_`` (address bits 1:0 zero), B1 low, Y = ``eco_id_read_n``; ``mux2``: A0 low, A1 = ``_08318_`` (answer bit 0), S = ``eco_id_read_n``, X = ``eco_answer_0``
      - A, B of ``nor2``; A1, A2 of ``a21oi``; A1, S of ``mux2``
 
-The answer registers ``u_ring.u_cross.answer_value_held[0]``, ``[1]`` and ``[18]`` take ``eco_answer_0``, ``eco_answer_1`` and ``eco_answer_18`` on their D pins. Left after the patch: 383 logic cells and 56 flops, by region in *Cumbres-CMP integration notes*.
+The answer registers ``u_ring.u_cross.answer_value_held[0]``, ``[1]`` and ``[18]`` take ``eco_answer_0``, ``eco_answer_1`` and ``eco_answer_18`` on their D pins.
 
-Equivalence
------------
+.. list-table:: Spare cells used and left, by region
+   :header-rows: 1
 
-Sign-off's ``equiv`` proves the patched netlist equal to the resynthesized new RTL, register by register, with the spare flop standing for ``u_ring.u_regfile.window_full_seen``, and ``rtl`` compares it with the RTL. Before the layout was patched, the patched netlist was also proved equal to the RTL by the project's own equivalence flow (``make equiv`` with the patched netlist).
+   * - region
+     - groups
+     - used
+     - left
+   * - compressor logic
+     - 17
+     - 3 logic cells (group 24)
+     - 116 logic cells, 17 flops
+   * - compressor channel
+     - 5
+     - none
+     - 35 logic cells, 5 flops
+   * - middle and north-east
+     - 19
+     - 13 logic cells and one flop (groups 28, 29, 34, 35)
+     - 120 logic cells, 18 flops
+   * - replay channel
+     - 16
+     - none
+     - 112 logic cells, 16 flops
+   * - all
+     - 57
+     - 16 logic cells, one flop
+     - 383 logic cells, 56 flops
+
+Tests and equivalence
+---------------------
+
+The bench, coverage and mutant checks of this run pass on the new RTL: 16 of 16 bench items (the ``ring`` run with the new cases among them), line and branch coverage above 90% with no line of ``cmp_regfile`` or ``cmp_ring`` left unreached, and 29 of 30 and 19 of 20 mutants caught. Gate simulation runs every bench run, the new cases among them, on the resynthesized netlist and on the patched final netlist (24 of 24).
+
+Sign-off's ``equiv`` proves the patched netlist equal to the resynthesized new RTL, and ``rtl`` compares it with the RTL (6 of 6 items each). While the patch was written, the project's own equivalence flow (``make equiv`` with ``EQUIV_NETLIST`` set to a netlist of the patched DEF) proved a netlist of the same connection table equal to the RTL, with the registers paired freely.
 
 Masks
 -----

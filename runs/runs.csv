@@ -12,3 +12,4 @@ r09_release_1_0,17bd1dc,release sign-off and own checks,0.488,0.00,0.091,0,0,266
 r10_clock_tree_spares,2a4359a,sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r10_clock_tree_spares.rst
 r11_release_1_1,f1a5138,release sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r11_release_1_1.rst
 r12_release_1_2_patch,1be321b,metal-only patch: sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r12_release_1_2_patch.rst
+r13_release_1_2,50be5e4,release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r13_release_1_2.rst
