@@ -9,8 +9,11 @@ SIM_SRAMS = \
   $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PLATFORM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_THREADS ?= $(THREADS)
-SIM_UNIT = poppy sim --seed 1 --threads $(SIM_THREADS)
+SIM_UNIT = poppy sim --seed 1 --threads $(SIM_THREADS) $(addprefix -D,$(RTL_DEFINES))
 SIM_DESIGN = $(SIM_UNIT) -nospecify -DFUNCTIONAL $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAMS))
+
+# Netlists run with the RTL package, which the benches read for the design's window.
+SIM_PACKAGE = rtl/cmp_pkg.sv
 
 # A run leaves NAME.log and NAME.status, and the check's script judges both.
 # $(1) command, $(2) sources, $(3) tops, $(4) plusargs, $(5) NAME with its folder
@@ -29,15 +32,15 @@ sim-xcheck-rtl: xcheck-inputs
 	$(call simulate,$(SIM_DESIGN),$(RTL_FILES) $(XCHECK_BENCH),cmp_xcheck_tb,,$(XCHECK_DIR)/rtl)
 
 sim-xcheck-gates: xcheck-inputs
-	$(call simulate,$(SIM_DESIGN),$(XCHECK_NETLIST) $(XCHECK_BENCH),cmp_xcheck_tb,,$(XCHECK_DIR)/gates)
+	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(XCHECK_NETLIST) $(XCHECK_BENCH),cmp_xcheck_tb,,$(XCHECK_DIR)/gates)
 
 # WORKLOAD ACTIVITY
 # The plain run gives the window bounds, and one more run for each window dumps its activity.
 sim-power-plain: power-ratio-inputs
-	$(call simulate,$(SIM_DESIGN),$(POWER_NETLIST) $(BENCH_FILES),cumbres_cmp_tb,+test=workload,$(POWER_DIR)/plain)
+	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(POWER_NETLIST) $(BENCH_FILES),cumbres_cmp_tb,+test=workload,$(POWER_DIR)/plain)
 
 sim-power-windows: power-ratio-windows
-	$(foreach window,load idle,$(call simulate,$(SIM_DESIGN),$(POWER_NETLIST) $(BENCH_FILES) \
+	$(foreach window,load idle,$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(POWER_NETLIST) $(BENCH_FILES) \
 	  $(POWER_DIR)/cmp_activity_window.sv,cumbres_cmp_tb cmp_activity_window, \
 	  +test=workload $$(cat $(POWER_DIR)/$(window).plusargs),$(POWER_DIR)/$(window));)
 

@@ -34,7 +34,12 @@ set_dont_use {
 unset_dont_use sg13g2_slgcp_1
 
 # SOURCES
-read_rtl -top $top {*}$::env(RTL_FILES)
+# The design's defines set its top name and window.
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 
 # REGISTERS
 # Registers keep their names and values, as the register check of sign-off

@@ -6,7 +6,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 | $(PLATFORM_DIR)/memories.txt
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) \
-	SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+	SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "^(Warning|Note: \[(SEQ-011|FLOW-040)\])" $(SYNTH_DIR)/synth.log || true
@@ -24,7 +24,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/$(notdir $(EQUIV_DIR)).sha256 | $(PLATFORM_DIR)/m
 	mkdir -p $(EQUIV_DIR)/in
 	platform=$$(realpath $(PLATFORM_DIR)); \
 	libs="$$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$(sed "s|.*|$$platform/lib/&_slow_1p08V_125C.lib|" $$platform/memories.txt)"; \
-	gatesyn ref --top $(DESIGN_TOP) $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
+	gatesyn ref --top $(DESIGN_TOP) $$(printf -- '--lib %s ' $$libs) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/golden.v $(RTL_FILES) > $(EQUIV_DIR)/golden.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/golden.log; exit 1; }; \
 	python3 tools/equiv/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/candidate.v --top $(DESIGN_TOP) --port scan_out; \
