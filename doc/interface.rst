@@ -5,6 +5,24 @@ Cumbres-CMP takes chained channel frames on a 32-bit input stream, compresses th
 
 This note gives everything that is seen at the ports and registers. The testbench and the reference model are written from it. All numbers that verification needs are given here once.
 
+Two designs are built from the same sources. They have the same ports, clocks, modes, formats, registers and latencies, and differ only in the window, as the table shows. Where this note gives a figure that depends on the window, it gives it for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``WINDOW``
+     - input stops at
+     - ``ID``
+   * - ``cumbres_cmp``
+     - 128 outstanding batches
+     - 120 batches in use
+     - 32'h434D_5002
+   * - ``cumbres_cmp_w256``
+     - 256 outstanding batches
+     - 248 batches in use
+     - 32'h434D_6002
+
 Ports
 -----
 
@@ -276,6 +294,8 @@ Outstanding batches are those first sent and not yet freed, from the oldest (the
 
 The tail moves past every acknowledged batch, so a batch is freed once it and every older batch are acknowledged. A freed batch's buffer space and window slot are reused.
 
+Sequence numbers are 16 bits in both designs. The range check is taken modulo 65,536, and it is unambiguous because at most ``WINDOW`` batches (256 at the most) are outstanding, far fewer than half the sequence space. The space wraps no sooner than once in 196,608 cycles (three-word batches sent back to back), and the window slot of a batch is its sequence number modulo ``WINDOW``, which stays continuous across the wrap.
+
 Replay
 ------
 
@@ -290,7 +310,9 @@ Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across
 Replay buffer and window
 ------------------------
 
-The replay buffer holds 4,096 words of 64 bits (32 KB) and the window ``WINDOW`` = 128 outstanding batches, posted or sent. The engine takes input only while the buffer has room for two batches of the largest size (130 words each) beyond what is in use and the window has nine free slots (one always stays free, and eight cover batches still inside the compressor). So an input byte, once taken, is never stalled inside the engine, and the egress can always drain. With no acknowledgments the input stops after at most ``WINDOW`` − 1 batches or when the buffer is full, and goes on when acknowledgments free space.
+The replay buffer holds 4,096 words of 64 bits (32 KB) in both designs, and the window holds ``WINDOW`` outstanding batches, posted or sent: 128 in ``cumbres_cmp`` and 256 in ``cumbres_cmp_w256``. The engine takes input only while the buffer has room for two batches of the largest size (130 words each) beyond what is in use and the window has nine free slots (one always stays free, and eight cover batches still inside the compressor). The input therefore stops once ``WINDOW`` − 8 slots are in use, 120 or 248, and batches already inside the compressor may still be posted after that. So an input byte, once taken, is never stalled inside the engine, and the egress can always drain. With no acknowledgments the input stops after at most ``WINDOW`` − 1 batches or when the buffer is full, and goes on when acknowledgments free space.
+
+Which of the two holds the input back depends on the batches. With 260 words and nine slots kept in reserve, the window binds first when batches average fewer than (4,096 − 260) / (``WINDOW`` − 9) words: 32 words at 128 and about 15.5 words at 256. Channel programs of short chained frames, such as command and status frames of a few bytes, make batches of three to five words, so the derivative holds twice as many of them outstanding.
 
 Requests that meet
 ------------------
@@ -360,8 +382,8 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
    * - 8'h00
      - ``ID``
      - RO
-     - 32'h434D_5002
-     - block identity and version: bits 31:16 32'h434D (``CM``), bits 15:12 4'h5, bits 11:0 the version, which steps with each revision of the function (12'h001 at release 1.0 and 1.1, 12'h002 from release 1.2)
+     - 32'h434D_5002 in ``cumbres_cmp``, 32'h434D_6002 in ``cumbres_cmp_w256``
+     - block identity and version: bits 31:16 32'h434D (``CM``), bits 15:12 the window as log2(``WINDOW``) − 2 (4'h5 for 128, 4'h6 for 256), bits 11:0 the version, which steps with each revision of the function (12'h001 at release 1.0 and 1.1, 12'h002 from release 1.2 and in the derivative). Firmware tells the designs apart by bits 15:12
    * - 8'h01
      - ``CONTROL``
      - RW
@@ -418,7 +440,7 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
      - 0
      - retransmission timer expiries
 
-``STATUS`` bit 18, ``WINDOW_FULL_SEEN``, is sticky. It is set in every ``core_clk`` cycle in which the window is full, that is, in which the count in ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more (120 at ``WINDOW`` = 128). The window then has fewer than the nine free slots that the engine needs to take input (see Replay buffer and window), so no new batch can be started, whether or not input is waiting. A read of ``STATUS`` returns the bit as it was before the read and clears it, except that if the window is full in the cycle in which the read is executed, which the count returned by that read shows, the bit stays set: a set wins over the read's clear, as increments do for the RC counters. A core reset clears it; a ring reset does not. Firmware learns from it whether the window, rather than the channel, held input back since its last read of ``STATUS``, which a sampled outstanding count cannot show. The bit is kept while the replay side and the register file are asleep (see Clock gating and wake-up).
+``STATUS`` bit 18, ``WINDOW_FULL_SEEN``, is sticky. It is set in every ``core_clk`` cycle in which the window is full, that is, in which the count in ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more (120 in ``cumbres_cmp``, 248 in ``cumbres_cmp_w256``). The window then has fewer than the nine free slots that the engine needs to take input (see Replay buffer and window), so no new batch can be started, whether or not input is waiting. A read of ``STATUS`` returns the bit as it was before the read and clears it, except that if the window is full in the cycle in which the read is executed, which the count returned by that read shows, the bit stays set: a set wins over the read's clear, as increments do for the RC counters. A core reset clears it; a ring reset does not. Firmware learns from it whether the window, rather than the channel, held input back since its last read of ``STATUS``, which a sampled outstanding count cannot show. The bit is kept while the replay side and the register file are asleep (see Clock gating and wake-up).
 
 RC counters saturate at 32'hFFFF_FFFF and clear on read: the read returns the count, and increments in the cycle of the read are kept in the new count. A write to an RC counter has no effect. ``BATCH_LIMIT`` and ``CONTROL`` take effect at the next batch that opens and the next input word.
 

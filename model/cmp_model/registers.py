@@ -2,8 +2,12 @@ from dataclasses import dataclass
 from enum import Enum
 
 from .batch import effective_limit
+from .design import BASE_WINDOW
 
 COUNTER_MAX = 0xFFFFFFFF
+ID_NAME = 0x434D
+ID_VERSION = 0x002
+ID_WINDOW_BITS = 4
 
 
 class Access(Enum):
@@ -22,7 +26,7 @@ class Register:
 
 
 REGISTERS = [
-    Register(0x00, "ID", Access.RO, 0x434D5002, 0xFFFFFFFF),
+    Register(0x00, "ID", Access.RO, None, 0xFFFFFFFF),  # reset from the window, see id_value
     Register(0x01, "CONTROL", Access.RW, 0x1, 0x1),
     Register(0x02, "BATCH_LIMIT", Access.RW, 1024, 0x7FF),
     Register(0x03, "RTX_INTERVAL", Access.RW, 256, 0xFFFF),
@@ -40,6 +44,19 @@ BY_ADDRESS = {register.address: register for register in REGISTERS}
 BY_NAME = {register.name: register for register in REGISTERS}
 
 
+def id_value(window):
+    """ID for a window: name, then log2(WINDOW) - 2 in bits 15:12, then the version."""
+    field = window.bit_length() - 3
+    if window & (window - 1) or not 0 <= field < 1 << ID_WINDOW_BITS:
+        raise ValueError(f"ID bits 15:12 have no code for a window of {window}")
+    return (ID_NAME << 16) | (field << 12) | ID_VERSION
+
+
+def id_window(identity):
+    """Window that an ID value shows."""
+    return 1 << (((identity >> 12) & 0xF) + 2)
+
+
 def rtx_period(interval_register):
     """Timer period in core cycles. An interval of 0 counts as 1."""
     return max(1, interval_register & 0xFFFF) * 64
@@ -48,8 +65,11 @@ def rtx_period(interval_register):
 class RegisterFile:
     """Core-domain registers. Status fields come from a source object when one is given."""
 
-    def __init__(self, status_source=None):
+    def __init__(self, status_source=None, window=BASE_WINDOW):
+        if status_source is not None and status_source.window != window:
+            raise ValueError(f"register file for a window of {window} on a window of {status_source.window}")
         self.status_source = status_source
+        self.window = window
         self.reset()
 
     def reset(self):
@@ -60,10 +80,10 @@ class RegisterFile:
 
     def _window_full(self):
         source = self.status_source
-        return source is not None and source.outstanding == source.window
+        return source is not None and source.window_full
 
     def note_window(self):
-        """STATUS bit 18 is set in every cycle in which the window is full."""
+        """STATUS bit 18 is set in every cycle in which the window is full (WINDOW - 8 or more in use)."""
         if self._window_full():
             self.window_full_seen = True
 
@@ -96,7 +116,7 @@ class RegisterFile:
             return self.values[name]
         if name == "STATUS":
             return (
-                (source.outstanding & 0x1FF)
+                (source.status_count & 0x1FF)
                 | (int(source.replay_pending) << 16)
                 | (int(source.compressor_idle) << 17)
                 | (int(self.window_full_seen) << 18)
@@ -109,6 +129,8 @@ class RegisterFile:
         register = BY_ADDRESS.get(address)
         if register is None:
             return 0
+        if register.name == "ID":
+            return id_value(self.window)
         if register.name == "STATUS":
             value = self._live(register.name) & register.mask
             # The read clears the bit, but a full window in the read's cycle sets it again.

@@ -2,11 +2,15 @@ from dataclasses import dataclass
 from enum import IntEnum
 
 from .batch import MAX_BATCH_WORDS, SEQUENCE_SPACE
+from .design import BASE_WINDOW
 from .registers import RegisterFile
 
-WINDOW = 256
+WINDOW = BASE_WINDOW
 BUFFER_WORDS = 4096
-RESERVE_BATCHES = 2
+RESERVE_BATCHES = 2                                 # largest batches kept room for in the buffer
+COMPRESSOR_SLOTS = 8                                # batches still inside the compressor
+SPARE_SLOTS = 1                                     # keeps a full window from looking empty
+ADMISSION_SLOTS = COMPRESSOR_SLOTS + SPARE_SLOTS
 EPOCH_LAST = 255
 
 
@@ -53,11 +57,13 @@ class ReplayWindow:
     """Replay manager at transaction level: one call per post, commit, last read, ack or expiry."""
 
     def __init__(self, window=WINDOW, buffer_words=BUFFER_WORDS, epoch=1, registers=None):
-        if window & (window - 1) or SEQUENCE_SPACE % window:
+        if window < 1 or window & (window - 1) or SEQUENCE_SPACE % window:
             raise ValueError("the window must be a power of two")
+        if window > SEQUENCE_SPACE // 2:
+            raise ValueError("the window must stay below half the sequence space, or acks turn ambiguous")
         self.window = window
         self.buffer_words = buffer_words
-        self.registers = registers if registers is not None else RegisterFile(status_source=self)
+        self.registers = registers if registers is not None else RegisterFile(status_source=self, window=window)
         self.epoch = epoch
         self.compressor_idle = True
         self._clear()
@@ -110,14 +116,26 @@ class ReplayWindow:
         return sum(self.descriptors[self.slot(s)].length for s in self.live())
 
     @property
-    def free_slots(self):
-        return self.window - len(self.live())
+    def status_count(self):
+        """STATUS bits 8:0: posted batches that are not freed."""
+        return distance(self.release_point, self.next_post)
 
-    def accepting_input(self, open_words=0):
-        """Admission with a batch open. The open batch takes one slot and its words written so far."""
+    @property
+    def free_slots(self):
+        return self.window - self.status_count
+
+    @property
+    def window_full(self):
+        """Too few free slots to take input, whatever the buffer holds."""
+        return self.status_count >= self.window - COMPRESSOR_SLOTS
+
+    def accepting_input(self, batch_open=False, open_words=0):
+        """Admission. A batch being assembled takes a slot and the words written so far."""
+        if open_words and not batch_open:
+            raise ModelError("words of a batch that is not open")
         return (
             self.words_in_use + open_words + RESERVE_BATCHES * MAX_BATCH_WORDS <= self.buffer_words
-            and self.free_slots - 1 >= RESERVE_BATCHES
+            and self.free_slots - int(batch_open) >= ADMISSION_SLOTS
         )
 
     @property

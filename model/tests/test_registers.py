@@ -1,6 +1,8 @@
 import pytest
 
-from cmp_model.registers import BY_NAME, COUNTER_MAX, RegisterFile, rtx_period
+from conftest import DESIGNS
+
+from cmp_model.registers import BY_NAME, COUNTER_MAX, RegisterFile, id_value, id_window, rtx_period
 from cmp_model.window import Ack, Kind, ReplayWindow
 
 
@@ -69,7 +71,7 @@ def test_status_and_sequence_follow_the_window():
         model.send()
     model.acknowledge(Ack(Kind.SELECTIVE, 7, 2))
     status = model.registers.read(address("STATUS"))
-    assert status & 0x1FF == 4
+    assert status & 0x1FF == 5
     assert status >> 16 & 1 == 1
     assert status >> 17 & 1 == 1
     assert status >> 24 == 7
@@ -87,43 +89,86 @@ def test_core_reset_returns_registers_to_reset_values():
     assert model.registers.read(address("CNT_BATCHES")) == 0
 
 
-def full_window(size=4):
-    model = ReplayWindow(window=size, epoch=3)
-    for sequence in range(size):
+# WINDOW FULL SEEN
+
+def posted(window, count, sent=True):
+    model = ReplayWindow(window=window, epoch=3)
+    for sequence in range(count):
         model.post([sequence])
-        model.send()
+        if sent:
+            model.send()
     return model
 
 
-def test_window_full_seen_is_set_when_the_window_fills():
-    model = ReplayWindow(window=4, epoch=3)
-    for sequence in range(3):
-        model.post([sequence])
-        model.send()
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
-    model.post([3])
-    model.send()
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
-
-
-def test_window_full_seen_is_held_while_the_window_drains_and_cleared_by_a_read():
-    model = full_window()
-    model.acknowledge(Ack(Kind.CUMULATIVE, 3, 1))
+def full_seen(model):
     status = model.registers.read(address("STATUS"))
-    assert status & 0x1FF == 2 and status >> 18 & 1 == 1
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+    return status >> 18 & 1, status & 0x1FF
 
 
-def test_a_full_window_in_the_read_cycle_keeps_the_bit():
-    model = full_window()
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
+def test_window_full_seen_is_set_at_window_minus_8(window):
+    model = posted(window, window - 9)
+    assert full_seen(model) == (0, window - 9)
+    model.post([window - 9])
+    model.send()
+    assert full_seen(model) == (1, window - 8)
+
+
+@pytest.mark.parametrize("sent", [True, False])
+def test_window_full_seen_counts_posted_batches(window, sent):
+    model = posted(window, window - 9, sent)
+    assert full_seen(model) == (0, window - 9)
+    model.post([window - 9])
+    assert full_seen(model) == (1, window - 8)
+
+
+def test_window_full_seen_waits_for_the_open_batch_to_be_posted(window):
+    model = posted(window, window - 9)
+    assert not model.accepting_input(batch_open=True)
+    assert full_seen(model) == (0, window - 9)
+    model.post([window - 9])
+    assert full_seen(model) == (1, window - 8)
+
+
+def test_window_full_seen_is_held_while_the_window_drains_and_cleared_by_a_read(window):
+    model = posted(window, window - 8)
+    model.acknowledge(Ack(Kind.CUMULATIVE, 3, 5))
+    assert full_seen(model) == (1, window - 14)
+    assert full_seen(model) == (0, window - 14)
+    assert full_seen(model) == (0, window - 14)
+
+
+def test_a_full_window_in_the_read_cycle_keeps_the_bit(window):
+    model = posted(window, window - 8)
+    assert full_seen(model) == (1, window - 8)
+    assert full_seen(model) == (1, window - 8)
     model.acknowledge(Ack(Kind.CUMULATIVE, 3, 0))
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 1
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+    assert full_seen(model) == (1, window - 9)
+    assert full_seen(model) == (0, window - 9)
+    model.post([0])
+    assert full_seen(model) == (1, window - 8)
 
 
-def test_core_reset_clears_window_full_seen():
-    model = full_window()
+def test_core_reset_clears_window_full_seen(window):
+    model = posted(window, window - 8)
     model.core_reset()
-    assert model.registers.read(address("STATUS")) >> 18 & 1 == 0
+    assert full_seen(model) == (0, 0)
+
+
+# ID
+
+def test_id_per_design(design, window):
+    expected_window, expected_id = DESIGNS[design]
+    assert window == expected_window
+    registers = ReplayWindow(window=window).registers
+    assert registers.read(address("ID")) == expected_id
+    registers.write(address("ID"), 0)
+    assert registers.read(address("ID")) == expected_id
+    assert id_window(registers.read(address("ID"))) == window
+
+
+def test_id_has_no_code_outside_its_field():
+    assert id_value(4) >> 12 & 0xF == 0
+    assert id_value(1 << 17) >> 12 & 0xF == 0xF
+    for window in (2, 3, 384, 1 << 18):
+        with pytest.raises(ValueError):
+            id_value(window)

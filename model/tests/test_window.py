@@ -1,5 +1,6 @@
 import pytest
 
+from cmp_model.batch import SEQUENCE_SPACE
 from cmp_model.registers import BY_NAME
 from cmp_model.window import Ack, Kind, ModelError, ReplayWindow, next_epoch
 
@@ -200,18 +201,18 @@ def test_committed_replay_keeps_its_space_until_its_last_read():
     model.post(batch_words(4, 2))
 
 
-def test_admission_reserves_two_batches_and_two_slots():
-    model = ReplayWindow()
+def test_admission_reserves_two_batches_and_nine_slots(window):
+    model = ReplayWindow(window=window)
     count = 0
     while model.accepting_input():
         model.post(batch_words(count))
         count += 1
-    assert count == 254
+    assert count == window - 8
     model.send()
     model.acknowledge(cumulative(model, 0))
     assert model.accepting_input()
 
-    model = ReplayWindow()
+    model = ReplayWindow(window=window)
     while model.accepting_input():
         model.post([0] * 130)
     assert model.words_in_use + 2 * 130 > 4096
@@ -223,16 +224,16 @@ def test_window_must_be_a_power_of_two():
         ReplayWindow(window=384)
 
 
-def test_replays_across_the_sequence_wrap():
-    model = ReplayWindow()
-    model.next_post = model.next_send = model.tail = 0xFFFF - 200
+def test_replays_across_the_sequence_wrap(window):
+    model = ReplayWindow(window=window)
+    model.next_post = model.next_send = model.tail = SEQUENCE_SPACE - (window - 55)
     first = {}
-    for _ in range(256):
+    for _ in range(window):
         sequence = model.post(batch_words(model.next_post & 0xFF))
         first[sequence] = model.send()[2]
     model.acknowledge(selective(model, 3))
-    assert len(model.missing_batches()) == 204
-    for _ in range(204):
+    assert len(model.missing_batches()) == window - 52
+    for _ in range(window - 52):
         sequence, replay, words = model.send()
         assert replay and words == first[sequence]
 
