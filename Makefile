@@ -3,21 +3,26 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN_TOP := cumbres_cmp
 THREADS ?= 4
+
+# DESIGNS
+# Both designs build from the same sources. DESIGN names the design file in designs/, which gives
+# the top, the design JSON with its defines, the build folder and the outline.
+DESIGN ?= cumbres_cmp
+include designs/$(DESIGN).mk
 
 # SOURCES
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 flow/design_files.py --print rtl)
 endif
+RTL_DEFINES := $(shell python3 flow/design_files.py --design $(DESIGN_JSON) --print defines)
 SDC_FUNC := constraints/cumbres_cmp_func.sdc
 SDC_SHIFT := constraints/cumbres_cmp_shift.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-SIGNOFF_CONFIG := signoff/cumbres_cmp.toml
 
 # BUILD FOLDERS
 # build/ is a link to a cache folder, and nothing under it is committed.
-BUILD_DIR ?= build
+BUILD_DIR ?= $(DESIGN_BUILD)
 PLATFORM_DIR := $(CURDIR)/build/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -58,7 +63,7 @@ files:
 	python3 flow/design_files.py
 
 # SYNTHESIS
-$(STAMPS)/synth.sha256: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/gate_test_enable.tcl $(PLATFORM_STAMP) FORCE
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl tools/gate_test_enable.tcl $(PLATFORM_STAMP) FORCE
 	$(update_stamp)
 
 synth: $(SYNTH_NETLIST)
@@ -73,7 +78,7 @@ count: $(SYNTH_NETLIST)
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
-$(STAMPS)/$(notdir $(EQUIV_DIR)).sha256: $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv/job.yaml.in tools/equiv/drop_ports.py $(PLATFORM_STAMP) FORCE
+$(STAMPS)/$(notdir $(EQUIV_DIR)).sha256: $(EQUIV_NETLIST) $(RTL_FILES) $(DESIGN_JSON) tools/equiv/job.yaml.in tools/equiv/drop_ports.py $(PLATFORM_STAMP) FORCE
 	$(update_stamp)
 
 equiv: $(EQUIV_DIR)/passed
@@ -87,6 +92,9 @@ include tools/tools.mk
 # LAYOUT
 # flow/flow.mk builds floorplan, place, cts, route and gds from the
 # synthesized netlist and the platform copy.
+LAYOUT_DESIGN := $(DESIGN_TOP)
+LAYOUT_NETLIST := $(abspath $(SYNTH_NETLIST))
+LAYOUT_WORK ?= $(abspath $(BUILD_DIR))/layout
 include flow/flow.mk
 
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
@@ -121,11 +129,12 @@ early: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS passes options such as --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The released layout is the patch of release 1.1, so the own checks read its folder.
-signoff: synth patch patch-views
+# The design file names the layout that sign-off judges (SIGNOFF_LAYOUT) and the folder that the
+# own checks read (SIGNOFF_LAYOUT_WORK).
+signoff: synth $(SIGNOFF_LAYOUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks LAYOUT_WORK=$(PATCH_WORK) || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_WORK=$(SIGNOFF_LAYOUT_WORK) || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # ABSTRACT
-set abstract_lef $::env(OBJECTS_DIR)/cumbres_cmp_abstract.lef
+set abstract_lef $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_abstract.lef
 write_abstract_lef -bloat_occupied_layers $abstract_lef
 
 # ANTENNA DATA OF THE KIT'S CELLS
@@ -155,7 +155,7 @@ close $report
 # its USE line, ordered as the kit's LEF orders them.
 set tech [ord::get_db_tech]
 set input [open $abstract_lef]
-set output [open $::env(VIEWS_DIR)/cumbres_cmp.lef w]
+set output [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef w]
 set pin ""
 set written {}
 while { [gets $input line] >= 0 } {

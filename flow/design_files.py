@@ -6,6 +6,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 DESIGN = ROOT / "design.json"
+# Every design builds from the same sources and differs from the base only in its defines and top.
+DERIVATIVES = sorted((ROOT / "designs").glob("*.json"))
 
 
 def rtl_files():
@@ -40,38 +42,52 @@ def render(value, depth=0):
 def main():
     parser = argparse.ArgumentParser(description="Keep the file lists of design.json in step with rtl/ and tb/.")
     parser.add_argument("--check", action="store_true", help="fail if design.json lists other files")
-    parser.add_argument("--print", choices=["rtl", "bench"], help="print one list on one line")
+    parser.add_argument("--print", choices=["rtl", "bench", "defines"], help="print one list on one line")
+    parser.add_argument("--design", type=Path, default=DESIGN, help="the design JSON, for --print")
     args = parser.parse_args()
 
-    design = json.loads(DESIGN.read_text())
-    if args.print == "rtl":
-        print(" ".join(design["files"]))
-        return
-    if args.print == "bench":
-        print(" ".join(design["bench"]["files"]))
+    if args.print:
+        design = json.loads((ROOT / args.design).read_text())
+        if args.print == "rtl":
+            print(" ".join(design["files"]))
+        elif args.print == "bench":
+            print(" ".join(design["bench"]["files"]))
+        else:
+            print(" ".join(design.get("defines") or []))
         return
 
+    failed = False
+    for path in [DESIGN] + DERIVATIVES:
+        failed |= renew(path, args.check)
+    if failed:
+        print("design_files: FAIL, run 'make files' to renew the design JSON files", file=sys.stderr)
+        sys.exit(1)
+
+
+def renew(path, check):
+    design = json.loads(path.read_text())
+
+    name = path.relative_to(ROOT)
     wanted = {"files": rtl_files(), "bench": bench_files()}
     listed = {"files": design["files"], "bench": design["bench"]["files"]}
-    if args.check:
+    if check:
         stale = [key for key in wanted if wanted[key] != listed[key]]
         for key in stale:
-            for name in wanted[key]:
-                if name not in listed[key]:
-                    print(f"design_files: design.json lacks {name}", file=sys.stderr)
-            for name in listed[key]:
-                if name not in wanted[key]:
-                    print(f"design_files: design.json names {name}, which is gone", file=sys.stderr)
+            for file in wanted[key]:
+                if file not in listed[key]:
+                    print(f"design_files: {name} lacks {file}", file=sys.stderr)
+            for file in listed[key]:
+                if file not in wanted[key]:
+                    print(f"design_files: {name} names {file}, which is gone", file=sys.stderr)
             if sorted(wanted[key]) == sorted(listed[key]):
-                print(f"design_files: design.json lists its {key} in another order", file=sys.stderr)
-        if stale:
-            print("design_files: FAIL, run 'make files' to renew design.json", file=sys.stderr)
-            sys.exit(1)
-        return
+                print(f"design_files: {name} lists its {key} in another order", file=sys.stderr)
+        return bool(stale)
 
-    design["files"] = wanted["files"]
-    design["bench"]["files"] = wanted["bench"]
-    DESIGN.write_text(render(design) + "\n")
+    if wanted != listed:
+        design["files"] = wanted["files"]
+        design["bench"]["files"] = wanted["bench"]
+        path.write_text(render(design) + "\n")
+    return False
 
 
 if __name__ == "__main__":

@@ -2,16 +2,17 @@ LAYOUT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LAYOUT_ROOT := $(abspath $(LAYOUT_FLOW)/..)
 
 # INPUTS
-LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/cumbres_cmp.v
+LAYOUT_DESIGN ?= cumbres_cmp
+LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/cumbres_cmp_func.sdc
 LAYOUT_PLATFORM ?= $(LAYOUT_ROOT)/build/platform
 LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
 PICTURE_EXE ?= openroad
 
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/cumbres_cmp/base
-LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/cumbres_cmp/base
-LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/cumbres_cmp/base
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/$(LAYOUT_DESIGN)/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/$(LAYOUT_DESIGN)/base
 LAYOUT_STAMPS = $(LAYOUT_WORK)/stamps
 
 include $(LAYOUT_FLOW)/sram.mk
@@ -25,7 +26,7 @@ LAYOUT_LIBS = \
   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(SRAM_MACROS:%=$(LAYOUT_PLATFORM)/lib/%_$(corner).lib))
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_FLOW)/config.mk WORK_HOME=$(LAYOUT_WORK) \
+  DESIGN_CONFIG=$(LAYOUT_FLOW)/config.mk WORK_HOME=$(LAYOUT_WORK) DESIGN_NAME=$(LAYOUT_DESIGN) \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
   NUM_CORES=$(LAYOUT_THREADS)
 
@@ -51,8 +52,9 @@ endef
 
 LAYOUT_TOOL = $(shell command -v $(OPENROAD_EXE))
 
-# The outline was frozen with the RTL, 3:2 at 52% utilization of the netlist of that time.
-FROZEN_OUTLINE = 2512.80 1685.88
+# Each design file gives the outline that was frozen with its RTL. Without one, floorplan.py sizes
+# the outline from the netlist.
+FROZEN_OUTLINE ?=
 
 FLOORPLAN_INPUTS = \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.tcl) \
@@ -100,7 +102,7 @@ $(LAYOUT_STAMPS)/eco.key: $(LAYOUT_STAMPS)/gds.key layout-force
 # FLOORPLAN
 $(LAYOUT_STAMPS)/floorplan.done: $(LAYOUT_STAMPS)/floorplan.key
 	python3 $(LAYOUT_FLOW)/floorplan.py --netlist $(LAYOUT_NETLIST) --lef $(LAYOUT_LEFS) \
-	  --die $(FROZEN_OUTLINE) --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
+	  $(if $(FROZEN_OUTLINE),--die $(FROZEN_OUTLINE)) --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -152,15 +154,15 @@ VIEW_CORNERS = slow typ fast
 $(LAYOUT_STAMPS)/views.done: $(LAYOUT_STAMPS)/views.key $(LAYOUT_FINAL_DONE)
 	rm -rf $(LAYOUT_VIEWS)
 	mkdir -p $(LAYOUT_VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/cumbres_cmp.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)/cumbres_cmp.v
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).v
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract \
 	  VIEWS_DIR=$(LAYOUT_VIEWS)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_func \
 	  VIEWS_DIR=$(LAYOUT_VIEWS) MODE_NAME=func MODE_SDC=$(LAYOUT_SDC)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_shift \
 	  VIEWS_DIR=$(LAYOUT_VIEWS) MODE_NAME=shift MODE_SDC=$(LAYOUT_SHIFT_SDC)
-	grep -v '^set_driving_cell' $(LAYOUT_VIEWS)/cumbres_cmp_func.sdc > $(LAYOUT_WORK)/views_func.sdc
+	grep -v '^set_driving_cell' $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_func.sdc > $(LAYOUT_WORK)/views_func.sdc
 	$(foreach corner,$(VIEW_CORNERS), \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/timing_view.tcl RUN_LOG_NAME_STEM=7_lib_$(corner) \
 	    CORNERS=$(corner) VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_SDC=$(LAYOUT_WORK)/views_func.sdc &&) true
@@ -171,7 +173,7 @@ $(LAYOUT_STAMPS)/views.done: $(LAYOUT_STAMPS)/views.key $(LAYOUT_FINAL_DONE)
 # from which the final report and the GDS are made again. ECO_EDITS names a script of edits;
 # without it the round repairs timing on the parasitics that sign-off reads.
 ECO_EDITS ?=
-LAYOUT_ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/cumbres_cmp/eco
+LAYOUT_ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/eco
 
 $(LAYOUT_STAMPS)/eco.done: $(LAYOUT_STAMPS)/eco.key $(LAYOUT_STAMPS)/gds.done
 	rm -rf $(LAYOUT_ECO_RESULTS)
@@ -206,7 +208,7 @@ endef
 
 define liberty_side
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/liberty_compare.tcl RUN_LOG_NAME_STEM=8_liberty_$(2)_$(1) \
-	  CORNERS=$(1) LIBERTY_SIDE=$(2) LIBERTY_FILE=$(or $(3),$(LAYOUT_VIEWS)/cumbres_cmp_$(1).lib) \
+	  CORNERS=$(1) LIBERTY_SIDE=$(2) LIBERTY_FILE=$(or $(3),$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_$(1).lib) \
 	  LIBERTY_CHECK_DIR=$(VIEWS_CHECK)/liberty LIBERTY_RESULT=$(VIEWS_CHECK)/liberty/$(1)_$(2)$(4).txt \
 	  LIBERTY_IN_PIN='$(LIBERTY_IN_PIN)' LIBERTY_OUT_PIN='$(LIBERTY_OUT_PIN)' LIBERTY_OUT_LOAD=$(LIBERTY_OUT_LOAD) \
 	  LIBERTY_DERATES=$(LAYOUT_ROOT)/constraints/derates.tcl VIEWS_DIR=$(LAYOUT_VIEWS) \
@@ -219,17 +221,17 @@ $(LAYOUT_STAMPS)/views_check.key: $(LAYOUT_STAMPS)/views.key layout-force
 $(LAYOUT_STAMPS)/views_check.done: $(LAYOUT_STAMPS)/views_check.key $(LAYOUT_STAMPS)/views.done
 	rm -rf $(VIEWS_CHECK)
 	mkdir -p $(VIEWS_CHECK)/readback $(VIEWS_CHECK)/liberty
-	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --lef $(LAYOUT_VIEWS)/cumbres_cmp.lef \
+	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --lef $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef \
 	  --netlist $(LAYOUT_RESULTS)/6_final.v --cell-lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) \
 	  --pins $(ANTENNA_COUNT_PINS) | tee $(VIEWS_CHECK)/pin_antenna_count.txt
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/lef_readback.tcl RUN_LOG_NAME_STEM=8_lef_readback \
-	  READBACK_DIR=$(VIEWS_CHECK)/readback READBACK_LEF=$(LAYOUT_VIEWS)/cumbres_cmp.lef \
-	  READBACK_NETLIST=$(LAYOUT_VIEWS)/cumbres_cmp.v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def > /dev/null
+	  READBACK_DIR=$(VIEWS_CHECK)/readback READBACK_LEF=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef \
+	  READBACK_NETLIST=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def > /dev/null
 	cat $(VIEWS_CHECK)/readback/readback.txt
 	$(foreach mode,func shift, \
-	  $(call sdc_slack,$(LAYOUT_VIEWS)/cumbres_cmp_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_view.txt) && \
+	  $(call sdc_slack,$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_view.txt) && \
 	  $(call sdc_slack,$(dir $(LAYOUT_SDC))cumbres_cmp_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_mode.txt) && \
-	  python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode $(mode) --sdc $(LAYOUT_VIEWS)/cumbres_cmp_$(mode).sdc \
+	  python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode $(mode) --sdc $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_$(mode).sdc \
 	    --view $(VIEWS_CHECK)/slack_$(mode)_view.txt --reference $(VIEWS_CHECK)/slack_$(mode)_mode.txt \
 	    $(if $(filter func,$(mode)),--flow-report $(LAYOUT_REPORTS)/6_final_timing.rpt) \
 	    --record $(VIEWS_CHECK)/sdc_$(mode).txt &&) true
@@ -263,27 +265,27 @@ views-check-selftest: $(LAYOUT_STAMPS)/views_check.done
 	  $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_PLANTED)/unknown_layer.lef
 	$(call expect_view_failure,$(call planted_antenna,no_model),$(VIEWS_PLANTED)/no_model.log,antenna model,$(PLANT_CELL)/A)
 	$(call expect_view_failure,$(call planted_antenna,unknown_layer),$(VIEWS_PLANTED)/unknown_layer.log,antenna layer,Metal9)
-	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --selftest --lef $(LAYOUT_VIEWS)/cumbres_cmp.lef \
+	python3 $(LAYOUT_ROOT)/scripts/pin_antenna_count.py --selftest --lef $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef \
 	  --netlist $(LAYOUT_RESULTS)/6_final.v --cell-lef $(filter-out %_tech.lef,$(LAYOUT_LEFS)) --pins $(ANTENNA_COUNT_PINS)
 	awk '/^  PIN /{ pin = $$2 } /LAYER TopMetal1/{ sub(/TopMetal1/, "Metal5") } \
 	  pin == "$(LIBERTY_IN_PIN)" && $$1 == "RECT" && !moved { $$2 += 5; $$4 += 5; moved = 1 } 1' \
-	  $(LAYOUT_VIEWS)/cumbres_cmp.lef > $(VIEWS_PLANTED)/cumbres_cmp.lef
+	  $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef > $(VIEWS_PLANTED)/$(LAYOUT_DESIGN).lef
 	mkdir -p $(VIEWS_PLANTED)/readback
 	$(call expect_view_failure,$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/lef_readback.tcl RUN_LOG_NAME_STEM=9_planted_readback \
-	  READBACK_DIR=$(VIEWS_PLANTED)/readback READBACK_LEF=$(VIEWS_PLANTED)/cumbres_cmp.lef \
-	  READBACK_NETLIST=$(LAYOUT_VIEWS)/cumbres_cmp.v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def, \
+	  READBACK_DIR=$(VIEWS_PLANTED)/readback READBACK_LEF=$(VIEWS_PLANTED)/$(LAYOUT_DESIGN).lef \
+	  READBACK_NETLIST=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def, \
 	  $(VIEWS_PLANTED)/readback.log,lef read-back,touches no edge)
 	grep -q 'VDD has a shape on Metal5' $(VIEWS_PLANTED)/readback.log
-	{ cat $(LAYOUT_VIEWS)/cumbres_cmp_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_PLANTED)/sourcing.sdc
+	{ cat $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_PLANTED)/sourcing.sdc
 	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode func --sdc $(VIEWS_PLANTED)/sourcing.sdc \
 	  --view $(VIEWS_CHECK)/slack_func_view.txt --reference $(VIEWS_CHECK)/slack_func_mode.txt \
 	  --record $(VIEWS_PLANTED)/sdc_sourcing.txt,$(VIEWS_PLANTED)/sdc_sourcing.log,sdc sourcing,not self-contained)
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(LAYOUT_VIEWS)/cumbres_cmp_func.sdc > $(VIEWS_PLANTED)/unreferenced.sdc
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_func.sdc > $(VIEWS_PLANTED)/unreferenced.sdc
 	$(call sdc_slack,$(VIEWS_PLANTED)/unreferenced.sdc,$(VIEWS_PLANTED)/slack_unreferenced.txt)
 	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode func --sdc $(VIEWS_PLANTED)/unreferenced.sdc \
 	  --view $(VIEWS_PLANTED)/slack_unreferenced.txt --reference $(VIEWS_CHECK)/slack_func_mode.txt \
 	  --record $(VIEWS_PLANTED)/sdc_unreferenced.txt,$(VIEWS_PLANTED)/sdc_unreferenced.log,sdc reference pins,input_)
-	$(call liberty_side,slow,model,$(LAYOUT_VIEWS)/cumbres_cmp_fast.lib,_planted)
+	$(call liberty_side,slow,model,$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_fast.lib,_planted)
 	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py liberty --record $(VIEWS_PLANTED)/liberty.txt \
 	  --flat $(VIEWS_CHECK)/liberty/slow_flat.txt --model $(VIEWS_CHECK)/liberty/slow_model_planted.txt, \
 	  $(VIEWS_PLANTED)/liberty.log,liberty corners,the model is)
@@ -313,4 +315,5 @@ picture-final: $(LAYOUT_STAMPS)/gds.done
 check-floorplan: $(LAYOUT_STAMPS)/place.done
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --selftest \
 	  --def $(LAYOUT_RESULTS)/3_place.def --lef $(LAYOUT_LEFS) --config $(LAYOUT_FLOW)/config.mk \
+	  $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE)) \
 	  --scripts $(wildcard $(LAYOUT_FLOW)/*.tcl $(LAYOUT_FLOW)/hooks/*.tcl)

@@ -19,7 +19,7 @@ close $file
 read_verilog $work/readback_top.v
 link_design readback_top
 initialize_floorplan -die_area {0 0 2912.64 1985.76} -core_area {10.08 11.34 2902.56 1974.42} -site CoreSite
-place_inst -name u_block -cell cumbres_cmp -location $offset -status FIRM
+place_inst -name u_block -cell $::env(DESIGN_NAME) -location $offset -status FIRM
 
 set block [ord::get_db_block]
 set inst [$block findInst u_block]
@@ -30,7 +30,7 @@ set height [expr { [$master getHeight] / double($micron) }]
 lassign [lmap value $offset { expr { round($value * $micron) } }] shift_x shift_y
 
 if { [$master getType] ne "BLOCK" } {
-  lappend failures "cumbres_cmp is of class [$master getType], not BLOCK"
+  lappend failures "$::env(DESIGN_NAME) is of class [$master getType], not BLOCK"
 }
 
 # The layout's own size, from its DEF header.
@@ -44,7 +44,7 @@ if { ![regexp {UNITS DISTANCE MICRONS (\d+)} $header -> def_units]
 set die_width [expr { ($die_x1 - $die_x0) / double($def_units) }]
 set die_height [expr { ($die_y1 - $die_y0) / double($def_units) }]
 if { abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001 } {
-  lappend failures "cumbres_cmp is $width by $height um, the layout $die_width by $die_height"
+  lappend failures "$::env(DESIGN_NAME) is $width by $height um, the layout $die_width by $die_height"
 }
 
 # PORTS OF THE NETLIST

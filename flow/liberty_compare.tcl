@@ -9,8 +9,8 @@ set out_pin $::env(LIBERTY_OUT_PIN)
 if { $::env(LIBERTY_SIDE) eq "model" } {
   read_liberty $::env(LIBERTY_FILE)
   read_lef $::env(TECH_LEF)
-  read_lef $::env(VIEWS_DIR)/cumbres_cmp.lef
-  set netlist [open $::env(VIEWS_DIR)/cumbres_cmp.v]
+  read_lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set netlist [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME).v]
   set declarations {}
   set names {}
   while { [gets $netlist line] >= 0 } {
@@ -25,7 +25,7 @@ if { $::env(LIBERTY_SIDE) eq "model" } {
   set wrapper [open $work/liberty_top.v w]
   puts $wrapper "module liberty_top ([join $names {, }]);"
   puts $wrapper [join $declarations \n]
-  puts $wrapper "  cumbres_cmp u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+  puts $wrapper "  $::env(DESIGN_NAME) u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
   read_verilog $work/liberty_top.v

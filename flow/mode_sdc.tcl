@@ -10,4 +10,4 @@ read_corner_spefs $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(VIEWS_DIR)/cumbres_cmp_$::env(MODE_NAME).sdc
+write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(MODE_NAME).sdc

@@ -7,10 +7,10 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_verilog $::env(VIEWS_DIR)/cumbres_cmp.v
-link_design cumbres_cmp
+read_verilog $::env(VIEWS_DIR)/$::env(DESIGN_NAME).v
+link_design $::env(DESIGN_NAME)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(VIEWS_DIR)/cumbres_cmp_$corner.spef
+  read_spef -corner $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 }
 
 # The mode's own SDC measures the tree as sign-off does. The view SDC is read as the chip reads it.

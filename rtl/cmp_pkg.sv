@@ -1,8 +1,13 @@
 // Shared sizes and constants of Cumbres-CMP.
+`ifndef CMP_WINDOW
+`define CMP_WINDOW 128
+`endif
+
 package cmp_pkg;
 
   // SIZING
-  localparam int WINDOW        = 128;             // outstanding batches, 128, 256 or 512
+  // The design file of each build sets CMP_WINDOW: 128 for cumbres_cmp, 256 for cumbres_cmp_w256.
+  localparam int WINDOW        = `CMP_WINDOW;     // outstanding batches, 128, 256 or 512
   localparam int WINDOW_W      = $clog2(WINDOW);
   localparam int DESC_DEPTH    = (WINDOW < 256) ? 256 : WINDOW;
   localparam int DESC_ADDR_W   = $clog2(DESC_DEPTH);
@@ -53,7 +58,8 @@ package cmp_pkg;
   localparam logic [7:0] REG_CNT_REPLAYS  = 8'h0B;
   localparam logic [7:0] REG_CNT_ACK_DROP = 8'h0C;
   localparam logic [7:0] REG_CNT_TIMEOUTS = 8'h0D;
-  localparam logic [31:0] ID_VALUE        = 32'h434D_5002;
+  localparam logic [3:0]  ID_WINDOW       = 4'(WINDOW_W - 2);   // 4'h5 at 128, 4'h6 at 256
+  localparam logic [31:0] ID_VALUE        = {16'h434D, ID_WINDOW, 12'h002};
 
   // HEAD SWEEP
   localparam int SWEEP_CYCLES  = 512;

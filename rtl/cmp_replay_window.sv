@@ -155,13 +155,29 @@ module cmp_replay_window
 
   // Gathered from the registered bits and from the acknowledgment of this edge
   // apart, so the range check is not in series with the wide OR.
-  logic [W-1:0] watch_one;
-  logic         ack_covers;
+  logic ack_covers;
 
-  assign watch_one   = one_hot(watch_slot);
-  assign ack_covers  = ack_selective ? (ack_slot == watch_slot) : ((through_ack & watch_one) != '0);
-  assign watch_acked = ((acked & watch_one) != '0) | (ack_apply & ack_covers);
-  assign tail_acked  = (acked & tail_one) != '0;
+  if (W <= 128) begin : g_lookup_masks
+    logic [W-1:0] watch_one;
+
+    assign watch_one   = one_hot(watch_slot);
+    assign ack_covers  = ack_selective ? (ack_slot == watch_slot) : ((through_ack & watch_one) != '0);
+    assign watch_acked = ((acked & watch_one) != '0) | (ack_apply & ack_covers);
+    assign tail_acked  = (acked & tail_one) != '0;
+  end else begin : g_lookup_slots
+    // From 256 slots the one-hot decodes and wide ORs miss the cycle at placement, on the
+    // timer's path through tail_acked and the acknowledgment's through watch_acked. The bits are
+    // read by slot number instead, and the cumulative range check becomes a comparison of
+    // distances from the registered tail, which selects the same slots as through_ack.
+    logic [WW-1:0] watch_distance;
+    logic [WW-1:0] ack_reach;
+
+    assign watch_distance = watch_slot - mask_tail_slot;
+    assign ack_reach      = ack_slot - mask_tail_slot;
+    assign ack_covers     = ack_selective ? (ack_slot == watch_slot) : (watch_distance <= ack_reach);
+    assign watch_acked    = acked[watch_slot] | (ack_apply & ack_covers);
+    assign tail_acked     = acked[tail_slot];
+  end
 
   // OLDEST MISSING BATCH
 

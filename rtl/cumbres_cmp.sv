@@ -1,5 +1,9 @@
 // Cumbres-CMP top: reset synchronizers, root clock gates, epoch and the four units.
-module cumbres_cmp (
+`ifndef CMP_TOP
+`define CMP_TOP cumbres_cmp
+`endif
+
+module `CMP_TOP (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ring_clk,

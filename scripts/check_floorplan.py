@@ -175,11 +175,12 @@ def read_def(path, lef):
 
 
 class Checker:
-    def __init__(self, layout, lef, settings, scripts):
+    def __init__(self, layout, lef, settings, scripts, outline=None):
         self.layout = layout
         self.lef = lef
         self.settings = settings
         self.scripts = scripts
+        self.outline = outline
         self.failures = []
 
     def fail(self, check, message):
@@ -224,6 +225,12 @@ class Checker:
             self.fail("utilization", f"core is {width:.1f} x {height:.1f} um, not 3:2")
         if width < height:
             self.fail("utilization", "long side of the core is not east-west")
+        if self.outline:
+            die = self.layout.die
+            size = (die[2] - die[0], die[3] - die[1])
+            if any(abs(value - target) > TOLERANCE for value, target in zip(size, self.outline)):
+                self.fail("utilization", f"die is {size[0]:.2f} x {size[1]:.2f} um, the design's outline "
+                          f"{self.outline[0]:.2f} x {self.outline[1]:.2f}")
         return utilization
 
     # MACROS
@@ -578,6 +585,13 @@ def fault_utilization(layout, checker):
     layout.rows.append((layout.die[2], layout.die[3], layout.die[2] + 400.0, layout.die[3] + 300.0))
 
 
+def fault_outline(layout, checker):
+    die = layout.die
+    if checker.outline is None:
+        checker.outline = (die[2] - die[0], die[3] - die[1])
+    layout.die = [die[0], die[1], die[2] + 100.0, die[3]]
+
+
 def fault_top_layer(layout, checker):
     checker.settings["MAX_ROUTING_LAYER"] = "TopMetal2"
 
@@ -593,6 +607,7 @@ FAULTS = [
     ("chain ends on a synchronizer", fault_synchronizer_end, "chains"),
     ("flop without scan", fault_plain_flop, "chains"),
     ("core larger than the outline", fault_utilization, "utilization"),
+    ("die wider than the design's outline", fault_outline, "utilization"),
     ("signals up to TopMetal2", fault_top_layer, "layers"),
 ]
 
@@ -603,6 +618,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--scripts", nargs="*", default=[], help="layout scripts that must not name TopMetal2")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the design's frozen outline, um")
     parser.add_argument("--selftest", action="store_true", help="also plant each fault and see it caught")
     args = parser.parse_args()
 
@@ -612,7 +629,7 @@ def main():
     for path in args.scripts:
         with open(path) as script:
             scripts[path] = "\n".join(line.split("#")[0] for line in script)
-    checker = Checker(layout, lef, read_settings(args.config), scripts)
+    checker = Checker(layout, lef, read_settings(args.config), scripts, args.outline)
     utilization, lengths = checker.run()
 
     densities = ", ".join(f"{channel} channel {100 * density:.1f}%"
@@ -629,7 +646,7 @@ def main():
             return 1
         for title, plant, check in FAULTS:
             faulty = copy.deepcopy(layout)
-            planted = Checker(faulty, lef, dict(checker.settings), scripts)
+            planted = Checker(faulty, lef, dict(checker.settings), scripts, checker.outline)
             plant(faulty, planted)
             planted.run()
             caught = [failure for failure in planted.failures if failure.startswith(check + ":")]

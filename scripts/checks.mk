@@ -31,7 +31,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_DIR ?= $(CHECKS_DIR)/scan_flush
 
 scan-flush-bench: | $(PLATFORM_DIR)/memories.txt
-	python3 scripts/scan_flush.py bench --netlist $(SCAN_NETLIST) --liberty $(TYPICAL_LIBERTY) --out $(SCAN_DIR)
+	python3 scripts/scan_flush.py bench --netlist $(SCAN_NETLIST) --top $(DESIGN_TOP) --liberty $(TYPICAL_LIBERTY) --out $(SCAN_DIR)
 
 scan-flush: sim-scan-flush
 	python3 scripts/scan_flush.py judge --out $(SCAN_DIR)
@@ -64,7 +64,7 @@ power-ratio-windows: sim-power-plain
 	python3 scripts/power_ratio.py windows --out $(POWER_DIR) $(POWER_PLANT)
 
 power-ratio: sim-power-windows
-	python3 scripts/power_ratio.py power --out $(POWER_DIR) --netlist $(POWER_NETLIST) --platform $(PLATFORM_DIR) \
+	python3 scripts/power_ratio.py power --out $(POWER_DIR) --netlist $(POWER_NETLIST) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
 	  --macros $(SRAM_MACROS) --sdc $(SDC_FUNC) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 
 # WITHDRAWN MEMORY SHAPE
@@ -130,7 +130,7 @@ clock-survey-summary:
 
 # CLOCK NETWORK POWER BY KIND
 # A measurement from the sign-off run's power table (workload window, typical corner).
-CLOCK_POWER_TABLE ?= $(BUILD_DIR)/signoff/cumbres_cmp/power/instances.tsv
+CLOCK_POWER_TABLE ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
 
 clock-power:
 	mkdir -p $(CHECKS_DIR)/clock_survey
@@ -170,9 +170,9 @@ xcheck-selftest: $(XCHECK_NETLIST) | $(PLATFORM_DIR)/memories.txt
 # Clock gates replaced by buffers break the design, so that copy is held to the gated
 # share alone. The ratio is tried on a full-load stretch passed off as the idle one.
 power-ratio-selftest: $(POWER_NETLIST) | $(PLATFORM_DIR)/memories.txt
-	python3 scripts/power_ratio.py plant --netlist $(POWER_NETLIST) --platform $(PLATFORM_DIR) \
+	python3 scripts/power_ratio.py plant --netlist $(POWER_NETLIST) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
 	  --macros $(SRAM_MACROS) --out $(CHECKS_DIR)/planted/power_ratio
-	if python3 scripts/power_ratio.py share --netlist $(CHECKS_DIR)/planted/power_ratio/planted.v \
+	if python3 scripts/power_ratio.py share --netlist $(CHECKS_DIR)/planted/power_ratio/planted.v --top $(DESIGN_TOP) \
 	  --platform $(PLATFORM_DIR) --macros $(SRAM_MACROS) --out $(CHECKS_DIR)/planted/power_ratio; then \
 	  echo "power-ratio: the planted ungated netlist passed" >&2; exit 1; fi
 	$(call expect_failure,power-ratio POWER_PLANT=--idle-as-load \

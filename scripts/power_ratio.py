@@ -138,7 +138,7 @@ def window_power(args, out):
     jobs = {}
     for name in WINDOWS:
         environment = dict(os.environ, PLATFORM_DIR=str(args.platform), POWER_MACROS=" ".join(args.macros),
-                           POWER_NETLIST=str(args.netlist), POWER_TOP="cumbres_cmp", POWER_SDC=str(args.sdc),
+                           POWER_NETLIST=str(args.netlist), POWER_TOP=args.top, POWER_SDC=str(args.sdc),
                            POWER_SPEF=str(args.spef or ""), POWER_SCOPE=SCOPE, POWER_VCD=str(out / f"{name}.vcd"),
                            POWER_JSON=str(out / f"{name}.power.json"))
         (out / f"{name}.power.json").unlink(missing_ok=True)
@@ -176,6 +176,7 @@ def main():
     parser.add_argument("step", choices=["windows", "power", "share", "plant"])
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--top", default="cumbres_cmp", help="the design's top module")
     parser.add_argument("--platform", type=Path)
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--sdc", type=Path)
@@ -198,7 +199,7 @@ def main():
             fail(f"no Liberty at {path}")
     try:
         cells = read_liberty_cells(liberty)
-        netlist = Netlist(args.netlist, "cumbres_cmp")
+        netlist = Netlist(args.netlist, args.top)
         netlist.connect({name: cell["outputs"] for name, cell in cells.items()})
     except (NetlistError, OSError) as error:
         fail(str(error))

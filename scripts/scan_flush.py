@@ -108,7 +108,7 @@ def trace_chains(netlist, cells):
 
 
 # BENCH
-def write_bench(path, chains):
+def write_bench(path, chains, top):
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     inverted = ", ".join(str(int(chain["inverted"])) for chain in chains)
     shifts = max(chain["length"] for chain in chains) + TRAILER
@@ -137,7 +137,7 @@ module cmp_scan_flush_tb;
 
   // Both clocks run together at the shift period. Resets are held inactive, since
   // test_mode hands them to the pins.
-  cumbres_cmp dut (
+  {top} dut (
     .core_clk(shift_clk), .core_rst_n(1'b1), .ring_clk(shift_clk), .ring_rst_n(1'b1),
     .in_valid(1'b0), .in_ready(in_ready), .in_data(32'h0), .in_keep(4'h0), .in_last(1'b0), .in_eoc(1'b0),
     .eg_valid(eg_valid), .eg_ready(1'b0), .eg_data(eg_data), .eg_first(eg_first), .eg_last(eg_last),
@@ -215,6 +215,7 @@ def main():
     parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist and judges their shift simulation.")
     parser.add_argument("step", choices=["bench", "judge", "plant"])
     parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--top", default="cumbres_cmp", help="the design's top module")
     parser.add_argument("--liberty", nargs="+", type=Path, default=[])
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -249,7 +250,7 @@ def run_bench_step(args):
         print(f"scan_flush: {problem}")
     if problems or any(chain is None or chain["length"] == 0 for chain in chains):
         fail(f"the chains of {args.netlist} cannot be flushed")
-    write_bench(args.out / "cmp_scan_flush_tb.sv", chains)
+    write_bench(args.out / "cmp_scan_flush_tb.sv", chains, args.top)
     print(f"scan_flush: {flop_count} flops in {CHAINS} chains of "
           f"{', '.join(str(chain['length']) for chain in chains)}")
 
