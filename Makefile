@@ -108,6 +108,9 @@ $(LAYOUT_STAMPS)/floorplan.key: $(SYNTH_NETLIST) | $(PLATFORM_DIR)/memories.txt
 # A metal-only patch on the release 1.1 layout, which eco/eco.mk rebuilds from its commit.
 include eco/eco.mk
 
+# The patch's LEF against release 1.1's.
+include scripts/lef_compare.mk
+
 # SIGN-OFF
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/bench

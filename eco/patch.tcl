@@ -3,70 +3,72 @@ set block [ord::get_db_block]
 
 # CONNECTIONS
 # Each line connects one pin of a spare cell, or the D pin of an answer register, to a net. A net
-# that the release 1.1 layout lacks is created. No cell is added, removed, moved or resized.
-# cell                                          pin      net
+# that the release 1.1 layout lacks is created. No cell is added, removed, moved or resized. The
+# last column is the RTL signal on the net, named as in u_ring.u_regfile of release 1.2, and
+# "of release 1.1" marks a bit of the answer word as it was before the patch.
+# cell                                          pin      net                                   carries
 set connections {
-  spare_34_aoi21                                A1       u_replay.u_manager.st_outstanding[6]
-  spare_34_aoi21                                A2       u_replay.u_manager.st_outstanding[5]
-  spare_34_aoi21                                B1       spare_34_low
-  spare_34_aoi21                                Y        eco_count_6_5_n
-  spare_34_nand2                                A        u_replay.u_manager.st_outstanding[4]
-  spare_34_nand2                                B        u_replay.u_manager.st_outstanding[3]
-  spare_34_nand2                                Y        eco_count_4_3_n
-  spare_34_nor2                                 A        eco_count_6_5_n
-  spare_34_nor2                                 B        eco_count_4_3_n
-  spare_34_nor2                                 Y        eco_count_6_to_3
-  spare_28_mux2                                 A0       u_replay.u_manager.st_outstanding[8]
-  spare_28_mux2                                 A1       spare_28_high
-  spare_28_mux2                                 S        u_replay.u_manager.st_outstanding[7]
-  spare_28_mux2                                 X        eco_count_8_or_7
-  spare_28_aoi21                                A1       eco_count_6_to_3
-  spare_28_aoi21                                A2       spare_28_high
-  spare_28_aoi21                                B1       eco_count_8_or_7
-  spare_28_aoi21                                Y        eco_window_room
-  spare_29_aoi21                                A1       _08736_
-  spare_29_aoi21                                A2       _08278_
-  spare_29_aoi21                                B1       spare_29_low
-  spare_29_aoi21                                Y        eco_status_clear_n
-  spare_35_nand2                                A        spare_35_flop_q
-  spare_35_nand2                                B        eco_status_clear_n
-  spare_35_nand2                                Y        eco_window_full_kept_n
-  spare_35_aoi21                                A1       eco_window_room
-  spare_35_aoi21                                A2       eco_window_full_kept_n
-  spare_35_aoi21                                B1       spare_35_low
-  spare_35_aoi21                                Y        eco_window_full_seen_next
-  spare_35_flop                                 D        eco_window_full_seen_next
-  spare_35_flop                                 CLK      clknet_leaf_5_clock_ungated
-  spare_35_flop                                 RESET_B  net5686
-  spare_29_nand2                                A        _08278_
-  spare_29_nand2                                B        spare_35_flop_q
-  spare_29_nand2                                Y        eco_status_bit_n
-  spare_29_nor2                                 A        eco_status_bit_n
-  spare_29_nor2                                 B        _08342_
-  spare_29_nor2                                 Y        eco_status_bit
-  spare_29_mux2                                 A0       _08514_
-  spare_29_mux2                                 A1       spare_29_high
-  spare_29_mux2                                 S        eco_status_bit
-  spare_29_mux2                                 X        eco_answer_18
-  u_ring.u_cross.answer_value_held[18]$_DFF_P_  D        eco_answer_18
-  spare_24_nor2                                 A        _08281_
-  spare_24_nor2                                 B        net3616
-  spare_24_nor2                                 Y        eco_id_read_0_3
-  spare_24_aoi21                                A1       eco_id_read_0_3
-  spare_24_aoi21                                A2       _08276_
-  spare_24_aoi21                                B1       spare_24_low
-  spare_24_aoi21                                Y        eco_id_read_n
-  spare_24_mux2                                 A0       spare_24_low
-  spare_24_mux2                                 A1       _08318_
-  spare_24_mux2                                 S        eco_id_read_n
-  spare_24_mux2                                 X        eco_answer_0
-  u_ring.u_cross.answer_value_held[0]$_DFF_P_   D        eco_answer_0
-  spare_28_inv                                  A        _08367_
-  spare_28_inv                                  Y        eco_answer_1_n
-  spare_28_nand2                                A        eco_answer_1_n
-  spare_28_nand2                                B        eco_id_read_n
-  spare_28_nand2                                Y        eco_answer_1
-  u_ring.u_cross.answer_value_held[1]$_DFF_P_   D        eco_answer_1
+  spare_34_aoi21                                A1       u_replay.u_manager.st_outstanding[6]  {st_outstanding[6]}
+  spare_34_aoi21                                A2       u_replay.u_manager.st_outstanding[5]  {st_outstanding[5]}
+  spare_34_aoi21                                B1       spare_34_low                          {1'b0}
+  spare_34_aoi21                                Y        eco_count_6_5_n                       {!(st_outstanding[6] & st_outstanding[5])}
+  spare_34_nand2                                A        u_replay.u_manager.st_outstanding[4]  {st_outstanding[4]}
+  spare_34_nand2                                B        u_replay.u_manager.st_outstanding[3]  {st_outstanding[3]}
+  spare_34_nand2                                Y        eco_count_4_3_n                       {!(st_outstanding[4] & st_outstanding[3])}
+  spare_34_nor2                                 A        eco_count_6_5_n                       {!(st_outstanding[6] & st_outstanding[5])}
+  spare_34_nor2                                 B        eco_count_4_3_n                       {!(st_outstanding[4] & st_outstanding[3])}
+  spare_34_nor2                                 Y        eco_count_6_to_3                      {&st_outstanding[6:3]}
+  spare_28_mux2                                 A0       u_replay.u_manager.st_outstanding[8]  {st_outstanding[8]}
+  spare_28_mux2                                 A1       spare_28_high                         {1'b1}
+  spare_28_mux2                                 S        u_replay.u_manager.st_outstanding[7]  {st_outstanding[7]}
+  spare_28_mux2                                 X        eco_count_8_or_7                      {st_outstanding[8] | st_outstanding[7]}
+  spare_28_aoi21                                A1       eco_count_6_to_3                      {&st_outstanding[6:3]}
+  spare_28_aoi21                                A2       spare_28_high                         {1'b1}
+  spare_28_aoi21                                B1       eco_count_8_or_7                      {st_outstanding[8] | st_outstanding[7]}
+  spare_28_aoi21                                Y        eco_window_room                       {!window_full}
+  spare_29_aoi21                                A1       _08736_                               {read_access}
+  spare_29_aoi21                                A2       _08278_                               {access_addr == REG_STATUS}
+  spare_29_aoi21                                B1       spare_29_low                          {1'b0}
+  spare_29_aoi21                                Y        eco_status_clear_n                    {!status_read}
+  spare_35_nand2                                A        spare_35_flop_q                       {window_full_seen}
+  spare_35_nand2                                B        eco_status_clear_n                    {!status_read}
+  spare_35_nand2                                Y        eco_window_full_kept_n                {!(window_full_seen & !status_read)}
+  spare_35_aoi21                                A1       eco_window_room                       {!window_full}
+  spare_35_aoi21                                A2       eco_window_full_kept_n                {!(window_full_seen & !status_read)}
+  spare_35_aoi21                                B1       spare_35_low                          {1'b0}
+  spare_35_aoi21                                Y        eco_window_full_seen_next             {window_full | window_full_seen & !status_read}
+  spare_35_flop                                 D        eco_window_full_seen_next             {window_full | window_full_seen & !status_read}
+  spare_35_flop                                 CLK      clknet_leaf_5_clock_ungated           {clk_free}
+  spare_35_flop                                 RESET_B  net5686                               {rst_n}
+  spare_29_nand2                                A        _08278_                               {access_addr == REG_STATUS}
+  spare_29_nand2                                B        spare_35_flop_q                       {window_full_seen}
+  spare_29_nand2                                Y        eco_status_bit_n                      {!(access_addr == REG_STATUS & window_full_seen)}
+  spare_29_nor2                                 A        eco_status_bit_n                      {!(access_addr == REG_STATUS & window_full_seen)}
+  spare_29_nor2                                 B        _08342_                               {access_write}
+  spare_29_nor2                                 Y        eco_status_bit                        {access_addr == REG_STATUS & window_full_seen & !access_write}
+  spare_29_mux2                                 A0       _08514_                               {answer_value[18] of release 1.1}
+  spare_29_mux2                                 A1       spare_29_high                         {1'b1}
+  spare_29_mux2                                 S        eco_status_bit                        {access_addr == REG_STATUS & window_full_seen & !access_write}
+  spare_29_mux2                                 X        eco_answer_18                         {answer_value[18]}
+  u_ring.u_cross.answer_value_held[18]$_DFF_P_  D        eco_answer_18                         {answer_value[18]}
+  spare_24_nor2                                 A        _08281_                               {access_addr[7:2] != 6'd0}
+  spare_24_nor2                                 B        net3616                               {access_write}
+  spare_24_nor2                                 Y        eco_id_read_0_3                       {access_addr[7:2] == 6'd0 & !access_write}
+  spare_24_aoi21                                A1       eco_id_read_0_3                       {access_addr[7:2] == 6'd0 & !access_write}
+  spare_24_aoi21                                A2       _08276_                               {access_addr[1:0] == 2'd0}
+  spare_24_aoi21                                B1       spare_24_low                          {1'b0}
+  spare_24_aoi21                                Y        eco_id_read_n                         {!(access_addr == REG_ID & !access_write)}
+  spare_24_mux2                                 A0       spare_24_low                          {1'b0}
+  spare_24_mux2                                 A1       _08318_                               {answer_value[0] of release 1.1}
+  spare_24_mux2                                 S        eco_id_read_n                         {!(access_addr == REG_ID & !access_write)}
+  spare_24_mux2                                 X        eco_answer_0                          {answer_value[0]}
+  u_ring.u_cross.answer_value_held[0]$_DFF_P_   D        eco_answer_0                          {answer_value[0]}
+  spare_28_inv                                  A        _08367_                               {answer_value[1] of release 1.1}
+  spare_28_inv                                  Y        eco_answer_1_n                        {!answer_value[1] of release 1.1}
+  spare_28_nand2                                A        eco_answer_1_n                        {!answer_value[1] of release 1.1}
+  spare_28_nand2                                B        eco_id_read_n                         {!(access_addr == REG_ID & !access_write)}
+  spare_28_nand2                                Y        eco_answer_1                          {answer_value[1]}
+  u_ring.u_cross.answer_value_held[1]$_DFF_P_   D        eco_answer_1                          {answer_value[1]}
 }
 
 # CELLS AS THEY WERE
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
 # EDITS
 # The pin leaves its old net first. Every net on either side of an edit is recorded.
 set touched [dict create]
-foreach { cell pin net_name } $connections {
+foreach { cell pin net_name signal } $connections {
   set inst [$block findInst $cell]
   if { $inst eq "NULL" } {
     error "patch: no cell $cell"
@@ -160,7 +162,7 @@ foreach net_name $touched_names {
 set list_file [open $::env(ECO_TOUCHED_NETS) w]
 puts $list_file [join $touched_names "\n"]
 close $list_file
-puts "patch: [expr { [llength $connections] / 3 }] connections, [llength $touched_names] nets to route"
+puts "patch: [expr { [llength $connections] / 4 }] connections, [llength $touched_names] nets to route"
 
 write_db $::env(ECO_PATCHED_ODB)
 write_def $::env(ECO_PATCHED_DEF)
