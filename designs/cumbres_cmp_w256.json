@@ -88,5 +88,5 @@
     "kind": "own",
     "documents": []
   },
-  "defines": ["CMP_TOP=cumbres_cmp_w256", "CMP_WINDOW=256"]
+  "defines": ["CMP_W256", "CMP_WINDOW=256"]
 }

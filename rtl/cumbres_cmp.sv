@@ -1,9 +1,11 @@
 // Cumbres-CMP top: reset synchronizers, root clock gates, epoch and the four units.
-`ifndef CMP_TOP
-`define CMP_TOP cumbres_cmp
+// The derivative's design file defines CMP_W256. Each module name is written out, because
+// the sign-off's mutant build finds the top by its name in the text.
+`ifdef CMP_W256
+module cumbres_cmp_w256 (
+`else
+module cumbres_cmp (
 `endif
-
-module `CMP_TOP (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ring_clk,
@@ -40,6 +42,12 @@ module `CMP_TOP (
   // The chains are stitched into the netlist after placement, which connects
   // scan_in and drives scan_out.
   assign scan_out = 8'b0;
+
+`ifdef CMP_W256
+  if (cmp_pkg::WINDOW != 256) begin : g_w256_window
+    $error("cumbres_cmp_w256 is built at WINDOW 256");
+  end
+`endif
 
   // RESETS
   logic rst_core_n;
