@@ -1,0 +1,29 @@
+# WINDOW_FULL_SEEN
+[[fault]]
+name = "full_seen_regfile_clock"
+patch = "signoff/faults/full_seen_regfile_clock.patch"
+fails = "bench"
+
+[[fault]]
+name = "full_seen_replay_clock"
+patch = "signoff/faults/full_seen_replay_clock.patch"
+fails = "bench"
+
+[[fault]]
+name = "full_seen_clear_wins"
+patch = "signoff/faults/full_seen_clear_wins.patch"
+fails = "bench"
+
+# The ring unit bench drives the count across WINDOW - 8 = 248 one cycle at a time.
+[[fault]]
+name = "full_seen_threshold_minus_7"
+patch = "signoff/faults/full_seen_threshold_minus_7.patch"
+command = "make -s -f tools/unit.mk unit-cmp_ring_tb DESIGN=cumbres_cmp_w256"
+says = "set by one full cycle: WINDOW_FULL_SEEN 0, want 1"
+
+# ID
+# The derivative's own value, so that only the version differs from 32'h434D_6002.
+[[fault]]
+name = "id_version_6001"
+patch = "signoff/faults/id_version_6001.patch"
+fails = "bench"
