@@ -148,7 +148,12 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early
+CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early \
+  w256-bench-quality w256-check-floorplan
+
+# The derivative's steps, in its own build folder.
+w256-%:
+	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_w256 $*
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -81,7 +81,7 @@ VIEWS_INPUTS = $(LAYOUT_FINAL_KEY) $(LAYOUT_SHIFT_SDC) \
   $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_FLOW)/mode_sdc.tcl $(LAYOUT_FLOW)/timing_view.tcl
 ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 
-.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final check-floorplan layout-force
+.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final congestion-picture check-floorplan layout-force
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
@@ -310,6 +310,13 @@ picture-final: $(LAYOUT_STAMPS)/gds.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(LAYOUT_REPORTS)/6_final.png \
 	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
+
+# CONGESTION PICTURE
+# A heat map of the open layout tool's own global route of the clocked placement.
+congestion-picture: $(LAYOUT_STAMPS)/cts.done
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/4_cts.def \
+	  TRACKS_TCL=$(LAYOUT_FLOW)/tracks.tcl PICTURE_PNG=$(LAYOUT_REPORTS)/4_cts_congestion.png \
+	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/congestion_picture.tcl
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LAYOUT_STAMPS)/place.done
