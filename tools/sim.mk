@@ -9,7 +9,8 @@ SIM_SRAMS = \
   $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PLATFORM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_THREADS ?= $(THREADS)
-SIM_UNIT = poppy sim --seed 1 --threads $(SIM_THREADS) $(addprefix -D,$(RTL_DEFINES))
+# The design's defines and its bench's, as sign-off gives them.
+SIM_UNIT = poppy sim --seed 1 --threads $(SIM_THREADS) $(addprefix -D,$(sort $(RTL_DEFINES) $(BENCH_DEFINES)))
 SIM_DESIGN = $(SIM_UNIT) -nospecify -DFUNCTIONAL $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAMS))
 
 # Netlists run with the RTL package, which the benches read for the design's window.
