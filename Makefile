@@ -16,6 +16,7 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 flow/design_files.py --print rtl)
 endif
 RTL_DEFINES := $(shell python3 flow/design_files.py --design $(DESIGN_JSON) --print defines)
+BENCH_DEFINES := $(shell python3 flow/design_files.py --design $(DESIGN_JSON) --print bench-defines)
 SDC_FUNC := constraints/cumbres_cmp_func.sdc
 SDC_SHIFT := constraints/cumbres_cmp_shift.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)

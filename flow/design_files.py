@@ -42,7 +42,8 @@ def render(value, depth=0):
 def main():
     parser = argparse.ArgumentParser(description="Keep the file lists of design.json in step with rtl/ and tb/.")
     parser.add_argument("--check", action="store_true", help="fail if design.json lists other files")
-    parser.add_argument("--print", choices=["rtl", "bench", "defines"], help="print one list on one line")
+    parser.add_argument("--print", choices=["rtl", "bench", "defines", "bench-defines"],
+                        help="print one list on one line")
     parser.add_argument("--design", type=Path, default=DESIGN, help="the design JSON, for --print")
     args = parser.parse_args()
 
@@ -52,8 +53,10 @@ def main():
             print(" ".join(design["files"]))
         elif args.print == "bench":
             print(" ".join(design["bench"]["files"]))
-        else:
+        elif args.print == "defines":
             print(" ".join(design.get("defines") or []))
+        else:
+            print(" ".join(design["bench"].get("defines") or []))
         return
 
     failed = False
