@@ -9,6 +9,7 @@ cumbres_cmp,bench_replay_bytes_per_cycle,8
 cumbres_cmp,bench_replay_bytes_per_ready_cycle,8
 cumbres_cmp,bench_replay_latency_cycles,12
 cumbres_cmp,bench_replay_short_bytes_per_cycle,8
+cumbres_cmp,bench_window_peak_batches,124
 cumbres_cmp,bench_workload_end_ns,97505
 cumbres_cmp,bench_workload_start_ns,15585
 cumbres_cmp,cell_area_um2,664655
@@ -24,3 +25,29 @@ cumbres_cmp,setup_slack_ns,0.521386
 cumbres_cmp,synth_cells,27688
 cumbres_cmp,timed_endpoints,34921
 cumbres_cmp,wire_length_um,2.75608e+06
+cumbres_cmp_w256,bench_compression_ratio_random,0.887
+cumbres_cmp_w256,bench_compression_ratio_repeat,10.24
+cumbres_cmp_w256,bench_cycles,22074
+cumbres_cmp_w256,bench_idle_end_ns,213540
+cumbres_cmp_w256,bench_idle_start_ns,188540
+cumbres_cmp_w256,bench_input_bytes_per_cycle,2
+cumbres_cmp_w256,bench_replay_bytes_per_cycle,8
+cumbres_cmp_w256,bench_replay_bytes_per_ready_cycle,8
+cumbres_cmp_w256,bench_replay_latency_cycles,12
+cumbres_cmp_w256,bench_replay_short_bytes_per_cycle,8
+cumbres_cmp_w256,bench_window_peak_batches,252
+cumbres_cmp_w256,bench_workload_end_ns,97505
+cumbres_cmp_w256,bench_workload_start_ns,15585
+cumbres_cmp_w256,cell_area_um2,865436
+cumbres_cmp_w256,core_area_um2,4.4726e+06
+cumbres_cmp_w256,die_area_um2,4.56661e+06
+cumbres_cmp_w256,excepted_endpoints,14982
+cumbres_cmp_w256,exceptions,10
+cumbres_cmp_w256,hold_slack_ns,0.087367
+cumbres_cmp_w256,max_delays_ns,10
+cumbres_cmp_w256,period_ns,10
+cumbres_cmp_w256,power_mw,52.9096
+cumbres_cmp_w256,setup_slack_ns,0.461946
+cumbres_cmp_w256,synth_cells,37884
+cumbres_cmp_w256,timed_endpoints,44439
+cumbres_cmp_w256,wire_length_um,4.14942e+06
