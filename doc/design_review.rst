@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. Every fix is in *Cumbres-CMP specification*.
+We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W4 are cases against the derivative. Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -187,19 +187,19 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - The window holds input back from ``WINDOW`` − 8 outstanding batches (one slot always free, eight kept for the batches inside the compressor), so with every acknowledgment held back the input stopped at 122 to 124. A ``WINDOW_FULL_SEEN`` set only at a count of ``WINDOW`` was never set.
      - high
      - The bit is set from ``WINDOW`` − 8 outstanding batches on, the count at which the window alone holds input back. *Cumbres-CMP interface* states it.
-     - ``ring`` (case full_set: input held at 123, bit read 1), ``cmp_ring_tb`` (count driven across ``WINDOW`` − 8; fails at ``WINDOW`` − 7)
+     - ``wrap`` (case full_set: bit read 1 with the window full; case window_threshold: input stopped at exactly ``WINDOW`` − 8), ``cmp_ring_tb`` (count driven across ``WINDOW`` − 8; fails at ``WINDOW`` − 7, sign-off fault full_seen_threshold_minus_7)
      - passing
    * - E2
      - The window fills while no acknowledgment arrives, so the replay side's gate is closed, and firmware may not read while it is full, so the register file's gate is closed too. A flop on the register file's gated clock was never set, and on the replay side's a read while the replay side slept did not clear it.
      - high
      - The flop takes ``core_clk`` before every gate. In the patch, the spare flop's clock pin moves from its region's gated tree to the ungated leaf ``clknet_leaf_5_clock_ungated``, which ``[frozen]`` lists as its one change to the clock tree.
-     - ``ring`` (case full_seen_while_gated: fails with the flop on the register file's clock; the flop on the replay side's clock failed its second read in a trial copy), gate simulation of the patched netlist, sign-off ``frozen`` (run r12)
+     - ``wrap`` (case full_seen_while_gated; sign-off faults full_seen_regfile_clock and full_seen_replay_clock), gate simulation of the patched netlist, sign-off ``frozen`` (run r12)
      - passing
    * - E3
      - A read of ``STATUS`` in the last cycle of a full window returns a count that shows the window full. If its clear won, the bit was 0 at the next read although no later read had seen the window not full.
      - medium
      - A set wins over the read's clear, as increments do for the counters.
-     - ``ring`` (case full_set_wins: an acknowledgment swept across the read; fails on a copy where the clear wins at offset 7), ``cmp_ring_tb`` (read in the last full cycle)
+     - ``wrap`` (case full_set_wins: an acknowledgment swept across the read; sign-off fault full_seen_clear_wins), ``cmp_ring_tb`` (read in the last full cycle)
      - passing
    * - E4
      - Rerouted nets can break antenna rules or hold, and diodes or hold buffers would change the base layers.
@@ -212,4 +212,58 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - medium
      - The touched nets are routed alone, with every other net held as special wires, and only their wires are spliced in. The splice stops if any other net or cell differs from release 1.1, and the patch stops if a touched net had a wire above Metal4.
      - sign-off ``frozen`` (Via4, Metal5, TopVia1, TopMetal1: 0 changes), the layer-by-layer XOR of the release 1.1 and 1.2 GDS, ``make patch-selftest`` (run r12)
+     - passing
+   * - D1
+     - At ``WINDOW`` = 256 synthesis adds about 10,000 logic cells and 1,500 flops, so the derivative would start at 56.1% in the base's outline, against the 52% of the requirements, and the floorplan script stops a frozen outline more than a point over 52%.
+     - high
+     - The derivative gets its own outline, 3:2 with the long side east-west, at 52% of its own netlist at the RTL freeze: 2,609.28 × 1,750.14 um, 51.97% at the floorplan (*Cumbres-CMP specification*, Cell count and outline). Each design's make include gives its outline, and the floorplan check holds the placed layout to it.
+     - ``make w256-check-floorplan`` (53.5% after placement; its self-test fails a die wider than the design's outline), sign-off ``placement`` and ``size`` of ``cumbres_cmp_w256`` (run r14)
+     - passing
+   * - D2
+     - ``SEQUENCE`` is read-only and the testbench cannot reach inside the design, so the 16-bit wrap takes at least 196,608 cycles in a top-level run, far over the bench's budget. The verification table claimed a sequence wrap for the ``wrap`` run, which reaches at most 1,930 batches in one epoch at 128 and 3,786 at 256.
+     - high
+     - The ``wrap`` run crosses the slot and descriptor wrap (18 wraps at 128 and 16 at 256, with batches outstanding in 15 and 14 of them), and the replay unit bench ``cmp_replay_wrap_tb`` crosses the 16-bit wrap with batches outstanding, acknowledges and replays across it. The table says which bench covers which wrap.
+     - ``wrap`` at both windows (its ``WRAPS`` line), ``cmp_replay_wrap_tb`` at both windows (batches 0 to 65,975 at 128 and 0 to 66,423 at 256; fails on four planted sequence-wrap faults)
+     - passing
+   * - D3
+     - Release 1.2 is a metal-only patch of release 1.1, and sign-off's ``rtl`` check proves that layout against the current RTL. A timing fix for 256 slots made in the shared code would change the base's logic, fail release 1.2 and could not be made in metal.
+     - high
+     - Every change for the derivative sits under a ``generate`` on ``WINDOW`` (the window's slot lookups) or under the derivative's define (its module name), and the 128 arm is the release 1.2 code. No cost reaches the ports: the interface gives the same latencies for both designs.
+     - base synthesis unchanged at 26,271 logic cells; the base's release sign-off beside the derivative, with ``rtl``, ``equiv`` and ``frozen`` (run r16)
+     - passing
+   * - D4
+     - The reference model held ``WINDOW`` = 256 as a literal, reserved two slots where the design keeps nine, and set ``WINDOW_FULL_SEEN`` only at a count equal to the window. Its tests ran at a window of 4 without admission and passed either way.
+     - high
+     - The model reads ``WINDOW`` from each design JSON, keeps the nine-slot reserve and the ``WINDOW`` − 8 threshold, and counts posted batches that are not freed, as ``STATUS`` does. Its tests run at 128 and 256.
+     - ``make model-tests`` (177 tests; input admitted at ``WINDOW`` − 9 and refused at ``WINDOW`` − 8, the bit set at ``WINDOW`` − 8 and not at ``WINDOW`` − 9; each of 21 broken copies of the model fails)
+     - passing
+   * - D5
+     - The mutants of the release 1.2 logic (the flop on a gated clock, clear wins, the old ``ID``, the threshold one off) were run by hand, one in a copy that was not kept, and an ``ID`` mutant of the base does not touch the derivative's ``ID``.
+     - medium
+     - Each is a sign-off ``[[fault]]`` of both designs, the ``ID`` fault with each design's own value, and the threshold fault as a command that runs the ring unit bench at the design's window.
+     - sign-off ``faults`` of both configurations (five of five each: the ``wrap`` run fails the clock and clear faults, ``ring`` and ``core_reset`` the ``ID`` faults, ``cmp_ring_tb`` the threshold; runs r14 and r16)
+     - passing
+   * - W1
+     - At 256 the window fills at 248 batches. A bench or model that kept a window of 128, or an admission rule other than nine free slots, would pass the base and miss the derivative.
+     - high
+     - The benches take ``WINDOW`` from the design's package, and the ``wrap`` run's case ``window_threshold`` feeds chains one at a time and requires the input to stop at exactly ``WINDOW`` − 8 outstanding. The run prints ``FIGURE window_peak_batches``, which the derivative's limits hold to at least 248.
+     - ``wrap`` (peak 124 at 128 and 252 at 256 in sign-off's bench runs; fails on admission at ``WINDOW`` − 13 and at 128 − 9 at 256, and on the threshold at 128 − 8 at 256), ``cmp_ring_tb`` at 256, sign-off ``goals`` (run r14)
+     - passing
+   * - W2
+     - A range check modulo 65,536 is ambiguous once the window reaches half the sequence space, and slots stay continuous across the wrap only when the window divides it.
+     - medium
+     - The sequence stays 16 bits. 256 outstanding batches are far below 32,768, and 256 divides 65,536.
+     - model tests (the range over all 65,536 sequences, slots across the wrap, at both windows), ``cmp_replay_wrap_tb`` at 256
+     - passing
+   * - W3
+     - At 256 slots the window's one-hot decodes and 256-bit ORs missed the cycle at placement: −0.62 ns from the tail into the missing bits through ``tail_acked`` and the timer, −0.67 ns from the acknowledgment into ``next_acked`` through ``watch_acked``.
+     - high
+     - At 256 the window reads both bits by slot number and checks the cumulative range by distance from the registered tail, which selects the same slots. 685 fewer logic cells, no cycle and no latency at the ports. The placed slack is then −0.53 ns, on the CRC step that the base also has at −0.70 ns.
+     - placed timing (both window paths above +0.2 ns), ``cmp_replay_read_tb`` case across the hand-over (fails with the range check's ``<=`` turned to ``<``), sign-off ``slack`` of ``cumbres_cmp_w256`` (run r14)
+     - passing
+   * - W4
+     - The plan set 31,000 cells for a window of 256, and the project sized the base by it. The derivative's first synthesis has 36,504 logic cells.
+     - low
+     - The specification corrects the derivative's planned size to 36,000 logic cells. Sign-off's ceiling of 62,000 cells holds.
+     - ``make DESIGN=cumbres_cmp_w256 synth count``, sign-off ``size`` (run r14)
      - passing

@@ -12,6 +12,12 @@ Release 1.2 is a change of function made in the metal layers of the release 1.1 
 * The LEF view holds the same pins, shapes, antenna data and obstructions as release 1.1, pin by pin. Only the place of the two supply pins in the file moved, so a chip that keeps the release 1.1 LEF sees no difference. Ports, pins and their order are frozen in sign-off.
 * The clock arrivals at the port registers are those of release 1.1 to the picosecond at every corner, and the Liberty arcs of the two pins that the view check times differ by at most 0.1 ps, so the chip's budgets and its clock tree need no change.
 * The new register takes the ungated ``core_clk`` and the synchronized core reset, and keeps the scan chain place of the spare flop that it is made from, so the chains keep their lengths.
+* The LEF comparison is ``make lef-compare`` (``scripts/lef_compare.py``), which builds the release 1.1 views by the flow's own rule and fails on any difference but the supply pins' place.
+
+The derivative W256
+-------------------
+
+``cumbres_cmp_w256`` holds 256 outstanding batches where ``cumbres_cmp`` holds 128. It has the same ports, port names, clocks, modes, port prefixes and pin edges and order, and its cell is named ``cumbres_cmp_w256`` in every view, so one chip library can hold both. Its die is 2,609.28 × 1,750.14 um, 96.48 um wider and 64.26 um taller than the base's. Firmware tells the two apart by ``ID`` bits 15:12 (4'h5 for 128, 4'h6 for 256). The derivative has passed its first full sign-off (run r14) but has no release and no hand-off views yet, so these notes give figures for the base alone.
 
 Hand-off views
 --------------

@@ -23,7 +23,7 @@ The register-ring slave sits under the north edge, on ``ring_clk``, and reaches 
 Level, clocks and modes
 -----------------------
 
-We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of release 1.1 has 27,565 cells (26,259 logic cells) and 5,428 flops besides the nine macros, the layout adds 57 spare flops (see Spare cells), and the layout runs from floorplan to GDS in 2 min 35 s on eight threads (run r10). The RTL of release 1.2 synthesizes to 27,688 cells (26,271 logic cells), and the release 1.2 layout is a metal-only patch of the release 1.1 layout (see Release 1.2 patch). A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels.
+We harden one level, ``cumbres_cmp``, flat. The synthesized netlist of release 1.1 has 27,565 cells (26,259 logic cells) and 5,428 flops besides the nine macros, the layout adds 57 spare flops (see Spare cells), and the layout runs from floorplan to GDS in 2 min 35 s on eight threads (run r10). The RTL of release 1.2 synthesizes to 27,688 cells (26,271 logic cells), and the release 1.2 layout is a metal-only patch of the release 1.1 layout (see Release 1.2 patch). A hierarchy would only add budgets and views. With one level there is no flat-timing script across levels. The derivative ``cumbres_cmp_w256`` is the same level at ``WINDOW`` = 256, built from the same sources (see Derivative W256).
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +214,9 @@ The sequence number is 16 bits, the write pointer 12 bits, the word count 8 bits
 Replay manager
 ~~~~~~~~~~~~~~
 
-The replay manager holds the window state, applies the acknowledgments, runs the retransmission timer, schedules first transmissions and replays, and drives the read pipeline and the egress register. ``WINDOW`` is 128 (see WINDOW and the descriptor depth).
+The replay manager holds the window state, applies the acknowledgments, runs the retransmission timer, schedules first transmissions and replays, and drives the read pipeline and the egress register. ``WINDOW`` is 128 in the base and 256 in the derivative (see WINDOW and the descriptor depth, and Derivative W256).
 
-The descriptor macro is indexed by sequence number modulo ``WINDOW``. A row holds the start word in bits 11:0 and the word count in bits 19:12, with the rest zero. At ``WINDOW`` = 128 only half of the 256x32 macro's rows are used. Descriptor fetches, posts and the read-back of the tail row for the release point share its one port, in that order of priority.
+The descriptor macro is indexed by sequence number modulo ``WINDOW``. A row holds the start word in bits 11:0 and the word count in bits 19:12, with the rest zero. At ``WINDOW`` = 128 only half of the 256x32 macro's rows are used, and at 256 all of them. Descriptor fetches, posts and the read-back of the tail row for the release point share its one port, in that order of priority.
 
 The window state is in flops, also indexed by sequence number modulo ``WINDOW``. Each slot holds an acknowledged bit, a missing bit and a replay distance *D*. *D* is the newest first-sent sequence number at the batch's last replay minus the batch's own number, modulo ``WINDOW``, and 0 while the batch has not been replayed. A slot is cleared at the batch's first transmission. Around the slots are the tail (oldest batch not freed), the end of the first-sent batches and the next batch to fetch and to post. This state is the part of the design that grows with ``WINDOW``. It costs about 75 cells a slot, of which about 40 are the replay distance and its comparator (r01).
 
@@ -271,7 +271,7 @@ The register file and the counters live in the core domain behind their own cloc
 
 ``STATUS`` bit 18, ``WINDOW_FULL_SEEN`` (from release 1.2, with ``ID`` at 32'h434D_5002), is one flop in the register file, ``u_regfile.window_full_seen``. Its next state is set while the registered count of ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more, else cleared by a read access of ``STATUS``, else held, so a set wins over the read's clear. The read and the flop see the same count in the same cycle, so the count that a read returns tells whether that read's clear was overridden. The core reset clears the flop asynchronously.
 
-The window is full at ``WINDOW`` − 8 and not at ``WINDOW``. One slot always stays free, and admission keeps eight more for the batches inside the compressor (Window reservation), so the count never reaches ``WINDOW``: with every acknowledgment held back the ``ring`` bench run stops the input at 122 to 124 outstanding batches. A bit set only at ``WINDOW`` would never be set. From ``WINDOW`` − 8 on, the window alone holds input back, whatever the buffer holds. Admission counts the batch being assembled as well, so for the cycles in which 119 batches are outstanding and a batch is open the input is held and the bit is not yet set. The bit is set only once that batch is posted.
+The window is full at ``WINDOW`` − 8 and not at ``WINDOW``. One slot always stays free, and admission keeps eight more for the batches inside the compressor (Window reservation), so the count never reaches ``WINDOW``: with every acknowledgment held back the ``wrap`` bench run stops the input with at most 124 batches outstanding at 128 and 252 at 256 (sign-off's bench runs). A bit set only at ``WINDOW`` would never be set. From ``WINDOW`` − 8 on, the window alone holds input back, whatever the buffer holds. Admission counts the batch being assembled as well, so for the cycles in which 119 batches are outstanding and a batch is open the input is held and the bit is not yet set. The bit is set only once that batch is posted.
 
 The flop takes ``core_clk`` before every gate. The bit must be set in every cycle in which the window is full, and the window fills and stays full while no acknowledgment arrives, which is when the replay side's gate is closed. Its clear comes with a register access, but its set comes without one, when the register file's gate is closed. On either gated clock the bit would be lost: on the register file's it is never set unless firmware reads while the window is full, and on the replay side's a read while the replay side sleeps does not clear it. The ``ring`` bench run has a case for each (Verification). Synthesis puts no clock gate on it, and in the release 1.2 patch it is a spare flop moved to the ungated tree (Spare cells).
 
@@ -992,7 +992,8 @@ Changes from the architecture plan
 
 We depart from *Cumbres-CMP architecture plan* in the following, each with the case or run that shows it:
 
-* **WINDOW.** The plan puts ``WINDOW`` at 256. At 256 the first synthesis has 36,441 logic cells against the planned 31,000, and at 128 it has 26,430 (r01), so ``WINDOW`` is 128 and half of the descriptor macro is unused.
+* **WINDOW.** The plan puts ``WINDOW`` at 256. At 256 the first synthesis has 36,441 logic cells against the planned 31,000, and at 128 it has 26,430 (r01), so ``WINDOW`` is 128 and half of the descriptor macro is unused. The derivative ``cumbres_cmp_w256`` holds 256 (see Derivative W256), with 36,504 logic cells at its first synthesis, so the plan's 31,000 cells at 256 are about 5,500 short.
+* **Derivative outline.** The plan sizes the derivative at 52% of its first synthesis. We size it at 52% of the netlist at its RTL freeze, which includes the timing fix of Timing at 256 slots and is 0.2% smaller in area. The die is 3.4 um narrower than the first synthesis would give.
 * **Replay read access.** The plan takes 7.64 ns, which is the kit's figure at an 8 ps clock slew. At a real clock slew of 0.19 ns the access is 7.35 ns, or 7.72 ns with the late derate. We budget 1.98 ns plus the early clock.
 * **Early clock lead.** The plan asks for at least 0.9 ns. The case of data hold into a ``1P_1024x64`` (1.11 ns at an 8 ps data slew, plus 0.05 ns of uncertainty, less 0.27 ns of clock to output, plus about 0.06 ns of derate on the clock paths after they split) needs 0.95 ns, so we aim at 1.0 ns. The final timing report shows 0.94 to 1.16 ns, with the history copies at 0.94 ns, and every macro input meets hold at both corners.
 * **SRAM input setup.** The plan quotes up to 0.85 ns, the kit table's value at 0.6 ns slews. At our slews it is at most 0.33 ns, which leaves the setup side of the early clock ample margin.
@@ -1003,13 +1004,200 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Admission and chain ends.** The plan bounds the input by buffer space. A run of one-byte chains closes a batch for every input word, so up to seven batches can be inside the compressor when room falls, and each needs three buffer writes for its one payload word. Room therefore also needs nine free window slots and a nearly empty payload queue, and the framer takes chain ends three cycles apart, which *Cumbres-CMP interface* states at the port.
 * **Insertion delay.** From the plan's distances we estimated 1.6 to 1.9 ns at slow. At release 1.0 (run r08) the port registers saw a mean clock arrival of 3.74 ns at slow, because the groups' trees were built from one far tap each and every other group was padded to the slowest (see Insertion delay of the release 1.0 tree). Release 1.1 builds the groups' trees by script and brings it to 2.44 ns at slow, 1.55 ns at typical and 1.05 ns at fast (run r10). That is still above the plan: the groups reach their tiles by 2.26 ns before padding, but the odd replay banks take their clock 1.36 ns after the pin, over 2.8 mm of trunk by the channel's west mouth, and their address registers need 1.0 ns of lead for hold, so every group is padded to 2.36 ns. A clock entering the replay channel from the east, or a hold margin at the SRAM address pins taken by delay cells on about 630 inputs instead of by clock lead, would bring it nearer the plan; we did neither in this release.
 * **Compressor logic.** The plan places the framer at the compressor channel's west mouth and the decision loop at its east mouth. The placer puts the compressor logic south of the compressor macros and leaves the channel nearly empty (see the figure under Floorplan). Timing closes this way, so we have not forced the logic into the channel. The compressor trunk ends at the middle of the compressor registers instead of at the channel's mouth.
-* **Window full at release 1.2.** The change of function of release 1.2 asks for ``WINDOW_FULL_SEEN`` to be set when the outstanding count equals the window. Admission keeps nine slots free, so the count never gets there (the ``ring`` run holds the input at 122 to 124 outstanding batches with every acknowledgment held back), and the bit would never be set. We set it from ``WINDOW`` − 8, where the window alone holds input back (see Register-ring slave and counters).
+* **Window full at release 1.2.** The change of function of release 1.2 asks for ``WINDOW_FULL_SEEN`` to be set when the outstanding count equals the window. Admission keeps nine slots free, so the count never gets there (the ``wrap`` run holds the input at no more than 124 outstanding batches with every acknowledgment held back), and the bit would never be set. We set it from ``WINDOW`` − 8, where the window alone holds input back (see Register-ring slave and counters).
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
+
+Derivative W256
+---------------
+
+``cumbres_cmp_w256`` is the same design at ``WINDOW`` = 256, for channel programs of short chained frames, whose batches of three to five words fill a window of 128 long before they fill the buffer. It keeps the nine macros, the ports, clocks, modes, port prefixes, pin edges and pin order of ``cumbres_cmp``, and it gets an outline of its own. Release 1.2 of the base stays as released: the base and the derivative build from the same RTL files, and every change for the derivative sits under a ``generate`` on ``WINDOW`` whose 128 arm is the release 1.2 code.
+
+Building each design
+~~~~~~~~~~~~~~~~~~~~
+
+Each design has a make include in ``designs/`` and a design JSON. The make include names the top, the design JSON, the build folder, the frozen outline and the layout that sign-off judges, and ``make DESIGN=cumbres_cmp_w256 TARGET`` builds the derivative. The design JSON gives the sources, the bench and the defines, which synthesis, the equivalence reference, the simulations and sign-off all read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cumbres_cmp``
+     - ``cumbres_cmp_w256``
+   * - design file
+     - ``designs/cumbres_cmp.mk``, ``design.json``
+     - ``designs/cumbres_cmp_w256.mk``, ``designs/cumbres_cmp_w256.json``
+   * - defines
+     - none (``CMP_WINDOW`` defaults to 128)
+     - ``CMP_W256`` and ``CMP_WINDOW=256`` for the RTL, ``CMP_TOP=cumbres_cmp_w256`` and ``CMP_WINDOW=256`` for the bench
+   * - build folder
+     - ``build``
+     - ``build/w256``
+   * - sign-off configuration
+     - ``signoff/cumbres_cmp.toml``
+     - ``signoff/cumbres_cmp_w256.toml``
+   * - layout judged by sign-off
+     - the release 1.2 patch (``make patch``)
+     - the design's own layout (``make DESIGN=cumbres_cmp_w256 gds``)
+
+``rtl/cumbres_cmp.sv`` names its module ``cumbres_cmp_w256`` under ``CMP_W256`` and stops elaboration unless the window is then 256, so the netlist, DEF, GDS, LEF and Liberty cell of the derivative are ``cumbres_cmp_w256`` and one chip library can hold both. Both sign-off configurations include ``signoff/cumbres_cmp_common.toml``, which holds the modes, macros, scan ports, crossings and power window that the two designs share.
+
+Window, sequence and descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules are those of Window reservation and Sequence space and the power of two, at the derivative's window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cumbres_cmp``
+     - ``cumbres_cmp_w256``
+   * - ``WINDOW``
+     - 128
+     - 256
+   * - free slots needed for input, input stopped at
+     - 9, 120 in use
+     - 9, 248 in use
+   * - ``WINDOW_FULL_SEEN`` set at
+     - 120 or more
+     - 248 or more
+   * - the window binds before the buffer below
+     - (4,096 − 260) / 119 = 32 words a batch
+     - (4,096 − 260) / 247 = 15.5 words a batch
+   * - sequence numbers
+     - 16 bits, 128 slots
+     - 16 bits, 256 slots
+   * - descriptor rows written
+     - 128 of 256
+     - 256 of 256
+   * - ``ID``
+     - 32'h434D_5002
+     - 32'h434D_6002
+
+The sequence space stays 16 bits. At most 256 batches are outstanding, far fewer than the 32,768 at which a range check modulo 65,536 would become ambiguous, and 256 divides 65,536, so slots stay continuous across the wrap. The descriptor macro is indexed by sequence number modulo ``WINDOW`` as before, and at 256 every row holds a batch. The row format (start in bits 11:0, word count in bits 19:12) and the port's priority order do not change. The window state in flops doubles, to 256 acknowledged bits, 256 missing bits and 256 replay distances of 8 bits.
+
+Firmware tells the designs apart by ``ID`` bits 15:12, which give log2(``WINDOW``) − 2 (*Cumbres-CMP interface*, Registers). Both designs carry version 12'h002.
+
+Timing at 256 slots
+~~~~~~~~~~~~~~~~~~~
+
+The first placement of the derivative (slow corner, scan flops and clock gates in, OCV derates and 0.3 ns of uncertainty, before any timing repair) missed by 0.88 ns. Three groups of paths failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - endpoints
+     - placed slack, RTL of release 1.2
+     - placed slack, with the fix
+   * - ``u_sequencer.batch_open`` to ``u_sequencer.crc_state`` (the CRC step)
+     - 32
+     - −0.88 ns
+     - −0.53 ns
+   * - ``u_replay.u_ack_in.ack_seq`` to ``u_replay.u_manager.next_acked``
+     - 1
+     - −0.67 ns
+     - above +0.2 ns
+   * - ``u_window.tail`` to ``u_window.missing``
+     - 192
+     - −0.62 ns
+     - above +0.2 ns
+
+The second and third are the window. ``next_acked`` takes ``watch_acked``, whose cumulative case ANDed the 256-bit mask from the registered tail to the acknowledged slot with a one-hot decode of the watched slot and ORed the 256 bits. The timer's path took ``tail_acked`` through a 256-bit one-hot decode of the tail and a 256-bit OR, and then fanned ``timer_mark`` out to every missing bit. At 256 slots the derivative reads both bits by slot number (``acked[watch_slot]``, ``acked[tail_slot]``) and checks the cumulative range as (watch − registered tail) mod ``WINDOW`` ≤ (acknowledged − registered tail) mod ``WINDOW``, which selects exactly the slots of the mask. The fix costs nothing at the ports (no cycle, no latency) and nothing in area: the derivative's netlist has 685 fewer logic cells and 5,436 um² less cell area than with the 128 code. The 128 arm keeps the release 1.2 code.
+
+The CRC step is the base's own worst path, at −0.70 ns in the base's placement with the same flow, and 0.18 ns longer in the larger outline. Repair after the tree closes it in both designs, so it has no fix in the RTL. After the fix the derivative's placement misses by 0.53 ns, 5.3% of the period, with a total of −7.9 ns over 45 endpoints; the next path is the read issue's ``current_seq`` into the manager's ``entry_seq`` at −0.20 ns.
+
+Cell count and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis, with the release 1.2 RTL at ``WINDOW`` = 256, has 38,585 cells, 36,504 of them logic cells, and 6,972 flops. With the timing fix it has 37,884 cells, 35,819 logic cells. That is 9,548 logic cells (36%) and 1,543 flops more than the base's 26,271 and 5,429, mostly the window state. The planned size of 31,000 cells, which the plan set for a window of 256, is corrected to 36,000 logic cells for the derivative. Sign-off's ceiling of 62,000 cells holds for both designs.
+
+The outline is sized from the netlist at the RTL freeze as for the base (see Macro and core area):
+
+* core area (1,583,537 + 639,552 + 101,200) / 0.52 = 4.470 mm², with the cell area of the netlist and the extra area of its scan flops,
+* width √(1.5 × 4.470 mm²) = 2,589.3 um, snapped to whole sites as 2,589.12 um,
+* height 2,589.12 / 1.5 = 1,726.1 um, snapped to 457 rows as 1,727.46 um,
+* the same margins of 10.08 and 11.34 um, which give the die of 2,609.28 × 1,750.14 um (4.567 mm²).
+
+The utilization is 51.97% at the floorplan. In the base's outline the derivative would start at 56.1%. The first synthesis, before the fix, would have given a die of 2,612.64 × 1,750.14 um. The macros are placed by the base's script, flush with the core edges as in Floorplan, and the pins stand on the same edges in the same order.
+
+Placement and routing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: figures/w256_placement.png
+   :width: 100%
+
+   ``cumbres_cmp_w256`` after detailed placement, with the macros and the TopMetal1 stripes.
+
+The window state forms the large cluster north of banks 2 and 3 and west of the ``ack_`` pins. The 10th to 90th percentiles of the window's 2,841 named cells span x 1,720 to 2,336 um and y 1,009 to 1,527 um, against 1,878 to 2,347 and 1,074 to 1,399 um for the base's 1,304. The cluster grew west and south. Its north-east corner lies about 270 um west of the ``ack_`` pins (x 2,609 um, y 1,478 to 1,610 um) and about 90 um below the descriptor macro (x 2,182.56 to 2,599.20 um, y 1,620.02 to 1,738.80 um). The acknowledgment input register, whose 28 named cells centre at (1,839, 1,518) um, sits along the top of the window at the height of the pins. The rest of the manager sits west of the window, toward the replay channel's west mouth.
+
+.. figure:: figures/w256_congestion.png
+   :width: 100%
+
+   Routing congestion of the derivative after the tree, drawn by the open layout tool from its own global route of ``4_cts.def`` (colour relative, red fullest). The flow's global route is the one that the layout uses.
+
+The flow's global route ends with no overflow. It uses 14.6% of the routing resources, against 11.4% in the base, and 1.4% of the die is above what detailed routing can fill. The fullest gcell (122%) lies at (1,771 to 1,800, 619 to 648) um, in the 20 um gap between banks 2 and 3, where the manager's nets from the window cluster go down into the replay channel. The picture shows the same places: the window cluster, the replay channel and the compressor channel's mouth. Detailed routing ends with no violation.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+From a clean checkout of commit 8b7c275, ``make DESIGN=cumbres_cmp_w256 signoff SIGNOFF_FLAGS=--record`` synthesized the derivative, laid it out with the base's flow (scan in eight chains, clock gating, the project's own clock tree, routing, GDS, spare cell groups by the base's rule) and ran the whole sign-off in both modes at every corner: **SIGNOFF PASS**, 30 passed, with ``frozen``, ``rebuilt`` and ``levels`` not applicable and ``record`` written (run r14). No item failed, so the derivative has no pending row. The project's own four-state, power-ratio and figures runs stopped on the bench's default top name in that run. With the bench's defines passed to the simulator they pass, and run r17 repeated the whole run from a clean checkout of commit 94eaf4e against the recorded figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar of the base's release
+     - ``cumbres_cmp_w256`` (r14)
+     - ``cumbres_cmp`` release 1.2 (r12)
+   * - setup slack at slow
+     - not negative
+     - +0.462 ns
+     - +0.521 ns
+   * - hold slack at fast
+     - at least +0.05 ns
+     - +0.087 ns
+     - +0.059 ns
+   * - mean clock arrival at the port registers, slow / typical / fast
+     - at most 2.5 ns at slow
+     - 2.453 / 1.565 / 1.063 ns
+     - 2.437 / 1.550 / 1.048 ns
+   * - port skew
+     - at most 0.25 ns
+     - 0.167 ns
+     - 0.212 ns
+   * - idle against full load, flops behind gates (typical, estimate)
+     - at most 15%, at least 90%
+     - 4.4%, 97.0% (``make power-ratio``)
+     - 5.0%, 96.2%
+   * - static IR drop
+     - 3%
+     - 0.06%
+     - 0.06%
+   * - block power, workload window (typical, estimate)
+     - 
+     - 52.91 mW
+     - 49.64 mW
+   * - logic cells, placed cells
+     - 62,000 at most
+     - 35,819, 49,945
+     - 26,271
+   * - outstanding batches with acknowledgments held back
+     - at least ``WINDOW`` − 8
+     - 252 (bar 248)
+     - 124 (bar 120)
+
+The insertion delay is 47 ps under the release bar of 2.5 ns, against 63 ps in the base, because the die is 96 um wider and 64 um taller and the tree's trunks are longer. Register skew inside the replay branch is 0.739 ns at slow in the flow's report, against the port registers' 0.167 ns, which the port skew bar judges.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 5b66969, with the outline 2,609.28 × 1,750.14 um (``FROZEN_OUTLINE`` in ``designs/cumbres_cmp_w256.mk``). A later change of the RTL needs a reason from a report, a review or a failing test. One has been made since: the top's module name is written out under the define ``CMP_W256`` instead of taken from a macro (commit bfd27af), because sign-off's mutant build finds the top by its name in the text and caught no mutant with the macro. The netlists of both designs have the same cell counts as before.
 
 Verification
 ------------
 
-The reference model (Python, 122 tests) and the self-checking top-level testbench are written from this document and *Cumbres-CMP interface*, the testbench independently of the RTL. The testbench drives the engine only at its ports. It decodes the egress stream (LZS, frame and chain ends, CRC, sequence, epoch and replay rules) against the input, models the peer, the window and the registers, and masters the ring. Its runs are selected with ``+test=NAME``:
+The reference model (Python, 177 tests, each window rule at both windows) and the self-checking top-level testbench are written from this document and *Cumbres-CMP interface*, the testbench independently of the RTL. The testbench drives the engine only at its ports. It decodes the egress stream (LZS, frame and chain ends, CRC, sequence, epoch and replay rules) against the input, models the peer, the window and the registers, and masters the ring. Its runs are selected with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -1027,7 +1215,7 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``acks``
      - stale and foreign acknowledgments, a repeated selective acknowledgment, cumulative acknowledgments 1 to 17 cycles behind a selective one, single acknowledgments after idle gaps of 70 to 1,200 cycles
    * - ``wrap``
-     - a full window across the descriptor and sequence wrap, a selective acknowledgment just past it, many missing batches at once
+     - a full window across the slot and descriptor wrap (at least 2 × ``WINDOW`` batches, first copies lost on both sides and replayed in order), a selective acknowledgment just past it, many missing batches at once, every replay lost once; with every acknowledgment held back the input stops at exactly ``WINDOW`` − 8 outstanding (``window_threshold``); ``WINDOW_FULL_SEEN`` set when the window fills, held while it drains, cleared by a read, kept by a read while full and by a ring reset, cleared by a core reset, set and cleared with the replay side and the register file asleep, and an acknowledgment swept across a read of ``STATUS`` at the end of a full window (set wins). The only run that prints ``FIGURE window_peak_batches``
    * - ``timer``
      - lost last batch with the port quiet, lost replay, an interval of 0, repeated expiries, no expiry with nothing outstanding, lost last batch with the tail in the upper half of the window
    * - ``core_reset``
@@ -1035,15 +1223,30 @@ The reference model (Python, 122 tests) and the self-checking top-level testbenc
    * - ``reset_wrap``
      - core reset shortly after the stream position wraps, with the same frames before and after
    * - ``ring``
-     - the register map, forwarding, busy answers, answers beside passing packets, a ring reset alone after an odd number of accesses and around a write, requests at the first three edges after a ring reset; ``ID``; ``WINDOW_FULL_SEEN`` set when the window fills with acknowledgments held back, held while it drains, cleared by a read, kept by a read while full and by a ring reset, cleared by a core reset, set and cleared with the replay side and the register file asleep, and an acknowledgment swept across a read of ``STATUS`` at the end of a full window (set wins)
+     - the register map, forwarding, busy answers, answers beside passing packets, a ring reset alone after an odd number of accesses and around a write, requests at the first three edges after a ring reset; ``ID`` against the value that the window gives
    * - ``random``
      - random frames, limits, ``eg_ready`` patterns, losses and acknowledgment delays (seed 1; seed 2 runs by hand, because the sign-off takes at most twelve runs)
    * - ``replay_short``
      - 24 lost three-word batches replayed back to back with ``eg_ready`` high for the short-batch rate, then 20 lost batches and 7 whose acknowledgments were lost, with a cumulative acknowledgment over queued replays and ``eg_ready`` low for one cycle
 
-All twelve runs pass, in 31 s with the build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay, 8.000 bytes a cycle of replay across three-word batches and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
+All twelve runs pass at both windows. The runs take 3.8 s at 128 and 6.7 s at 256, and the sign-off's bench check about 75 s with its build. They measure 2.000 bytes a cycle of input, 8.000 bytes a cycle of replay, 8.000 bytes a cycle of replay across three-word batches and a replay latency of 12 cycles. Line and branch coverage are above 90%. Of 30 mutants over all modules the bench catches 29, and 19 of 20 in control logic, within the bars. The two survivors cannot change any output (run r07, *Cases for the surviving mutants*).
 
-Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``, which also drives the outstanding count across ``WINDOW`` − 8 for ``WINDOW_FULL_SEEN``, one full cycle at a time) and the replay priority search (``cmp_replay_first_tb``).
+Unit benches cover the compressor group (``cmp_compressor_tb``, with its own LZS decoder), the replay side fed through the sequencer (``cmp_replay_read_tb``, with the cumulative acknowledgment around the replay pick), the register ring group (``cmp_ring_tb``, which also drives the outstanding count across ``WINDOW`` − 8 for ``WINDOW_FULL_SEEN``, one full cycle at a time) and the replay priority search (``cmp_replay_first_tb``). ``cmp_replay_wrap_tb`` sends about 66,000 batches through the replay side and crosses the 16-bit sequence wrap with batches outstanding (57 at 128, 121 at 256), with out-of-range acknowledgments on both sides, cumulative and selective acknowledgments, replays and timer resends across it, and every replayed batch compared word for word. ``make -f tools/unit.mk unit-NAME DESIGN=...`` runs each unit bench at either window.
+
+The wraps that each bench crosses, from the benches' own counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrap
+     - at 128
+     - at 256
+   * - slot wrap (sequence modulo ``WINDOW``), which is also the descriptor wrap
+     - ``wrap``: 18 wraps, 15 with older batches outstanding
+     - ``wrap``: 16 wraps, 14 with older batches outstanding
+   * - 16-bit sequence wrap
+     - ``cmp_replay_wrap_tb`` (batches 0 to 65,975); no top-level run, whose longest epoch is 1,930 batches
+     - ``cmp_replay_wrap_tb`` (batches 0 to 66,423); no top-level run, whose longest epoch is 3,786 batches
 
 The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12) checks ownership, data, order and liveness over 1,262,088 states in 36 s. The pipeline model (``WINDOW`` 4, sequence space 8, batches of two words, two descriptor entries, the fetch shortened to two stages) checks ownership and order over 1,673,530 states in 226 s. Each protection switched off is caught. The counterexamples have their cases in the runs ``acks``, ``late_ack``, ``timer``, ``core_reset`` and ``wrap`` and in the replay unit bench.
 
@@ -1057,3 +1260,5 @@ Open points
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
 * **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r12).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.
+* **Derivative W256.** The first full pass signs off (run r14), but the derivative has no release yet. Its hand-off views (LEF, Liberty by corner, SDC) have not been written or read back, its kit's extra DRC and density rules have not been run, its outline is not yet a die-area goal of its own limits, and its power and idle figures are typical-corner estimates. Its insertion delay leaves 47 ps under the release bar of 2.5 ns.
+* **Bench weaknesses at 256.** Dropping the wrap carry of the window's oldest-missing search (``candidate_seq``) is caught only by the RTL's assertions: with assertions off every run passes, and no proof shows it invisible at the ports. The top-level bench allows 32 words between an acknowledgment and a replay that it covers, so only the replay read bench sees a one-cycle error in the commit. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8. The window's peak alone would pass an admission that stops up to about five slots early; the ``window_threshold`` case is what catches it.

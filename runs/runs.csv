@@ -13,3 +13,7 @@ r10_clock_tree_spares,2a4359a,sign-off and own checks,0.521,0.00,0.059,0,0,26259
 r11_release_1_1,f1a5138,release sign-off and own checks,0.521,0.00,0.059,0,0,26259,664655,54.2,r11_release_1_1.rst
 r12_release_1_2_patch,1be321b,metal-only patch: sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r12_release_1_2_patch.rst
 r13_release_1_2,50be5e4,release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r13_release_1_2.rst
+r14_w256_first_pass,8b7c275,derivative cumbres_cmp_w256: first full sign-off,0.462,0.00,0.087,0,0,35819,865436,54.8,r14_w256_first_pass.rst
+r15_base_release_at_w256,8b7c275,base release sign-off and own checks (record failed),0.521,0.00,0.059,0,0,26271,664655,54.2,r15_base_release_at_w256.rst
+r16_base_release_at_w256,94eaf4e,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r15_base_release_at_w256.rst
+r17_w256_repeat,94eaf4e,derivative cumbres_cmp_w256: sign-off and own checks,0.462,0.00,0.087,0,0,35819,865436,54.8,r14_w256_first_pass.rst
