@@ -1,13 +1,4 @@
-include = ["signoff/cumbres_cmp_w256.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/cumbres_cmp_w256_power_sources.toml", "signoff/cumbres_cmp_w256_faults.toml"]
-design = "designs/cumbres_cmp_w256.json"
-
-[vars]
-layout = "build/w256/layout"
-
-[files]
-synth = "build/w256/synth/cumbres_cmp_w256.v"
-def = "$layout/results/ihp-sg13g2/cumbres_cmp_w256/base/6_final.def"
-gds = "$layout/results/ihp-sg13g2/cumbres_cmp_w256/base/6_final.gds"
+include = ["signoff/cumbres_cmp_w256_block.toml", "signoff/cumbres_cmp_w256_faults.toml"]
 
 # DECKS
 # Over 10,000 cells a release runs the main rules only, as for the base.
