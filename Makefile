@@ -172,3 +172,6 @@ clean:
 
 # OWN CHECKS
 include scripts/checks.mk
+
+# BOTH CELLS IN ONE CHIP LIBRARY
+include scripts/library_check.mk

@@ -15,10 +15,13 @@ TYPICAL_LIBERTY = \
 .PHONY: withdrawn-shape-selftest figures-selftest clock-report-selftest
 .PHONY: clock-survey clock-survey-selftest clock-survey-summary clock-power clock-power-selftest
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. A design file may add checks of its
+# own in OWN_CHECKS_EXTRA.
+OWN_CHECKS := scan-flush xcheck power-ratio withdrawn-shape figures clock-report $(OWN_CHECKS_EXTRA)
+
 own-checks:
 	failed=""; \
-	for check in scan-flush xcheck power-ratio withdrawn-shape figures clock-report; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed" >&2; exit 1; fi; \
