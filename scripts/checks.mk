@@ -78,6 +78,15 @@ withdrawn-shape: | $(PLATFORM_DIR)/memories.txt
 	$(CHECK_PYTHON) scripts/withdrawn_shape.py --synth $(SYNTH_NETLIST) --final $(FINAL_NETLIST) --gds $(FINAL_GDS) \
 	  --platform $(PLATFORM_DIR) --record $(CHECKS_DIR)/withdrawn_shape.txt
 
+# DRAWN COVERAGE BY LAYER
+# The block carries no metal fill. The figure gives the chip's fill what each layer already holds,
+# on the GDS that sign-off judges.
+METAL_COVERAGE_GDS ?= $(SIGNOFF_LAYOUT_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/base/6_final.gds
+
+.PHONY: metal-coverage
+metal-coverage: | $(PLATFORM_DIR)/memories.txt
+	$(CHECK_PYTHON) scripts/metal_coverage.py --gds $(METAL_COVERAGE_GDS) --record $(CHECKS_DIR)/metal_coverage.txt
+
 # BENCH FIGURES
 REPLAY_READ_FILES := tb/unit/cmp_replay_read.f
 FIGURES_DIR ?= $(CHECKS_DIR)/figures
