@@ -89,6 +89,7 @@ equiv-placed: place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_HINTS= EQUIV_DIR=$(BUILD_DIR)/equiv_placed
 
 include tools/tools.mk
+include tools/mutant_equiv.mk
 
 # LAYOUT
 # flow/flow.mk builds floorplan, place, cts, route and gds from the

@@ -4,7 +4,7 @@
 The block carries no metal fill, so the chip's fill must bring each layer into the kit's density
 windows. This gives, for each layer, how much the block has drawn: over the whole die, and the
 lowest and highest share of any 800 x 800 um window stepped by 400 um inside the die. It also lists
-any layer of the kit's fill datatype in the GDS. It is a figure for the integration notes and judges
+any layer of the kit's filler or no-fill datatypes in the GDS. It is a figure for the integration notes and judges
 nothing.
 """
 import argparse
@@ -13,7 +13,7 @@ from pathlib import Path
 
 LAYERS = [("Activ", 1, 0), ("GatPoly", 5, 0), ("Metal1", 8, 0), ("Metal2", 10, 0), ("Metal3", 30, 0),
           ("Metal4", 50, 0), ("Metal5", 67, 0), ("TopMetal1", 126, 0), ("TopMetal2", 134, 0)]
-FILL_DATATYPE = 22
+FILL_DATATYPES = {22: "filler", 23: "no-fill"}
 WINDOW_UM = 800.0
 STEP_UM = 400.0
 
@@ -75,9 +75,10 @@ def main():
             shares.append(100.0 * region.area(box) * scale / (WINDOW_UM * WINDOW_UM))
         share = 100.0 * region.area() * scale / die.area()
         lines.append(f"{name:<11}{share:>8.2f}{min(shares):>14.2f}{max(shares):>14.2f}")
-    fills = sorted(str(layout.get_info(i)) for i in layout.layer_indexes()
-                   if layout.get_info(i).datatype == FILL_DATATYPE)
-    lines.append("fill shapes: " + (", ".join(fills) if fills else "none"))
+    for datatype, kind in FILL_DATATYPES.items():
+        layers = sorted(str(layout.get_info(i)) for i in layout.layer_indexes()
+                        if layout.get_info(i).datatype == datatype)
+        lines.append(f"{kind} layers: " + (", ".join(layers) if layers else "none"))
 
     text = "\n".join(lines)
     print(text)
