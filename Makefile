@@ -151,7 +151,7 @@ model:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early \
-  w256-bench-quality w256-check-floorplan
+  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality w256-check-floorplan
 
 # The derivative's steps, in its own build folder.
 w256-%:
