@@ -7,10 +7,13 @@ LIBRARY_CHECK_DIR := $(CURDIR)/build/library_check
 
 .PHONY: library-views library-check library-check-selftest
 
-# Each design's make starts without the caller's settings (such as the own checks' LAYOUT_WORK).
+# Each design's make starts without the caller's settings. The own checks' LAYOUT_WORK, left in
+# the environment, sent the base's release 1.1 rebuild into the derivative's layout folder.
+LIBRARY_MAKE = env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory
+
 library-views:
-	MAKEFLAGS= $(MAKE) --no-print-directory DESIGN=cumbres_cmp THREADS=$(THREADS) patch-views
-	MAKEFLAGS= $(MAKE) --no-print-directory DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) views
+	$(LIBRARY_MAKE) DESIGN=cumbres_cmp THREADS=$(THREADS) patch-views
+	$(LIBRARY_MAKE) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) views
 
 library-check: library-views
 	$(CHECK_PYTHON) scripts/library_check.py --views $(LIBRARY_VIEWS) --record $(LIBRARY_CHECK_DIR)/library_check.txt
