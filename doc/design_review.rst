@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-We reviewed the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W4 are cases against the derivative. Every fix is in *Cumbres-CMP specification*.
+The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -266,4 +266,16 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - low
      - The specification corrects the derivative's planned size to 36,000 logic cells. Sign-off's ceiling of 62,000 cells holds.
      - ``make DESIGN=cumbres_cmp_w256 synth count``, sign-off ``size`` (run r14)
+     - passing
+   * - W5
+     - The plan sizes the derivative's outline at 52% of its first synthesis. The netlist that is laid out is the one at the RTL freeze, with the window-search fix of W3, whose cell area is 0.2% smaller. Sized by the first synthesis, the die would be 2,612.64 um wide, 3.4 um wider than the layout needs, and its utilization would start below 52%.
+     - low
+     - The outline is sized at 52% of the netlist at the RTL freeze: die 2,609.28 × 1,750.14 um, 51.97% at the floorplan. The derivative's limits hold the die area as a goal of 4,565,600 to 4,567,600 um2, and the floorplan takes the frozen outline.
+     - sign-off ``goals`` (``die_area_um2`` 4,566,605 um2, run r22), ``make DESIGN=cumbres_cmp_w256 check-floorplan`` in CI
+     - passing
+   * - L1
+     - The chip reads both cells' views into one library. Their GDS files share 494 cell names, the kit's standard cells and SRAM macros and the via cells that the flow writes from their layers and sizes (``VIA_Via1_XY``, ``VIA_via4_5_4420_1590_3_9_480_480``). A via of one cell drawn otherwise under the same name, or two Liberty libraries of one corner with one name, would be merged into one, and the other cell's wires or timing would change silently.
+     - medium
+     - ``make library-check`` reads both cells' release views and fails on any name that both define with different content: modules, GDS cells and the database unit, LEF blocks, Liberty libraries and cells per corner. Every shared GDS cell has equal content and no other name is shared, so nothing had to be renamed. A clash found later is renamed at its source in the derivative.
+     - ``make library-check`` (run r22; PASS), ``make library-check-selftest`` (fails on a supply-grid via cell with one shape moved by 5 nm, on the top module, the LEF macro and the slow library each named as the base's)
      - passing

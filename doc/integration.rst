@@ -1,7 +1,7 @@
 Cumbres-CMP integration notes
 =============================
 
-Cumbres-CMP is delivered as one hardened block, ``cumbres_cmp``, and the extender chip places two copies of the same GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2) and, from release 2.0, the derivative ``cumbres_cmp_w256`` with a window of 256 batches. The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
 
 Changes at release 1.2
 ----------------------
@@ -14,15 +14,129 @@ Release 1.2 is a change of function made in the metal layers of the release 1.1 
 * The new register takes the ungated ``core_clk`` and the synchronized core reset, and keeps the scan chain place of the spare flop that it is made from, so the chains keep their lengths.
 * The LEF comparison is ``make lef-compare`` (``scripts/lef_compare.py``), which builds the release 1.1 views by the flow's own rule and fails on any difference but the supply pins' place.
 
-The derivative W256
--------------------
+Two cells in one chip library
+-----------------------------
 
-``cumbres_cmp_w256`` holds 256 outstanding batches where ``cumbres_cmp`` holds 128. It has the same ports, port names, clocks, modes, port prefixes and pin edges and order, and its cell is named ``cumbres_cmp_w256`` in every view, so one chip library can hold both. Its die is 2,609.28 × 1,750.14 um, 96.48 um wider and 64.26 um taller than the base's. Firmware tells the two apart by ``ID`` bits 15:12 (4'h5 for 128, 4'h6 for 256). The derivative has passed its first full sign-off (run r14) but has no release and no hand-off views yet, so these notes give figures for the base alone.
+Release 2.0 adds ``cumbres_cmp_w256``, which holds 256 outstanding batches where ``cumbres_cmp`` holds 128. Both cells are built from the same sources, and the chip can hold both in one library. Its views have the same kinds and rules as the base's (see Hand-off views) and carry the cell name ``cumbres_cmp_w256`` in every view: module, GDS top cell, LEF macro, Liberty cell and library names (``cumbres_cmp_w256_slow`` and so on), and file names. The figures of the base below are those of release 1.2 (runs r12 and r16), and those of the derivative come from its release run r22 (the same DEF as r18).
+
+.. list-table:: What differs
+   :header-rows: 1
+
+   * - item
+     - ``cumbres_cmp`` (release 1.2)
+     - ``cumbres_cmp_w256`` (release 2.0)
+   * - die
+     - 2,512.80 × 1,685.88 um (4.236 mm2)
+     - 2,609.28 × 1,750.14 um (4.567 mm2), 96.48 um wider and 64.26 um taller
+   * - ``ID``
+     - 32'h434D_5002, window field ``ID[15:12]`` = 4'h5
+     - 32'h434D_6002, window field ``ID[15:12]`` = 4'h6
+   * - window, outstanding batches
+     - 128; input held from 120 (``WINDOW`` − 8)
+     - 256; input held from 248
+   * - buffer bound
+     - the window binds first below 32 words a batch
+     - the window binds first below about 15.5 words a batch
+   * - ``core_clk`` insertion delay at the port registers, slow, typical, fast
+     - 2.437, 1.550, 1.048 ns
+     - 2.453, 1.565, 1.063 ns
+   * - ``ring_clk`` insertion delay, slow
+     - 0.65 ns
+     - 0.45 ns
+   * - port skew, slow
+     - 0.212 ns
+     - 0.167 ns
+   * - hold margin at fast
+     - +0.059 ns
+     - +0.087 ns
+   * - power at full load (typical, estimate)
+     - 49.6 mW, of which 30.0 mW standard cells
+     - 52.9 mW, of which 33.4 mW standard cells
+   * - standard-cell power when idle (typical, estimate)
+     - 1.49 mW, 5.0% of full load
+     - 1.46 mW, 4.4% of full load
+   * - flops, scan chain lengths
+     - 5,485; chains 0 to 6 of 760 or 761
+     - 7,027; chains 0 to 6 of 980 or 981
+   * - spare cell groups
+     - 57
+     - 55
+   * - TopMetal1 supply pins
+     - 33 stripes each for ``VDD`` and ``VSS``
+     - 34 ``VDD`` and 35 ``VSS``
+
+What is the same:
+
+* Ports, port names and widths, pin edges and layers, and the pin order along each edge.
+* Port budgets in both modes (see Placement and pins), counted from each cell's own insertion delay.
+* Clocks (``core_clk`` at 100 MHz, ``ring_clk`` at 25 MHz, both at 25 MHz in shift), modes, resets and their synchronizers, and ``test_mode``.
+* Scan: eight chains on the same ports, chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk`` with 163 flops. Only the ``core_clk`` chains are longer in the derivative, so a shift takes 981 cycles instead of 761.
+* The supply grid: TopMetal1 stripes 4 um wide at 75.6 um for each net over the whole core, fed from the chip's TopMetal2 straps, with the same 3% IR share. The derivative reads 0.06% fed every 150 um (run r22).
+* The nine SRAM macros, their places relative to the core's edges, and the kit set-up script.
+* Latencies and rates at the ports, as *Cumbres-CMP interface* gives them.
+
+The library check (``make library-check``, ``scripts/library_check.py``) reads the base's release views and the derivative's as one library: modules in the two netlists, cells in the two GDS files, the named blocks of the two LEFs, and the Liberty libraries and cells of each corner. A name defined in both must have the same content. In run r22 the two netlists, LEFs and Libertys share no name. The two GDS files share 494 cells and the database unit (0.001 um), all with equal content: the kit's standard cells and SRAM macros and their sub-cells, and the via cells that the flow writes (``VIA_Via1_XY`` and the other router vias, and the supply grid's ``VIA_via1_2_4000_440_1_10_410_410`` and so on, whose names give their layers and sizes). No cell had to be renamed. ``make library-check-selftest`` plants four clashes in copies of the derivative's views (a supply-grid via cell with one shape moved by 5 nm, the top module, the LEF macro and the slow library each named as the base's), and the check fails on each.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Metal fill and the kit's density rules belong to the chip's assembly. Neither cell's GDS holds a shape on the kit's filler or no-fill layers, and the LEF obstructions are meant for the chip's router. Both leave room for fill on every layer. ``make metal-coverage`` gives what each layer already draws over the die and in any window of 800 um stepped by 400 um, against the kit's global window of 35% to 60% for each metal (rules M1.j/k to M5.j/k) and 25% to 75% in such a window with fill (M1Fil.h/k and so on). Every metal is below 35% over the die, so the chip's fill must add to it inside the outline too, and none is near the maximum.
+
+.. list-table:: Drawn share of the die and of the emptiest and fullest 800 um window (%), ``make metal-coverage``
+   :header-rows: 1
+
+   * - layer
+     - base, die
+     - base, windows
+     - derivative, die
+     - derivative, windows
+   * - Activ
+     - 32.04
+     - 28.59 to 35.41
+     - 32.38
+     - 28.48 to 35.80
+   * - GatPoly
+     - 24.80
+     - 20.46 to 34.24
+     - 24.63
+     - 20.49 to 34.45
+   * - Metal1
+     - 25.56
+     - 12.52 to 33.13
+     - 25.85
+     - 12.23 to 33.13
+   * - Metal2
+     - 17.55
+     - 0.96 to 31.22
+     - 16.97
+     - 0.85 to 31.22
+   * - Metal3
+     - 20.51
+     - 1.25 to 35.56
+     - 21.27
+     - 1.20 to 35.39
+   * - Metal4
+     - 20.88
+     - 0.67 to 38.32
+     - 20.66
+     - 0.68 to 38.36
+   * - Metal5
+     - 11.45
+     - 1.05 to 19.88
+     - 12.78
+     - 1.12 to 19.75
+   * - TopMetal1
+     - 10.37
+     - 10.35 to 10.96
+     - 10.44
+     - 10.35 to 10.96
+
+TopMetal2 is the chip's, and neither cell draws on it. Activ and GatPoly hold the cells' own shapes and the SRAM macros'. The figures are those of the release GDS files of runs r22 and r23.
 
 Hand-off views
 --------------
 
-Release 1.2 is the patch of release 1.1 (``make patch``), and ``make patch-views`` rebuilds every view of it from a clean checkout and the installed tools, after rebuilding release 1.1 from its commit and patching it. ``make patch-views-check`` reads each one back as the chip will. They use the rules of ``make views`` and ``make views-check``, which serve the new RTL's own layout in ``build/layout``, the start of the next change of the base layers. All are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
+Release 1.2 is the patch of release 1.1 (``make patch``), and ``make patch-views`` rebuilds every view of it from a clean checkout and the installed tools, after rebuilding release 1.1 from its commit and patching it. ``make patch-views-check`` reads each one back as the chip will. They use the rules of ``make views`` and ``make views-check``, which serve the new RTL's own layout in ``build/layout``, the start of the next change of the base layers. The derivative's views are made by the same rules from its own layout, with ``make DESIGN=cumbres_cmp_w256 gds views``, in ``build/w256/layout/views`` under the same names with ``cumbres_cmp_w256`` in place of ``cumbres_cmp``, and ``make DESIGN=cumbres_cmp_w256 views-check`` reads them back. All are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +316,69 @@ The view and mode SDCs agree to the last digit in both modes. The final timing r
      - 1.3908
      - 1.3909
 
+Figures of the derivative's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These come from ``make DESIGN=cumbres_cmp_w256 views views-check`` in the release run r22, with records in ``build/w256/layout/views_check``. The four counted pins have the antenna areas of the base (gate 0.1807, 0.1807 and 1.4508 um2, diffusion 0.7086 um2), and the LEF read-back passed with 40 pins on the west edge, 102 on the east and 38 on the north, 34 ``VDD`` and 35 ``VSS`` stripes on TopMetal1, and obstructions on Metal1 to TopMetal1 only.
+
+.. list-table:: Worst slack (ns) of the derivative, view SDC and mode SDC in fresh sessions (equal to the last digit), and the final timing report
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - setup, final timing report
+     - hold, final timing report
+   * - func
+     - slow
+     - 0.4704
+     - 0.2784
+     - 0.47
+     - 0.28
+   * - func
+     - fast
+     - 3.4478
+     - 0.0975
+     - 3.48
+     - 0.10
+   * - shift
+     - slow
+     - 3.8728
+     - 0.2783
+     - not reported
+     - not reported
+   * - shift
+     - fast
+     - 7.5825
+     - 0.0975
+     - not reported
+     - not reported
+
+.. list-table:: Liberty views of the derivative against the flat timing (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``in_data[0]`` setup slack, flat and view
+     - ``eg_data[0]`` arrival, flat
+     - ``eg_data[0]`` arrival, view
+   * - slow
+     - 10.8656 and 10.8657
+     - 3.2924
+     - 3.2926
+   * - typ
+     - 10.4354
+     - 2.0629
+     - 2.0630
+   * - fast
+     - 10.1992
+     - 1.3675
+     - 1.3676
+
 Placement and pins
 ------------------
 
-The block is a rectangle of 2,512.80 by 1,685.88 um with the long side east-west. It must be placed with the ``in_`` pins toward the channel adapter and the ``eg_`` and ``ack_`` pins toward the offload engine, so the west edge faces the adapter. The pins are in the LEF. ``core_clk`` enters at the middle of the north edge, and the ring, reset and scan pins sit on the north edge beside it.
+The base is a rectangle of 2,512.80 by 1,685.88 um and the derivative one of 2,609.28 by 1,750.14 um, each with the long side east-west. It must be placed with the ``in_`` pins toward the channel adapter and the ``eg_`` and ``ack_`` pins toward the offload engine, so the west edge faces the adapter. The pins are in the LEF. ``core_clk`` enters at the middle of the north edge, and the ring, reset and scan pins sit on the north edge beside it.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +406,14 @@ What the chip's tree must do for ``core_clk``:
 * Arrive at the pin 2.44 ns (slow), 1.55 ns (typical) and 1.05 ns (fast) ahead of the chip's registers that talk to the block's ports, or budget the difference. Release 1.0 needed 3.74, 2.36 and 1.59 ns.
 * Track a spread of 1.39 ns between the slow and the fast corner at every port of the block, against 2.15 ns at release 1.0. The insertion delay that the chip's branch and the block's tree do not share is 2.44 ns at slow, so with 5% on-chip variation each way the pessimism on a chip-level path into or out of the block is about 0.24 ns, against 0.37 ns at release 1.0.
 * Serve both copies of the block alike: their trees are the same GDS.
+* For the derivative, arrive 2.453 ns (slow), 1.565 ns (typical) and 1.063 ns (fast) ahead, with a port skew of 0.167 ns at slow (run r22). The chip's branch to a derivative must be set for its own cell, 16 ps later than the base's at slow.
 
 The Liberty views hold this tree as clock-tree path arcs, one corner a view, each written in a session that loads that corner alone.
 
 Timing
 ------
 
-The sign-off run r12 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is 0.521 ns at slow, and its worst hold slack is 0.059 ns at fast. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
+The sign-off run r12 times the layout flat at the slow, typical and fast corners in both modes. Its worst functional setup slack is 0.521 ns at slow, and its worst hold slack is 0.059 ns at fast. The derivative's release run r22 gives 0.462 ns and 0.087 ns. The Liberty views carry the setup and hold arcs with the block's on-chip variation derates, but not the clock-to-output arcs, so the chip must derate the block's output arcs as it derates its own cells (late 1.05, early 0.95 on cell delays).
 
 Power
 -----
@@ -280,7 +454,7 @@ The release 1.1 layout holds 57 groups of spare cells for changes in the metal l
      - 16
      - x 962 to 2,482, y 371 to 475
 
-In all: 399 logic cells, 57 flops and 114 tie cells.
+In all: 399 logic cells, 57 flops and 114 tie cells. The derivative holds 55 groups by the same rule, listed in its own ``spares.rpt``, and uses none.
 
 Release 1.2 uses 16 logic cells and one flop of five groups, with their tie cells where an input stays tied:
 
@@ -310,5 +484,5 @@ Open items
 
 * The static IR-drop figure assumes feed points where the block's TopMetal1 pins cross the chip's TopMetal2 straps every 150 um. Until the chip fixes its straps this is an assumption.
 * Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
-* The kit's density rules were not run. The extra DRC rules were run once on the release 1.1 layout (run r10), apart from the release run, and found no marker. They were not run on the release 1.2 patch, whose base layers are those of release 1.1.
+* The kit's density rules were not run on either cell: fill and density belong to the chip's assembly (see Metal fill and density). The extra DRC rules were run on the release 1.1 layout (run r10), apart from the release run, and found no marker; they were not run on the release 1.2 patch, whose base layers are those of release 1.1. On the derivative's release layout they found no marker in 862 rules (run r24).
 * The SRAM macros are the kit's and are checked as black boxes.

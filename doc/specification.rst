@@ -1194,6 +1194,34 @@ RTL freeze
 
 The derivative's RTL is frozen at commit 5b66969, with the outline 2,609.28 × 1,750.14 um (``FROZEN_OUTLINE`` in ``designs/cumbres_cmp_w256.mk``). A later change of the RTL needs a reason from a report, a review or a failing test. One has been made since: the top's module name is written out under the define ``CMP_W256`` instead of taken from a macro (commit bfd27af), because sign-off's mutant build finds the top by its name in the text and caught no mutant with the macro. The netlists of both designs have the same cell counts as before.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the derivative of the frozen RTL and outline, as its own cell beside the base. Its limits hold the die area as a goal (4,565,600 to 4,567,600 um²), and its sign-off target makes the hand-off views by the base's rules, reads them back, and then runs the whole sign-off and the own checks, the library check among them. The base's release views and the derivative's are read as one library by ``make library-check`` (see *Cumbres-CMP integration notes*, Two cells in one chip library).
+
+From a clean checkout of commit 55513ae, ``make DESIGN=cumbres_cmp_w256 signoff SIGNOFF_FLAGS=--release`` ended in **SIGNOFF PASS** with nothing open (run r22), and the base's release run from a clean checkout of the same commit passed as well, with its patched DEF equal to run r12's (run r23). The kit's extra DRC rules were run on run r22's routed layout with ``--only drc`` and a folder of their own (run r24). The first release run of the derivative, r18 at commit 4c637e2, made the same DEF and passed sign-off, but its library check failed on a fault of the make rules, fixed in commit 55513ae (see the run record of release 2.0). The release bars of the base hold on the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - limit
+     - ``cumbres_cmp_w256`` (r22)
+   * - mean clock arrival at the port registers, slow
+     - at most 2.5 ns
+     - 2.453 ns (1.565 typical, 1.063 fast)
+   * - port skew at slow
+     - at most 0.25 ns
+     - 0.167 ns
+   * - hold slack at fast
+     - at least +0.05 ns
+     - +0.087 ns
+   * - idle against full load, flops behind gates (typical, estimate)
+     - at most 15%, at least 90%
+     - 4.4%, 97.0%
+
+The release record of the derivative, from run r22's own checks, is the same as the base's: the withdrawn 2048x64 shape is absent from the synthesized and final netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_w256 withdrawn-shape``), the replay read latency is 4 cycles in the replay read bench, and the idle standard-cell power is 4.4% of the full load of the sustained workload (1.46 against 33.44 mW). Nothing in the tree or its buffers changed for the release, so the insertion delay keeps its 47 ps under the bar.
+
 Verification
 ------------
 
@@ -1260,5 +1288,7 @@ Open points
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
 * **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r12).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.
-* **Derivative W256.** The first full pass signs off (run r14), but the derivative has no release yet. Its hand-off views (LEF, Liberty by corner, SDC) have not been written or read back, its kit's extra DRC and density rules have not been run, its outline is not yet a die-area goal of its own limits, and its power and idle figures are typical-corner estimates. Its insertion delay leaves 47 ps under the release bar of 2.5 ns.
-* **Bench weaknesses at 256.** Dropping the wrap carry of the window's oldest-missing search (``candidate_seq``) is caught only by the RTL's assertions: with assertions off every run passes, and no proof shows it invisible at the ports. The top-level bench allows 32 words between an acknowledgment and a replay that it covers, so only the replay read bench sees a one-cycle error in the commit. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8. The window's peak alone would pass an admission that stops up to about five slots early; the ``window_threshold`` case is what catches it.
+* **Derivative W256.** Release 2.0 signs off with nothing open (run r22), its views are read back, and the kit's extra DRC rules were run on its layout in a run of their own (run r24). Its power and idle figures are typical-corner estimates, the density rules belong to the chip's fill (see *Cumbres-CMP integration notes*, Metal fill and density), and its insertion delay leaves 47 ps under the release bar of 2.5 ns.
+* **Oldest-missing search across the slot wrap.** No bench check sees a dropped wrap carry in ``candidate_seq``, and only the RTL's assertion ``a_candidate_in_window`` states the property. The carry reaches only the sequence's upper bits, and the replay path uses the slot bits alone, so no port can show it: the equivalence check proves the RTL with the mutant equal at the ports to the derivative's synthesized netlist (``make DESIGN=cumbres_cmp_w256 mutant-equiv-candidate_carry``, run r25), and finds a control mutant that drops ``ack_ready`` after each acknowledgment different at ``ack_ready`` (``make mutant-equiv-selftest``). Only an assertion can therefore catch it, and no stronger bench test exists.
+* **Commit seen at the ports.** The top-level bench now accepts a replay after an acknowledgment that covers it only within 8 egress words of the acknowledgment, in every run (it was 32 outside the short-batch case). A cancel one cycle late still passes: the late header comes about six words after the acknowledgment, because with ``eg_ready`` high only about five words are in flight ahead of it. Catching it at the ports needs a check in cycles against the skid buffer's fill, which the interface does not give the bench. The replay read bench catches it (``batch 291 replayed after a cumulative ack of it``).
+* **Window peak.** The window's peak alone would pass an admission that stops up to about five slots early, because batches inside the compressor are still posted. The ``window_threshold`` case of the ``wrap`` run catches it, at both windows, by requiring the stop at exactly ``WINDOW`` − 8, and the ring unit bench drives the count across that threshold one batch at a time. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8.

@@ -17,3 +17,7 @@ r14_w256_first_pass,8b7c275,derivative cumbres_cmp_w256: first full sign-off,0.4
 r15_base_release_at_w256,8b7c275,base release sign-off and own checks (record failed),0.521,0.00,0.059,0,0,26271,664655,54.2,r15_base_release_at_w256.rst
 r16_base_release_at_w256,94eaf4e,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r15_base_release_at_w256.rst
 r17_w256_repeat,94eaf4e,derivative cumbres_cmp_w256: sign-off and own checks,0.462,0.00,0.087,0,0,35819,865436,54.8,r14_w256_first_pass.rst
+r18_w256_release,4c637e2,derivative cumbres_cmp_w256: release sign-off and own checks (library check failed),0.462,0.00,0.087,0,0,35819,865436,54.8,r22_release_2_0.rst
+r19_base_release_2_0,4c637e2,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r22_release_2_0.rst
+r22_w256_release_2_0,55513ae,derivative cumbres_cmp_w256: release sign-off and own checks,0.462,0.00,0.087,0,0,35819,865436,54.8,r22_release_2_0.rst
+r23_base_release_2_0,55513ae,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r22_release_2_0.rst
