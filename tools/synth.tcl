@@ -57,7 +57,8 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The grade SDC files in folders below constraints/ source the shared pieces from constraints/.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # Synthesis keeps the multiplexer of every enable that a reset with a path
 # exception clears, so no clock gate would be inferred. It times the reset
