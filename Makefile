@@ -17,9 +17,10 @@ RTL_FILES := $(shell python3 flow/design_files.py --print rtl)
 endif
 RTL_DEFINES := $(shell python3 flow/design_files.py --design $(DESIGN_JSON) --print defines)
 BENCH_DEFINES := $(shell python3 flow/design_files.py --design $(DESIGN_JSON) --print bench-defines)
-SDC_FUNC := constraints/cumbres_cmp_func.sdc
-SDC_SHIFT := constraints/cumbres_cmp_shift.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+# A design file of another speed grade names its own SDC files.
+SDC_FUNC ?= constraints/cumbres_cmp_func.sdc
+SDC_SHIFT ?= constraints/cumbres_cmp_shift.sdc
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl)
 
 # BUILD FOLDERS
 # build/ is a link to a cache folder, and nothing under it is committed.
@@ -96,6 +97,7 @@ include tools/mutant_equiv.mk
 # synthesized netlist and the platform copy.
 LAYOUT_DESIGN := $(DESIGN_TOP)
 LAYOUT_NETLIST := $(abspath $(SYNTH_NETLIST))
+LAYOUT_SDC := $(abspath $(SDC_FUNC))
 LAYOUT_WORK ?= $(abspath $(BUILD_DIR))/layout
 include flow/flow.mk
 

@@ -1,5 +1,5 @@
 # CORE CLOCK
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # RING CLOCK
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]

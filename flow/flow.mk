@@ -57,7 +57,7 @@ LAYOUT_TOOL = $(shell command -v $(OPENROAD_EXE))
 FROZEN_OUTLINE ?=
 
 FLOORPLAN_INPUTS = \
-  $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.tcl) \
+  $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(sort $(wildcard $(dir $(LAYOUT_SDC))*.tcl $(LAYOUT_ROOT)/constraints/*.tcl)) \
   $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LAYOUT_TOOL) \
   $(LAYOUT_FLOW)/config.mk $(LAYOUT_FLOW)/sram.mk $(LAYOUT_FLOW)/floorplan.py $(LAYOUT_FLOW)/tracks.tcl \
   $(LAYOUT_FLOW)/fastroute.tcl $(LAYOUT_FLOW)/find_macro.tcl $(LAYOUT_FLOW)/macros.tcl \
@@ -81,7 +81,7 @@ VIEWS_INPUTS = $(LAYOUT_FINAL_KEY) $(LAYOUT_SHIFT_SDC) \
   $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_FLOW)/mode_sdc.tcl $(LAYOUT_FLOW)/timing_view.tcl
 ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 
-.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final congestion-picture check-floorplan layout-force
+.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final congestion-picture check-floorplan placed-timing layout-force
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
@@ -317,6 +317,25 @@ congestion-picture: $(LAYOUT_STAMPS)/cts.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/4_cts.def \
 	  TRACKS_TCL=$(LAYOUT_FLOW)/tracks.tcl PICTURE_PNG=$(LAYOUT_REPORTS)/4_cts_congestion.png \
 	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/congestion_picture.tcl
+
+# SLACK AT PLACEMENT BY UNIT AND PATH CLASS
+# Setup slack at slow on the placement's estimated wires, with the macros' planned lead as ideal
+# latency, grouped by unit and by the registers at both ends. The worst path of each class is
+# written in full beside the table.
+PLACED_SLACK_MAX ?= 0.5
+PLACED_MACRO_LEAD ?= 1.0
+PLACED_TIMING = $(LAYOUT_REPORTS)/3_placed_timing
+
+placed-timing: $(LAYOUT_STAMPS)/place.done
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_timing \
+	  PLACED_TIMING_TSV=$(PLACED_TIMING).tsv PLACED_SLACK_MAX=$(PLACED_SLACK_MAX) \
+	  PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) > /dev/null
+	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(PLACED_TIMING).tsv --ends $(PLACED_TIMING)_ends.txt > /dev/null
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_paths \
+	  PLACED_TIMING_TSV=$(PLACED_TIMING).tsv PLACED_SLACK_MAX=$(PLACED_SLACK_MAX) \
+	  PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) PLACED_PATH_ENDS=$(PLACED_TIMING)_ends.txt \
+	  PLACED_PATHS_RPT=$(PLACED_TIMING)_paths.rpt > /dev/null
+	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(PLACED_TIMING).tsv | tee $(PLACED_TIMING).txt
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LAYOUT_STAMPS)/place.done

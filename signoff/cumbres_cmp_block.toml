@@ -1,4 +1,4 @@
-include = ["signoff/cumbres_cmp.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/power_sources.toml"]
+include = ["signoff/cumbres_cmp.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/cumbres_cmp_modes.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Release 1.2 is the metal-only patch of the release 1.1 layout (make patch). The layout folder

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cumbres_cmp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cumbres_cmp_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"    # history copies u_hist0, u_hist1

@@ -1,4 +1,4 @@
-include = ["signoff/cumbres_cmp_w256.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/cumbres_cmp_w256_power_sources.toml"]
+include = ["signoff/cumbres_cmp_w256.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/cumbres_cmp_modes.toml", "signoff/cumbres_cmp_w256_power_sources.toml"]
 design = "designs/cumbres_cmp_w256.json"
 
 [vars]

@@ -1,0 +1,18 @@
+DESIGN_TOP := cumbres_cmp
+DESIGN_JSON := designs/cumbres_cmp_s125.json
+DESIGN_BUILD := build/s125
+SIGNOFF_CONFIG := signoff/cumbres_cmp_s125.toml
+
+# The grade's constraints: core_clk at 8 ns and the port budgets at the same share of the cycle.
+SDC_FUNC := constraints/s125/cumbres_cmp_func.sdc
+SDC_SHIFT := constraints/s125/cumbres_cmp_shift.sdc
+
+# The bench's clocks, for the own checks' runs of the top bench.
+BENCH_CLOCK_ARGS := +period_ns=8 +ring_period_ns=40
+
+# A drop-in for release 1.2: its outline, with its pins in the same places and order.
+FROZEN_OUTLINE := 2512.80 1685.88
+
+# Sign-off and the own checks read the grade's own layout; its views are made and read back first.
+SIGNOFF_LAYOUT = gds views views-check
+SIGNOFF_LAYOUT_WORK = $(LAYOUT_WORK)
