@@ -1222,6 +1222,106 @@ From a clean checkout of commit 55513ae, ``make DESIGN=cumbres_cmp_w256 signoff 
 
 The release record of the derivative, from run r22's own checks, is the same as the base's: the withdrawn 2048x64 shape is absent from the synthesized and final netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_w256 withdrawn-shape``), the replay read latency is 4 cycles in the replay read bench, and the idle standard-cell power is 4.4% of the full load of the sustained workload (1.46 against 33.44 mW). Nothing in the tree or its buffers changed for the release, so the insertion delay keeps its 47 ps under the bar.
 
+Speed grade S125
+----------------
+
+The S125 grade is the base design, ``WINDOW`` = 128 with release 1.2's function and ``ID``, closed with ``core_clk`` at 8.0 ns (125 MHz) in a new base layer. It is a drop-in for release 1.2: the cell is ``cumbres_cmp``, with release 1.2's ports, pin places, pin order, outline and TopMetal1 supply pins. The rates in bytes a cycle stay, so sustained input is 250 MB/s and replay 1,000 MB/s. The ring clock and the shift mode stay at 40 ns, and the port budgets keep their share of the cycle.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=cumbres_cmp_s125 TARGET`` builds the grade in ``build/s125``. Its design file names the grade's SDC files, which take their numbers from ``constraints/budgets_s125.tcl``, and runs the top-level testbench with ``+period_ns=8 +ring_period_ns=40``, so that the bench crosses the ring at the new ratio of 5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 100 MHz (releases 1.2, 2.0)
+     - S125
+   * - ``core_clk`` in ``func``
+     - 10.0 ns
+     - 8.0 ns
+   * - ``in_`` in and out
+     - 4.0 ns
+     - 3.2 ns
+   * - ``eg_``, ``ack_`` in, out
+     - 5.0 ns, 5.5 ns
+     - 4.0 ns, 4.4 ns
+   * - crossings and reset release
+     - 10 ns
+     - 8 ns
+   * - ``ring_clk``, shift mode, ``ring_`` budgets
+     - 40 ns, 40 ns, 18 ns
+     - the same
+   * - sign-off configuration
+     - ``signoff/cumbres_cmp.toml``
+     - ``signoff/cumbres_cmp_s125.toml``, with ports, pins, pin order and outline frozen against release 1.2's DEF
+
+First placement at 8 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 was placed at 8 ns with scan flops, clock gates, 5% OCV and 0.3 ns of setup uncertainty (run r26, commit b53f4c1). ``make placed-timing`` reads the placement's estimated wires at slow, before any timing repair, with ideal clocks and the macros' planned lead of 1.0 ns as ideal latency. The testbench passes at 8 ns as it stands (16 of 16, window peak 124).
+
+.. list-table:: r26, setup slack at slow at placement, by unit
+   :header-rows: 1
+
+   * - unit
+     - failing endpoints
+     - worst slack
+   * - ``u_sequencer``
+     - 32
+     - −1.354 ns
+   * - ``u_compressor``
+     - 148
+     - −0.738 ns
+   * - ``u_replay``
+     - 2
+     - −0.277 ns
+
+.. list-table:: r26, path classes under +0.5 ns
+   :header-rows: 1
+
+   * - class (start → end)
+     - worst
+     - ends under 0
+     - cause
+   * - sequencer ``batch_open`` → ``crc_state``
+     - −1.354
+     - 32
+     - ``cmp_crc64`` is written as 64 serial bit steps, and synthesis keeps about 25 levels of XOR behind the data select
+   * - packer ``p1_bits`` → ``cmp_busy``, ``queue_data``, ``queue_valid``, ``partial``
+     - −0.738
+     - 146
+     - the batch-limit compare sits ahead of the end marker, the window shift, the fill sum and the queue slot select in one cycle, and the wake term ``busy_next`` waits for the queue's next state
+   * - match ``s3_lane`` → near ``near0_distance``, ``near1_distance``
+     - −0.545
+     - 2
+     - the lane select of the 16-byte copy fans out to 60 byte compares, followed by the run reach and a linear priority over 15 distances
+   * - ``ack_seq`` → manager ``next_acked``
+     - −0.277
+     - 1
+     - the acknowledgment register drives the window compare and a 128-way select of the acknowledged bits with a 0.65 ns slew
+   * - manager ``sent_end`` → window ``tail``
+     - −0.051
+     - 1
+     - the tail's advance compares against the sent range
+   * - window ``tail`` → ``missing``
+     - +0.059
+     - 0
+     - the mask from the tail is decoded in the same cycle as the update of 128 missing bits
+   * - ``s2_head`` → history copy 1 enable
+     - +0.118
+     - 0
+     - the candidate checks on the captured head word gate the history read enable and address
+   * - ``current_seq`` → ``entry_seq``
+     - +0.191
+     - 0
+     - the read issue's sequence number is compared across the scheduler's entries
+
+The macros' read paths cannot be judged at placement. With ideal clocks and no lead the replay banks' capture is −0.968 ns (banks 1 and 3) and the history capture −0.200 ns, and with the lead as ideal latency the banks' capture is +0.032 ns. The clock gates' enables do not show before the tree either, since a gate's clock comes earlier than its registers' only once the tree is built.
+
+The trial went on through the tree and the global route with the stock repair (run r26). After the tree's repair the slack at slow is +0.190 ns on the estimated wires, and at the global route it is −0.390 ns, with 7 tracks of overflow. The worst path there is not one of the classes above: the history capture flops stand on the far side of history copy 1 from its pins, where global placement pulled them toward the decision logic, and each read bit runs round the macro (0.263 pF behind a drive-1 buffer, −0.453 ns). The other macro paths pass at the global route: the replay capture at +0.34 ns and the head bank enable at +0.16 ns.
+
 Verification
 ------------
 
