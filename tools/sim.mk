@@ -38,14 +38,14 @@ sim-xcheck-gates: xcheck-inputs
 # WORKLOAD ACTIVITY
 # The plain run gives the window bounds, and one more run for each window dumps its activity.
 sim-power-plain: power-ratio-inputs
-	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(POWER_NETLIST) $(BENCH_FILES),cumbres_cmp_tb,+test=workload,$(POWER_DIR)/plain)
+	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(POWER_NETLIST) $(BENCH_FILES),cumbres_cmp_tb,+test=workload $(BENCH_CLOCK_ARGS),$(POWER_DIR)/plain)
 
 sim-power-windows: power-ratio-windows
 	$(foreach window,load idle,$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(POWER_NETLIST) $(BENCH_FILES) \
 	  $(POWER_DIR)/cmp_activity_window.sv,cumbres_cmp_tb cmp_activity_window, \
-	  +test=workload $$(cat $(POWER_DIR)/$(window).plusargs),$(POWER_DIR)/$(window));)
+	  +test=workload $(BENCH_CLOCK_ARGS) $$(cat $(POWER_DIR)/$(window).plusargs),$(POWER_DIR)/$(window));)
 
 # BENCH FIGURES
 sim-figures: figures-inputs
-	$(call simulate,$(SIM_DESIGN),$(RTL_FILES) $(BENCH_FILES),cumbres_cmp_tb,+test=workload,$(FIGURES_DIR)/workload)
+	$(call simulate,$(SIM_DESIGN),$(RTL_FILES) $(BENCH_FILES),cumbres_cmp_tb,+test=workload $(BENCH_CLOCK_ARGS),$(FIGURES_DIR)/workload)
 	$(call simulate,$(SIM_UNIT),-f $(REPLAY_READ_FILES),cmp_replay_read_tb,,$(FIGURES_DIR)/replay_read)
