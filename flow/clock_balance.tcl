@@ -5,6 +5,12 @@ source $::env(PROJECT_FLOW_DIR)/clock_procs.tcl
 # of each tree, behind the trunk, so that the tree below keeps its own skew.
 set corner slow
 set macro_lead 1.0
+
+# The replay banks' data reaches the capture flops under their pins 7.7 ns after the macro's edge
+# at slow, which leaves a lead of 1.0 ns about 0.2 ns short at 8 ns. A larger lead would raise the
+# whole target, so the capture tiles take their clock this much after the target instead, and the
+# stage from them to the egress register gives it up.
+set capture_lag $::env(CLOCK_CAPTURE_LAG)
 set pad_cell sg13g2_buf_2
 set node_pad_cell sg13g2_buf_8
 
@@ -53,11 +59,23 @@ dict for {name net} $macro_trunks {
   dict set offsets $name [expr { [clock_arrival [lindex $macros 0] $corner] - [dict get $means $name] }]
 }
 
-set target [tcl::mathfunc::max {*}[dict values [dict remove $means {*}[dict keys $macro_trunks]]]]
+set lagged [dict filter $means key clock_tile_capture*]
+set target [tcl::mathfunc::max {*}[dict values [dict remove $means {*}[dict keys $macro_trunks] {*}[dict keys $lagged]]]]
 foreach name [dict keys $macro_trunks] {
   set target [expr { max($target, [dict get $means $name] + $macro_lead) }]
 }
 puts "clock_balance: register target [format %.3f $target] ns at $corner"
+
+proc group_aim { name } {
+  upvar target target macro_lead macro_lead capture_lag capture_lag macro_trunks macro_trunks
+  if { [dict exists $macro_trunks $name] } {
+    return [expr { $target - $macro_lead }]
+  }
+  if { [string match clock_tile_capture* $name] } {
+    return [expr { $target + $capture_lag }]
+  }
+  return $target
+}
 
 # PADDING
 # One buffer at a time, because the delay of each depends on the load that follows it. The first
@@ -90,22 +108,21 @@ foreach node [lreverse $::tile_nodes] {
   set least_tile ""
   foreach tile $tiles {
     set tile [$tile getName]
-    set need [expr { $target + [dict get $offsets $tile] - [clock_arrival [dict get $probes $tile] $corner] }]
+    set need [expr { [group_aim $tile] + [dict get $offsets $tile] - [clock_arrival [dict get $probes $tile] $corner] }]
     if { $need < $least } {
       set least $need
       set least_tile $tile
     }
   }
   if { $least_tile ne "" && $least > $pad_step / 2.0 } {
-    incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { $target + [dict get $offsets $least_tile] }] \
+    incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { [group_aim $least_tile] + [dict get $offsets $least_tile] }] \
       $corner $node_pad_cell [string map {. _} clock_$node_net] $pad_step]
   }
 }
 set shared $padded
 
 dict for {name net} [dict merge $groups $macro_trunks] {
-  set aim [expr { [dict exists $macro_trunks $name] ? $target - $macro_lead : $target }]
-  set aim [expr { $aim + [dict get $offsets $name] }]
+  set aim [expr { [group_aim $name] + [dict get $offsets $name] }]
   incr padded [pad_tree $net [dict get $probes $name] $aim $corner $pad_cell [string map {. _} clock_$name] $pad_step]
 }
 
@@ -116,7 +133,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]
 }
-puts $report "target $target ns at $corner, macro lead $macro_lead ns, $padded buffers added: $shared $node_pad_cell at nodes of the group trees, the rest $pad_cell"
+puts $report "target $target ns at $corner, macro lead $macro_lead ns, capture lag $capture_lag ns, $padded buffers added: $shared $node_pad_cell at nodes of the group trees, the rest $pad_cell"
 close $report
 
 set_dont_touch [get_cells [concat clock_* $root_gates]]

@@ -57,6 +57,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/hooks/post_global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# The replay capture flops' clock after the common target, in ns at slow. A design file of a
+# faster grade sets it.
+export CLOCK_CAPTURE_LAG ?= 0.0
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/hooks/post_cts.tcl
 

@@ -449,10 +449,42 @@ foreach iterm $replay_registers {
   }
 }
 
+# The capture flops under the bank pins take their clock later than the other registers (the
+# balance after the tree sets by how much), so they get tiles of their own on the channel trunk.
+# A sink is a capture sink if it is a capture flop or a gate that clocks capture flops alone.
+proc capture_sink { iterm } {
+  set inst [$iterm getInst]
+  set gated [$inst findITerm GCLK]
+  if { $gated eq "NULL" } {
+    return [string match $::capture_pattern [$inst getName]]
+  }
+  set loads [clock_loads [$gated getNet]]
+  foreach load $loads {
+    if { ![string match $::capture_pattern [[$load getInst] getName]] } {
+      return 0
+    }
+  }
+  return [expr { [llength $loads] > 0 }]
+}
+
+set ::capture_pattern u_replay.u_bank_io.word_capture*
+set capture_registers {}
+set other_registers {}
+foreach iterm $channel_registers {
+  if { [capture_sink $iterm] } {
+    lappend capture_registers $iterm
+  } else {
+    lappend other_registers $iterm
+  }
+}
+set channel_registers $other_registers
+puts "cts: [llength $capture_registers] capture sinks under the bank pins"
+
 set channel_path [list $replay_start [list $root_x $band_y] [list $mouth_x $band_y] [list $mouth_x $channel_y]]
 set channel_entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
 set tap [repeat_along clock_trunk_channel $replay_root [concat $channel_path [list $channel_entry]]]
 distribute clock_tile_channel $tap $channel_entry [sink_points $channel_registers]
+distribute clock_tile_capture $tap $channel_entry [sink_points $capture_registers]
 
 lassign [middle $manager_registers] tap_x tap_y
 set tap [repeat_along clock_trunk_manager $replay_root \

@@ -8,6 +8,8 @@ LAYOUT_SDC ?= $(LAYOUT_ROOT)/constraints/cumbres_cmp_func.sdc
 LAYOUT_PLATFORM ?= $(LAYOUT_ROOT)/build/platform
 LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
+CLOCK_CAPTURE_LAG ?= 0.0
+export CLOCK_CAPTURE_LAG
 PICTURE_EXE ?= openroad
 
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/base
@@ -65,7 +67,8 @@ FLOORPLAN_INPUTS = \
   $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_macro_place.tcl \
   $(LAYOUT_FLOW)/hooks/tapcell.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
-  $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
+  $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/capture_places.tcl \
+  $(LAYOUT_FLOW)/hooks/post_global_place.tcl
 CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
   $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl \
   $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
@@ -89,7 +92,7 @@ $(LAYOUT_STAMPS)/floorplan.key: layout-force
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
-	$(call content_key,$(CTS_INPUTS))
+	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG))
 $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/route.key layout-force

@@ -1,3 +1,5 @@
+source $::env(PROJECT_FLOW_DIR)/capture_places.tcl
+
 # Spare cells go in first, so that stitching takes the spare flops into the chains.
 source $::env(PROJECT_FLOW_DIR)/spares.tcl
 source $::env(PROJECT_FLOW_DIR)/scan_stitch.tcl
