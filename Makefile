@@ -178,3 +178,6 @@ include scripts/checks.mk
 
 # BOTH CELLS IN ONE CHIP LIBRARY
 include scripts/library_check.mk
+
+# A SPEED GRADE AS A DROP-IN FOR RELEASE 1.2
+include scripts/dropin.mk

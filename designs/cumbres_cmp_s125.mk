@@ -8,6 +8,7 @@ SDC_FUNC := constraints/s125/cumbres_cmp_func.sdc
 SDC_SHIFT := constraints/s125/cumbres_cmp_shift.sdc
 
 # The bench's clocks, for the own checks' runs of the top bench.
+BENCH_PERIOD_NS := 8
 BENCH_CLOCK_ARGS := +period_ns=8 +ring_period_ns=40
 
 # A drop-in for release 1.2: its outline, with its pins in the same places and order.
@@ -18,5 +19,9 @@ FROZEN_OUTLINE := 2512.80 1685.88
 CLOCK_CAPTURE_LAG := 0.4
 
 # Sign-off and the own checks read the grade's own layout; its views are made and read back first.
-SIGNOFF_LAYOUT = gds views views-check
+# Release 1.2 is built first, since sign-off's frozen check reads its DEF.
+SIGNOFF_LAYOUT = release-1.2 gds views views-check
 SIGNOFF_LAYOUT_WORK = $(LAYOUT_WORK)
+
+# The grade's LEF against release 1.2's, equal but for the obstruction shapes.
+OWN_CHECKS_EXTRA = dropin-lef-compare

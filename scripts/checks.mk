@@ -63,8 +63,12 @@ power-ratio-inputs: $(POWER_NETLIST) | $(PLATFORM_DIR)/memories.txt
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
 
+# The bench's clocks come from the design file, the 100 MHz grade's by default.
+BENCH_PERIOD_NS ?= 10
+BENCH_CLOCK_ARGS ?=
+
 power-ratio-windows: sim-power-plain
-	python3 scripts/power_ratio.py windows --out $(POWER_DIR) $(POWER_PLANT)
+	python3 scripts/power_ratio.py windows --out $(POWER_DIR) --period-ns $(BENCH_PERIOD_NS) $(POWER_PLANT)
 
 power-ratio: sim-power-windows
 	python3 scripts/power_ratio.py power --out $(POWER_DIR) --netlist $(POWER_NETLIST) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \

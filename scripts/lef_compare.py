@@ -9,7 +9,8 @@ from collections import Counter
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
-ALLOWANCES = {"supply-order": "the supply pins' place in the pin order"}
+ALLOWANCES = {"supply-order": "the supply pins' place in the pin order",
+              "obstructions": "the obstruction shapes, which follow the layout inside the cell"}
 SUPPLY_USES = {"POWER", "GROUND"}
 SHOWN = 4                          # shapes listed for each side of a difference
 
@@ -349,7 +350,11 @@ def compare(old_path, new_path, allowed):
             differences.append(f"pin {name}: {before['ports']} ports in old, {after['ports']} in new")
         differences += compare_antenna(name, before["antenna"], after["antenna"])
         differences += compare_shapes(f"pin {name}: shapes", before["shapes"], after["shapes"])
-    differences += compare_shapes("obstructions", old["obstructions"], new["obstructions"])
+    obstruction_differences = compare_shapes("obstructions", old["obstructions"], new["obstructions"])
+    if "obstructions" in allowed:
+        allowed_seen += obstruction_differences
+    else:
+        differences += obstruction_differences
 
     supply = sum(is_supply(pin) for pin in old["pins"])
     summary = [
@@ -559,6 +564,10 @@ def selftest(source, scratch):
     path, expected, what = planted(plant_supply_moved)
     cases.append((f"{what}, allowed", original, path, ["supply-order"], True, f"allowed: {expected}"))
     cases.append((f"{what}, not allowed", original, path, [], False, f"differs: {expected}"))
+    path, expected, what = planted(plant_obstruction_removed)
+    cases.append((f"{what}, allowed", original, path, ["obstructions"], True, f"allowed: {expected}"))
+    path, expected, what = planted(plant_pin_moved)
+    cases.append((f"{what}, obstructions allowed", original, path, ["obstructions"], False, expected))
     cases.append(("old LEF unreadable", scratch / "absent.lef", original, [], False, "cannot read"))
     path, expected, what = planted(plant_pins_removed)
     cases.append((what, path, path, [], False, expected))

@@ -15,7 +15,6 @@ from netlist import Netlist, NetlistError, read_liberty_cells  # noqa: E402
 RATIO_LIMIT = 0.15                   # idle over full load, standard cells only
 GATED_LIMIT = 0.90                   # flops behind clock gates
 IDLE_CYCLES = 2000                   # least idle stretch of the workload run
-CORE_PERIOD_NS = 10.0
 SCOPE = "cumbres_cmp_tb/dut"
 WINDOWS = ("load", "idle")
 SCRIPTS = Path(__file__).resolve().parent
@@ -29,7 +28,7 @@ def fail(message):
 # WINDOWS FROM THE PLAIN RUN
 # The run is repeated once for each window, with a dump that starts and stops at its
 # bounds. The netlist runs from the same seed, so the figures must come out the same.
-def windows(out, idle_as_load=False):
+def windows(out, period_ns, idle_as_load=False):
     run = RunLog(out / "plain.log", out / "plain.status")
     bounds = {
         "load": (run.figure("workload_start_ns"), run.figure("workload_end_ns")),
@@ -38,12 +37,12 @@ def windows(out, idle_as_load=False):
     if run.problems:
         fail("; ".join(run.problems))
     if idle_as_load:
-        bounds["idle"] = (bounds["load"][1] - IDLE_CYCLES * CORE_PERIOD_NS, bounds["load"][1])
+        bounds["idle"] = (bounds["load"][1] - IDLE_CYCLES * period_ns, bounds["load"][1])
         print("power_ratio: planted fault, the idle window is the last part of the full-load window")
     for name, (start, end) in bounds.items():
         if end <= start:
             fail(f"the {name} window runs from {start} ns to {end} ns")
-    idle_cycles = (bounds["idle"][1] - bounds["idle"][0]) / CORE_PERIOD_NS
+    idle_cycles = (bounds["idle"][1] - bounds["idle"][0]) / period_ns
     if idle_cycles < IDLE_CYCLES:
         fail(f"the idle stretch is {idle_cycles:.0f} cycles, fewer than {IDLE_CYCLES}")
     (out / "windows.json").write_text(json.dumps({"figures": run.figures, "windows": bounds}, indent=1) + "\n")
@@ -72,7 +71,7 @@ module cmp_activity_window;
 endmodule
 """)
     for name, (start, end) in bounds.items():
-        print(f"power_ratio: {name} window {start:.1f} to {end:.1f} ns ({(end - start) / CORE_PERIOD_NS:.0f} cycles)")
+        print(f"power_ratio: {name} window {start:.1f} to {end:.1f} ns ({(end - start) / period_ns:.0f} cycles)")
 
 
 def trim(vcd):
@@ -181,12 +180,13 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--sdc", type=Path)
     parser.add_argument("--spef", type=Path)
+    parser.add_argument("--period-ns", type=float, default=10.0, help="the bench's core clock period")
     parser.add_argument("--idle-as-load", action="store_true", help="plant a busy idle window, for the selftest")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
     if args.step == "windows":
-        windows(args.out, args.idle_as_load)
+        windows(args.out, args.period_ns, args.idle_as_load)
         return
     if args.netlist is None or not args.netlist.is_file():
         fail(f"no netlist at {args.netlist}")

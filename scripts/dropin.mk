@@ -1,0 +1,23 @@
+# DROP-IN FOR RELEASE 1.2
+# A speed grade takes release 1.2's place in the chip's floorplan. Release 1.2 is built by the base's
+# own rules in the base's build folder, the metal-only patch on the release 1.1 rebuild, with its
+# views. Its DEF is the start of sign-off's frozen check, and its LEF is compared with the grade's.
+RELEASE_1_2_VIEWS := $(CURDIR)/build/layout_patch/views
+DROPIN_DIR = $(CHECKS_DIR)/dropin
+
+# The base's make starts without the caller's settings, as in the library check.
+DROPIN_MAKE = env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory
+
+.PHONY: release-1.2 dropin-lef-compare dropin-lef-compare-selftest
+
+release-1.2:
+	$(DROPIN_MAKE) DESIGN=cumbres_cmp THREADS=$(THREADS) patch-views
+
+# The grade's LEF must equal release 1.2's but for the obstruction shapes inside the cell.
+dropin-lef-compare: release-1.2 views
+	mkdir -p $(DROPIN_DIR)
+	python3 scripts/lef_compare.py --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --new $(LAYOUT_WORK)/views/$(DESIGN_TOP).lef \
+	  --allow obstructions --record $(DROPIN_DIR)/lef_compare.txt
+
+dropin-lef-compare-selftest: release-1.2
+	python3 scripts/lef_compare.py --selftest --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --scratch $(DROPIN_DIR)/selftest
