@@ -41,13 +41,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear from the pins and holds them inactive during shift"
 
-# POWER
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
