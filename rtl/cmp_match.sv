@@ -214,6 +214,21 @@ module cmp_match
     end
   end
 
+  // S1 CANDIDATE BOUNDS
+  // The bound is below 2048, so a head is taken when its low 11 bits lie in the window that
+  // ends at its lane and its upper bits equal the lane's, or are one less where the window
+  // wraps. The window's low end needs no head word, so it is registered ahead of S2.
+  logic [10:0] bound0;
+  logic [11:0] bound1;
+  logic [11:0] low0_sum;
+  logic [11:0] low1_sum;
+
+  assign bound0   = (15'(s1_seen) < MAX_DISTANCE) ? s1_seen : 11'(MAX_DISTANCE);
+  assign bound1   = (15'(s1_seen) + 15'd1 < MAX_DISTANCE) ? 12'(s1_seen) + 12'd1
+                                                          : 12'(MAX_DISTANCE);
+  assign low0_sum = {1'b0, s1_position[10:0]} - 12'(bound0);
+  assign low1_sum = {1'b0, s1_position[10:0]} + 12'd1 - bound1;
+
   // S2 HEAD CAPTURE
   logic             s2_valid;
   logic [1:0]       s2_lane;
@@ -231,6 +246,11 @@ module cmp_match
   logic [1:0]       s2_insert_valid;
   logic [1:0][8:0]  s2_insert_row;
   logic [1:0][14:0] s2_insert_position;
+  logic [10:0]      s2_low0;
+  logic             s2_wrap0;        // the window of lane 0 wraps below a multiple of 2048
+  logic [10:0]      s2_low1;
+  logic             s2_wrap1;
+  logic [3:0]       s2_high_before;  // upper position bits less one
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,6 +281,11 @@ module cmp_match
       s2_insert_valid    <= '0;
       s2_insert_row      <= '0;
       s2_insert_position <= '0;
+      s2_low0            <= '0;
+      s2_wrap0           <= 1'b0;
+      s2_low1            <= '0;
+      s2_wrap1           <= 1'b0;
+      s2_high_before     <= 4'hF;
     end else begin
       s2_valid <= s1_valid;
       if (s1_valid) begin
@@ -278,6 +303,11 @@ module cmp_match
         s2_insert_valid    <= s1_insert_valid;
         s2_insert_row      <= s1_insert_row;
         s2_insert_position <= s1_insert_position;
+        s2_low0            <= low0_sum[10:0];
+        s2_wrap0           <= low0_sum[11];
+        s2_low1            <= low1_sum[10:0];
+        s2_wrap1           <= low1_sum[11];
+        s2_high_before     <= s1_position[14:11] - 4'd1;
       end
     end
   end
@@ -287,43 +317,110 @@ module cmp_match
   logic        extend;
   logic [10:0] open_distance;
 
-  logic [15:0] head0;
-  logic [15:0] head1;
-  logic [14:0] candidate0_distance;
-  logic [14:0] candidate1_distance;
-  logic        candidate0_ok;
-  logic        candidate1_ok;
-  logic        continuation;
-  logic [10:0] addr0;
-  logic [10:0] addr1;
-  logic [1:0]  history_rd_en;
-  logic [1:0]  collide;
-  logic [10:0] read0_distance;
-  logic [10:0] read1_distance;
-  logic [3:0]  read0_mask;
-  logic [3:0]  read1_mask;
+  logic [10:0]      head0;
+  logic [10:0]      head1;
+  logic [10:0]      candidate0_distance;
+  logic [10:0]      candidate1_distance;
+  logic [1:0]       take0;
+  logic [1:0]       take1;
+  logic             candidate0_ok;
+  logic             candidate1_ok;
+  logic             continuation;
+  logic [10:0]      addr0;
+  logic [10:0]      addr1;
+  logic [1:0]       history_rd_en;
+  logic [1:0]       collide;
+  logic [10:0]      read0_distance;
+  logic [10:0]      read1_distance;
+  logic [3:0]       read0_mask;
+  logic [3:0]       read1_mask;
 
-  assign head0 = s2_bank0 ? s2_head[1] : s2_head[0];
-  assign head1 = s2_bank1 ? s2_head[1] : s2_head[0];
-
-  assign candidate0_distance = s2_position - head0[14:0];
-  assign candidate1_distance = s2_position + 15'd1 - head1[14:0];
+  // Unsigned compare of two 11-bit words, {a > b, a == b}. It is spelled out as a tree
+  // because synthesis makes a ripple comparator of >= here, where the macro clock is early.
+  function automatic logic [1:0] order(input logic [10:0] a, input logic [10:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = {5'b00000, a & ~b};
+    equal   = {5'b11111, ~(a ^ b)};
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 16; i += 2 << level) begin
+        greater[i] = greater[i + (1 << level)] | (equal[i + (1 << level)] & greater[i]);
+        equal[i]   = equal[i + (1 << level)] & equal[i];
+      end
+    end
+    order = {greater[0], equal[0]};
+  endfunction
 
   // A candidate is taken only within the stream bytes before its position, counted since
   // reset, so no string reaches before the first byte and no unwritten word is compared.
-  assign candidate0_ok = s2_lookup0 & head0[15] & (candidate0_distance != 15'd0)
-                       & (candidate0_distance <= MAX_DISTANCE)
-                       & (candidate0_distance <= {4'd0, s2_seen});
-  assign candidate1_ok = s2_lookup1 & head1[15] & (candidate1_distance != 15'd0)
-                       & (candidate1_distance <= MAX_DISTANCE)
-                       & (candidate1_distance <= {4'd0, s2_seen} + 15'd1);
+  // Both head words are checked and the bank picks the result, so the bank select and the
+  // distance subtraction stay off the read enable.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [10:0] low_bits;
+      logic [1:0]  to_low0;
+      logic [1:0]  to_low1;
+      logic [1:0]  to_step;
+      logic        same_high;
+      logic        high_before;
+      logic        above0;
+      logic        below0;
+      logic        above1;
+      logic        below1;
+      low_bits    = s2_head[k][10:0];
+      to_low0     = order(low_bits, s2_low0);
+      to_low1     = order(low_bits, s2_low1);
+      to_step     = order(low_bits, s2_position[10:0]);
+      same_high   = s2_head[k][14:11] == s2_position[14:11];
+      high_before = s2_head[k][14:11] == s2_high_before;
+      above0      = |to_low0;
+      below0      = !(|to_step);
+      above1      = |to_low1;
+      below1      = !to_step[1];
+      if (s2_wrap0) begin
+        take0[k] = s2_head[k][15] & ((high_before & above0) | (same_high & below0));
+      end else begin
+        take0[k] = s2_head[k][15] & same_high & above0 & below0;
+      end
+      if (s2_wrap1) begin
+        take1[k] = s2_head[k][15] & ((high_before & above1) | (same_high & below1));
+      end else begin
+        take1[k] = s2_head[k][15] & same_high & above1 & below1;
+      end
+    end
+  end
+
+  assign candidate0_ok = s2_lookup0 & take0[s2_bank0];
+  assign candidate1_ok = s2_lookup1 & take1[s2_bank1];
+
+  assign head0               = s2_bank0 ? s2_head[1][10:0] : s2_head[0][10:0];
+  assign head1               = s2_bank1 ? s2_head[1][10:0] : s2_head[0][10:0];
+  assign candidate0_distance = s2_position[10:0] - head0;
+  assign candidate1_distance = s2_position[10:0] + 11'd1 - head1;
 
   // An open string of distance 16 or more reads its continuation in place of the head
   // candidates. Shorter distances are served by the register copy.
   assign continuation = open & extend & (open_distance[10:4] != 7'd0);
 
-  assign addr0 = continuation ? s2_position[10:0] - open_distance : head0[10:0];
-  assign addr1 = continuation ? s2_position[10:0] + 11'd1 - open_distance : head1[10:0];
+  // Continuation address a - b, with the carries by a prefix tree, for the same reason as in
+  // order(). The lane 0 position is even, so lane 1 only sets bit 0 of a.
+  function automatic logic [10:0] minus(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] pass;
+    logic [10:0] make;
+    pass    = a ^ ~b;
+    make    = a & ~b;
+    make[0] = make[0] | pass[0];
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 10; i >= (1 << level); i--) begin
+        make[i] = make[i] | (pass[i] & make[i - (1 << level)]);
+        pass[i] = pass[i] & pass[i - (1 << level)];
+      end
+    end
+    minus = (a ^ ~b) ^ {make[9:0], 1'b1};
+  endfunction
+
+  assign addr0 = continuation ? minus(s2_position[10:0], open_distance) : head0;
+  assign addr1 = continuation ? minus({s2_position[10:1], 1'b1}, open_distance) : head1;
 
   assign history_rd_en[0] = s2_valid & (continuation | candidate0_ok);
   assign history_rd_en[1] = s2_valid & (continuation | candidate1_ok);
@@ -332,8 +429,8 @@ module cmp_match
   assign collide[0] = history_wr_en & (history_wr_addr == addr0[10:2]);
   assign collide[1] = history_wr_en & (history_wr_addr == addr1[10:2]);
 
-  assign read0_distance = continuation ? open_distance : candidate0_distance[10:0];
-  assign read1_distance = continuation ? open_distance : candidate1_distance[10:0];
+  assign read0_distance = continuation ? open_distance : candidate0_distance;
+  assign read1_distance = continuation ? open_distance : candidate1_distance;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin

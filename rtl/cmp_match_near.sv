@@ -35,36 +35,40 @@ module cmp_match_near (
     end
   end
 
-  // WINDOW
-  // window[k] holds position p-15+k, with p the position of lane 0.
-  logic [18:0][7:0] window;
+  // COMPARE
+  // The copy is compared with each lane at both alignments and lane 0 of the step picks the
+  // result, which keeps the lane select off the byte compares. With lane 0 present recent[0]
+  // is the byte before it, else the byte at its position.
   logic [3:0][7:0]  lane_byte;
+  logic [15:0][3:0] copy_equal;  // recent[m] equals lane j
+  logic [15:0][3:0] equal;
 
   assign lane_byte = step_bytes;
 
   always_comb begin
-    for (int m = 1; m <= 15; m++) begin
-      window[15-m] = step_lane[0] ? recent[m-1] : recent[m];
+    for (int m = 0; m < 16; m++) begin
+      for (int j = 0; j < 4; j++) begin
+        copy_equal[m][j] = recent[m] == lane_byte[j];
+      end
     end
-    window[15] = step_lane[0] ? lane_byte[0] : recent[0];
-    window[16] = lane_byte[1];
-    window[17] = lane_byte[2];
-    window[18] = lane_byte[3];
-  end
 
-  // COMPARE
-  logic [15:0][3:0] equal;
-
-  always_comb begin
     equal[0] = 4'b0000;
     for (int d = 1; d <= 15; d++) begin
       for (int j = 0; j < 4; j++) begin
-        equal[d][j] = step_present[j] & (window[15+j-d] == lane_byte[j]);
+        logic same;
+        if (d > j) begin
+          same = step_lane[0] ? copy_equal[d-j-1][j] : copy_equal[d-j][j];
+        end else if (d == j) begin
+          same = step_lane[0] ? (lane_byte[0] == lane_byte[j]) : copy_equal[0][j];
+        end else begin
+          same = lane_byte[j-d] == lane_byte[j];
+        end
+        equal[d][j] = step_present[j] & same;
       end
     end
   end
 
-  // BEST CANDIDATES
+  // REACH
   // A candidate may not reach before the first byte since reset, and a run stops at a frame end.
   logic [15:0] start0;
   logic [15:0] start1;
@@ -87,6 +91,37 @@ module cmp_match_near (
     end
   end
 
+  // BEST CANDIDATES
+  // The longest run wins, then the shortest distance. The nearest distance of each run length
+  // is found by a tree, all in parallel, and the run length picks one at the end.
+  function automatic logic [4:0] nearest(input logic [15:0] mask);  // {any, lowest set bit}
+    logic [7:0]      any2;
+    logic [7:0]      pick2;
+    logic [3:0]      any4;
+    logic [3:0][1:0] pick4;
+    logic [1:0]      any8;
+    logic [1:0][2:0] pick8;
+    for (int i = 0; i < 8; i++) begin
+      any2[i]  = mask[2*i] | mask[2*i+1];
+      pick2[i] = !mask[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      any4[i]  = any2[2*i] | any2[2*i+1];
+      pick4[i] = any2[2*i] ? {1'b0, pick2[2*i]} : {1'b1, pick2[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      any8[i]  = any4[2*i] | any4[2*i+1];
+      pick8[i] = any4[2*i] ? {1'b0, pick4[2*i]} : {1'b1, pick4[2*i+1]};
+    end
+    nearest = {|any8, any8[0] ? {1'b0, pick8[0]} : {1'b1, pick8[1]}};
+  endfunction
+
+  logic [4:0] best4_at0;
+  logic [4:0] best3_at0;
+  logic [4:0] best2_at0;
+  logic [4:0] best3_at1;
+  logic [4:0] best2_at1;
+  logic [4:0] best1_at1;
   logic       found0;
   logic [3:0] distance0;
   logic [2:0] run0;
@@ -94,65 +129,44 @@ module cmp_match_near (
   logic [3:0] distance1;
   logic [1:0] run1;
 
+  assign best4_at0 = nearest(start0 & reach3);
+  assign best3_at0 = nearest(start0 & reach2);
+  assign best2_at0 = nearest(start0);
+  assign best3_at1 = nearest(start1 & reach3);
+  assign best2_at1 = nearest(start1 & reach2);
+  assign best1_at1 = nearest(start1);
+
   always_comb begin
-    found0    = 1'b0;
-    distance0 = 4'd0;
-    run0      = 3'd0;
-    for (int d = 15; d >= 1; d--) begin
-      if (start0[d] & reach3[d]) begin
-        found0    = 1'b1;
-        distance0 = 4'(d);
-        run0      = 3'd4;
-      end
-    end
-    if (!found0) begin
-      for (int d = 15; d >= 1; d--) begin
-        if (start0[d] & reach2[d]) begin
-          found0    = 1'b1;
-          distance0 = 4'(d);
-          run0      = 3'd3;
-        end
-      end
-    end
-    if (!found0) begin
-      for (int d = 15; d >= 1; d--) begin
-        if (start0[d]) begin
-          found0    = 1'b1;
-          distance0 = 4'(d);
-          run0      = 3'd2;
-        end
-      end
+    found0 = best2_at0[4];
+    if (best4_at0[4]) begin
+      distance0 = best4_at0[3:0];
+      run0      = 3'd4;
+    end else if (best3_at0[4]) begin
+      distance0 = best3_at0[3:0];
+      run0      = 3'd3;
+    end else if (found0) begin
+      distance0 = best2_at0[3:0];
+      run0      = 3'd2;
+    end else begin
+      distance0 = 4'd0;
+      run0      = 3'd0;
     end
   end
 
   always_comb begin
-    found1    = 1'b0;
-    distance1 = 4'd0;
-    run1      = 2'd0;
-    for (int d = 15; d >= 1; d--) begin
-      if (start1[d] & reach3[d]) begin
-        found1    = 1'b1;
-        distance1 = 4'(d);
-        run1      = 2'd3;
-      end
-    end
-    if (!found1) begin
-      for (int d = 15; d >= 1; d--) begin
-        if (start1[d] & reach2[d]) begin
-          found1    = 1'b1;
-          distance1 = 4'(d);
-          run1      = 2'd2;
-        end
-      end
-    end
-    if (!found1) begin
-      for (int d = 15; d >= 1; d--) begin
-        if (start1[d]) begin
-          found1    = 1'b1;
-          distance1 = 4'(d);
-          run1      = 2'd1;
-        end
-      end
+    found1 = best1_at1[4];
+    if (best3_at1[4]) begin
+      distance1 = best3_at1[3:0];
+      run1      = 2'd3;
+    end else if (best2_at1[4]) begin
+      distance1 = best2_at1[3:0];
+      run1      = 2'd2;
+    end else if (found1) begin
+      distance1 = best1_at1[3:0];
+      run1      = 2'd1;
+    end else begin
+      distance1 = 4'd0;
+      run1      = 2'd0;
     end
   end
 
