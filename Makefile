@@ -153,11 +153,15 @@ model:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early \
-  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality w256-check-floorplan
+  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality w256-check-floorplan \
+  s125-bench s125-check-floorplan
 
-# The derivative's steps, in its own build folder.
+# The derivative's and the S125 grade's steps, each in its own build folder.
 w256-%:
 	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_w256 $*
+
+s125-%:
+	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_s125 $*
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -43,7 +43,11 @@ if { [info exists ::env(PLACED_PATH_ENDS)] && $::env(PLACED_PATH_ENDS) ne "" } {
   set ends [open $::env(PLACED_PATH_ENDS)]
   set report [open $::env(PLACED_PATHS_RPT) w]
   foreach end [split [string trim [read $ends]] \n] {
-    with_output_to_variable text [list report_checks -path_delay max -scenes slow -through [get_pins $end] \
+    set point [get_pins -quiet $end]
+    if { [llength $point] == 0 } {
+      set point [get_ports $end]
+    }
+    with_output_to_variable text [list report_checks -path_delay max -scenes slow -through $point \
       -fields {fanout capacitance slew} -digits 3]
     puts $report $text
   }

@@ -1,4 +1,4 @@
-include = ["signoff/cumbres_cmp_s125_block.toml", "signoff/cumbres_cmp_faults.toml"]
+include = ["signoff/cumbres_cmp_s125_block.toml", "signoff/cumbres_cmp_s125_faults.toml"]
 
 # DECKS
 # Over 10,000 cells a release runs the main rules only, as for the base; the extra rules run once on
