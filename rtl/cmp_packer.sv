@@ -141,55 +141,52 @@ module cmp_packer
   // PACKING
   logic [2:0]   end_first;
   logic [2:0]   pad_first;
+  logic [6:0]   step;          // p1_bits and the pad of a frame end
   logic [13:0]  batch_after;
+  logic [14:0]  lead;          // batch_bits - close_at - 1, offset by 2^14
+  logic         lead_carry;
   logic         over;
   logic         close_chain;
-  logic         close_frame;
-  logic         close_limit;
   logic         close;
-  logic [2:0]   end_second;
+  logic [6:0]   reach;         // fill plus p1_bits
+  logic [7:0]   sum_open;
+  logic [7:0]   sum_limit;
+  logic         full_open;
   logic [2:0]   pad_second;
-  logic [6:0]   total;
-  logic [63:0]  vector;
+  logic [13:0]  batch_limit;
+  logic         unused_limit_final;
   logic [127:0] window;
-  logic [7:0]   sum;
-  logic         full;
-  logic [13:0]  batch_final;
-  logic         unused_final;
+  logic [127:0] marker;
 
   assign end_first   = fill[2:0] + p1_bits[2:0];
   assign pad_first   = p1_end ? 3'(-end_first) : 3'd0;
-  assign batch_after = batch_bits + 14'(p1_bits) + 14'(pad_first);
-  assign over        = batch_after > close_at;
+  assign step        = 7'(p1_bits) + 7'(pad_first);
+  assign batch_after = batch_bits + 14'(step);
+
+  // The step is over the limit when batch_bits + ~close_at + step carries into bit 14. The first
+  // sum comes from registers alone and forms while the step settles, so only a 7-bit carry waits
+  // for the step. An empty batch needs no sum.
+  assign lead        = (batch_bits == 14'd0) ? {1'b0, ~config_close_at}
+                                             : {1'b0, batch_bits} + {1'b0, ~batch_close_at};
+  assign lead_carry  = 8'(lead[6:0]) + 8'(step) >= 8'd128;
+  assign over        = lead[14] | (&lead[13:7] & lead_carry);
   assign close_chain = p1_end & p1_chain;
-  assign close_frame = p1_end & !p1_chain & over;
-  assign close_limit = !p1_end & over;
-  assign close       = p1_valid & (close_chain | close_frame | close_limit);
+  assign close       = p1_valid & (close_chain | over);
 
-  // A batch closed inside a frame gets its own end marker and pad.
-  assign end_second = end_first + (close_limit ? 3'd1 : 3'd0);
-  assign pad_second = close_limit ? 3'(-end_second) : 3'd0;
-  assign total      = 7'(p1_bits) + 7'(pad_first) + (close_limit ? 7'd9 : 7'd0)
-                      + 7'(pad_second);
-  assign batch_final  = batch_after + (close_limit ? 14'd9 : 14'd0) + 14'(pad_second);
-  assign unused_final = ^batch_final[2:0];         // a closed batch ends on a byte
+  // A batch closed inside a frame gets its own end marker and pad, which take the step to the
+  // second byte boundary past it.
+  assign reach              = 7'(fill) + 7'(p1_bits);
+  assign sum_open           = 8'(reach) + 8'(pad_first);
+  assign sum_limit          = (8'(reach) + 8'd16) & ~8'd7;
+  assign full_open          = sum_open >= 8'd64;
+  assign pad_second         = 3'(-(end_first + 3'd1));
+  assign batch_limit        = batch_bits + 14'(p1_bits) + 14'd9 + 14'(pad_second);
+  assign unused_limit_final = ^batch_limit[2:0];   // a closed batch ends on a byte
 
-  assign vector = p1_vector | (close_limit ? ({END_MARKER, 55'd0} >> p1_bits) : 64'd0);
-  assign window = {partial, 64'd0} | ({vector, 64'd0} >> fill);
-  assign sum    = 8'(fill) + 8'(total);
-  assign full   = sum >= 8'd64;
-
-  logic        push_word;  // a full word
-  logic        push_last;  // the closing word of a batch
-  logic [63:0] word_data;
-  logic [63:0] last_data;
-  logic [1:0]  last_kind;
-
-  assign push_word = p1_valid & full & !(close & (sum == 8'd64));
-  assign push_last = close;
-  assign word_data = window[127:64];
-  assign last_data = (full && sum != 8'd64) ? window[63:0] : window[127:64];
-  assign last_kind = close_chain ? END_CHAIN : (close_frame ? END_FRAME : END_LIMIT);
+  // The limit marker is shifted into place on its own, so the compare only has to gate it in.
+  // Its bits past the 64-bit step are dropped, as they would be in the step vector.
+  assign window = {partial, 64'd0} | ({p1_vector, 64'd0} >> fill);
+  assign marker = ({END_MARKER, 119'd0} >> reach) & ({128{1'b1}} << (7'd64 - 7'(fill)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,8 +204,8 @@ module cmp_packer
           fill       <= '0;
           batch_bits <= '0;
         end else begin
-          partial    <= full ? window[63:0] : window[127:64];
-          fill       <= full ? 6'(sum - 8'd64) : 6'(sum);
+          partial    <= full_open ? window[63:0] : window[127:64];
+          fill       <= 6'(sum_open);
           batch_bits <= batch_after;
         end
       end
@@ -225,54 +222,82 @@ module cmp_packer
   logic [1:0][1:0]  queue_kind;
   logic [1:0][10:0] queue_count;
 
+  // The compare settles last, so the queue's next state is formed for both of its results and
+  // over picks one just ahead of the registers.
+  logic [1:0]             option_push_word;   // indexed by over
+  logic [1:0]             option_push_last;
+  logic [1:0][1:0][63:0]  option_data;
+  logic [1:0][1:0]        option_close;
+  logic [1:0][1:0][1:0]   option_kind;
+  logic [1:0][1:0][10:0]  option_count;
+
+  always_comb begin
+    logic             close_limit;
+    logic [7:0]       sum;
+    logic             full;
+    logic [127:0]     placed;
+    logic [1:0]       arriving_valid;
+    logic [1:0][63:0] arriving_data;
+    logic [1:0]       arriving_close;
+    logic [1:0]       last_kind;
+    logic [10:0]      last_count;
+    logic             slot;
+    for (int o = 0; o < 2; o++) begin
+      close_limit = (o == 1) && !p1_end;
+      sum         = close_limit ? sum_limit : sum_open;
+      full        = sum >= 8'd64;
+      placed      = close_limit ? (window | marker) : window;
+
+      option_push_last[o] = p1_valid & (close_chain | (o == 1));
+      option_push_word[o] = p1_valid & full & !(option_push_last[o] & (sum == 8'd64));
+
+      arriving_valid    = {option_push_last[o], option_push_word[o]};
+      arriving_data[0]  = placed[127:64];
+      arriving_data[1]  = (full && sum != 8'd64) ? placed[63:0] : placed[127:64];
+      arriving_close    = 2'b10;
+      last_kind         = close_chain ? END_CHAIN : ((o == 1) && p1_end) ? END_FRAME : END_LIMIT;
+      last_count        = close_limit ? batch_limit[13:3] : batch_after[13:3];
+
+      option_data[o]  = '0;
+      option_close[o] = '0;
+      option_kind[o]  = '0;
+      option_count[o] = '0;
+      slot            = 1'b0;
+      if (queue_valid[1]) begin
+        option_data[o][0]  = queue_data[1];
+        option_close[o][0] = queue_close[1];
+        option_kind[o][0]  = queue_kind[1];
+        option_count[o][0] = queue_count[1];
+        slot               = 1'b1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (arriving_valid[i]) begin
+          option_data[o][slot]  = arriving_data[i];
+          option_close[o][slot] = arriving_close[i];
+          option_kind[o][slot]  = arriving_close[i] ? last_kind : 2'b00;
+          option_count[o][slot] = arriving_close[i] ? last_count : 11'd0;
+          slot                  = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic             push_word;  // a full word
+  logic             push_last;  // the closing word of a batch
   logic [1:0]       next_valid;
   logic [1:0][63:0] next_data;
   logic [1:0]       next_close;
   logic [1:0][1:0]  next_kind;
   logic [1:0][10:0] next_count;
 
-  always_comb begin
-    logic [1:0]       arriving_valid;
-    logic [1:0][63:0] arriving_data;
-    logic [1:0]       arriving_close;
-    logic             slot;
-    arriving_valid = '0;
-    arriving_data  = '0;
-    arriving_close = '0;
-    next_valid     = '0;
-    next_data      = '0;
-    next_close     = '0;
-    next_kind      = '0;
-    next_count     = '0;
-    if (push_word) begin
-      arriving_valid[0] = 1'b1;
-      arriving_data[0]  = word_data;
-    end
-    if (push_last) begin
-      arriving_valid[1] = 1'b1;
-      arriving_data[1]  = last_data;
-      arriving_close[1] = 1'b1;
-    end
-    slot = 1'b0;
-    if (queue_valid[1]) begin
-      next_valid[0] = 1'b1;
-      next_data[0]  = queue_data[1];
-      next_close[0] = queue_close[1];
-      next_kind[0]  = queue_kind[1];
-      next_count[0] = queue_count[1];
-      slot          = 1'b1;
-    end
-    for (int i = 0; i < 2; i++) begin
-      if (arriving_valid[i]) begin
-        next_valid[slot] = 1'b1;
-        next_data[slot]  = arriving_data[i];
-        next_close[slot] = arriving_close[i];
-        next_kind[slot]  = arriving_close[i] ? last_kind : 2'b00;
-        next_count[slot] = arriving_close[i] ? batch_final[13:3] : 11'd0;
-        slot             = 1'b1;
-      end
-    end
-  end
+  assign push_word     = option_push_word[over];
+  assign push_last     = option_push_last[over];
+  assign next_valid[0] = queue_valid[1] | push_word | push_last;
+  assign next_valid[1] = queue_valid[1] ? (push_word | push_last) : (push_word & push_last);
+  assign next_data     = option_data[over];
+  assign next_close    = option_close[over];
+  assign next_kind     = option_kind[over];
+  assign next_count    = option_count[over];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,6 +322,8 @@ module cmp_packer
   assign pk_count = queue_count[0];
 
   // ACTIVITY
-  assign busy_next = bundle_valid | p1_valid | next_valid[0];
+  // A step pushes only while p1_valid is high, so queue_valid[1] and p1_valid cover the queue's
+  // next entry 0 without waiting for the compare.
+  assign busy_next = bundle_valid | p1_valid | queue_valid[1];
 
 endmodule
