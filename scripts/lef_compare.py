@@ -10,7 +10,8 @@ from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 ALLOWANCES = {"supply-order": "the supply pins' place in the pin order",
-              "obstructions": "the obstruction shapes, which follow the layout inside the cell"}
+              "obstructions": "the obstruction shapes, which follow the layout inside the cell",
+              "antenna-not-worse": "antenna values that cannot fail a chip net which passed with the old ones"}
 SUPPLY_USES = {"POWER", "GROUND"}
 SHOWN = 4                          # shapes listed for each side of a difference
 
@@ -23,6 +24,11 @@ ANTENNA_STATEMENTS = {"ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", 
                       "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
 # These depend on the oxide model named by the ANTENNAMODEL line before them.
 MODEL_ANTENNA = {"ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+# The chip adds a pin's partial areas to its own wires and divides by the gate area, so more metal or
+# cut is worse and more gate or diode is better. An absent value counts as 0. Any other antenna
+# statement must stay as it is.
+NOT_LARGER = {"ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA"}
+NOT_SMALLER = {"ANTENNAGATEAREA", "ANTENNADIFFAREA"}
 GEOMETRY_STATEMENTS = {"RECT", "POLYGON", "PATH", "VIA", "WIDTH", "CLASS"}
 
 TOKEN = re.compile(r'"[^"]*"|;|[^\s;"]+')
@@ -103,7 +109,7 @@ def read_geometry(reader, inside):
 
 
 def read_pin(reader, name):
-    pin = {"name": name, "statements": {}, "antenna": [], "shapes": {}, "ports": 0}
+    pin = {"name": name, "statements": {}, "antenna": [], "models": [], "shapes": {}, "ports": 0}
     inside = f"pin {name}"
     model = "OXIDE1"
     while True:
@@ -125,6 +131,7 @@ def read_pin(reader, name):
                 if len(words) != 2:
                     reader.fail(f"ANTENNAMODEL needs one model in pin {name}", line_number)
                 model = words[1]
+                pin["models"].append(model)
                 continue
             if len(words) not in (2, 4) or (len(words) == 4 and words[2] != "LAYER") or not is_number(words[1]):
                 reader.fail(f"'{' '.join(words)}' in pin {name}", line_number)
@@ -263,20 +270,44 @@ def compare_shapes(label, old, new):
     return lines
 
 
-def compare_antenna(name, old, new):
-    if old == new:
-        return []
-    lines = []
-    before, after = dict_of_lists(old), dict_of_lists(new)
+def compare_antenna(name, old, new, allowed):
+    differences, allowed_seen = [], []
+    if old["models"] != new["models"]:
+        differences.append(f"pin {name}: ANTENNAMODEL {' '.join(old['models']) or 'absent'} in old, "
+                           f"{' '.join(new['models']) or 'absent'} in new")
+    if old["antenna"] == new["antenna"]:
+        return differences, allowed_seen
+    # The allowance holds only where the model lines agree and each value is given once.
+    before, after = dict_of_lists(old["antenna"]), dict_of_lists(new["antenna"])
+    judged = "antenna-not-worse" in allowed and not differences
     for key in sorted(set(before) | set(after)):
         keyword, layer, model = key
         where = f"{keyword} on {layer}" + (f" ({model})" if model else "")
-        if before.get(key) != after.get(key):
-            lines.append(f"pin {name}: {where}: {', '.join(before.get(key, ['absent']))} in old, "
-                         f"{', '.join(after.get(key, ['absent']))} in new")
-    if not lines:
-        lines.append(f"pin {name}: the same antenna data in another order")
-    return lines
+        if before.get(key) == after.get(key):
+            continue
+        line = (f"pin {name}: {where}: {', '.join(before.get(key, ['absent']))} in old, "
+                f"{', '.join(after.get(key, ['absent']))} in new")
+        if judged and not_worse(keyword, before.get(key, ["0"]), after.get(key, ["0"])):
+            allowed_seen.append(line)
+        elif judged:
+            differences.append(line + (", larger" if keyword in NOT_LARGER else ", smaller"
+                                       if keyword in NOT_SMALLER else ""))
+        else:
+            differences.append(line)
+    if not differences and not allowed_seen:
+        line = f"pin {name}: the same antenna data in another order"
+        (allowed_seen if judged else differences).append(line)
+    return differences, allowed_seen
+
+
+def not_worse(keyword, before, after):
+    if len(before) != 1 or len(after) != 1:
+        return False
+    if keyword in NOT_LARGER:
+        return Decimal(after[0]) <= Decimal(before[0])
+    if keyword in NOT_SMALLER:
+        return Decimal(after[0]) >= Decimal(before[0])
+    return False
 
 
 def dict_of_lists(pairs):
@@ -348,7 +379,9 @@ def compare(old_path, new_path, allowed):
                                    f"{render(after['statements'].get(keyword))} in new")
         if before["ports"] != after["ports"]:
             differences.append(f"pin {name}: {before['ports']} ports in old, {after['ports']} in new")
-        differences += compare_antenna(name, before["antenna"], after["antenna"])
+        antenna_differences, antenna_allowed = compare_antenna(name, before, after, allowed)
+        differences += antenna_differences
+        allowed_seen += antenna_allowed
         differences += compare_shapes(f"pin {name}: shapes", before["shapes"], after["shapes"])
     obstruction_differences = compare_shapes("obstructions", old["obstructions"], new["obstructions"])
     if "obstructions" in allowed:
@@ -449,6 +482,74 @@ def plant_antenna_changed(lines):
     name = next(block["name"] for block in pin_blocks(lines) if block["start"] < index < block["end"])
     lines[index] = shifted(lines[index], (1,), "0.0001", "      ")
     return lines, f"pin {name}: ANTENNAGATEAREA", f"gate area of {name} raised by 0.0001 um2"
+
+
+def antenna_line(lines, keyword):
+    index = next(number for number, line in enumerate(lines)
+                 if line.split()[:1] == [keyword] and Decimal(line.split()[1]) > 0)
+    name = next(block["name"] for block in pin_blocks(lines) if block["start"] < index < block["end"])
+    return index, name, lines[index].split()[3]
+
+
+def halved(line):
+    words = line.split()
+    words[1] = str(Decimal(words[1]) / 2)
+    return line[:len(line) - len(line.lstrip())] + " ".join(words)
+
+
+def plant_partial_area_raised(lines):
+    index, name, layer = antenna_line(lines, "ANTENNAPARTIALMETALAREA")
+    lines[index] = shifted(lines[index], (1,), "0.0001", "    ")
+    return lines, f"differs: pin {name}: ANTENNAPARTIALMETALAREA on {layer}", \
+        f"partial metal of {name} on {layer} raised by 0.0001 um2"
+
+
+def plant_partial_area_lowered(lines):
+    index, name, layer = antenna_line(lines, "ANTENNAPARTIALMETALAREA")
+    lines[index] = halved(lines[index])
+    return lines, f"allowed: pin {name}: ANTENNAPARTIALMETALAREA on {layer}", \
+        f"partial metal of {name} on {layer} halved"
+
+
+def plant_partial_area_added(lines):
+    cut_layers = sorted({line.split()[3] for line in lines if line.split()[:1] == ["ANTENNAPARTIALCUTAREA"]})
+    for pin in pin_blocks(lines):
+        if pin["supply"]:
+            continue
+        own = {lines[number].split()[3] for number in range(pin["start"], pin["end"])
+               if lines[number].split()[:1] == ["ANTENNAPARTIALCUTAREA"]}
+        missing = [layer for layer in cut_layers if layer not in own]
+        if missing:
+            index = next(number for number in range(pin["start"], pin["end"]) if lines[number].split()[:1] == ["USE"])
+            lines.insert(index + 1, f"    ANTENNAPARTIALCUTAREA 0.0361 LAYER {missing[0]} ;")
+            return lines, f"differs: pin {pin['name']}: ANTENNAPARTIALCUTAREA on {missing[0]}: absent in old", \
+                f"cut on {missing[0]} added to {pin['name']}"
+    raise StopIteration
+
+
+def plant_partial_area_removed(lines):
+    index, name, layer = antenna_line(lines, "ANTENNAPARTIALCUTAREA")
+    return lines[:index] + lines[index + 1:], f"allowed: pin {name}: ANTENNAPARTIALCUTAREA on {layer}", \
+        f"cut of {name} on {layer} removed"
+
+
+def plant_gate_area_lowered(lines):
+    index, name, layer = antenna_line(lines, "ANTENNAGATEAREA")
+    lines[index] = halved(lines[index])
+    return lines, f"differs: pin {name}: ANTENNAGATEAREA on {layer}", f"gate area of {name} halved"
+
+
+def plant_diff_area_lowered(lines):
+    index, name, layer = antenna_line(lines, "ANTENNADIFFAREA")
+    lines[index] = halved(lines[index])
+    return lines, f"differs: pin {name}: ANTENNADIFFAREA on {layer}", f"diffusion area of {name} halved"
+
+
+def plant_model_changed(lines):
+    index = next(number for number, line in enumerate(lines) if line.split()[:1] == ["ANTENNAMODEL"])
+    name = next(block["name"] for block in pin_blocks(lines) if block["start"] < index < block["end"])
+    lines[index] = "    ANTENNAMODEL OXIDE2 ;"
+    return lines, f"differs: pin {name}: ANTENNAMODEL", f"oxide model of {name} changed"
 
 
 def plant_obstruction_removed(lines):
@@ -569,6 +670,21 @@ def selftest(source, scratch):
     path, expected, what = planted(plant_pin_moved)
     cases.append((f"{what}, obstructions allowed", original, path, ["obstructions"], False, expected))
     cases.append(("old LEF unreadable", scratch / "absent.lef", original, [], False, "cannot read"))
+
+    # Antenna values under the allowance: worse ones fail, better ones pass.
+    not_worse = ["supply-order", "antenna-not-worse"]
+    for plant in (plant_partial_area_raised, plant_partial_area_added, plant_gate_area_lowered,
+                  plant_diff_area_lowered, plant_model_changed):
+        path, expected, what = planted(plant)
+        cases.append((f"{what}, antenna-not-worse", original, path, not_worse, False, expected))
+    for plant in (plant_partial_area_lowered, plant_partial_area_removed):
+        path, expected, what = planted(plant)
+        cases.append((f"{what}, antenna-not-worse", original, path, not_worse, True, expected))
+        cases.append((f"{what}, not allowed", original, path, ["supply-order"], False,
+                      expected.replace("allowed:", "differs:")))
+    path, expected, what = planted(plant_antenna_changed)
+    cases.append((f"{what}, antenna-not-worse", original, path, not_worse, True, f"allowed: {expected}"))
+
     path, expected, what = planted(plant_pins_removed)
     cases.append((what, path, path, [], False, expected))
     for plant in (plant_size_removed, plant_obstructions_removed, plant_antenna_removed, plant_unknown_statement):
