@@ -14,6 +14,10 @@ BENCH_CLOCK_ARGS := +period_ns=8 +ring_period_ns=40
 # A drop-in for release 1.2: its outline, with its pins in the same places and order.
 FROZEN_OUTLINE := 2512.80 1685.88
 
+# The port buffers reach the gate and diffusion areas of release 1.2's LEF at every pin, so that
+# no chip net that passed its antenna check with release 1.2 fails it with the grade.
+PORT_GATE_LEF := $(CURDIR)/build/layout_patch/views/cumbres_cmp.lef
+
 # The replay capture flops take their clock 0.4 ns after the common target, because the banks'
 # data reaches them about 0.2 ns too late at 8 ns with the macro lead of 1.0 ns.
 CLOCK_CAPTURE_LAG := 0.4

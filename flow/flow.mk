@@ -10,6 +10,8 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
 CLOCK_CAPTURE_LAG ?= 0.0
 export CLOCK_CAPTURE_LAG
+PORT_GATE_LEF ?=
+export PORT_GATE_LEF
 PICTURE_EXE ?= openroad
 
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/base
@@ -72,7 +74,7 @@ PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
 CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
   $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl \
   $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
-  $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl
+  $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(PORT_GATE_LEF)
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_route.tcl $(LAYOUT_FLOW)/hooks/pre_detail_route.tcl \
   $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/route_repair.tcl

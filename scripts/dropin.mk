@@ -13,11 +13,22 @@ DROPIN_MAKE = env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLA
 release-1.2:
 	$(DROPIN_MAKE) DESIGN=cumbres_cmp THREADS=$(THREADS) patch-views
 
-# The grade's LEF must equal release 1.2's but for the obstruction shapes inside the cell.
+# The grade's port buffers are sized to release 1.2's pin antenna data, so its clock tree stage
+# needs release 1.2's LEF.
+ifneq ($(PORT_GATE_LEF),)
+$(PORT_GATE_LEF):
+	$(DROPIN_MAKE) DESIGN=cumbres_cmp THREADS=$(THREADS) patch-views
+
+$(LAYOUT_STAMPS)/cts.key: | $(PORT_GATE_LEF)
+endif
+
+# The grade's LEF must equal release 1.2's but for the obstruction shapes inside the cell, the supply
+# pins' place in the pin order (release 1.2's patch writes them first), and antenna values that
+# cannot make a chip net worse: partial areas no larger and gate and diffusion areas no smaller.
 dropin-lef-compare: release-1.2 views
 	mkdir -p $(DROPIN_DIR)
 	python3 scripts/lef_compare.py --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --new $(LAYOUT_WORK)/views/$(DESIGN_TOP).lef \
-	  --allow obstructions --record $(DROPIN_DIR)/lef_compare.txt
+	  --allow supply-order obstructions antenna-not-worse --record $(DROPIN_DIR)/lef_compare.txt
 
 dropin-lef-compare-selftest: release-1.2
 	python3 scripts/lef_compare.py --selftest --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --scratch $(DROPIN_DIR)/selftest
