@@ -86,7 +86,9 @@ module cmp_replay_manager
   // At most WINDOW batches lie between tail and sent_end, so the range check
   // compares the high parts for equality and only the slot bits for order.
   logic [SEQ_W-WW-1:0] tail_high;
+  logic [SEQ_W-WW-1:0] tail_high_next;   // tail_high + 1, kept beside the tail
   logic [SEQ_W-WW-1:0] end_high;
+  logic [SEQ_W-WW-1:0] end_high_prev;    // end_high - 1, kept beside sent_end
   logic [SEQ_W-WW-1:0] ack_high;
   logic [WW-1:0]       ack_low;
   logic                from_tail_on;
@@ -97,9 +99,9 @@ module cmp_replay_manager
   assign ack_high     = ack_seq[SEQ_W-1:WW];
   assign ack_low      = ack_seq[WW-1:0];
   assign from_tail_on = (ack_high == tail_high) ? (ack_low >= tail[WW-1:0])
-                                                : ((ack_high == tail_high + 1'b1) & (ack_low < tail[WW-1:0]));
+                                                : ((ack_high == tail_high_next) & (ack_low < tail[WW-1:0]));
   assign before_end   = (ack_high == end_high) ? (ack_low < sent_end[WW-1:0])
-                                               : ((ack_high == end_high - 1'b1) & (ack_low >= sent_end[WW-1:0]));
+                                               : ((ack_high == end_high_prev) & (ack_low >= sent_end[WW-1:0]));
 
   assign epoch_match   = ack_epoch == epoch;
   assign ack_in_range  = from_tail_on & before_end;
@@ -135,12 +137,12 @@ module cmp_replay_manager
   // TIMER
 
   logic tail_acked;
-  logic timer_mark;
+  logic timer_due;
   logic mark_seen;
 
   assign timer_run     = sent_end != tail;
   assign expiry_record = expiry & ~ack_pending & (~timer_run | ~tail_acked);
-  assign timer_mark    = expiry_record & timer_run;
+  assign timer_due     = expiry & ~ack_pending & timer_run;
 
   // POSTS
 
@@ -341,30 +343,34 @@ module cmp_replay_manager
   // COMMIT REPORTS
 
   logic          commit_replay;
-  logic [WW-1:0] commit_distance;
+  logic [WW-1:0] commit_newest;
 
-  assign commit_replay   = commit & current_replay;
-  assign commit_distance = sent_end[WW-1:0] - WW'(1) - current_seq[WW-1:0];
+  assign commit_replay = commit & current_replay;
+  assign commit_newest = sent_end[WW-1:0] - WW'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_end   <= '0;
-      inc_replay <= 1'b0;
+      sent_end      <= '0;
+      end_high_prev <= '1;
+      inc_replay    <= 1'b0;
     end else begin
       inc_replay <= commit_replay;
       if (commit && !current_replay) begin
         sent_end <= sent_end + 1'b1;
+        if (sent_end[WW-1:0] == '1) begin
+          end_high_prev <= end_high;
+        end
       end
     end
   end
 
   // WINDOW
 
-  logic [WW-1:0] watch_slot;
-  logic          watch_replay;
-  logic          watch_acked;
+  logic watch_replay;
+  logic watch_acked;
+  logic watch_covered;
+  logic ack_applied;
 
-  assign watch_slot   = hand_take ? hand_seq[WW-1:0] : next_slot;
   assign watch_replay = hand_take ? hand_replay : next_replay;
 
   cmp_replay_window u_window (
@@ -375,8 +381,8 @@ module cmp_replay_manager
     .ack_slot        (ack_seq[WW-1:0]),
     .commit          (commit),
     .commit_replay   (current_replay),
-    .commit_distance (commit_distance),
-    .timer_mark      (timer_mark),
+    .commit_newest   (commit_newest),
+    .timer_due       (timer_due),
     .sent_end        (sent_end),
     .hold_entry0     (entry_valid[0]),
     .entry0_slot     (entry_seq[0][WW-1:0]),
@@ -387,13 +393,38 @@ module cmp_replay_manager
     .hold_current    (current_valid),
     .current_slot    (current_seq[WW-1:0]),
     .exclude_current (commit),
-    .watch_slot      (watch_slot),
+    .watch_hand      (hand_take),
+    .hand_slot       (hand_seq[WW-1:0]),
     .watch_acked     (watch_acked),
+    .watch_covered   (watch_covered),
+    .sets_in_range   (ack_applied),
     .tail            (tail),
+    .tail_high_next  (tail_high_next),
     .tail_acked      (tail_acked),
     .candidate_found (candidate_found),
     .candidate_seq   (candidate_seq)
   );
+
+  // WAITING BATCH ACKNOWLEDGED
+
+  // next_acked is held as the bit read from the window and the cover by the
+  // acknowledgment of this edge, and the window's flop of that acknowledgment's
+  // range check joins them. The read issue sees the same value in the same
+  // cycle, and the range check stays off the lookups.
+  logic next_acked_read;
+  logic next_acked_cover;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_acked_read  <= 1'b0;
+      next_acked_cover <= 1'b0;
+    end else begin
+      next_acked_read  <= watch_acked & watch_replay;
+      next_acked_cover <= watch_covered & watch_replay;
+    end
+  end
+
+  assign next_acked = next_acked_read | (ack_applied & next_acked_cover);
 
   // STATUS AND WAKE
 
@@ -401,13 +432,11 @@ module cmp_replay_manager
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_acked     <= 1'b0;
       st_outstanding <= '0;
       st_replay      <= 1'b0;
       candidate_seen <= 1'b0;
       mark_seen      <= 1'b0;
     end else begin
-      next_acked     <= watch_acked & watch_replay;
       st_outstanding <= 10'(head_seq - tail);
       st_replay      <= candidate_found | (entry_valid[0] & entry_replay[0]) | (entry_valid[1] & entry_replay[1])
                       | (next_valid & next_replay) | (current_valid & current_replay);
@@ -433,6 +462,9 @@ module cmp_replay_manager
 
   a_entries_apart : assert property (@(posedge clk) disable iff (!rst_n)
     (entry_valid == 2'b11) |-> entry_seq[0] != entry_seq[1]);
+
+  a_end_high_prev : assert property (@(posedge clk) disable iff (!rst_n)
+    end_high_prev == end_high - 1'b1);
 
   a_replay_commit_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
     commit_replay |-> (current_seq - tail) < (sent_end - tail));

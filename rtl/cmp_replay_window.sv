@@ -11,9 +11,9 @@ module cmp_replay_window
 
   input  logic                commit,           // header read of the current batch issued
   input  logic                commit_replay,
-  input  logic [WINDOW_W-1:0] commit_distance,  // newest first-sent batch less this one
+  input  logic [WINDOW_W-1:0] commit_newest,    // slot of the newest first-sent batch
 
-  input  logic                timer_mark,       // mark the tail batch missing
+  input  logic                timer_due,        // expiry to record while batches are outstanding
 
   input  logic [SEQ_W-1:0]    sent_end,         // one past the newest first-sent batch
 
@@ -27,13 +27,17 @@ module cmp_replay_window
   input  logic [WINDOW_W-1:0] current_slot,
   input  logic                exclude_current,  // commit of the current batch not yet applied
 
-  input  logic [WINDOW_W-1:0] watch_slot,
-  output logic                watch_acked,      // acknowledged after this edge
+  input  logic                watch_hand,       // the waiting register takes hand_slot at this edge
+  input  logic [WINDOW_W-1:0] hand_slot,
+  output logic                watch_acked,      // the waiting register's batch for the next cycle acknowledged
+  output logic                watch_covered,    // and covered by the acknowledgment of this edge, if in range
+  output logic                sets_in_range,    // the acknowledgment of the last edge was applied
 
-  output logic [SEQ_W-1:0]    tail,
-  output logic                tail_acked,
-  output logic                candidate_found,
-  output logic [SEQ_W-1:0]    candidate_seq
+  output logic [SEQ_W-1:0]          tail,
+  output logic [SEQ_W-WINDOW_W-1:0] tail_high_next,  // tail[SEQ_W-1:WINDOW_W] + 1
+  output logic                      tail_acked,
+  output logic                      candidate_found,
+  output logic [SEQ_W-1:0]          candidate_seq
 );
 
   localparam int W  = WINDOW;
@@ -48,11 +52,27 @@ module cmp_replay_window
   // A slot is cleared when its batch is first sent. Outside the window every
   // slot is either acknowledged (freed) or neither acknowledged nor missing
   // (unused since reset), so the masks below need no window bound.
-  logic [W-1:0]  acked;
+  //
+  // The acknowledgment of each edge is stored as its masks and its range check
+  // apart, and the bits of the slots are their stored value ORed with the masks
+  // that passed the check. The range check thus drives a single flop instead of
+  // every slot, and the slot bits in each cycle are those of a direct update.
+  logic [W-1:0]  acked;               // before the acknowledgment of the last edge
   logic [W-1:0]  missing;
-  logic [WW-1:0] distance [W];        // newest first-sent batch at the last replay, less the batch
+  logic [W-1:0]  sets_taken;          // slots that the last acknowledgment acknowledges when in range
+  logic [W-1:0]  marks_taken;         // slots that it marks missing when in range
+  logic          marks_in_range;      // the last acknowledgment was applied and selective
+  logic [WW-1:0] newest [W];          // newest first-sent batch at the last replay, else the slot itself
+
+  logic [W-1:0]  acked_now;
+  logic [W-1:0]  missing_now;
   logic [W-1:0]  acked_next;
   logic [W-1:0]  missing_next;
+  logic [W-1:0]  sets_next;
+  logic [W-1:0]  marks_next;
+
+  assign acked_now   = acked   | (sets_in_range  ? sets_taken  : '0);
+  assign missing_now = missing | (marks_in_range ? marks_taken : '0);
 
   // POSITIONS IN THE WINDOW
 
@@ -101,83 +121,145 @@ module cmp_replay_window
 
   // SLOT UPDATE
 
-  logic [W-1:0]  current_one;
-  logic [W-1:0]  commit_one;
-  logic [W-1:0]  timer_one;
-  logic [WW-1:0] commit_value;
+  // In the cycle of a commit the waiting register still holds the batch that
+  // has just moved on to the current one, so the commit and its exclusion from
+  // the search decode next_slot, and current_slot stays off the search's path.
+  // The expiry marks the tail only when it is not acknowledged, and the tail's
+  // own bit is tested here, so the slot read of tail_acked stays off the path.
+  logic [W-1:0] next_one;
+  logic [W-1:0] current_one;
+  logic [W-1:0] commit_one;
+  logic [W-1:0] timer_one;
 
-  assign current_one  = one_hot(current_slot);
-  assign commit_one   = commit ? current_one : '0;
-  assign timer_one    = timer_mark ? tail_one : '0;
-  assign commit_value = commit_replay ? commit_distance : '0;
+  // The waiting register takes hand_slot exactly when watch_hand is set, so
+  // its slot is decoded in two halves into flops of its own at that edge, and
+  // each bit of next_one is a single gate behind them.
+  localparam int LOW        = (WW + 1) / 2;
+  localparam int LOW_LINES  = 2**LOW;
+  localparam int HIGH_LINES = 2**(WW - LOW);
+
+  logic [HIGH_LINES-1:0] next_high_one;
+  logic [LOW_LINES-1:0]  next_low_one;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_high_one <= HIGH_LINES'(1);
+      next_low_one  <= LOW_LINES'(1);
+    end else if (watch_hand) begin
+      next_high_one <= HIGH_LINES'(1) << hand_slot[WW-1:LOW];
+      next_low_one  <= LOW_LINES'(1) << hand_slot[LOW-1:0];
+    end
+  end
+
+  for (genvar g = 0; g < HIGH_LINES; g++) begin : g_next_one
+    assign next_one[g*LOW_LINES +: LOW_LINES] = next_high_one[g] ? next_low_one : '0;
+  end
+
+  assign current_one = one_hot(current_slot);
+  assign commit_one  = commit ? next_one : '0;
+  assign timer_one   = timer_due ? (tail_one & ~acked_now) : '0;
 
   // A selective acknowledgment of n marks batch m when n was first sent after
-  // the last replay of m, that is when n - m exceeds the recorded distance.
+  // the last replay of m, that is when n comes after the newest batch r that
+  // the slot recorded. The slot keeps r itself rather than its distance from m,
+  // and the order is taken from the tail of the cycle before, so no per-slot
+  // subtraction and no decode of n lies on the path. Counting from that tail,
+  // m lies at or before r, so a batch after r is also after m. A slot outside
+  // the window is acknowledged, or unused with r = m, which lies beyond n.
   for (genvar i = 0; i < W; i++) begin : g_slot
-    logic [WW-1:0] ack_distance;
-    logic          ack_later;
-    logic          ack_sets;
-    logic          ack_marks;
+    logic newest_wrapped;
+    logic ack_later;
 
-    assign ack_distance = ack_slot - WW'(i);
-    assign ack_later    = ack_distance > distance[i];
-    assign ack_sets     = ack_apply & (ack_selective ? ack_one[i] : through_ack[i]);
-    assign ack_marks    = ack_apply & ack_selective & before_ack[i] & ~acked[i] & ack_later;
+    if (i == 0) begin : g_first
+      assign newest_wrapped = ~mask_from_tail[i];
+    end else begin : g_later
+      assign newest_wrapped = ~mask_from_tail[i] | (newest[i] < WW'(i));
+    end
 
+    assign ack_later = ack_wraps ? (~newest_wrapped | (ack_slot > newest[i]))
+                                 : (~newest_wrapped & (ack_slot > newest[i]));
+
+    // A commit comes before the acknowledgment of its cycle: a first
+    // transmission clears the slot whatever the acknowledgment says, and a
+    // replay keeps the acknowledged bit and clears the missing one.
     always_comb begin
+      sets_next[i]  = ack_selective ? ack_one[i] : through_ack[i];
+      marks_next[i] = ack_selective & ~acked_now[i] & ack_later;
       if (commit_one[i]) begin
-        acked_next[i]   = commit_replay & (acked[i] | ack_sets);
+        acked_next[i]   = commit_replay & acked_now[i];
         missing_next[i] = timer_one[i];
+        sets_next[i]    = commit_replay & sets_next[i];
+        marks_next[i]   = 1'b0;
       end else begin
-        acked_next[i]   = acked[i] | ack_sets;
-        missing_next[i] = missing[i] | timer_one[i] | ack_marks;
+        acked_next[i]   = acked_now[i];
+        missing_next[i] = missing_now[i] | timer_one[i];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        distance[i] <= '0;
+        newest[i] <= WW'(i);
       end else if (commit_one[i]) begin
-        distance[i] <= commit_value;
+        newest[i] <= commit_replay ? commit_newest : WW'(i);
       end
     end
+
+    a_marks_by_distance : assert property (@(posedge clk) disable iff (!rst_n)
+      (ack_apply && ack_selective && !commit_one[i])
+      |-> marks_next[i] == (before_ack[i] & ~acked_now[i] & ((ack_slot - WW'(i)) > (newest[i] - WW'(i)))));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acked   <= '0;
-      missing <= '0;
+      acked          <= '0;
+      missing        <= '0;
+      sets_taken     <= '0;
+      marks_taken    <= '0;
+      sets_in_range  <= 1'b0;
+      marks_in_range <= 1'b0;
     end else begin
-      acked   <= acked_next;
-      missing <= missing_next;
+      acked          <= acked_next;
+      missing        <= missing_next;
+      sets_taken     <= sets_next;
+      marks_taken    <= marks_next;
+      sets_in_range  <= ack_apply;
+      marks_in_range <= ack_apply & ack_selective;
     end
   end
 
-  // Gathered from the registered bits and from the acknowledgment of this edge
-  // apart, so the range check is not in series with the wide OR.
-  logic ack_covers;
+  // ACKNOWLEDGED AFTER THIS EDGE
 
-  if (W <= 128) begin : g_lookup_masks
-    logic [W-1:0] watch_one;
+  // The waiting register's batch for the next cycle is looked up twice, for
+  // a hand-over and for the batch already waiting, and the hand-over picks
+  // one at the end. Each lookup reads its bit by slot number and checks the
+  // cumulative range by comparing the slot with both ends of the masks. The
+  // acknowledgment's range check joins the result only behind the manager's
+  // register, as for the slots.
+  logic [WW-1:0] lookup_slot [2];
+  logic [1:0]    lookup_acked;
+  logic [1:0]    lookup_covered;
 
-    assign watch_one   = one_hot(watch_slot);
-    assign ack_covers  = ack_selective ? (ack_slot == watch_slot) : ((through_ack & watch_one) != '0);
-    assign watch_acked = ((acked & watch_one) != '0) | (ack_apply & ack_covers);
-    assign tail_acked  = (acked & tail_one) != '0;
-  end else begin : g_lookup_slots
-    // From 256 slots the one-hot decodes and wide ORs miss the cycle at placement, on the
-    // timer's path through tail_acked and the acknowledgment's through watch_acked. The bits are
-    // read by slot number instead, and the cumulative range check becomes a comparison of
-    // distances from the registered tail, which selects the same slots as through_ack.
-    logic [WW-1:0] watch_distance;
-    logic [WW-1:0] ack_reach;
+  assign lookup_slot[0] = next_slot;
+  assign lookup_slot[1] = hand_slot;
 
-    assign watch_distance = watch_slot - mask_tail_slot;
-    assign ack_reach      = ack_slot - mask_tail_slot;
-    assign ack_covers     = ack_selective ? (ack_slot == watch_slot) : (watch_distance <= ack_reach);
-    assign watch_acked    = acked[watch_slot] | (ack_apply & ack_covers);
-    assign tail_acked     = acked[tail_slot];
+  for (genvar k = 0; k < 2; k++) begin : g_lookup
+    logic from_tail_on;
+    logic up_to_ack;
+
+    assign from_tail_on      = lookup_slot[k] >= mask_tail_slot;
+    assign up_to_ack         = lookup_slot[k] <= ack_slot;
+    assign lookup_covered[k] = ack_selective ? (lookup_slot[k] == ack_slot)
+                             : ack_wraps     ? (from_tail_on | up_to_ack)
+                                             : (from_tail_on & up_to_ack);
+    assign lookup_acked[k]   = acked_now[lookup_slot[k]];
+
+    a_lookup_as_masks : assert property (@(posedge clk) disable iff (!rst_n)
+      lookup_covered[k] == (ack_selective ? ack_one[lookup_slot[k]] : through_ack[lookup_slot[k]]));
   end
+
+  assign watch_acked   = watch_hand ? lookup_acked[1]   : lookup_acked[0];
+  assign watch_covered = watch_hand ? lookup_covered[1] : lookup_covered[0];
+  assign tail_acked    = acked_now[tail_slot];
 
   // OLDEST MISSING BATCH
 
@@ -189,10 +271,8 @@ module cmp_replay_window
 
   assign entries    = (hold_entry0 ? one_hot(entry0_slot) : '0)
                     | (hold_entry1 ? one_hot(entry1_slot) : '0);
-  assign excluded   = entries
-                    | (hold_next ? one_hot(next_slot) : '0)
-                    | (exclude_current ? current_one : '0);
-  assign candidates = missing & ~acked & ~excluded;
+  assign excluded   = entries | ((hold_next | exclude_current) ? next_one : '0);
+  assign candidates = missing_now & ~acked_now & ~excluded;
 
   cmp_replay_first #(.WIDTH(WW)) u_oldest_missing (
     .request    (candidates),
@@ -218,9 +298,9 @@ module cmp_replay_window
   logic [WW-1:0]    stop_index;
 
   assign held = entries
-              | (hold_next    ? one_hot(next_slot)    : '0)
+              | (hold_next    ? next_one    : '0)
               | (hold_current ? current_one : '0);
-  assign stop = ~(acked & ~held) | end_one;
+  assign stop = ~(acked_now & ~held) | end_one;
 
   cmp_replay_first #(.WIDTH(WW)) u_first_stop (
     .request    (stop),
@@ -230,16 +310,33 @@ module cmp_replay_window
     .index      (stop_index)
   );
 
+  // The upper part of the tail plus one is kept beside the tail, for the wrap
+  // here and for the manager's range check.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail <= '0;
+      tail           <= '0;
+      tail_high_next <= (SEQ_W-WW)'(1);
     end else begin
-      tail <= {tail[SEQ_W-1:WW] + (SEQ_W-WW)'(stop_wrapped), stop_index};
+      tail <= {stop_wrapped ? tail_high_next : tail[SEQ_W-1:WW], stop_index};
+      if (stop_wrapped) begin
+        tail_high_next <= tail_high_next + 1'b1;
+      end
     end
   end
 
+  // CHECKS
+
   a_window_not_full : assert property (@(posedge clk) disable iff (!rst_n)
     (sent_end - tail) < SEQ_W'(W));
+
+  a_tail_high_next : assert property (@(posedge clk) disable iff (!rst_n)
+    tail_high_next == tail[SEQ_W-1:WW] + 1'b1);
+
+  a_next_decode : assert property (@(posedge clk) disable iff (!rst_n)
+    next_one == one_hot(next_slot));
+
+  a_commit_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+    commit |-> next_slot == current_slot);
 
   a_tail_stops : assert property (@(posedge clk) disable iff (!rst_n) stop_found);
 
