@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/cumbres_cmp_s125.toml
 SDC_FUNC := constraints/s125/cumbres_cmp_func.sdc
 SDC_SHIFT := constraints/s125/cumbres_cmp_shift.sdc
 
+CORE_PERIOD_NS := 8.0
+
 # The bench's clocks, for the own checks' runs of the top bench.
 BENCH_PERIOD_NS := 8
 BENCH_CLOCK_ARGS := +period_ns=8 +ring_period_ns=40

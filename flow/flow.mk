@@ -10,6 +10,8 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
 CLOCK_CAPTURE_LAG ?= 0.0
 export CLOCK_CAPTURE_LAG
+# The core clock's period in the design's functional SDC, for checks that write their own clock.
+CORE_PERIOD_NS ?= 10.0
 PORT_GATE_LEF ?=
 export PORT_GATE_LEF
 PICTURE_EXE ?= openroad
@@ -216,12 +218,12 @@ define liberty_side
 	  CORNERS=$(1) LIBERTY_SIDE=$(2) LIBERTY_FILE=$(or $(3),$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_$(1).lib) \
 	  LIBERTY_CHECK_DIR=$(VIEWS_CHECK)/liberty LIBERTY_RESULT=$(VIEWS_CHECK)/liberty/$(1)_$(2)$(4).txt \
 	  LIBERTY_IN_PIN='$(LIBERTY_IN_PIN)' LIBERTY_OUT_PIN='$(LIBERTY_OUT_PIN)' LIBERTY_OUT_LOAD=$(LIBERTY_OUT_LOAD) \
-	  LIBERTY_DERATES=$(LAYOUT_ROOT)/constraints/derates.tcl VIEWS_DIR=$(LAYOUT_VIEWS) \
+	  LIBERTY_DERATES=$(LAYOUT_ROOT)/constraints/derates.tcl LIBERTY_CORE_PERIOD=$(CORE_PERIOD_NS) VIEWS_DIR=$(LAYOUT_VIEWS) \
 	  VIEWS_SDC=$(LAYOUT_WORK)/views_func.sdc > /dev/null
 endef
 
 $(LAYOUT_STAMPS)/views_check.key: $(LAYOUT_STAMPS)/views.key layout-force
-	$(call content_key,$(VIEWS_CHECK_INPUTS))
+	$(call content_key,$(VIEWS_CHECK_INPUTS),core period $(CORE_PERIOD_NS))
 
 $(LAYOUT_STAMPS)/views_check.done: $(LAYOUT_STAMPS)/views_check.key $(LAYOUT_STAMPS)/views.done
 	rm -rf $(VIEWS_CHECK)

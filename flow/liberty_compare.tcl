@@ -51,7 +51,7 @@ if { $::env(LIBERTY_SIDE) eq "flat" } {
   }
   close $view
 } else {
-  puts $sdc "create_clock -name core_clk -period 10.0 \[get_ports core_clk\]"
+  puts $sdc "create_clock -name core_clk -period $::env(LIBERTY_CORE_PERIOD) \[get_ports core_clk\]"
   puts $sdc "create_clock -name ring_clk -period 40.0 \[get_ports ring_clk\]"
   puts $sdc "set_clock_uncertainty -setup 0.3 \[all_clocks\]"
   puts $sdc "set_clock_uncertainty -hold 0.05 \[all_clocks\]"
