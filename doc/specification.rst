@@ -218,13 +218,13 @@ The replay manager holds the window state, applies the acknowledgments, runs the
 
 The descriptor macro is indexed by sequence number modulo ``WINDOW``. A row holds the start word in bits 11:0 and the word count in bits 19:12, with the rest zero. At ``WINDOW`` = 128 only half of the 256x32 macro's rows are used, and at 256 all of them. Descriptor fetches, posts and the read-back of the tail row for the release point share its one port, in that order of priority.
 
-The window state is in flops, also indexed by sequence number modulo ``WINDOW``. Each slot holds an acknowledged bit, a missing bit and a replay distance *D*. *D* is the newest first-sent sequence number at the batch's last replay minus the batch's own number, modulo ``WINDOW``, and 0 while the batch has not been replayed. A slot is cleared at the batch's first transmission. Around the slots are the tail (oldest batch not freed), the end of the first-sent batches and the next batch to fetch and to post. This state is the part of the design that grows with ``WINDOW``. It costs about 75 cells a slot, of which about 40 are the replay distance and its comparator (r01).
+The window state is in flops, also indexed by sequence number modulo ``WINDOW``. Each slot holds an acknowledged bit, a missing bit and the slot *r* of the newest first-sent batch at the batch's last replay, which is the slot itself while the batch has not been replayed. A slot is cleared at the batch's first transmission. Around the slots are the tail (oldest batch not freed), the end of the first-sent batches and the next batch to fetch and to post. An acknowledgment is stored at the edge after it is taken as two slot masks (the slots it acknowledges and the slots it marks missing) and, apart from them, the result of its range check, so the window's bits in the next cycle are the stored bits ORed with the masks whose check passed. This state is the part of the design that grows with ``WINDOW``.
 
 The acknowledgment input register has a separate clock gate, enabled by ``ack_valid``. The placer puts the register by its fanout, west of the ``ack_`` pins near the manager in the release 1.1 layout, and the gate stands at its middle. It keeps bits 31 and 23:0 of the word. Its valid bit is on the ungated clock (see Changes from the architecture plan). An acknowledgment taken on the port at edge *a* is applied to the window at edge *a*\ +1, and the registered acknowledgment wakes the replay gate. One acknowledgment a cycle is sustained.
 
 The acknowledgment masks start from the tail of the cycle before, through a registered decode (r03). The slots between that tail and the current one are acknowledged already, and with nine slots kept free none of them can be posted again within the cycle, so the outcome is the same. The drop decision (another epoch, or outside the range from the tail to the newest batch sent) is taken one cycle later, against the tail that all earlier acknowledgments have moved. The check lags by one cycle, but the count in ``CNT_ACK_DROPPED`` is exact.
 
-A selective acknowledgment of *n* marks missing every unacknowledged batch *m* from the tail up to *n*\ −1 for which (*n*\ −\ *m*) mod ``WINDOW`` > *D*. A batch whose last replay went out after *n* was first sent has *D* ≥ *n*\ −\ *m* and is left alone.
+A selective acknowledgment of *n* marks missing every unacknowledged batch *m* from the tail up to *n*\ −1 for which *n* comes after *r*, counted as distances from the tail (the distance of *r* is the *D* of releases 1.x and 2.0 plus that of *m*). A batch whose last replay went out after *n* was first sent has *r* at or after *n* and is left alone.
 
 Missing batches are resent oldest first, ahead of any first transmission, one whole batch at a time. The scheduler has two descriptor entries. It picks on registered state in any cycle in which an entry is free, at most one pick a cycle, and excludes from the search the batches in both entries, in the read issue's waiting register and in a commit. Each entry fetches its row through the descriptor macro in three cycles and then waits. The entries are handed to the read issue in the order of their picks, so first transmissions keep their sequence order. With the waiting register of the read issue the scheduler decides up to three descriptors ahead.
 
@@ -232,7 +232,7 @@ An entry that is handed over in cycle *h* picks again in *h*\ +1 and is ready in
 
 A batch is held from the cycle its descriptor is picked, in either entry, until its last read has been issued, or until its read is cancelled at the hand-over. A batch is freed when it is acknowledged, every older batch is freed and it is not held. The tail, and with it the release point given to the sequencer (the start of the tail batch, read back from its descriptor row), stop at the first batch that is not freed. A picked batch is thus in the tail's stop mask from the pick on, and a cumulative acknowledgment applied in the pick cycle can neither free it nor let a post reuse its row. This is the case that the pipeline model found (see Protocol model findings). The assertions ``a_pick_outstanding`` and ``a_replay_commit_outstanding`` state it.
 
-A replay is committed at its header read, and only while its batch is outstanding and unacknowledged. An acknowledgment applied at edge *a*\ +1 cancels a header read issued at edge *a*\ +2 or later. A committed replay is sent to its end whatever acknowledgment arrives meanwhile. The commit clears the missing bit and records *D* one cycle after the header read, before that cycle's acknowledgments and expiry are applied. A batch first counts as sent one cycle after its first header read. ``STATUS`` bits 8:0 show the posted batches that are not freed.
+A replay is committed at its header read, and only while its batch is outstanding and unacknowledged. An acknowledgment applied at edge *a*\ +1 cancels a header read issued at edge *a*\ +2 or later. A committed replay is sent to its end whatever acknowledgment arrives meanwhile. The commit clears the missing bit and records *r* one cycle after the header read, before that cycle's acknowledgments and expiry are applied. A batch first counts as sent one cycle after its first header read. ``STATUS`` bits 8:0 show the posted batches that are not freed.
 
 The per-word read issue (address counter, bank enables, credit counter) stands at the replay channel's west mouth beside the write buffer, because nothing reaches the channel from behind the banks. The manager hands it one registered descriptor (start, length) per batch. ``eg_first`` and ``eg_last`` are made by the read issue from the descriptor and travel down the read pipeline beside the data.
 
@@ -304,7 +304,7 @@ The acknowledgment word carries a kind bit (cumulative or selective), the epoch 
 
 * An acknowledgment whose epoch is not the current one, or whose number lies outside the outstanding range (from the tail to the newest batch sent), changes nothing and adds one to ``CNT_ACK_DROPPED``.
 * A cumulative acknowledgment of *n* acknowledges every batch from the tail to *n*.
-* A selective acknowledgment of *n* acknowledges *n* and marks missing every older unacknowledged batch, except a batch whose last replay went out after *n* was first sent, since that replay may still be on its way (the rule on *D* under Replay manager).
+* A selective acknowledgment of *n* acknowledges *n* and marks missing every older unacknowledged batch, except a batch whose last replay went out after *n* was first sent, since that replay may still be on its way (the rule on *r* under Replay manager).
 * A batch is freed once it and every older batch are acknowledged and it is not held for a read, and its buffer space and window slot are then reused.
 
 The retransmission timer watches the oldest unacknowledged batch. It runs on the ungated clock only while batches are outstanding, and counts down ``RTX_INTERVAL`` × 64 cycles from each restart. It restarts whenever the tail moves, and a new ``RTX_INTERVAL`` takes effect at the next restart. An expiry is recorded only in a cycle with no acknowledgment pending, so an acknowledgment that meets an expiry is applied first. The expiry marks the tail batch missing, whatever its replay history, and waits while the tail batch is acknowledged but still being read. A lost last batch or a lost replay is therefore resent within one interval. An expiry wakes the replay gate and is held until the window state has recorded it.
@@ -1010,7 +1010,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 Derivative W256
 ---------------
 
-``cumbres_cmp_w256`` is the same design at ``WINDOW`` = 256, for channel programs of short chained frames, whose batches of three to five words fill a window of 128 long before they fill the buffer. It keeps the nine macros, the ports, clocks, modes, port prefixes, pin edges and pin order of ``cumbres_cmp``, and it gets an outline of its own. Release 1.2 of the base stays as released: the base and the derivative build from the same RTL files, and every change for the derivative sits under a ``generate`` on ``WINDOW`` whose 128 arm is the release 1.2 code.
+``cumbres_cmp_w256`` is the same design at ``WINDOW`` = 256, for channel programs of short chained frames, whose batches of three to five words fill a window of 128 long before they fill the buffer. It keeps the nine macros, the ports, clocks, modes, port prefixes, pin edges and pin order of ``cumbres_cmp``, and it gets an outline of its own. Release 1.2 of the base stays as released: the base and the derivative build from the same RTL files, and up to release 2.0 every change for the derivative sat under a ``generate`` on ``WINDOW`` whose 128 arm was the release 1.2 code. The timing changes of the S125 grade apply to every design (see Speed grade S125), and releases 1.2 and 2.0 are rebuilt from their own commits.
 
 Building each design
 ~~~~~~~~~~~~~~~~~~~~
@@ -1103,7 +1103,7 @@ The first placement of the derivative (slow corner, scan flops and clock gates i
      - −0.62 ns
      - above +0.2 ns
 
-The second and third are the window. ``next_acked`` takes ``watch_acked``, whose cumulative case ANDed the 256-bit mask from the registered tail to the acknowledged slot with a one-hot decode of the watched slot and ORed the 256 bits. The timer's path took ``tail_acked`` through a 256-bit one-hot decode of the tail and a 256-bit OR, and then fanned ``timer_mark`` out to every missing bit. At 256 slots the derivative reads both bits by slot number (``acked[watch_slot]``, ``acked[tail_slot]``) and checks the cumulative range as (watch − registered tail) mod ``WINDOW`` ≤ (acknowledged − registered tail) mod ``WINDOW``, which selects exactly the slots of the mask. The fix costs nothing at the ports (no cycle, no latency) and nothing in area: the derivative's netlist has 685 fewer logic cells and 5,436 um² less cell area than with the 128 code. The 128 arm keeps the release 1.2 code.
+The second and third are the window. ``next_acked`` takes ``watch_acked``, whose cumulative case ANDed the 256-bit mask from the registered tail to the acknowledged slot with a one-hot decode of the watched slot and ORed the 256 bits. The timer's path took ``tail_acked`` through a 256-bit one-hot decode of the tail and a 256-bit OR, and then fanned ``timer_mark`` out to every missing bit. At 256 slots the derivative reads both bits by slot number (``acked[watch_slot]``, ``acked[tail_slot]``) and checks the cumulative range as (watch − registered tail) mod ``WINDOW`` ≤ (acknowledged − registered tail) mod ``WINDOW``, which selects exactly the slots of the mask. The fix costs nothing at the ports (no cycle, no latency) and nothing in area: the derivative's netlist has 685 fewer logic cells and 5,436 um² less cell area than with the 128 code. Up to release 2.0 the 128 arm kept the release 1.2 code. The S125 grade's window change serves both windows and replaces both arms.
 
 The CRC step is the base's own worst path, at −0.70 ns in the base's placement with the same flow, and 0.18 ns longer in the larger outline. Repair after the tree closes it in both designs, so it has no fix in the RTL. After the fix the derivative's placement misses by 0.53 ns, 5.3% of the period, with a total of −7.9 ns over 45 endpoints; the next path is the read issue's ``current_seq`` into the manager's ``entry_seq`` at −0.20 ns.
 
@@ -1321,6 +1321,67 @@ The RTL of release 2.0 was placed at 8 ns with scan flops, clock gates, 5% OCV a
 The macros' read paths cannot be judged at placement. With ideal clocks and no lead the replay banks' capture is −0.968 ns (banks 1 and 3) and the history capture −0.200 ns, and with the lead as ideal latency the banks' capture is +0.032 ns. The clock gates' enables do not show before the tree either, since a gate's clock comes earlier than its registers' only once the tree is built.
 
 The trial went on through the tree and the global route with the stock repair (run r26). After the tree's repair the slack at slow is +0.190 ns on the estimated wires, and at the global route it is −0.390 ns, with 7 tracks of overflow. The worst path there is not one of the classes above: the history capture flops stand on the far side of history copy 1 from its pins, where global placement pulled them toward the decision logic, and each read bit runs round the macro (0.263 pF behind a drive-1 buffer, −0.453 ns). The other macro paths pass at the global route: the replay capture at +0.34 ns and the head bank enable at +0.16 ns.
+
+RTL timing changes
+~~~~~~~~~~~~~~~~~~
+
+Each class was fixed at its cause, and none needed a stage. Every change keeps each port-visible cycle: the equivalence tool proves the changed CRC, packer and compressor equal to the code before at their ports and macro pins, the replay window was run in lockstep with the code before through the replay unit benches at both windows, and the locked testbench passes at 8 ns as it stands.
+
+.. list-table:: Setup slack at slow at placement, r26 (release 2.0's RTL) against r28 (the grade's RTL)
+   :header-rows: 1
+
+   * - class
+     - r26
+     - change
+     - r28
+   * - ``batch_open`` → ``crc_state``
+     - −1.354
+     - The CRC-32 over a word is written as a matrix: each state bit is the parity of its row of state and data bits, built at elaboration from the serial form, so synthesis makes balanced XOR trees.
+     - +0.500
+   * - packer → ``queue_data``, ``partial``, ``cmp_busy``
+     - −0.738
+     - The batch-limit compare is the carry of ``batch_bits`` + ~``close_at`` + step, the limit's end marker is shifted into the window by its own shifter, and the sum, word, kind, count and queue state are formed for both outcomes and selected last. The wake term is an OR of registers.
+     - +0.485, +0.896, +1.118
+   * - ``s3_lane`` → ``near0_distance``, ``near1_distance``
+     - −0.457, −0.545
+     - Each copy byte is compared with each lane, and the lane's alignment then picks one bit per distance. The nearest distance of each run length is found by a tree.
+     - +1.147, +1.422
+   * - ``s2_head`` → history read enable
+     - +0.118
+     - The first stage registers each lane's lowest accepted position and whether that window wraps, so the head check is 11-bit tree compares on both banks in parallel with the bank selected last.
+     - +1.105
+   * - ``ack_seq`` → ``next_acked``, window ``tail``, ``missing``
+     - −0.277, −0.051, +0.059
+     - An acknowledgment is stored as its slot masks and, apart, its range check, and the window's bits are the stored bits ORed with the masks that passed. Each slot keeps the slot *r* of Replay manager, so a selective mark is a plain comparison, and lookups read by slot number.
+     - +1.922, +0.924, +2.382
+
+The grade's base netlist has 28,503 logic cells against 26,271 in release 1.2 (r28), mostly the replay window's stored masks (about 300 flops) and the parallel outcomes of the packer.
+
+The three internal budgets are met without a stage:
+
+* Window reservation. No stage is added between the input register and the descriptor post, so the span of input in flight when room falls stays about 20 cycles (at most 24 with chain ends three cycles apart), and the eight reserved slots still cover it. The ``wrap`` run stops the input at exactly 120 outstanding batches on the RTL and on the synthesized and final netlists (sign-off's ``bench`` and ``gatesim``, r28).
+* History lead. No stage is added in the match search. The history read still samples in the cycle that writes *p*\ +4 and *p*\ +5, so the lead is 5 and the largest accepted distance 2,042. The unit bench ``cmp_match_bound_tb`` puts head hits at 2,042 and 2,043 on both lanes across the history wrap, and fails on a copy with the bound one too large.
+* Acknowledgment timing. No stage is added on the acknowledgment, window or scheduler path, so the cycle rules of Replay manager stand as written: an acknowledgment taken at edge *a* applies at *a*\ +1 and cancels a header read issued at *a*\ +2 or later, an expiry is recorded only with no acknowledgment pending, and a commit checks the acknowledged bit again. The pipeline model needs no change and passes (12 of 12), and so does the replay read bench, which catches a commit one cycle late.
+
+Floorplan, capture flops and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We keep the macro places of release 1.2. The ports and pin places are release 1.2's, so the compressor block stays at the channel whose west mouth holds the ``in_`` pins and the replay block at the channel whose east mouth holds the ``eg_`` pins. The south-west quadrant stays empty of cells at 8 ns as at 10 ns. The congestion map of the trial's clocked placement (r27) is hot in the replay manager's window logic north of the banks and in the two channels, and nowhere near that quadrant, so moving a macro block into it would lengthen the paths from the frozen pins without relieving either hot spot. The routed trial met 8 ns without overflow at the global route.
+
+Two placement rules are new, and both serve every design:
+
+* A register that takes a macro output on its D pin is placed beside that pin on the channel side after global placement (392 flops). In the first trial the placer had pulled the history capture flops to the far side of history copy 1, and each read bit ran round the macro.
+* Each port's buffer stands beside its pin, and the port nets are kept from later repairs. In the grade, a buffer whose pin had more gate or diffusion area in release 1.2's LEF is sized up to reach it. This keeps the pin antenna data of *Cumbres-CMP integration notes* from growing against release 1.2 (see Open points).
+
+Clock tree and SRAM clocks at 8 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro lead stays at 1.0 ns. The replay banks' data reaches their capture flops 7.7 ns after the macro's edge at slow, so that lead leaves the capture about 0.2 ns short at 8 ns, and each 0.1 ns more of lead would add 0.1 ns at the port registers. The capture flops therefore get tiles of their own on the channel trunk, and the balance after the tree pads them to the common target plus 0.4 ns (``CLOCK_CAPTURE_LAG`` in the grade's design file, 0 elsewhere). The stage from the capture flops through the 4:1 mux to the egress register gives up those 0.4 ns of its 7.2 ns. The routed trial (r28) has the port registers' mean insertion at 2.428 ns at slow, the leads at 1.05 to 1.19 ns at slow and 0.41 to 0.49 ns at fast, and hold into every macro input at least +0.30 ns at slow and +0.11 ns at fast.
+
+What each design builds at this commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz: their benches, placement and floorplan checks run in CI, but neither layout is signed off here. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see the README's release history).
 
 Verification
 ------------
