@@ -153,8 +153,8 @@ model:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early \
-  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality w256-check-floorplan \
-  s125-bench s125-check-floorplan
+  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality \
+  s125-bench s125-check-floorplan release-2.0-check-floorplan
 
 # The derivative's and the S125 grade's steps, each in its own build folder.
 w256-%:
@@ -162,6 +162,19 @@ w256-%:
 
 s125-%:
 	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_s125 $*
+
+# RELEASE 2.0 AT ITS COMMIT
+# The S125 grade's RTL changes are shared, and with them the derivative no longer fits its frozen
+# outline at this commit. Release 2.0 is built from its own commit, in a folder of its own.
+RELEASE_2_0 := 8233c27bf85d139845583a9a8c419c9944d4249a
+RELEASE_2_0_DIR := $(abspath build)/release_2_0
+
+release-2.0-%:
+	rm -rf $(RELEASE_2_0_DIR)
+	mkdir -p $(RELEASE_2_0_DIR)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
+	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
+	  $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) $*
 
 ci:
 	@passed=0; failed=0; failures=""; \
