@@ -50,6 +50,18 @@ proc first_stage { inst } {
   return 0
 }
 
+# A macro's capture flop takes its D straight from the macro. Its clock tile stands under the
+# macro's pins, up to 0.25 ns later than the registers' mean, and a chain's end flops are port
+# registers of the scan ports, which the port skew counts.
+proc macro_capture { inst } {
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Orders flops along bands of the die, turning at the end of each band.
 proc snake_order { flops direction } {
   set keyed {}
@@ -65,7 +77,8 @@ proc snake_order { flops direction } {
 }
 
 # Down the west half and back up the east half, so that both ends are near the
-# scan ports on the north edge. No chain ends on a synchronizer's first stage.
+# scan ports on the north edge. No chain ends on a synchronizer's first stage, and
+# neither end is a macro's capture flop.
 proc chain_order { flops } {
   set flops [lsort -real -index 1 $flops]
   set half [expr { [llength $flops] / 2 }]
@@ -73,14 +86,21 @@ proc chain_order { flops } {
     [snake_order [lrange $flops 0 [expr { $half - 1 }]] -decreasing] \
     [snake_order [lrange $flops $half end] -increasing]]
   for { set last [expr { [llength $order] - 1 }] } { $last >= 0 } { incr last -1 } {
-    if { ![first_stage [lindex $order $last]] } {
+    set inst [lindex $order $last]
+    if { ![first_stage $inst] && ![macro_capture $inst] } {
       break
     }
   }
   if { $last < 0 } {
-    error "scan_stitch: every flop of a chain is a synchronizer's first stage"
+    error "scan_stitch: every flop of a chain is a synchronizer's first stage or a macro's capture flop"
   }
-  return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  for { set first 0 } { $first < [llength $order] - 1 } { incr first } {
+    if { ![macro_capture [lindex $order $first]] } {
+      break
+    }
+  }
+  return [concat [list [lindex $order $first]] [lreplace $order $first $first]]
 }
 
 # Removes a net that drives nothing, and the cells that only fed it.
