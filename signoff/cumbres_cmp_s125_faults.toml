@@ -7,3 +7,19 @@ name = "distance_bound_plus_one"
 patch = "tb/mutants/distance_bound_plus_one.patch"
 command = "make -s -f tools/unit.mk unit-cmp_match_bound_tb DESIGN=cumbres_cmp_s125"
 says = "candidate at distance 2043 accepted"
+
+# MUTANT SURVIVORS OF THE GRADE'S DRAW
+# Lane-0 head candidates dropped whenever the accepted window does not wrap, which costs only
+# compression.
+[[fault]]
+name = "match_take0_lost"
+patch = "tb/mutants/match_take0_lost.patch"
+command = "make -s -f tools/unit.mk unit-cmp_match_bound_tb DESIGN=cumbres_cmp_s125"
+says = "string not taken"
+
+# The tail's thermometer decode stuck at level 7, which leaves an expiry above slot 64 unmarked.
+[[fault]]
+name = "thermo_level7_stuck"
+patch = "tb/mutants/thermo_level7_stuck.patch"
+command = "make -s -f tools/unit.mk unit-cmp_window_tail_tb DESIGN=cumbres_cmp_s125"
+says = "no batch missing after the expiry"
