@@ -15,7 +15,7 @@ says = "candidate at distance 2043 accepted"
 name = "match_take0_lost"
 patch = "tb/mutants/match_take0_lost.patch"
 command = "make -s -f tools/unit.mk unit-cmp_match_bound_tb DESIGN=cumbres_cmp_s125"
-says = "string not taken"
+says = "no wrap: string not taken"
 
 # The tail's thermometer decode stuck at level 7, which leaves an expiry above slot 64 unmarked.
 [[fault]]
