@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. Every fix is in *Cumbres-CMP specification*.
+The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. G1 to G4 are findings of a reading of the S125 grade's plan against its 8 ns budgets. Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -278,4 +278,28 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - medium
      - ``make library-check`` reads both cells' release views and fails on any name that both define with different content: modules, GDS cells and the database unit, LEF blocks, Liberty libraries and cells per corner. Every shared GDS cell has equal content and no other name is shared, so nothing had to be renamed. A clash found later is renamed at its source in the derivative.
      - ``make library-check`` (run r22; PASS), ``make library-check-selftest`` (fails on a supply-grid via cell with one shape moved by 5 nm, on the top module, the LEF macro and the slow library each named as the base's)
+     - passing
+   * - G1
+     - The plan asked for a replay-bank lead of about 1.4 ns. Every group of the tree is padded to the odd banks' trunk plus the lead, so the port registers would land at about 2.84 ns at slow, over the 2.5 ns bar.
+     - high
+     - The lead stays at 1.0 ns. The replay capture flops get tiles of their own, clocked 0.4 ns after the common target, and the stage from them to the egress register gives up those 0.4 ns. Capture flops of every macro stand beside its pins, and no scan chain ends on one.
+     - sign-off ``clocks`` and ``slack`` and the own clock report on the grade's layout: mean port-register insertion 2.469 ns at slow (1.577 typical, 1.071 fast), port skew 0.207 ns, setup +0.471 ns at slow and hold +0.085 ns at fast (run r31); the replay capture tiles 0.4 ns after the common target
+     - passing
+   * - G2
+     - A stage in each of the history-enable, near-compare, packer and CRC fixes would make the span of input in flight about 24 cycles, and a fifth would let nine batches post after room falls and take the always-free slot.
+     - high
+     - Each class was closed without a stage, so the span stays about 20 cycles (at most 24 with chain ends three cycles apart), as restated in the specification.
+     - ``wrap`` on the grade's RTL and on its synthesized and final netlists (sign-off ``bench`` and ``gatesim``): window peak 124, the ``window_threshold`` case stopping the input at exactly 120 (runs r28, r31)
+     - passing
+   * - G3
+     - A register between the captured head word and the history read would move the read a cycle later, cut the lead's margin and make candidates at 2,041 and 2,042 read overwritten bytes.
+     - high
+     - The history enable was closed without a stage (head checks against bounds registered a stage earlier), so the lead stays 5 and the largest accepted distance 2,042.
+     - ``cmp_match_bound_tb`` (hits at 2,042 taken and at 2,043 refused on both lanes across the history wrap; fails with the bound one too large, sign-off fault ``distance_bound_plus_one``)
+     - passing
+   * - G4
+     - A stage on the acknowledgment path would move a cancel to *a*\ +3, and the top bench passes a cancel one cycle late.
+     - high
+     - The acknowledgment and window paths were closed without a stage: an acknowledgment is stored as its slot masks with its range check apart, so every cycle rule stands as written.
+     - the pipeline model (12 of 12), ``cmp_replay_read_tb``, ``cmp_replay_first_tb`` and ``cmp_replay_wrap_tb`` at both windows with the same logs as before, and the replay window run in lockstep with the code before (about 350,000 cycles)
      - passing
