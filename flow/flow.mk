@@ -344,6 +344,24 @@ placed-timing: $(LAYOUT_STAMPS)/place.done
 	  PLACED_PATHS_RPT=$(PLACED_TIMING)_paths.rpt > /dev/null
 	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(PLACED_TIMING).tsv | tee $(PLACED_TIMING).txt
 
+# SLACK OF THE ROUTED LAYOUT BY UNIT AND PATH CLASS
+# Setup at slow and hold at fast on the flow's final extraction, a session each, grouped as at
+# placement: endpoints under FINAL_SETUP_MAX (setup) and FINAL_HOLD_MAX (hold). A measurement for
+# the run records beside sign-off's timing, which judges.
+FINAL_SETUP_MAX ?= 2.0
+FINAL_HOLD_MAX ?= 0.2
+FINAL_TIMING = $(LAYOUT_REPORTS)/6_final_classes
+.PHONY: final-timing
+
+final-timing: $(LAYOUT_STAMPS)/gds.done
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/final_classes.tcl RUN_LOG_NAME_STEM=6_classes_setup \
+	  FINAL_CORNER=slow FINAL_PATH_DELAY=max FINAL_SLACK_MAX=$(FINAL_SETUP_MAX) FINAL_TIMING_TSV=$(FINAL_TIMING)_setup.tsv > /dev/null
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/final_classes.tcl RUN_LOG_NAME_STEM=6_classes_hold \
+	  FINAL_CORNER=fast FINAL_PATH_DELAY=min FINAL_SLACK_MAX=$(FINAL_HOLD_MAX) FINAL_TIMING_TSV=$(FINAL_TIMING)_hold.tsv > /dev/null
+	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(FINAL_TIMING)_setup.tsv --margin $(FINAL_SETUP_MAX) > $(FINAL_TIMING)_setup.txt
+	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(FINAL_TIMING)_hold.tsv --margin $(FINAL_HOLD_MAX) > $(FINAL_TIMING)_hold.txt
+	@head -20 $(FINAL_TIMING)_setup.txt; head -20 $(FINAL_TIMING)_hold.txt
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LAYOUT_STAMPS)/place.done
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --selftest \
