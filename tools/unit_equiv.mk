@@ -1,29 +1,52 @@
 # A UNIT REWRITTEN FOR TIMING, PROVED EQUAL TO ITS EARLIER FORM
-# make unit-equiv-NAME proves rtl/NAME.sv, a unit of one file that needs no package, equal at its
-# ports to the same file at commit UNIT_EQUIV_BASE (release 2.0 by default): the earlier file is
-# the reference, and this commit's file is synthesized as the candidate. Only exit 0 of the checker
-# passes; an undecided proof fails. make unit-equiv-selftest plants a changed polynomial bit in the
-# CRC and requires the checker to find it different.
+# make unit-equiv-NAME proves the module NAME equal at its ports to the same module at commit
+# UNIT_EQUIV_BASE (release 2.0 by default): the files at that commit are the reference, and this
+# commit's files are synthesized as the candidate. A unit reads rtl/NAME.sv, or the files that
+# UNIT_FILES_NAME lists, package first; a unit with registers names its clock in UNIT_CLOCK_NAME,
+# and is then compared from its reset (rst_n held low for two ticks) on both sides. Several clocks
+# (a unit's gated branches of core_clk) turn the checker's control rule off. The compressor and the
+# replay side are the units to prove: the match unit alone is not equal with free inputs (its lane-1
+# continuation address takes the lane-0 position as even, as the framer gives it), and the replay
+# window's and manager's ports changed.
+# Only exit 0 of the checker passes; an undecided proof fails. make unit-equiv-selftest plants a
+# changed polynomial bit in the CRC and requires the checker to find it different.
 UNIT_EQUIV_BASE ?= $(RELEASE_2_0)
 UNIT_EQUIV_DIR = $(BUILD_DIR)/unit_equiv
 UNIT_EQUIV_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+UNIT_EQUIV_LIBS = $(UNIT_EQUIV_LIB) $(SRAM_MACROS:%=$(PLATFORM_DIR)/lib/%_slow_1p08V_125C.lib)
 UNIT_EQUIV_NEW ?=
+UNIT_FILES_cmp_packer = rtl/cmp_pkg.sv rtl/cmp_packer.sv
+UNIT_CLOCK_cmp_packer = clk
+UNIT_CLOCK_cmp_match_near = clk
+UNIT_FILES_cmp_compressor = $(RTL_FILES)
+UNIT_CLOCK_cmp_compressor = clk
+UNIT_FILES_cmp_replay = $(RTL_FILES)
+UNIT_CLOCK_cmp_replay = clk_rep clk_ack clk
+comma := ,
+space := $(subst ,, )
+unit_files = $(or $(UNIT_FILES_$(1)),rtl/$(1).sv)
 
 .PHONY: unit-equiv-selftest
 
 unit-equiv-%: | $(PLATFORM_DIR)/memories.txt
 	rm -rf $(UNIT_EQUIV_DIR)/$*
 	mkdir -p $(UNIT_EQUIV_DIR)/$*/in
-	git show $(UNIT_EQUIV_BASE):rtl/$*.sv > $(UNIT_EQUIV_DIR)/$*/earlier.sv
-	cp $(or $(UNIT_EQUIV_NEW),rtl/$*.sv) $(UNIT_EQUIV_DIR)/$*/current.sv
-	gatesyn ref --top $* --lib $(UNIT_EQUIV_LIB) -o $(UNIT_EQUIV_DIR)/$*/in/golden.v \
-	  $(UNIT_EQUIV_DIR)/$*/earlier.sv > $(UNIT_EQUIV_DIR)/$*/golden.log 2>&1 \
+	mkdir -p $(UNIT_EQUIV_DIR)/$*/earlier $(UNIT_EQUIV_DIR)/$*/current
+	$(foreach file,$(call unit_files,$*),git show $(UNIT_EQUIV_BASE):$(file) > $(UNIT_EQUIV_DIR)/$*/earlier/$(notdir $(file)) &&) true
+	cp $(call unit_files,$*) $(UNIT_EQUIV_DIR)/$*/current/
+	$(if $(UNIT_EQUIV_NEW),cp $(UNIT_EQUIV_NEW) $(UNIT_EQUIV_DIR)/$*/current/$*.sv)
+	gatesyn ref --top $* $(addprefix --lib ,$(UNIT_EQUIV_LIBS)) -o $(UNIT_EQUIV_DIR)/$*/in/golden.v \
+	  $(addprefix $(UNIT_EQUIV_DIR)/$*/earlier/,$(notdir $(call unit_files,$*))) > $(UNIT_EQUIV_DIR)/$*/golden.log 2>&1 \
 	  || { tail -20 $(UNIT_EQUIV_DIR)/$*/golden.log; exit 1; }
-	gatesyn --top $* --lib $(UNIT_EQUIV_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --same-polarity \
-	  --threads $(THREADS) -o $(UNIT_EQUIV_DIR)/$*/in/candidate.v $(UNIT_EQUIV_DIR)/$*/current.sv \
+	gatesyn --top $* $(addprefix --lib ,$(UNIT_EQUIV_LIBS)) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --same-polarity \
+	  --threads $(THREADS) -o $(UNIT_EQUIV_DIR)/$*/in/candidate.v \
+	  $(addprefix $(UNIT_EQUIV_DIR)/$*/current/,$(notdir $(call unit_files,$*))) \
 	  > $(UNIT_EQUIV_DIR)/$*/candidate.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/$*/candidate.log; exit 1; }
-	sed -e 's|@TOP@|$*|' -e 's|@LIBERTY@|$(realpath $(UNIT_EQUIV_LIB))|' -e 's|@THREADS@|$(THREADS)|' \
-	    -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv/unit_job.yaml.in > $(UNIT_EQUIV_DIR)/$*/job.yaml
+	sed -e 's|@TOP@|$*|' -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(realpath $(UNIT_EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@MODE@|$(if $(UNIT_CLOCK_$*),reset,replace)|' \
+	    tools/equiv/unit_job.yaml.in > $(UNIT_EQUIV_DIR)/$*/job.yaml
+	$(if $(UNIT_CLOCK_$*),printf 'clock: [$(subst $(space),$(comma)$(space),$(strip $(UNIT_CLOCK_$*)))]\nreset: {rst_n: 0}\nreset_cycles: 2\n' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
+	$(if $(word 2,$(UNIT_CLOCK_$*)),echo 'control_rule: off' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
 	cd $$(realpath $(UNIT_EQUIV_DIR)/$*) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { grep -h "Verdict" eqcheck.out; echo "unit-equiv: $*: FAIL, see $(UNIT_EQUIV_DIR)/$*/eqcheck.out" >&2; exit 1; }
 	grep -h "Verdict" $(UNIT_EQUIV_DIR)/$*/eqcheck.out
