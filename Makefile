@@ -91,6 +91,7 @@ equiv-placed: place
 
 include tools/tools.mk
 include tools/mutant_equiv.mk
+include tools/unit_equiv.mk
 
 # LAYOUT
 # flow/flow.mk builds floorplan, place, cts, route and gds from the
