@@ -21,3 +21,9 @@ r18_w256_release,4c637e2,derivative cumbres_cmp_w256: release sign-off and own c
 r19_base_release_2_0,4c637e2,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r22_release_2_0.rst
 r22_w256_release_2_0,55513ae,derivative cumbres_cmp_w256: release sign-off and own checks,0.462,0.00,0.087,0,0,35819,865436,54.8,r22_release_2_0.rst
 r23_base_release_2_0,55513ae,base release sign-off and own checks,0.521,0.00,0.059,0,0,26271,664655,54.2,r22_release_2_0.rst
+r26_s125_trial,b53f4c1,S125 at 8 ns: placement of release 2.0's RTL,-1.354,,,,,,,,r26_speed_grade_s125.rst
+r26_s125_trial_grt,b53f4c1,S125 at 8 ns: global route of release 2.0's RTL,-0.390,,,7,,,,,r26_speed_grade_s125.rst
+r28_s125_place,82956ae,S125 at 8 ns: placement of the grade's RTL (working tree),0.088,0.00,,0,,28503,,,r26_speed_grade_s125.rst
+r28_s125,82956ae,S125: sign-off with --record (working tree),0.606,0.00,0.090,0,0,28503,,,r26_speed_grade_s125.rst
+r31_s125,4e759b4,S125: sign-off with --record and own checks (two listed fails),0.471,0.00,0.085,0,0,28503,702815,55.1,r26_speed_grade_s125.rst
+r33_s125_release,70a1198,S125: release sign-off and own checks from a clean checkout (two listed fails),0.471,0.00,0.085,0,0,28503,702815,55.1,r26_speed_grade_s125.rst
