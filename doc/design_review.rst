@@ -283,19 +283,19 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - The plan asked for a replay-bank lead of about 1.4 ns. Every group of the tree is padded to the odd banks' trunk plus the lead, so the port registers would land at about 2.84 ns at slow, over the 2.5 ns bar.
      - high
      - The lead stays at 1.0 ns. The replay capture flops get tiles of their own, clocked 0.4 ns after the common target, and the stage from them to the egress register gives up those 0.4 ns. Capture flops of every macro stand beside its pins, and no scan chain ends on one.
-     - sign-off ``clocks`` and ``slack`` and the own clock report on the grade's layout: mean port-register insertion 2.469 ns at slow (1.577 typical, 1.071 fast), port skew 0.207 ns, setup +0.471 ns at slow and hold +0.085 ns at fast (run r31); the replay capture tiles 0.4 ns after the common target
+     - sign-off ``clocks`` and ``slack`` and the own clock report on the grade's layout: mean port-register insertion 2.469 ns at slow (1.577 typical, 1.071 fast), port skew 0.207 ns, setup +0.471 ns at slow and hold +0.085 ns at fast (runs r31 and r33); leads 1.077 to 1.140 ns at slow, hold into every macro input at least +0.158 ns at fast; the replay capture flops' setup +1.067 ns at slow and hold +0.161 ns at fast, 0.4 ns after the common target (``make final-timing``, run r35)
      - passing
    * - G2
      - A stage in each of the history-enable, near-compare, packer and CRC fixes would make the span of input in flight about 24 cycles, and a fifth would let nine batches post after room falls and take the always-free slot.
      - high
      - Each class was closed without a stage, so the span stays about 20 cycles (at most 24 with chain ends three cycles apart), as restated in the specification.
-     - ``wrap`` on the grade's RTL and on its synthesized and final netlists (sign-off ``bench`` and ``gatesim``): window peak 124, the ``window_threshold`` case stopping the input at exactly 120 (runs r28, r31)
+     - ``wrap`` on the grade's RTL and on its synthesized and final netlists (sign-off ``bench`` and ``gatesim``): window peak 124, the ``window_threshold`` case stopping the input at exactly 120 (runs r28, r31, r33)
      - passing
    * - G3
      - A register between the captured head word and the history read would move the read a cycle later, cut the lead's margin and make candidates at 2,041 and 2,042 read overwritten bytes.
      - high
      - The history enable was closed without a stage (head checks against bounds registered a stage earlier), so the lead stays 5 and the largest accepted distance 2,042.
-     - ``cmp_match_bound_tb`` (hits at 2,042 taken and at 2,043 refused on both lanes across the history wrap; fails with the bound one too large, sign-off fault ``distance_bound_plus_one``)
+     - ``cmp_match_bound_tb`` (hits at 2,042 taken and at 2,043 refused on both lanes across the history wrap; fails with the bound one too large, sign-off fault ``distance_bound_plus_one``); the compressor proved equal from reset to release 2.0's at its ports and macro pins (``make unit-equiv-cmp_compressor``, run r35)
      - passing
    * - G4
      - A stage on the acknowledgment path would move a cancel to *a*\ +3, and the top bench passes a cancel one cycle late.

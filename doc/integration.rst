@@ -1,7 +1,7 @@
 Cumbres-CMP integration notes
 =============================
 
-Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2) and, from release 2.0, the derivative ``cumbres_cmp_w256`` with a window of 256 batches. The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
 
 Changes at release 1.2
 ----------------------
@@ -131,12 +131,107 @@ Metal fill and the kit's density rules belong to the chip's assembly. Neither ce
      - 10.44
      - 10.35 to 10.96
 
-TopMetal2 is the chip's, and neither cell draws on it. Activ and GatPoly hold the cells' own shapes and the SRAM macros'. The figures are those of the release GDS files of runs r22 and r23.
+TopMetal2 is the chip's, and neither cell draws on it. Activ and GatPoly hold the cells' own shapes and the SRAM macros'. The figures are those of the release GDS files of runs r22 and r23. The S125 grade's GDS (run r33, ``make DESIGN=cumbres_cmp_s125 metal-coverage`` in run r35) draws within a point of the base on every layer: over the die Activ 32.17%, GatPoly 24.61%, Metal1 25.82%, Metal2 17.56%, Metal3 21.34%, Metal4 20.71%, Metal5 11.92% and TopMetal1 10.37%, at most 38.36% in an 800 um window (Metal4), with no fill shapes.
+
+Speed grade S125, release 3.0
+-----------------------------
+
+Release 3.0 is the speed grade S125: ``cumbres_cmp`` with release 1.2's function and ``ID`` (32'h434D_5002), closed with ``core_clk`` at 8.0 ns (125 MHz) in a new base layer. It is a drop-in for release 1.2: the chip swaps the views and keeps its floorplan. Its views are made by ``make DESIGN=cumbres_cmp_s125 gds views`` in ``build/s125/layout/views``, under release 1.2's names (cell, module, GDS top cell and LEF macro ``cumbres_cmp``, Liberty libraries ``cumbres_cmp_slow`` and so on), so a chip library holds either release 1.2 or the grade, not both. The figures below come from the grade's release run r33 (commit 70a1198); those of release 1.2 from run r12.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - S125
+   * - ``core_clk`` in ``func``
+     - 10.0 ns (100 MHz)
+     - 8.0 ns (125 MHz)
+   * - ``in_`` budgets, in and out
+     - 4.0 ns
+     - 3.2 ns
+   * - ``eg_`` and ``ack_`` budgets
+     - 5.0 ns in, 5.5 ns out
+     - 4.0 ns in, 4.4 ns out
+   * - maximum delay of the crossings and the reset release
+     - 10 ns
+     - 8 ns
+   * - ``core_clk`` insertion delay at the port registers, slow, typical, fast
+     - 2.437, 1.550, 1.048 ns
+     - 2.469, 1.577, 1.071 ns
+   * - ``ring_clk`` insertion delay, slow, typical, fast
+     - 0.65 ns at slow
+     - 0.559, 0.356, 0.245 ns
+   * - port skew, slow
+     - 0.212 ns
+     - 0.207 ns
+   * - clock-to-output of ``eg_data[0]`` from the clock edge at ``core_clk``, slow, typical, fast (Liberty view)
+     - 3.356, 2.103, 1.391 ns
+     - 3.486, 2.168, 1.424 ns
+   * - setup slack of ``in_data[0]`` arriving at the pin with the clock edge, slow, typical, fast (Liberty view, at each release's period)
+     - 10.957, 10.550, 10.302 ns
+     - 9.015, 8.580, 8.320 ns
+   * - worst setup slack inside the block, slow
+     - +0.521 ns
+     - +0.471 ns
+   * - hold margin at fast
+     - +0.059 ns
+     - +0.085 ns
+   * - power at full load (typical, estimate)
+     - 49.6 mW at 10 ns, of which 30.0 mW standard cells
+     - 63.9 mW at 8 ns, of which 39.9 mW standard cells
+   * - standard-cell power when idle (typical, estimate)
+     - 1.49 mW, 5.0% of full load
+     - 1.87 mW, 4.7% of full load
+   * - static IR drop, fed every 150 um
+     - 0.06%
+     - 0.08%
+   * - SRAM clock lead over the registers that drive the macros, slow and fast
+     - 1.04 to 1.18 ns at slow
+     - 1.077 to 1.140 ns at slow, 0.452 to 0.509 ns at fast
+   * - flops, scan chain lengths
+     - 5,485; chains 0 to 6 of 760 or 761
+     - 5,817; chains 0 to 6 of 807 or 808
+   * - spare cell groups
+     - 57
+     - 59
+   * - pin antenna partial areas (LEF)
+     - as listed in release 1.2's LEF
+     - 34 values on 32 pins larger (below); the others equal or smaller
+
+The power at full load rises with the clock: the workload's 8,192 cycles take 65.5 us instead of 81.9 us, and use 4.19 uJ against 4.07 uJ (3% more, sign-off's power check at typical), so the power is 29% higher. The SRAM leads stay at about 1.0 ns at slow, as in release 1.2; the replay banks' capture flops take their clock 0.4 ns after the other registers instead (*Cumbres-CMP specification*, section Clock tree and SRAM clocks at 8 ns). Neither is seen at the ports.
+
+What stays:
+
+* The cell name, ports, port names and widths, pin places, layers and order (frozen against release 1.2's DEF in sign-off), and the outline, 2,512.80 by 1,685.88 um.
+* The supply pins: 33 TopMetal1 stripes each for ``VDD`` and ``VSS``, 4 um wide at 75.6 um, fed from the chip's TopMetal2 straps, with the same 3% IR share.
+* ``ring_clk`` at 25 MHz and its 18 ns budgets, the shift mode at 25 MHz on both clocks, the resets and their synchronizers, and ``test_mode``.
+* Scan: eight chains on the same ports, chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk`` with 163 flops. The ``core_clk`` chains are longer, so a shift takes 808 cycles instead of 761.
+* Function, ``ID``, registers, latencies in cycles and rates in bytes a cycle (*Cumbres-CMP interface*); sustained input becomes 250 MB/s and replay 1,000 MB/s.
+* The nine SRAM macros and their places, and the kit set-up script.
+
+What the chip must do:
+
+* Re-close its paths to the block at 125 MHz with the budgets above, counted from the grade's own insertion delay (2.469 ns at slow, 32 ps later than release 1.2's; 27 and 23 ps later at typical and fast).
+* Time the block with the grade's Liberty views, SPEF and SDCs: the clock-to-output arcs are up to 0.13 ns longer than release 1.2's.
+* Run its antenna check again on the nets at the pins below, whose partial metal area in the grade's LEF is larger than release 1.2's (``make DESIGN=cumbres_cmp_s125 dropin-lef-compare`` lists them with both values; gate and diffusion areas are the same or larger at every pin). A chip net that passed with release 1.2's LEF by less than these steps can fail.
+
+.. list-table:: Pins whose partial metal area grew (um2, release 1.2 → S125, run r33)
+   :header-rows: 1
+
+   * - layer
+     - pins
+   * - Metal2
+     - ``ack_data[17]`` 0.223 → 0.411, ``ack_data[2]``, ``ack_data[3]``, ``in_data[8]``, ``in_data[15]``, ``in_last`` 0.223 → 0.327, ``ack_data[4]`` 0.223 → 0.243, ``in_data[12]`` 0.243 → 0.327, ``ack_valid`` 0.487 → 1.083, ``eg_data[5]`` 0.243 → 0.755, ``eg_last`` 0.747 → 0.839, ``eg_valid`` 0.327 → 0.747, ``in_ready`` 0.327 → 0.663, ``ring_out[2]`` 0.552 → 3.244, ``scan_en`` 1.803 → 3.470, ``scan_in[5]`` 1.117 → 2.994, ``scan_out[3]``, ``scan_out[6]``, ``scan_out[7]`` 2.594 → 2.730, ``test_mode`` 2.994 → 3.090
+   * - Metal3
+     - ``ack_data[22]`` 1.224 → 2.382, ``ack_data[23]`` 1.036 → 2.382, ``ack_data[31]`` 0.821 → 2.382, ``ack_valid`` 1.202 → 2.382, ``in_last`` 2.055 → 4.206, ``core_clk`` 1.212 → 1.404, ``eg_data[15]`` and ``eg_data[53]`` 2.286 and 2.670 → 2.766, ``eg_data[25]`` and ``eg_data[29]`` 2.382 → 2.574, ``eg_data[28]`` 2.832 → 2.958, ``eg_data[32]`` and ``eg_data[38]`` 2.286 → 2.382
+   * - Metal4
+     - ``ring_clk`` 10.146 → 24.658
 
 Hand-off views
 --------------
 
-Release 1.2 is the patch of release 1.1 (``make patch``), and ``make patch-views`` rebuilds every view of it from a clean checkout and the installed tools, after rebuilding release 1.1 from its commit and patching it. ``make patch-views-check`` reads each one back as the chip will. They use the rules of ``make views`` and ``make views-check``, which serve the new RTL's own layout in ``build/layout``, the start of the next change of the base layers. The derivative's views are made by the same rules from its own layout, with ``make DESIGN=cumbres_cmp_w256 gds views``, in ``build/w256/layout/views`` under the same names with ``cumbres_cmp_w256`` in place of ``cumbres_cmp``, and ``make DESIGN=cumbres_cmp_w256 views-check`` reads them back. All are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
+Release 1.2 is the patch of release 1.1 (``make patch``), and ``make patch-views`` rebuilds every view of it from a clean checkout and the installed tools, after rebuilding release 1.1 from its commit and patching it. ``make patch-views-check`` reads each one back as the chip will. They use the rules of ``make views`` and ``make views-check``, which serve the new RTL's own layout in ``build/layout``, the start of the next change of the base layers. The S125 grade's views are made by the same rules from its layout, with ``make DESIGN=cumbres_cmp_s125 gds views``, in ``build/s125/layout/views`` under release 1.2's names, and ``make DESIGN=cumbres_cmp_s125 views-check`` reads them back. The derivative's views are made by the same rules from its own layout, with ``make DESIGN=cumbres_cmp_w256 gds views``, in ``build/w256/layout/views`` under the same names with ``cumbres_cmp_w256`` in place of ``cumbres_cmp``, and ``make DESIGN=cumbres_cmp_w256 views-check`` reads them back. All are keyed on content like the other layout stages, so they rerun only when a view's inputs change. Nothing below is committed, because all of it is generated.
 
 .. list-table::
    :header-rows: 1
@@ -486,3 +581,5 @@ Open items
 * Power figures are estimates at the typical corner, on the kit's typical Liberty and functional SRAM models.
 * The kit's density rules were not run on either cell: fill and density belong to the chip's assembly (see Metal fill and density). The extra DRC rules were run on the release 1.1 layout (run r10), apart from the release run, and found no marker; they were not run on the release 1.2 patch, whose base layers are those of release 1.1. On the derivative's release layout they found no marker in 862 rules (run r24).
 * The SRAM macros are the kit's and are checked as black boxes.
+* S125 grade: 34 pin antenna partial areas on 32 pins are larger than release 1.2's (see Speed grade S125, release 3.0). The chip must run its antenna check again on those nets; the block's own attempts to keep every value at or below release 1.2's are in run record r26.
+* S125 grade: its power and idle figures are typical-corner estimates, like the other cells'. The kit's extra DRC rules found no marker in 862 rules on its release layout (run r34); density was not run.

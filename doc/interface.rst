@@ -40,7 +40,7 @@ All ports except the ring and the two ring-side resets are synchronous to ``core
      - in
      - 1
      - north
-     - core clock, 100 MHz
+     - core clock, 100 MHz (125 MHz in the speed grade S125, release 3.0)
    * - ``core_rst_n``
      - in
      - 1

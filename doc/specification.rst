@@ -1325,7 +1325,7 @@ The trial went on through the tree and the global route with the stock repair (r
 RTL timing changes
 ~~~~~~~~~~~~~~~~~~
 
-Each class was fixed at its cause, and none needed a stage. Every change keeps each port-visible cycle: the equivalence tool proves the changed CRC, packer and compressor equal to the code before at their ports and macro pins, the replay window was run in lockstep with the code before through the replay unit benches at both windows, and the locked testbench passes at 8 ns as it stands.
+Each class was fixed at its cause, and none needed a stage. Every change keeps each port-visible cycle: the equivalence tool proves the changed CRC, packer, near compare and whole compressor equal to release 2.0's at their ports and macro pins, the compressor from reset (``make unit-equiv-cmp_crc64``, ``unit-equiv-cmp_packer``, ``unit-equiv-cmp_match_near``, ``unit-equiv-cmp_compressor``, run r35; ``make unit-equiv-selftest`` plants a changed CRC polynomial bit, which is found). The match unit alone is not equal with free inputs: its lane-1 continuation address takes the lane-0 position as even, which the framer always gives, so it is proved inside the compressor. The replay window was run in lockstep with the code before through the replay unit benches at both windows, and the locked testbench passes at 8 ns as it stands. The equivalence tool did not decide the replay side against release 2.0's from reset: ``make unit-equiv-cmp_replay`` ended inconclusive when its search used up its share of the hour (2,437 s), with no relation between the registers found and no difference seen at the ports in its random runs (run r35). The replay changes therefore rest on the lockstep run, the replay unit benches and the locked bench, not on a proof.
 
 .. list-table:: Setup slack at slow at placement, r26 (release 2.0's RTL) against r28 (the grade's RTL)
    :header-rows: 1
@@ -1376,12 +1376,32 @@ Two placement rules are new, and both serve every design:
 Clock tree and SRAM clocks at 8 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro lead stays at 1.0 ns. The replay banks' data reaches their capture flops 7.7 ns after the macro's edge at slow, so that lead leaves the capture about 0.2 ns short at 8 ns, and each 0.1 ns more of lead would add 0.1 ns at the port registers. The capture flops therefore get tiles of their own on the channel trunk, and the balance after the tree pads them to the common target plus 0.4 ns (``CLOCK_CAPTURE_LAG`` in the grade's design file, 0 elsewhere). The stage from the capture flops through the 4:1 mux to the egress register gives up those 0.4 ns of its 7.2 ns. The routed trial (r28) has the port registers' mean insertion at 2.428 ns at slow, the leads at 1.05 to 1.19 ns at slow and 0.41 to 0.49 ns at fast, and hold into every macro input at least +0.30 ns at slow and +0.11 ns at fast.
+The macro lead stays at 1.0 ns. The replay banks' data reaches their capture flops 7.7 ns after the macro's edge at slow, so that lead leaves the capture about 0.2 ns short at 8 ns, and each 0.1 ns more of lead would add 0.1 ns at the port registers. The capture flops therefore get tiles of their own on the channel trunk, and the balance after the tree pads them to the common target plus 0.4 ns (``CLOCK_CAPTURE_LAG`` in the grade's design file, 0 elsewhere). The stage from the capture flops through the 4:1 mux to the egress register gives up those 0.4 ns of its 7.2 ns. The routed trial (r28) has the port registers' mean insertion at 2.428 ns at slow, the leads at 1.05 to 1.19 ns at slow and 0.41 to 0.49 ns at fast, and hold into every macro input at least +0.30 ns at slow and +0.11 ns at fast. In the release run r33 the port registers' mean insertion is 2.469 ns at slow, 1.577 ns at typical and 1.071 ns at fast, with a port skew of 0.207 ns; the leads are 1.077 to 1.140 ns at slow and 0.452 to 0.509 ns at fast; hold into every macro input is at least +0.310 ns at slow and +0.158 ns at fast. The replay capture flops' setup from the banks is +1.067 ns at slow and their worst hold +0.161 ns at fast (``make final-timing``, the flow's extraction).
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench runs at 8 ns for ``core_clk`` and 40 ns for ``ring_clk`` and passes as it stands on the RTL and on the synthesized and final netlists (sign-off's ``bench`` and ``gatesim``, 16 of 16 and 24 of 24 in run r33): window peak 124, stop at exactly 120, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle. Two new unit benches stand in files of their own:
+
+* ``cmp_match_bound_tb`` plants head hits at distances 2,042 and 2,043 on both lanes across the history wrap and requires the first taken and the second refused, with every token checked byte for byte against the input (review row G3). It fails on a copy with the bound one too large (``tb/mutants/distance_bound_plus_one.patch``), and on sign-off's surviving mutant 92, which drops lane-0 candidates in a window that does not wrap (``tb/mutants/match_take0_lost.patch``).
+* ``cmp_window_tail_tb`` lets the timer expire with the window's tail at slot 100 and requires batch 100 marked missing. It fails on sign-off's surviving mutant 8, the tail decode's level-7 term stuck at 1 (``tb/mutants/thermo_level7_stuck.patch``).
+
+Sign-off's fault table for the grade (``signoff/cumbres_cmp_s125_faults.toml``) requires each of these benches to fail on its mutant, and passes 8 of 8. Sign-off's own draw catches 28 of 30 mutants and 18 of 20 in control logic with the locked bench; the survivors are 8 and 92 above and 27 and 104, argued equivalent in run r07. The pipeline model passes 12 of 12 with no change, and the replay read bench passes on the grade's RTL (review row G4).
+
+Utilization in the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements set a 52% starting utilization, and the base's outline was sized to it at the base's RTL freeze (52.04%). The grade keeps that outline, as a drop-in must, and its netlist has 8.5% more logic cells, so it fills 53.07% of the core at the floorplan and 55.15% after routing (run r33). The plan foresees this (utilization rises with the grade's cells). The own clock report still holds every floorplan to 52% within half a point, and fails on the grade; the item stands in ``signoff/pending``. The grade routes without overflow and with no router violation, so the extra share costs nothing that the layout shows.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of commit 70a1198, ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` ends in SIGNOFF PASS (32 passed; not applicable: rebuilt, levels) with setup +0.471 ns at slow and hold +0.085 ns at fast (run r33). The own checks pass but for the two items of ``signoff/pending``: the clock report's utilization (above) and the LEF comparison with release 1.2 (Open points). Run record ``runs/r26_speed_grade_s125.rst`` gives the figures before and after.
 
 What each design builds at this commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz: their benches, placement and floorplan checks run in CI, but neither layout is signed off here. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see the README's release history).
+The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz, and neither layout is signed off here. CI runs both benches and the base's placement and floorplan check. The derivative's netlist at this commit fills 53.52% of its frozen outline, so its floorplan check would fail here; CI checks release 2.0's floorplan from release 2.0's commit instead. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see the README's release history).
 
 Verification
 ------------
@@ -1453,3 +1473,8 @@ Open points
 * **Oldest-missing search across the slot wrap.** No bench check sees a dropped wrap carry in ``candidate_seq``, and only the RTL's assertion ``a_candidate_in_window`` states the property. The carry reaches only the sequence's upper bits, and the replay path uses the slot bits alone, so no port can show it: the equivalence check proves the RTL with the mutant equal at the ports to the derivative's synthesized netlist (``make DESIGN=cumbres_cmp_w256 mutant-equiv-candidate_carry``, run r25), and finds a control mutant that drops ``ack_ready`` after each acknowledgment different at ``ack_ready`` (``make mutant-equiv-selftest``). Only an assertion can therefore catch it, and no stronger bench test exists.
 * **Commit seen at the ports.** The top-level bench now accepts a replay after an acknowledgment that covers it only within 8 egress words of the acknowledgment, in every run (it was 32 outside the short-batch case). A cancel one cycle late still passes: the late header comes about six words after the acknowledgment, because with ``eg_ready`` high only about five words are in flight ahead of it. Catching it at the ports needs a check in cycles against the skid buffer's fill, which the interface does not give the bench. The replay read bench catches it (``batch 291 replayed after a cumulative ack of it``).
 * **Window peak.** The window's peak alone would pass an admission that stops up to about five slots early, because batches inside the compressor are still posted. The ``window_threshold`` case of the ``wrap`` run catches it, at both windows, by requiring the stop at exactly ``WINDOW`` − 8, and the ring unit bench drives the count across that threshold one batch at a time. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8.
+* **S125 grade, pin antenna data.** The grade's LEF has 34 antenna partial areas on 32 pins larger than release 1.2's (run r33): on Metal2 and Metal3 by at most 2.69 um2, and ``ring_clk`` on Metal4 by 14.5 um2, where the pin feeds the clock tree's root. Gate and diffusion areas are equal or larger at every pin. Three attempts lowered the count from 309 to 31 and 28; the adopted one puts each port buffer beside its pin. The chip must run its antenna check again on those nets (*Cumbres-CMP integration notes*, section Speed grade S125, release 3.0). Listed in ``signoff/pending``.
+* **S125 grade, utilization.** 53.07% at the floorplan in release 1.2's outline, against the 52% that the clock report holds (section Utilization in the fixed outline). Listed in ``signoff/pending``.
+* **S125 grade, mutant 8.** The equivalence tool left the tail decode's level-7 term stuck at 1 undecided at the ports, so it is neither proved equivalent nor shown different there; ``cmp_window_tail_tb`` fails on it.
+* **S125 grade, CRC proof.** Sign-off's ``rtl`` check proves all but 30 of 19,568 compare points; 30 ``crc_state`` bits of the matrix form rest on 20,000 random cycles. The equivalence tool proved the matrix form equal to the serial form at the unit's ports when it was written.
+* **Derivative at this commit.** The shared RTL makes the derivative's netlist fill 53.52% of its frozen outline; release 2.0 stands as built from its commit.
