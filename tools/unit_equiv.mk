@@ -1,6 +1,6 @@
 # A UNIT REWRITTEN FOR TIMING, PROVED EQUAL TO ITS EARLIER FORM
 # make unit-equiv-NAME proves the module NAME equal at its ports to the same module at commit
-# UNIT_EQUIV_BASE (release 2.0 by default): the files at that commit are the reference, and this
+# UNIT_EQUIV_BASE (release 3.0 by default; UNIT_EQUIV_BASE=$(RELEASE_2_0) for the S125 grade's rewrites): the files at that commit are the reference, and this
 # commit's files are synthesized as the candidate. A unit reads rtl/NAME.sv, or the files that
 # UNIT_FILES_NAME lists, package first; a unit with registers names its clock in UNIT_CLOCK_NAME,
 # and is then compared from its reset (rst_n held low for two ticks) on both sides. Several clocks
@@ -10,7 +10,7 @@
 # window's and manager's ports changed.
 # Only exit 0 of the checker passes; an undecided proof fails. make unit-equiv-selftest plants a
 # changed polynomial bit in the CRC and requires the checker to find it different.
-UNIT_EQUIV_BASE ?= $(RELEASE_2_0)
+UNIT_EQUIV_BASE ?= $(RELEASE_3_0)
 UNIT_EQUIV_DIR = $(BUILD_DIR)/unit_equiv
 UNIT_EQUIV_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 UNIT_EQUIV_LIBS = $(UNIT_EQUIV_LIB) $(SRAM_MACROS:%=$(PLATFORM_DIR)/lib/%_slow_1p08V_125C.lib)
