@@ -177,6 +177,21 @@ release-2.0-%:
 	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
 	  $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) $*
 
+# RELEASE 3.0 AT ITS COMMIT
+# Release 3.1 is compared with release 3.0's layout and views (LEF antenna values, power of the second
+# workload case), which are built from the commit titled "Release 3.0", in a folder of their own, with
+# release 1.2's LEF from this checkout's build for the port buffers.
+RELEASE_3_0 := 33091d359c7644c9b008e6f4d96ec5a190ef81e4
+RELEASE_3_0_DIR := $(abspath build)/release_3_0
+
+release-3.0-%: release-1.2
+	rm -rf $(RELEASE_3_0_DIR)
+	mkdir -p $(RELEASE_3_0_DIR)
+	git archive $(RELEASE_3_0) | tar -x -C $(RELEASE_3_0_DIR)
+	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
+	  $(MAKE) --no-print-directory -C $(RELEASE_3_0_DIR) DESIGN=cumbres_cmp_s125 THREADS=$(THREADS) \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) PORT_GATE_LEF=$(RELEASE_1_2_VIEWS)/cumbres_cmp.lef $*
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
