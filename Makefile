@@ -209,6 +209,9 @@ clean:
 # OWN CHECKS
 include scripts/checks.mk
 
+# POWER OF A BENCH WINDOW
+include scripts/case_power.mk
+
 # BOTH CELLS IN ONE CHIP LIBRARY
 include scripts/library_check.mk
 

@@ -9,6 +9,7 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from activity_window import trim, write_module, write_plusargs  # noqa: E402
 from bench_log import RunLog  # noqa: E402
 from netlist import Netlist, NetlistError, read_liberty_cells  # noqa: E402
 
@@ -47,49 +48,10 @@ def windows(out, period_ns, idle_as_load=False):
         fail(f"the idle stretch is {idle_cycles:.0f} cycles, fewer than {IDLE_CYCLES}")
     (out / "windows.json").write_text(json.dumps({"figures": run.figures, "windows": bounds}, indent=1) + "\n")
     for name, (start, end) in bounds.items():
-        vcd = out / f"{name}.vcd"
-        vcd.unlink(missing_ok=True)
-        (out / f"{name}.plusargs").write_text(
-            f"+window_vcd={vcd} +window_from_ns={start:.1f} +window_to_ns={end:.1f}\n")
-    (out / "cmp_activity_window.sv").write_text("""`timescale 1ns/1ps
-module cmp_activity_window;
-  string path;
-  real from_ns;
-  real to_ns;
-
-  // The cells' ports are one level below the design, so they are dumped too.
-  initial begin
-    if (!$value$plusargs("window_vcd=%s", path)) $fatal(1, "no +window_vcd");
-    if (!$value$plusargs("window_from_ns=%f", from_ns)) $fatal(1, "no +window_from_ns");
-    if (!$value$plusargs("window_to_ns=%f", to_ns)) $fatal(1, "no +window_to_ns");
-    #(from_ns);
-    $dumpfile(path);
-    $dumpvars(2, cumbres_cmp_tb.dut);
-    #(to_ns - from_ns);
-    $dumpoff;
-  end
-endmodule
-""")
+        write_plusargs(out, name, start, end)
+    write_module(out, SCOPE.split("/")[0])
     for name, (start, end) in bounds.items():
         print(f"power_ratio: {name} window {start:.1f} to {end:.1f} ns ({(end - start) / period_ns:.0f} cycles)")
-
-
-def trim(vcd):
-    """Cuts the dump where it was switched off, so that it ends on the window's last time."""
-    size = vcd.stat().st_size
-    with open(vcd, "rb+") as dump:
-        position = size
-        tail = b""
-        while position > 0:
-            step = min(1 << 20, position)
-            position -= step
-            dump.seek(position)
-            tail = dump.read(step) + tail
-            found = tail.rfind(b"\n$dumpoff")
-            if found >= 0:
-                dump.truncate(position + found + 1)
-                return
-    fail(f"{vcd} was never switched off, so its window has no end")
 
 
 # CLOCK GATING
@@ -132,7 +94,10 @@ def window_power(args, out):
         vcd = out / f"{name}.vcd"
         if not vcd.is_file():
             fail(f"{vcd} is missing")
-        trim(vcd)
+        try:
+            trim(vcd)
+        except ValueError as error:
+            fail(str(error))
 
     jobs = {}
     for name in WINDOWS:
