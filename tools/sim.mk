@@ -23,6 +23,7 @@ status=0; $(1) $(2) $(addprefix --top ,$(3)) $(4) > $(5).log 2>&1 || status=$$?;
 endef
 
 .PHONY: sim-scan-flush sim-xcheck-rtl sim-xcheck-gates sim-power-plain sim-power-windows sim-figures
+.PHONY: sim-case-plain sim-case-dump sim-case-rtl
 
 # SCAN SHIFT
 sim-scan-flush: scan-flush-bench
@@ -49,3 +50,18 @@ sim-power-windows: power-ratio-windows
 sim-figures: figures-inputs
 	$(call simulate,$(SIM_DESIGN),$(RTL_FILES) $(BENCH_FILES),cumbres_cmp_tb,+test=workload $(BENCH_CLOCK_ARGS),$(FIGURES_DIR)/workload)
 	$(call simulate,$(SIM_UNIT),-f $(REPLAY_READ_FILES),cmp_replay_read_tb,,$(FIGURES_DIR)/replay_read)
+
+# POWER OF A BENCH WINDOW
+# The plain run gives the window, and a second run from the same seed dumps its activity and counts
+# the macros' clock edges.
+sim-case-plain: case-power-inputs
+	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(CASE_NETLIST) $(CASE_BENCH),$(CASE_TOP),$(CASE_ARGS) $(CASE_EXTRA_ARGS),$(CASE_DIR)/plain)
+
+sim-case-dump: case-power-window
+	$(call simulate,$(SIM_DESIGN),$(SIM_PACKAGE) $(CASE_NETLIST) $(CASE_BENCH) $(CASE_DIR)/cmp_activity_window.sv \
+	  $(CASE_DIR)/cmp_macro_events.sv,$(CASE_TOP) cmp_activity_window cmp_macro_events,$(CASE_ARGS) $(CASE_EXTRA_ARGS) $$(cat $(CASE_DIR)/window.plusargs),$(CASE_DIR)/dump)
+
+sim-case-rtl: | $(PLATFORM_DIR)/memories.txt
+	rm -rf $(CASE_DIR)
+	mkdir -p $(CASE_DIR)
+	$(call simulate,$(SIM_DESIGN),$(RTL_FILES) $(CASE_BENCH),$(CASE_TOP),$(CASE_ARGS) $(CASE_EXTRA_ARGS),$(CASE_DIR)/rtl)
