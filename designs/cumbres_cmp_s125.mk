@@ -24,6 +24,12 @@ PORT_GATE_LEF := $(CURDIR)/build/layout_patch/views/cumbres_cmp.lef
 # data reaches them about 0.2 ns too late at 8 ns with the macro lead of 1.0 ns.
 CLOCK_CAPTURE_LAG := 0.4
 
+# The port registers are balanced to release 3.0's at the end of the tree stage (slow corner,
+# parasitics by placement, the mode's constraints), since the chip's clock branch is balanced to them:
+# release 3.0 measured 2.370 ns on the west edge and 2.417 ns on the east there, and 2.469 ns over
+# both in sign-off's extraction.
+CLOCK_PORT_ARRIVAL := west 2.370 east 2.417
+
 # Sign-off and the own checks read the grade's own layout; its views are made and read back first.
 # Release 1.2 is built first, since sign-off's frozen check reads its DEF.
 SIGNOFF_LAYOUT = release-1.2 gds views views-check

@@ -12,7 +12,6 @@ set macro_lead 1.0
 # stage from them to the egress register gives it up.
 set capture_lag $::env(CLOCK_CAPTURE_LAG)
 set pad_cell sg13g2_buf_2
-set node_pad_cell sg13g2_buf_8
 
 # The ack group is padded ahead of its gate, so that the gate's clock comes late enough for
 # ack_valid, which arrives with the port budget counted from the registers' mean latency.
@@ -77,16 +76,181 @@ proc group_aim { name } {
   return $target
 }
 
+# SMALLER CELLS BEFORE PADDING
+# The group trees' nodes, taps, leaves and the buffers behind the gates took one size each, and
+# most drive far less than it is made for: in release 3.0 a tap drove 2.1 pins on average and a
+# leaf 2.1 gates, and the tree's cells drew 15.4 mW in the sustained window. A smaller cell is
+# later, so it takes the place of padding: each node and then each tile takes the smallest
+# buffers whose rated load covers their pins and wire, and keeps them only where every tile
+# below stays within its aim. The target was set with the full cells, so it does not move.
+# Rated loads give about 0.1 ns of output slew at typical. Pin capacitance in fF, typical; wire
+# by half-perimeter at the clock wire's 0.145 fF/um.
+set rated_loads {sg13g2_buf_1 23.4 sg13g2_buf_2 46.8 sg13g2_buf_4 93.6 sg13g2_buf_8 187.2 sg13g2_buf_16 374.4}
+set pin_caps {sg13g2_buf_1 2.26 sg13g2_buf_2 2.62 sg13g2_buf_4 3.70 sg13g2_buf_8 8.57 sg13g2_buf_16 17.05
+  sg13g2_slgcp_1 4.98 sg13g2_sdfrbpq_1 2.94 sg13g2_sdfrbpq_2 3.10}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc load_cell { inst smallest } {
+  upvar rated_loads rated_loads pin_caps pin_caps dbu dbu
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  set pins 0.0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+    if { [$iterm isInputSignal] } {
+      set master [[$iterm getInst] getMaster]
+      set pins [expr { $pins + ([$master isBlock] ? 3.8
+        : ([dict exists $pin_caps [$master getName]] ? [dict get $pin_caps [$master getName]] : 5.0)) }]
+    }
+  }
+  set load [expr { $pins + 0.145 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  set started 0
+  foreach {cell rated} $rated_loads {
+    if { $cell eq $smallest } {
+      set started 1
+    }
+    if { $started && $load <= $rated } {
+      return $cell
+    }
+  }
+  return [[$inst getMaster] getName]
+}
+
+# Buffers of a tile below its tap: leaves, and the drivers and buffers behind its gates. The leaf
+# chains of registers on no gate keep their cells, which match a gate's delay.
+proc tile_cells { tap_net } {
+  set found {}
+  set queue [list $tap_net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if { [regexp {_(match|local)[0-9]+_driver$} $name] } {
+        continue
+      }
+      set output [$inst findITerm X]
+      if { $output eq "NULL" } {
+        set output [$inst findITerm GCLK]
+      } elseif { [llength [lsearch -all -regexp [lmap load [[$output getNet] getITerms] { [$load getInst] getName }] {_match[0-9]+_driver$}]] > 0 } {
+        continue
+      } else {
+        lappend found $inst
+      }
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc try_cells { changes tiles } {
+  upvar db db corner corner probes probes offsets offsets target target macro_lead macro_lead \
+    capture_lag capture_lag macro_trunks macro_trunks
+  foreach change $changes {
+    lassign $change inst before after
+    $inst swapMaster [$db findMaster $after]
+  }
+  estimate_parasitics -placement
+  foreach tile $tiles {
+    if { [clock_arrival [dict get $probes $tile] $corner] > [group_aim $tile] + [dict get $offsets $tile] } {
+      foreach change $changes {
+        lassign $change inst before after
+        $inst swapMaster [$db findMaster $before]
+      }
+      return 0
+    }
+  }
+  return [llength $changes]
+}
+
+set smaller 0
+foreach node [lreverse $::tile_nodes] {
+  lassign $node node_net tiles
+  set driver [[[$block findNet $node_net] getFirstOutput] getInst]
+  set cell [load_cell $driver sg13g2_buf_4]
+  if { $cell ne [[$driver getMaster] getName] } {
+    incr smaller [try_cells [list [list $driver [[$driver getMaster] getName] $cell]] [lmap tile $tiles { $tile getName }]]
+  }
+}
+
+# Tiles that clock port registers keep their cells: the chip's clock branch is balanced to those
+# registers, and smaller cells inside a tile move its registers apart from the padded probe.
+set port_cells {}
+foreach {inputs outputs} {
+  {in_valid in_data* in_keep* in_last in_eoc} {in_ready}
+  {eg_ready ack_valid ack_data*} {eg_valid eg_data* eg_first eg_last ack_ready}
+} {
+  foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+                  [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set port_tiles 0
+set port_tile_nets {}
+foreach net $::tile_nets {
+  set holds_port 0
+  foreach pin [lindex [clock_sinks [$net getName]] 0] {
+    if { [dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]] } {
+      set holds_port 1
+      break
+    }
+  }
+  if { $holds_port } {
+    incr port_tiles
+    lappend port_tile_nets [$net getName]
+    continue
+  }
+  set changes {}
+  foreach inst [concat [list [[$net getFirstOutput] getInst]] [tile_cells $net]] {
+    set cell [load_cell $inst sg13g2_buf_2]
+    if { $cell ne [[$inst getMaster] getName] } {
+      lappend changes [list $inst [[$inst getMaster] getName] $cell]
+    }
+  }
+  if { [llength $changes] > 0 } {
+    set kept [try_cells $changes [list [$net getName]]]
+    if { $kept == 0 && [llength $changes] > 1 } {
+      set kept [try_cells [lrange $changes 1 end] [list [$net getName]]]
+    }
+    incr smaller $kept
+  }
+}
+puts "clock_balance: $smaller cells of the group trees made smaller ahead of padding, $port_tiles tiles with port registers kept"
+
 # PADDING
 # One buffer at a time, because the delay of each depends on the load that follows it. The first
 # step is taken as about one pad buffer's delay at the slow corner, so that a small shortfall
-# gets none.
+# gets none. The group trees are padded ahead of the cell that drives a node or a tile, where the
+# fanout is one, so a small cell carries the delay. Release 3.0 padded on the node's or tap's own
+# net, which drove all of its loads: its sg13g2_buf_8 node pads drew 0.97 mW and the sg13g2_buf_2
+# tile pads 0.54 mW in the sustained window. The other trees are padded on their net.
 set pad_step 0.1
-proc pad_tree { net probe aim corner cell name step } {
+set lead_pad_cell sg13g2_buf_1
+proc pad_tree { net probe aim corner cell name step ahead } {
+  if { $ahead } {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set input [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+  }
   set arrival [clock_arrival $probe $corner]
   set count 0
   while { $arrival + $step / 2.0 < $aim && $count < 40 } {
-    insert_buffer -net $net -buffer_cell $cell -buffer_name ${name}_pad -net_name ${name}_pad
+    if { $ahead } {
+      insert_buffer -load_pins [list $input] -buffer_cell $cell -buffer_name ${name}_pad -net_name ${name}_pad
+    } else {
+      insert_buffer -net $net -buffer_cell $cell -buffer_name ${name}_pad -net_name ${name}_pad
+    }
     estimate_parasitics -placement
     set later [clock_arrival $probe $corner]
     set step [expr { $later - $arrival }]
@@ -98,9 +262,7 @@ proc pad_tree { net probe aim corner cell name step } {
 
 # SHARED PADDING
 # Delay that every tile below a node of the group trees needs goes in once, at the node, and
-# each tile then takes only what is left. A node comes before the nodes below it. A node drives
-# trunk cells over long wires, on which one sg13g2_buf_2 added up to 0.5 ns and overshot, so
-# node padding takes sg13g2_buf_8.
+# each tile then takes only what is left. A node comes before the nodes below it.
 set padded 0
 foreach node [lreverse $::tile_nodes] {
   lassign $node node_net tiles
@@ -116,14 +278,16 @@ foreach node [lreverse $::tile_nodes] {
   }
   if { $least_tile ne "" && $least > $pad_step / 2.0 } {
     incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { [group_aim $least_tile] + [dict get $offsets $least_tile] }] \
-      $corner $node_pad_cell [string map {. _} clock_$node_net] $pad_step]
+      $corner $lead_pad_cell [string map {. _} clock_$node_net] $pad_step 1]
   }
 }
 set shared $padded
 
 dict for {name net} [dict merge $groups $macro_trunks] {
   set aim [expr { [group_aim $name] + [dict get $offsets $name] }]
-  incr padded [pad_tree $net [dict get $probes $name] $aim $corner $pad_cell [string map {. _} clock_$name] $pad_step]
+  set ahead [string match clock_tile_* $name]
+  incr padded [pad_tree $net [dict get $probes $name] $aim $corner [expr { $ahead ? $lead_pad_cell : $pad_cell }] \
+    [string map {. _} clock_$name] $pad_step $ahead]
 }
 
 # LATENCIES AFTER
@@ -133,7 +297,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]
 }
-puts $report "target $target ns at $corner, macro lead $macro_lead ns, capture lag $capture_lag ns, $padded buffers added: $shared $node_pad_cell at nodes of the group trees, the rest $pad_cell"
+puts $report "target $target ns at $corner, macro lead $macro_lead ns, capture lag $capture_lag ns, $padded buffers added: $shared $lead_pad_cell ahead of nodes of the group trees, the rest $lead_pad_cell ahead of taps or $pad_cell on other trees"
 close $report
 
 set_dont_touch [get_cells [concat clock_* $root_gates]]

@@ -10,6 +10,8 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
 CLOCK_CAPTURE_LAG ?= 0.0
 export CLOCK_CAPTURE_LAG
+CLOCK_PORT_ARRIVAL ?=
+export CLOCK_PORT_ARRIVAL
 # The core clock's period in the design's functional SDC, for checks that write their own clock.
 CORE_PERIOD_NS ?= 10.0
 PORT_GATE_LEF ?=
@@ -74,7 +76,7 @@ PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
   $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/capture_places.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_place.tcl
 CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
-  $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl \
+  $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl $(LAYOUT_FLOW)/clock_ports.tcl \
   $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
   $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(PORT_GATE_LEF)
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tcl \
@@ -96,7 +98,7 @@ $(LAYOUT_STAMPS)/floorplan.key: layout-force
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
-	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG))
+	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL))
 $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/route.key layout-force

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_FLOW_DIR)/clock_ports.tcl
 repair_timing_helper
 source $::env(PROJECT_FLOW_DIR)/port_buffers.tcl
 detailed_placement
