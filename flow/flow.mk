@@ -82,7 +82,8 @@ CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_route.tcl $(LAYOUT_FLOW)/hooks/pre_detail_route.tcl \
   $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/route_repair.tcl
-GDS_INPUTS = $(LAYOUT_STAMPS)/route.key $(LAYOUT_FLOW)/final_timing.tcl
+POWER_SIZING_INPUTS = $(LAYOUT_STAMPS)/route.key $(LAYOUT_FLOW)/power_sizing.tcl
+GDS_INPUTS = $(LAYOUT_STAMPS)/power_sizing.key $(LAYOUT_FLOW)/final_timing.tcl
 # The views are made from the routed layout's final stage, or from another one, such as a patch.
 LAYOUT_FINAL_KEY ?= $(LAYOUT_STAMPS)/gds.key
 LAYOUT_FINAL_DONE ?= $(LAYOUT_STAMPS)/gds.done
@@ -90,7 +91,7 @@ VIEWS_INPUTS = $(LAYOUT_FINAL_KEY) $(LAYOUT_SHIFT_SDC) \
   $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_FLOW)/mode_sdc.tcl $(LAYOUT_FLOW)/timing_view.tcl
 ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 
-.PHONY: floorplan place cts route gds views views-check views-check-selftest eco picture picture-final congestion-picture check-floorplan placed-timing layout-force
+.PHONY: floorplan place cts route power-sizing gds views views-check views-check-selftest eco picture picture-final congestion-picture check-floorplan placed-timing layout-force
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
@@ -101,7 +102,9 @@ $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
 	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL))
 $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
-$(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/route.key layout-force
+$(LAYOUT_STAMPS)/power_sizing.key: $(LAYOUT_STAMPS)/route.key layout-force
+	$(call content_key,$(POWER_SIZING_INPUTS))
+$(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/power_sizing.key layout-force
 	$(call content_key,$(GDS_INPUTS))
 $(LAYOUT_STAMPS)/views.key: $(LAYOUT_FINAL_KEY) layout-force
 	$(call content_key,$(VIEWS_INPUTS))
@@ -144,11 +147,21 @@ $(LAYOUT_STAMPS)/route.done: $(LAYOUT_STAMPS)/route.key $(LAYOUT_STAMPS)/cts.don
 	$(call write_def,5_route)
 	touch $@
 
+# SIZING FOR POWER
+# Cells with setup slack to spare at slow are sized down on the routed layout, and the changed
+# nets are routed again. 5_4_power.odb is the start of the final report.
+$(LAYOUT_STAMPS)/power_sizing.done: $(LAYOUT_STAMPS)/power_sizing.key $(LAYOUT_STAMPS)/route.done
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/power_sizing.tcl RUN_LOG_NAME_STEM=5_4_power
+	touch $@
+
 # FINAL REPORT AND GDS
 # The final report writes 6_final.odb, .def, .v and .spef, and KLayout merges the GDS. The
-# stage's timing report reads the SPEF at each corner's scale.
-$(LAYOUT_STAMPS)/gds.done: $(LAYOUT_STAMPS)/gds.key $(LAYOUT_STAMPS)/route.done
-	$(LAYOUT_MAKE) do-finish do-gds
+# stage's timing report reads the SPEF at each corner's scale. The sized database takes the place
+# of the fill stage, which without density fill (USE_FILL) is a copy of 5_route.odb.
+$(LAYOUT_STAMPS)/gds.done: $(LAYOUT_STAMPS)/gds.key $(LAYOUT_STAMPS)/power_sizing.done
+	cp $(LAYOUT_RESULTS)/5_4_power.odb $(LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/5_4_power.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+	$(LAYOUT_MAKE) do-6_final.sdc do-6_report do-gds
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 	touch $@
 
@@ -303,6 +316,7 @@ floorplan: $(LAYOUT_STAMPS)/floorplan.done
 place: $(LAYOUT_STAMPS)/place.done
 cts: $(LAYOUT_STAMPS)/cts.done
 route: $(LAYOUT_STAMPS)/route.done
+power-sizing: $(LAYOUT_STAMPS)/power_sizing.done
 gds: $(LAYOUT_STAMPS)/gds.done
 views: $(LAYOUT_STAMPS)/views.done
 views-check: $(LAYOUT_STAMPS)/views_check.done

@@ -1,0 +1,155 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW_DIR)/routed_edits.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# MARGINS
+# Sizing keeps 0.2 ns of setup slack at slow, as the repair after routing does, because sign-off
+# has read the window paths about 0.12 ns worse than the flow. The routed result must keep 0.1 ns.
+# Sign-off's hold bar at fast is 0.05 ns, and the flow read hold 5 ps better than sign-off on
+# release 3.0's layout, so the flow must keep 0.06 ns.
+set setup_margin 0.2
+set setup_floor 0.1
+set hold_floor 0.06
+
+proc worst_slack { corner side } {
+  set option [expr { $side eq "setup" ? "-max_delay" : "-min_delay" }]
+  with_output_to_variable text [list report_check_types -scenes $corner $option -format slack_only]
+  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+  if { [llength $slacks] == 0 } {
+    error "power_sizing: no $side slack at $corner"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc limit_violations { } {
+  expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+         + [sta::max_fanout_violation_count] }
+}
+
+proc timing_line { stage } {
+  format "%-7s setup at slow %7.3f ns   hold at fast %7.3f ns   limit violations %d" $stage \
+    [worst_slack slow setup] [worst_slack fast hold] [limit_violations]
+}
+
+proc read_extraction { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corner_spefs $spef
+}
+
+define_process_corner -ext_model_index 0 X
+read_extraction $::env(RESULTS_DIR)/5_4_power_start.spef
+set report [open $::env(REPORTS_DIR)/5_4_power.rpt w]
+puts $report [timing_line before]
+
+# CELLS LEFT AS THEY ARE
+# The clock network (every cell with the clock on an output), every cell on a port's net (the port
+# buffers and the core_clk buffer) and the spare cells. The marks set here are taken off again
+# before the database is written.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    dict set kept [$inst getName] $inst
+  }
+}
+foreach cell [get_cells *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if { [llength [get_property $pin clocks]] > 0 } {
+      dict set kept [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      break
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set kept [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set marked {}
+dict for {name inst} $kept {
+  if { ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend marked $inst
+  }
+}
+puts $report "[dict size $kept] cells kept, [llength $marked] of them marked for this stage"
+
+# SIZING
+# Recovery takes every cell with slack beyond the margin. repair_design then gives back the slew
+# and capacitance margins of the repair after routing where a smaller cell took them.
+#
+# The wires of the changed nets are not taken off here, unlike in the repair after routing. The
+# incremental global route takes off only the wires whose pins changed, and detailed routing goes
+# on from the rest. With every touched net taken off, the router led some nets round a congested
+# region at four times their length (0.08 to 0.35 pF), past the capacitance limit.
+remove_fillers
+set snapshot [layout_snapshot]
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $setup_margin -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+route_and_repair_antennas $::env(REPORTS_DIR)/5_4_power_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_power_antennas.log
+
+foreach inst $marked {
+  $inst setDoNotTouch 0
+}
+
+# CHANGES BY CELL
+lassign $snapshot cells_before
+set changes {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $cells_before $name] } {
+    incr added
+    continue
+  }
+  set old [lindex [dict get $cells_before $name] 0]
+  if { $old eq $master } {
+    continue
+  }
+  if { [dict exists $kept $name] } {
+    error "power_sizing: $name is kept, but went from $old to $master"
+  }
+  dict incr changes "$old $master"
+}
+set resized 0
+foreach entry [lsort -index 2 -integer -decreasing [lmap {pair count} $changes { list {*}$pair $count }]] {
+  puts $report [format "%-20s -> %-20s %5d" {*}$entry]
+  incr resized [lindex $entry 2]
+}
+puts $report "$resized cells resized, $added added"
+
+# ROUTED RESULT
+read_extraction $::env(RESULTS_DIR)/5_4_power.spef
+puts $report [timing_line after]
+close $report
+set setup [worst_slack slow setup]
+set hold [worst_slack fast hold]
+if { $setup < $setup_floor || $hold < $hold_floor || [limit_violations] > 0 } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  error "power_sizing: setup $setup ns at slow, hold $hold ns at fast and [limit_violations] limit violations\
+    against $setup_floor ns, $hold_floor ns and none"
+}
+
+# FILL AND SAVE
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if { ![design_is_routed] } {
+  error "power_sizing: some nets are not routed"
+}
+write_db $::env(RESULTS_DIR)/5_4_power.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_power.sdc
