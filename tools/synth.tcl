@@ -69,7 +69,8 @@ set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# The effort is the design's: a higher one searches longer for the same clock and recovers area.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_hints $out/hints
 
 # NETLIST AND REPORTS

@@ -1,4 +1,7 @@
 # SYNTHESIS
+# The design file sets the synthesis effort (SYNTH_EFFORT: low, medium, high or max).
+SYNTH_EFFORT ?= medium
+
 # The raw netlist has the test enables of inferred clock gates tied low.
 # gate_test_enable.tcl moves them to scan_en and checks every gate.
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 | $(PLATFORM_DIR)/memories.txt
@@ -6,7 +9,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 | $(PLATFORM_DIR)/memories.txt
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) \
-	SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) \
+	SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "^(Warning|Note: \[(SEQ-011|FLOW-040)\])" $(SYNTH_DIR)/synth.log || true
