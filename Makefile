@@ -65,7 +65,7 @@ files:
 	python3 flow/design_files.py
 
 # SYNTHESIS
-$(STAMPS)/synth.sha256: $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl tools/gate_test_enable.tcl $(PLATFORM_STAMP) FORCE
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(DESIGN_JSON) designs/$(DESIGN).mk $(CONSTRAINTS) tools/synth.tcl tools/gate_test_enable.tcl $(PLATFORM_STAMP) FORCE
 	$(update_stamp)
 
 synth: $(SYNTH_NETLIST)
