@@ -32,3 +32,28 @@ dropin-lef-compare: release-1.2 views
 
 dropin-lef-compare-selftest: release-1.2
 	python3 scripts/lef_compare.py --selftest --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --scratch $(DROPIN_DIR)/selftest
+
+# DROP-IN FOR RELEASE 3.0
+# A chip built with release 3.0 has checked its nets against release 3.0's partial areas, so the
+# grade's partial areas may reach the larger of release 1.2's and release 3.0's. Gate and diffusion
+# areas still count from release 1.2. RELEASE_3_0_LEF can name a prepared copy of release 3.0's LEF,
+# and DROPIN_LEF with DROPIN_VIEWS empty compares another LEF as it stands.
+RELEASE_3_0_BUILT_LEF := $(RELEASE_3_0_DIR)/build/s125/layout/views/cumbres_cmp.lef
+RELEASE_3_0_LEF ?= $(RELEASE_3_0_BUILT_LEF)
+DROPIN_LEF ?= $(LAYOUT_WORK)/views/$(DESIGN_TOP).lef
+DROPIN_VIEWS ?= views
+DROPIN_LEF_3_0 = python3 scripts/lef_compare.py --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --bound $(RELEASE_3_0_LEF) \
+  --new $(DROPIN_LEF)
+
+.PHONY: dropin-lef-compare-3.0 dropin-lef-compare-3.0-selftest
+
+# Release 3.0 is built from its commit only where its LEF is missing.
+$(RELEASE_3_0_BUILT_LEF):
+	$(MAKE) --no-print-directory release-3.0-views
+
+dropin-lef-compare-3.0: release-1.2 $(DROPIN_VIEWS) | $(RELEASE_3_0_LEF)
+	mkdir -p $(DROPIN_DIR)
+	$(DROPIN_LEF_3_0) --record $(DROPIN_DIR)/lef_compare_3_0.txt
+
+dropin-lef-compare-3.0-selftest: release-1.2 $(DROPIN_VIEWS) | $(RELEASE_3_0_LEF)
+	$(DROPIN_LEF_3_0) --selftest --scratch $(DROPIN_DIR)/selftest_3_0

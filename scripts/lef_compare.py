@@ -417,17 +417,83 @@ def count_shapes(macro):
 
 def report(old_path, new_path, allowed):
     summary, differences, allowed_seen = compare(old_path, new_path, allowed)
-    lines = ["LEF comparison", f"old: {old_path}", f"new: {new_path}",
-             f"allowed: {', '.join(ALLOWANCES[item] for item in allowed) if allowed else 'nothing'}", ""]
-    lines += summary
-    lines.append("")
+    header = ["LEF comparison", f"old: {old_path}", f"new: {new_path}",
+              f"allowed: {', '.join(ALLOWANCES[item] for item in allowed) if allowed else 'nothing'}"]
+    return record_lines(header, summary, differences, allowed_seen, "allowed"), differences
+
+
+def record_lines(header, summary, differences, allowed_seen, allowed_label):
+    lines = header + [""] + summary + [""]
     lines += [f"allowed: {line}" for line in allowed_seen]
     lines += [f"differs: {line}" for line in differences]
     if not allowed_seen and not differences:
         lines.append("no difference")
     lines.append(f"verdict: {'FAIL' if differences else 'PASS'} ({plural(len(differences), 'difference')}, "
-                 f"{len(allowed_seen)} allowed)")
-    return lines, differences
+                 f"{len(allowed_seen)} {allowed_label})")
+    return lines
+
+
+# ANTENNA DATA AGAINST A LATER RELEASE
+# A chip that took the later release has checked its nets with that release's partial areas, so a
+# partial area may reach the larger of the two. Gate and diffusion areas still count from the old one.
+def compare_bounded(old_path, bound_path, new_path):
+    macros = {side: read_lef(path)[1] for side, path in (("old", old_path), ("bound", bound_path), ("new", new_path))}
+    pins = {side: {pin["name"]: pin for pin in macro["pins"]} for side, macro in macros.items()}
+    differences, allowed_seen = [], []
+
+    for name in sorted(set().union(*map(set, pins.values()))):
+        missing = [side for side in pins if name not in pins[side]]
+        if missing:
+            differences.append(f"pin {name}: not in {' and '.join(missing)}")
+
+    for name, old in pins["old"].items():
+        bound, new = pins["bound"].get(name), pins["new"].get(name)
+        if bound is None or new is None:
+            continue
+        if old["models"] != new["models"]:
+            differences.append(f"pin {name}: ANTENNAMODEL {' '.join(old['models']) or 'absent'} in old, "
+                               f"{' '.join(new['models']) or 'absent'} in new")
+            continue
+        values = {side: dict_of_lists(pin["antenna"]) for side, pin in (("old", old), ("bound", bound), ("new", new))}
+        for key in sorted(set(values["old"]) | set(values["new"]) | set(values["bound"])):
+            keyword, layer, model = key
+            given = {side: values[side].get(key, ["0"]) for side in values}
+            line = (f"pin {name}: {keyword} on {layer}" + (f" ({model})" if model else "") + ": "
+                    + ", ".join(f"{', '.join(values[side].get(key, ['absent']))} in {side}" for side in values))
+            verdict = judge_bounded(keyword, given["old"], given["bound"], given["new"])
+            if verdict == "allowed":
+                allowed_seen.append(line + ", within bound")
+            elif verdict:
+                differences.append(f"{line}, {verdict}")
+
+    new = macros["new"]
+    summary = [f"macro {new['name']}: {len(new['pins'])} pins, "
+               + ", ".join(f"{sum(len(pin['antenna']) for pin in macro['pins'])} antenna values in {side}"
+                           for side, macro in macros.items())]
+    return summary, differences, allowed_seen
+
+
+# Gives None for a value no worse than the old one, "allowed" for a partial area above the old one
+# but within the bound, else the reason that fails it.
+def judge_bounded(keyword, old, bound, new):
+    if len(old) > 1 or len(bound) > 1 or len(new) > 1:
+        return "given more than once"
+    value = Decimal(new[0])
+    if keyword in NOT_LARGER:
+        if value <= Decimal(old[0]):
+            return None
+        return "allowed" if value <= Decimal(bound[0]) else "larger than old and bound"
+    if keyword in NOT_SMALLER:
+        return None if value >= Decimal(old[0]) else "smaller than old"
+    return None if new == old else "changed"
+
+
+def report_bounded(old_path, bound_path, new_path):
+    summary, differences, allowed_seen = compare_bounded(old_path, bound_path, new_path)
+    header = ["LEF antenna comparison", f"old: {old_path}", f"bound: {bound_path}", f"new: {new_path}",
+              "rule: partial metal and cut areas no larger than the larger of old and bound, gate and diffusion "
+              "areas no smaller than old, other antenna values as in old"]
+    return record_lines(header, summary, differences, allowed_seen, "within bound"), differences
 
 
 def plural(count, word):
@@ -635,14 +701,18 @@ def plant_unknown_statement(lines):
         "statement it does not know"
 
 
-def selftest(source, scratch):
+def scratch_copy(source, scratch):
     scratch.mkdir(parents=True, exist_ok=True)
     original = scratch / "original.lef"
     try:
         shutil.copyfile(source, original)
     except OSError as error:
         raise CheckError(f"cannot copy {source} ({error})")
-    lines = original.read_text().splitlines()
+    return original, original.read_text().splitlines()
+
+
+def selftest(source, scratch):
+    original, lines = scratch_copy(source, scratch)
     read_lef(original)
 
     def planted(plant):
@@ -691,11 +761,95 @@ def selftest(source, scratch):
         path, expected, what = planted(plant)
         cases.append((what, original, path, [], False, expected))
 
+    run_cases([(what, ["--old", old, "--new", new] + (["--allow", *allowed] if allowed else []), should_pass, expected)
+               for what, old, new, allowed, should_pass, expected in cases], scratch)
+
+
+# The bounded comparison must pass on the LEF as it is and on a partial area raised within the bound,
+# and fail on planted copies with a partial area above both LEFs, a gate or diffusion area below the
+# old one, a pin dropped, a line it cannot parse and an unreadable bound.
+def selftest_bounded(old_path, bound_path, source, scratch):
+    original, lines = scratch_copy(source, scratch)
+    values = {side: {pin["name"]: dict_of_lists(pin["antenna"]) for pin in read_lef(path)[1]["pins"]}
+              for side, path in (("old", old_path), ("bound", bound_path), ("new", original))}
+
+    def value(side, name, key):
+        return Decimal(values[side].get(name, {}).get(key, ["0"])[0])
+
+    def choose(side, keyword, condition, what):
+        for name, antenna in values[side].items():
+            for key in antenna:
+                if key[0] == keyword and name in values["new"] and len(values["new"][name].get(key, [])) < 2 \
+                        and condition(name, key):
+                    return name, key
+        raise CheckError(f"{source} has no {what}")
+
+    # A partial area that the new LEF does not give is added after the pin's USE line.
+    def planted(label, name, key, new_value):
+        block = next(block for block in pin_blocks(lines) if block["name"] == name)
+        content = list(lines)
+        index = next((number for number in range(block["start"], block["end"])
+                      if content[number].split()[:1] == [key[0]] and content[number].split()[3:4] == [key[1]]), None)
+        if index is None:
+            index = next(number for number in range(block["start"], block["end"]) if content[number].split()[:1] == ["USE"])
+            content.insert(index + 1, f"    {key[0]} {new_value} LAYER {key[1]} ;")
+        else:
+            words = content[index].split()
+            words[1] = str(new_value)
+            content[index] = content[index][:len(content[index]) - len(content[index].lstrip())] + " ".join(words)
+        planted_path = scratch / f"{label}.lef"
+        planted_path.write_text("\n".join(content) + "\n")
+        return planted_path, f"pin {name}: {key[0]} on {key[1]}"
+
+    def write(label, content):
+        planted_path = scratch / f"{label}.lef"
+        planted_path.write_text("\n".join(content) + "\n")
+        return planted_path
+
+    def ceiling(name, key):
+        return max(value("old", name, key), value("bound", name, key))
+
+    cases = [("unchanged", original, bound_path, True, "verdict: PASS")]
+
+    name, key = choose("bound", "ANTENNAPARTIALMETALAREA",
+                       lambda name, key: value("bound", name, key) > value("old", name, key),
+                       "partial metal area that the bound raised over the old LEF")
+    path, where = planted("metal_above_bound", name, key, ceiling(name, key) + Decimal("0.001"))
+    cases.append((f"partial metal of {name} on {key[1]} above {ceiling(name, key)}", path, bound_path, False,
+                  f"differs: {where}"))
+    within = (value("old", name, key) + value("bound", name, key)) / 2
+    path, where = planted("metal_within_bound", name, key, within)
+    cases.append((f"partial metal of {name} on {key[1]} at {within}, within the bound", path, bound_path, True,
+                  f"allowed: {where}"))
+
+    name, key = choose("new", "ANTENNAPARTIALCUTAREA", lambda name, key: True, "partial cut area")
+    path, where = planted("cut_above_bound", name, key, ceiling(name, key) + Decimal("0.0001"))
+    cases.append((f"partial cut of {name} on {key[1]} above {ceiling(name, key)}", path, bound_path, False,
+                  f"differs: {where}"))
+
+    for keyword, label in (("ANTENNAGATEAREA", "gate"), ("ANTENNADIFFAREA", "diffusion")):
+        name, key = choose("new", keyword, lambda name, key: value("old", name, key) > 0,
+                           f"{label} area in the old LEF")
+        lowered = value("old", name, key) - Decimal("0.0001")
+        path, where = planted(f"{label}_below_old", name, key, lowered)
+        cases.append((f"{label} area of {name} at {lowered}, below the old LEF", path, bound_path, False,
+                      f"differs: {where}"))
+
+    content, expected, what = plant_pin_dropped(list(lines))
+    cases.append((what, write("pin_dropped", content), bound_path, False, expected.replace("only in old", "not in new")))
+    content, expected, what = plant_unknown_statement(list(lines))
+    cases.append((what, write("unknown_statement", content), bound_path, False, expected))
+    cases.append(("bound unreadable", original, scratch / "absent.lef", False, "cannot read"))
+
+    run_cases([(what, ["--old", old_path, "--bound", bound, "--new", new], should_pass, expected)
+               for what, new, bound, should_pass, expected in cases], scratch)
+
+
+# Each case: description, arguments, whether it must pass, text it must print.
+def run_cases(cases, scratch):
     problems = []
-    for what, old, new, allowed, should_pass, expected in cases:
-        command = [sys.executable, __file__, "--old", str(old), "--new", str(new)]
-        if allowed:
-            command += ["--allow", *allowed]
+    for what, arguments, should_pass, expected in cases:
+        command = [sys.executable, __file__, *map(str, arguments)]
         result = subprocess.run(command, capture_output=True, text=True)
         output = result.stdout + result.stderr
         name = re.sub(r"[^a-z0-9]+", "_", what.lower()).strip("_")
@@ -720,6 +874,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compares two block LEF views.")
     parser.add_argument("--old", type=Path, required=True)
     parser.add_argument("--new", type=Path)
+    parser.add_argument("--bound", type=Path,
+                        help="a later release's LEF: only antenna data is compared, and partial areas may reach "
+                             "the larger of --old's and this one's")
     parser.add_argument("--allow", nargs="+", default=[], choices=sorted(ALLOWANCES),
                         help="differences that do not fail the comparison")
     parser.add_argument("--record", type=Path)
@@ -728,12 +885,23 @@ def main():
     args = parser.parse_args()
 
     try:
+        scratch = args.scratch or Path(tempfile.mkdtemp(prefix="lef_compare_"))
+        if args.bound and args.allow:
+            raise CheckError("--allow does not apply with --bound")
+        if args.selftest and args.bound:
+            if args.new is None:
+                raise CheckError("--new is missing")
+            selftest_bounded(args.old, args.bound, args.new, scratch)
+            return
         if args.selftest:
-            selftest(args.old, args.scratch or Path(tempfile.mkdtemp(prefix="lef_compare_")))
+            selftest(args.old, scratch)
             return
         if args.new is None:
             raise CheckError("--new is missing")
-        lines, differences = report(args.old, args.new, args.allow)
+        if args.bound:
+            lines, differences = report_bounded(args.old, args.bound, args.new)
+        else:
+            lines, differences = report(args.old, args.new, args.allow)
     except CheckError as error:
         write_record(None if args.selftest else args.record, [f"lef_compare: FAIL: {error}"])
         sys.exit(f"lef_compare: FAIL: {error}")
