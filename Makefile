@@ -152,10 +152,18 @@ model:
 	else echo "model: model/murphi has neither a Makefile nor run.sh" >&2; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-tests bench-quality place check-floorplan equiv-placed early \
-  mutant-equiv-candidate_carry mutant-equiv-selftest w256-bench-quality \
-  s125-bench s125-check-floorplan release-2.0-check-floorplan
+# Each step runs even when an earlier one failed, and the last line counts them. The steps run in
+# three lanes side by side, each lane in order, so that CI takes three times THREADS cores. Every step
+# that synthesizes, places or proves in this checkout rewrites the shared kit stamp, so all of them
+# stand in one lane to avoid two makes racing on it. The two benches with coverage and mutants are the
+# longest steps and take a lane each.
+CI_LANES := flow quality w256
+CI_LANE_flow := model-tests place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
+  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.0-check-floorplan
+CI_LANE_quality := bench-quality
+CI_LANE_w256 := w256-bench-quality
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := build/ci
 
 # The derivative's and the S125 grade's steps, each in its own build folder.
 w256-%:
@@ -192,13 +200,24 @@ release-3.0-%: release-1.2
 	  $(MAKE) --no-print-directory -C $(RELEASE_3_0_DIR) DESIGN=cumbres_cmp_s125 THREADS=$(THREADS) \
 	  LAYOUT_THREADS=$(LAYOUT_THREADS) PORT_GATE_LEF=$(RELEASE_1_2_VIEWS)/cumbres_cmp.lef $*
 
+# A lane writes each step's log and its status with the seconds taken. The logs are printed in lane
+# order once every lane is done.
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	$(foreach lane,$(CI_LANES),( for step in $(CI_LANE_$(lane)); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then status=passed; else status=failed; fi; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.status; \
+	  echo "ci: $(lane): $$step $$(cat $(CI_LOGS)/$$step.status) s"; \
+	done ) & ) wait; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  cat $(CI_LOGS)/$$step.log || true; \
+	  if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "ci: seconds by step:$$(for step in $(CI_STEPS); do printf ' %s %s' $$step "$$(cut -d' ' -f2 $(CI_LOGS)/$$step.status)"; done)"; \
 	if [ -n "$$failures" ]; then echo "ci: failed:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
