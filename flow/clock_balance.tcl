@@ -25,7 +25,8 @@ foreach net $::tile_nets {
   dict set groups [$net getName] [$net getName]
 }
 
-# Gates on the ungated tree (epoch and ring counters) each have a tree of their own.
+# Gates on the ungated tree (epoch and ring counters) each have a tree of their own, whose
+# registers are counted through any gates below them.
 set root_gates {u_gate_cmp.u_cell u_gate_rep.u_cell u_gate_ack.u_cell}
 foreach name $::local_gate_cells {
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -46,7 +47,7 @@ puts $report [format "%-26s %-34s %7s %9s %9s" group "tree net" pins "before ns"
 set means {}
 set probes {}
 dict for {name net} $groups {
-  lassign [clock_sinks $net [expr { $name eq "ack" || [string match clock_tile_* $name] }]] registers macros
+  lassign [clock_sinks $net [expr { $name ne "ungated" }]] registers macros
   dict set means $name [lindex [arrival_spread $registers $corner] 1]
   dict set probes $name [lindex $registers 0]
   dict set offsets $name [expr { [clock_arrival [lindex $registers 0] $corner] - [dict get $means $name] }]
@@ -292,7 +293,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
 
 # LATENCIES AFTER
 dict for {name net} [dict merge $groups $macro_trunks] {
-  lassign [clock_sinks $net [expr { $name eq "ack" || [string match clock_tile_* $name] }]] registers macros
+  lassign [clock_sinks $net [expr { $name ne "ungated" }]] registers macros
   set pins [expr { [dict exists $macro_trunks $name] ? $macros : $registers }]
   puts $report [format "%-26s %-34s %7d %9.3f %9.3f" $name $net [llength $pins] [dict get $means $name] \
     [lindex [arrival_spread $pins $corner] 1]]
