@@ -376,6 +376,7 @@ module cmp_replay_manager
   cmp_replay_window u_window (
     .clk             (clk),
     .rst_n           (rst_n),
+    .ack_pending     (ack_pending),
     .ack_apply       (ack_apply),
     .ack_selective   (ack_selective),
     .ack_slot        (ack_seq[WW-1:0]),

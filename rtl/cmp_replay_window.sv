@@ -5,6 +5,7 @@ module cmp_replay_window
   input  logic                clk,
   input  logic                rst_n,
 
+  input  logic                ack_pending = 1'b1,  // acknowledgment word at this edge; open, the masks load at every edge
   input  logic                ack_apply,
   input  logic                ack_selective,
   input  logic [WINDOW_W-1:0] ack_slot,
@@ -105,11 +106,17 @@ module cmp_replay_window
   logic [WW-1:0] mask_tail_slot;
   logic [W-1:0]  mask_from_tail;
 
+  // Loaded only when the tail has moved, from a compare of two flops, so the
+  // clock gates stay closed while the tail waits.
+  logic tail_moved;
+
+  assign tail_moved = tail_slot != mask_tail_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_tail_slot <= '0;
       mask_from_tail <= '1;
-    end else begin
+    end else if (tail_moved) begin
       mask_tail_slot <= tail_slot;
       mask_from_tail <= from_tail;
     end
@@ -209,6 +216,22 @@ module cmp_replay_window
       |-> marks_next[i] == (before_ack[i] & ~acked_now[i] & ((ack_slot - WW'(i)) > (newest[i] - WW'(i)))));
   end
 
+  // SLOT REGISTER ENABLES
+
+  // The stored masks are read only behind the range flops, so they load on
+  // every acknowledgment word, and ack_apply, which is late, stays off the
+  // gates. The slot bits change only after an applied acknowledgment, on a
+  // commit or on an expiry.
+  logic sets_load;
+  logic marks_load;
+  logic acked_load;
+  logic missing_load;
+
+  assign sets_load    = ack_pending;
+  assign marks_load   = ack_pending & ack_selective;
+  assign acked_load   = sets_in_range | commit;
+  assign missing_load = marks_in_range | commit | timer_due;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acked          <= '0;
@@ -218,10 +241,18 @@ module cmp_replay_window
       sets_in_range  <= 1'b0;
       marks_in_range <= 1'b0;
     end else begin
-      acked          <= acked_next;
-      missing        <= missing_next;
-      sets_taken     <= sets_next;
-      marks_taken    <= marks_next;
+      if (acked_load) begin
+        acked <= acked_next;
+      end
+      if (missing_load) begin
+        missing <= missing_next;
+      end
+      if (sets_load) begin
+        sets_taken <= sets_next;
+      end
+      if (marks_load) begin
+        marks_taken <= marks_next;
+      end
       sets_in_range  <= ack_apply;
       marks_in_range <= ack_apply & ack_selective;
     end
