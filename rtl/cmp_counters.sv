@@ -2,6 +2,7 @@
 module cmp_counters (
   input  logic             clk,              // core_clk, gated open on an increment or an access
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [2:0]       inc_in_bytes,
   input  logic             inc_eg_word,
@@ -10,6 +11,7 @@ module cmp_counters (
   input  logic             inc_ack_dropped,
   input  logic             inc_timeout,
 
+  input  logic             access_valid,     // a register access at this edge, with every clear
   input  logic [5:0]       clear,
   output logic [5:0][31:0] count
 );
@@ -24,21 +26,80 @@ module cmp_counters (
   assign increment[5] = {2'd0, inc_timeout};
 
   // A read returns the old count and keeps the increment of its own cycle.
+  // Each counter is clocked on an increment or an access, and access_valid
+  // comes with every clear. The gates are placed here because the clear
+  // decodes an address held on the ring side, whose crossing exception would
+  // keep an inferred enable as a multiplexer.
   for (genvar i = 0; i < 6; i++) begin : g_counter
-    logic [32:0] sum;
+    // The byte count's two parts are on gates of their own.
+    /* verilator lint_off MULTIDRIVEN */
     logic [31:0] value;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [31:0] value_next;
+    logic [31:0] sum;
+    logic        step_carry;
+    logic        low_carry;
+    logic        saturate;
+    logic        clk_value;
 
-    assign sum = {1'b0, value} + {30'd0, increment[i]};
+    // Carries are decoded from the count, so the saturation is a short path.
+    assign sum        = value + {29'd0, increment[i]};
+    assign step_carry = ({1'b0, value[2:0]} + {1'b0, increment[i]}) > 4'd7;
+    assign low_carry  = step_carry & (&value[7:3]);
+    assign saturate   = low_carry & (&value[31:8]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= 32'd0;
-      end else if (clear[i]) begin
-        value <= {29'd0, increment[i]};
-      end else if (sum[32]) begin
-        value <= 32'hFFFF_FFFF;
+    always_comb begin
+      if (clear[i]) begin
+        value_next = {29'd0, increment[i]};
+      end else if (saturate) begin
+        value_next = 32'hFFFF_FFFF;
       end else begin
-        value <= sum[31:0];
+        value_next = sum;
+      end
+    end
+
+    // Open during the reset, as the ring's own gates are.
+    cmp_clock_gate u_gate_low (
+      .clk_in      (clk),
+      .enable      (access_valid | (increment[i] != 3'd0) | !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (clk_value)
+    );
+
+    if (i == 0) begin : g_bytes
+      // The byte count leaves its low byte about once in 128 cycles of input,
+      // so the upper bytes have a gate of their own on that carry.
+      logic clk_high;
+
+      cmp_clock_gate u_gate_high (
+        .clk_in      (clk),
+        .enable      (access_valid | low_carry | !rst_n),
+        .test_enable (scan_en),
+        .clk_out     (clk_high)
+      );
+
+      always_ff @(posedge clk_value or negedge rst_n) begin
+        if (!rst_n) begin
+          value[7:0] <= '0;
+        end else begin
+          value[7:0] <= value_next[7:0];
+        end
+      end
+
+      always_ff @(posedge clk_high or negedge rst_n) begin
+        if (!rst_n) begin
+          value[31:8] <= '0;
+        end else begin
+          value[31:8] <= value_next[31:8];
+        end
+      end
+    end else begin : g_events
+      always_ff @(posedge clk_value or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= value_next;
+        end
       end
     end
 

@@ -132,12 +132,14 @@ module cmp_ring
   cmp_counters u_counters (
     .clk             (clk_count),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .inc_in_bytes    (inc_in_bytes),
     .inc_eg_word     (inc_eg_word),
     .inc_batch       (inc_batch),
     .inc_replay      (inc_replay),
     .inc_ack_dropped (inc_ack_dropped),
     .inc_timeout     (inc_timeout),
+    .access_valid    (access_valid),
     .clear           (counter_clear),
     .count           (counter_value)
   );
