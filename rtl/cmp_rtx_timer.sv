@@ -17,15 +17,22 @@ module cmp_rtx_timer
   logic [15:0]      units_left;
   logic [SEQ_W-1:0] tail_seen;
   logic [15:0]      interval_load;
+  logic             tail_moved;
   logic             restart;
   logic             elapse;
+  logic             prescale_load;
 
   // The units count down from a value loaded at each restart, so a new
   // interval takes effect at the next restart.
   assign interval_load = (cfg_rtx_interval == 16'd0) ? 16'd0 : cfg_rtx_interval - 16'd1;
-  assign restart       = ~run | (tail != tail_seen);
+  assign tail_moved    = tail != tail_seen;
+  assign restart       = ~run | tail_moved;
   assign elapse        = ~restart & (prescale == 6'd63) & (units_left == 16'd0);
   assign expiry_next   = elapse | (expiry & ~record);
+
+  // A restart clears a prescale that is already zero, so the prescale is
+  // clocked only while it counts or has a count to clear.
+  assign prescale_load = ~restart | (prescale != 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,17 +42,18 @@ module cmp_rtx_timer
       expiry      <= 1'b0;
       inc_timeout <= 1'b0;
     end else begin
-      tail_seen   <= tail;
       expiry      <= expiry_next;
       inc_timeout <= elapse;
+      if (tail_moved) begin
+        tail_seen <= tail;
+      end
+      if (prescale_load) begin
+        prescale <= (restart | elapse) ? 6'd0 : prescale + 6'd1;
+      end
       if (restart | elapse) begin
-        prescale   <= '0;
         units_left <= interval_load;
-      end else begin
-        prescale <= prescale + 6'd1;
-        if (prescale == 6'd63) begin
-          units_left <= units_left - 16'd1;
-        end
+      end else if (prescale == 6'd63) begin
+        units_left <= units_left - 16'd1;
       end
     end
   end
