@@ -3,7 +3,8 @@
 # UNIT_EQUIV_BASE (release 3.0 by default; UNIT_EQUIV_BASE=$(RELEASE_2_0) for the S125 grade's rewrites): the files at that commit are the reference, and this
 # commit's files are synthesized as the candidate. A unit reads rtl/NAME.sv, or the files that
 # UNIT_FILES_NAME lists, package first; a unit with registers names its clock in UNIT_CLOCK_NAME,
-# and is then compared from its reset (rst_n held low for two ticks) on both sides. Several clocks
+# and is then compared from its reset (rst_n, or the inputs that UNIT_RESET_NAME lists, held low for
+# two ticks) on both sides. UNIT_OPTIONS_NAME adds one line to the checker's job. Several clocks
 # (a unit's gated branches of core_clk) turn the checker's control rule off. The compressor and the
 # replay side are the units to prove: the match unit alone is not equal with free inputs (its lane-1
 # continuation address takes the lane-0 position as even, as the framer gives it), and the replay
@@ -22,9 +23,23 @@ UNIT_FILES_cmp_compressor = $(RTL_FILES)
 UNIT_CLOCK_cmp_compressor = clk
 UNIT_FILES_cmp_replay = $(RTL_FILES)
 UNIT_CLOCK_cmp_replay = clk_rep clk_ack clk
+# Release 3.1's register enables. The window's own ports changed (ack_pending), so it is
+# compared inside the manager, and the counters, whose ports changed too, inside the ring
+# group, whose clock gates the checker takes as enables.
+UNIT_FILES_cmp_replay_manager = rtl/cmp_pkg.sv rtl/cmp_replay_thermo.sv rtl/cmp_replay_first.sv \
+  rtl/cmp_replay_window.sv rtl/cmp_replay_manager.sv
+UNIT_CLOCK_cmp_replay_manager = clk
+UNIT_FILES_cmp_rtx_timer = rtl/cmp_pkg.sv rtl/cmp_rtx_timer.sv
+UNIT_CLOCK_cmp_rtx_timer = clk
+UNIT_FILES_cmp_ring = rtl/cmp_pkg.sv rtl/cmp_clock_gate.sv rtl/cmp_sync.sv rtl/cmp_ring_slave.sv \
+  rtl/cmp_ring_cross.sv rtl/cmp_regfile.sv rtl/cmp_counters.sv rtl/cmp_ring.sv
+UNIT_CLOCK_cmp_ring = ring_clk core_clk
+UNIT_RESET_cmp_ring = rst_ring_n rst_core_n
+UNIT_OPTIONS_cmp_ring = clock_gates: as_enables
 comma := ,
 space := $(subst ,, )
 unit_files = $(or $(UNIT_FILES_$(1)),rtl/$(1).sv)
+unit_resets = $(subst =0,: 0,$(subst $(space),$(comma)$(space),$(patsubst %,%=0,$(or $(UNIT_RESET_$(1)),rst_n))))
 
 .PHONY: unit-equiv-selftest
 
@@ -45,7 +60,8 @@ unit-equiv-%: | $(PLATFORM_DIR)/memories.txt
 	sed -e 's|@TOP@|$*|' -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(realpath $(UNIT_EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@MODE@|$(if $(UNIT_CLOCK_$*),reset,replace)|' \
 	    tools/equiv/unit_job.yaml.in > $(UNIT_EQUIV_DIR)/$*/job.yaml
-	$(if $(UNIT_CLOCK_$*),printf 'clock: [$(subst $(space),$(comma)$(space),$(strip $(UNIT_CLOCK_$*)))]\nreset: {rst_n: 0}\nreset_cycles: 2\n' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
+	$(if $(UNIT_CLOCK_$*),printf 'clock: [$(subst $(space),$(comma)$(space),$(strip $(UNIT_CLOCK_$*)))]\nreset: {$(call unit_resets,$*)}\nreset_cycles: 2\n' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
+	$(if $(UNIT_OPTIONS_$*),echo '$(UNIT_OPTIONS_$*)' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
 	$(if $(word 2,$(UNIT_CLOCK_$*)),echo 'control_rule: off' >> $(UNIT_EQUIV_DIR)/$*/job.yaml)
 	cd $$(realpath $(UNIT_EQUIV_DIR)/$*) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { grep -h "Verdict" eqcheck.out; echo "unit-equiv: $*: FAIL, see $(UNIT_EQUIV_DIR)/$*/eqcheck.out" >&2; exit 1; }
