@@ -1,6 +1,6 @@
 // Saturating event counters of the register ring, cleared on read.
 module cmp_counters (
-  input  logic             clk,              // core_clk, gated open on an increment or an access
+  input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
@@ -58,7 +58,7 @@ module cmp_counters (
       end
     end
 
-    // Open during the reset, as the ring's own gates are.
+    // Open during the reset, as the ring's own gate is.
     cmp_clock_gate u_gate_low (
       .clk_in      (clk),
       .enable      (access_valid | (increment[i] != 3'd0) | !rst_n),

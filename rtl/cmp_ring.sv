@@ -51,9 +51,7 @@ module cmp_ring
   logic [31:0]      answer_value;
   logic [5:0][31:0] counter_value;
   logic [5:0]       counter_clear;
-  logic             any_increment;
   logic             clk_access;
-  logic             clk_count;
 
   // RING SIDE
   cmp_ring_slave u_slave (
@@ -85,23 +83,14 @@ module cmp_ring
     .answer_value    (answer_value)
   );
 
-  // CORE CLOCK GATES
-  assign any_increment = (|inc_in_bytes) | inc_eg_word | inc_batch | inc_replay | inc_ack_dropped | inc_timeout;
-
-  // Both gates are open during the core reset, so the registers behind them are
-  // cleared even when the reset net makes no edge.
+  // CORE CLOCK GATE
+  // Open during the core reset, so the registers behind it are cleared even when
+  // the reset net makes no edge. The counters have gates of their own.
   cmp_clock_gate u_gate_access (
     .clk_in      (core_clk),
     .enable      (access_valid | !rst_core_n),
     .test_enable (scan_en),
     .clk_out     (clk_access)
-  );
-
-  cmp_clock_gate u_gate_count (
-    .clk_in      (core_clk),
-    .enable      (access_valid | any_increment | !rst_core_n),
-    .test_enable (scan_en),
-    .clk_out     (clk_count)
   );
 
   // REGISTERS
@@ -130,7 +119,7 @@ module cmp_ring
   );
 
   cmp_counters u_counters (
-    .clk             (clk_count),
+    .clk             (core_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .inc_in_bytes    (inc_in_bytes),
