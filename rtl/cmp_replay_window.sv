@@ -221,7 +221,9 @@ module cmp_replay_window
   // The stored masks are read only behind the range flops, so they load on
   // every acknowledgment word, and ack_apply, which is late, stays off the
   // gates. The slot bits change only after an applied acknowledgment, on a
-  // commit or on an expiry.
+  // commit or on an expiry. A flop of their own stands for the range flops in
+  // their enables, because the range flops start the tail's search.
+  logic ack_last;       // an acknowledgment word at the last edge
   logic sets_load;
   logic marks_load;
   logic acked_load;
@@ -229,8 +231,8 @@ module cmp_replay_window
 
   assign sets_load    = ack_pending;
   assign marks_load   = ack_pending & ack_selective;
-  assign acked_load   = sets_in_range | commit;
-  assign missing_load = marks_in_range | commit | timer_due;
+  assign acked_load   = ack_last | commit;
+  assign missing_load = ack_last | commit | timer_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,6 +242,7 @@ module cmp_replay_window
       marks_taken    <= '0;
       sets_in_range  <= 1'b0;
       marks_in_range <= 1'b0;
+      ack_last       <= 1'b0;
     end else begin
       if (acked_load) begin
         acked <= acked_next;
@@ -255,6 +258,7 @@ module cmp_replay_window
       end
       sets_in_range  <= ack_apply;
       marks_in_range <= ack_apply & ack_selective;
+      ack_last       <= ack_pending;
     end
   end
 
