@@ -37,3 +37,7 @@ SIGNOFF_LAYOUT_WORK = $(LAYOUT_WORK)
 
 # The grade's LEF against release 1.2's, equal but for the obstruction shapes.
 OWN_CHECKS_EXTRA = dropin-lef-compare
+
+# Synthesis at high effort takes about 1.5 minutes and gives about 10,700 um2 less standard-cell
+# area than medium effort at the same clock.
+SYNTH_EFFORT := high
