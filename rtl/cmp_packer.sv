@@ -99,6 +99,11 @@ module cmp_packer
   logic [5:0]  p1_bits;
   logic        p1_end;
   logic        p1_chain;
+  logic        p1_load;
+
+  // A step without tokens has no bits and an empty vector. p1_vector is empty whenever p1_bits
+  // is zero, so such a step is not loaded over an empty one.
+  assign p1_load = bundle_valid & ((|token_valid) | bundle_end | (p1_bits != 6'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,9 +114,11 @@ module cmp_packer
       p1_chain  <= 1'b0;
     end else begin
       p1_valid <= bundle_valid;
-      if (bundle_valid) begin
+      if (p1_load) begin
         p1_vector <= step_vector;
         p1_bits   <= step_bits;
+      end
+      if (bundle_valid) begin
         p1_end    <= bundle_end;
         p1_chain  <= bundle_chain;
       end
@@ -188,6 +195,12 @@ module cmp_packer
   assign window = {partial, 64'd0} | ({p1_vector, 64'd0} >> fill);
   assign marker = ({END_MARKER, 119'd0} >> reach) & ({128{1'b1}} << (7'd64 - 7'(fill)));
 
+  // An empty step leaves the partial word, its fill and the batch count as they are, unless
+  // the batch is already over its limit. With no step bits, over reduces to lead[14].
+  logic pack_load;
+
+  assign pack_load = p1_valid & ((p1_bits != 6'd0) | p1_end | lead[14]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial         <= '0;
@@ -198,7 +211,7 @@ module cmp_packer
     end else begin
       config_close_at <= {limit_clamped, 6'd0} - 14'(STEP_BITS_MAX);
       batch_close_at  <= close_at;
-      if (p1_valid) begin
+      if (pack_load) begin
         if (close) begin
           partial    <= '0;
           fill       <= '0;
@@ -299,6 +312,17 @@ module cmp_packer
   assign next_kind     = option_kind[over];
   assign next_count    = option_count[over];
 
+  // An empty entry holds zeros, so it is loaded only while it holds a word or may take one.
+  // The enables use the register part of over, so the late compare stays off the gates.
+  logic       over_early;
+  logic       full_any;
+  logic [1:0] queue_load;
+
+  assign over_early    = lead[14] | (&lead[13:7]);
+  assign full_any      = full_open | (sum_limit >= 8'd64);
+  assign queue_load[0] = queue_valid[0] | queue_valid[1] | (p1_valid & (close_chain | over_early | full_open));
+  assign queue_load[1] = queue_valid[1] | (p1_valid & (close_chain | over_early) & full_any);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
@@ -308,10 +332,14 @@ module cmp_packer
       queue_count <= '0;
     end else begin
       queue_valid <= next_valid;
-      queue_data  <= next_data;
-      queue_close <= next_close;
-      queue_kind  <= next_kind;
-      queue_count <= next_count;
+      for (int i = 0; i < 2; i++) begin
+        if (queue_load[i]) begin
+          queue_data[i]  <= next_data[i];
+          queue_close[i] <= next_close[i];
+          queue_kind[i]  <= next_kind[i];
+          queue_count[i] <= next_count[i];
+        end
+      end
     end
   end
 
