@@ -206,6 +206,23 @@ module cmp_framer
   assign odd_next = odd ? !issue_odd : issue_one_even;
   assign seen_sum = {1'b0, seen} + 12'(take);
 
+  // QUEUE ENABLES
+  // Slots at and past the count hold zeros. Steady input keeps at most eight bytes queued,
+  // so the top slots are clocked only in the cycles that hold or take a byte there. The end
+  // flags are clocked only while one is queued or arriving, about once a frame.
+  localparam int QUEUE_HIGH = 8;
+
+  logic [QUEUE_DEPTH-1:QUEUE_HIGH] slot_load;
+  logic                            end_load;
+
+  always_comb begin
+    for (int i = QUEUE_HIGH; i < QUEUE_DEPTH; i++) begin
+      slot_load[i] = (queue_count > 4'(i)) | (count_next > 4'(i));
+    end
+  end
+
+  assign end_load = (|queue_frame_end) | (|queue_chain_end) | (word_valid & (word_last | word_eoc));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_bytes     <= '0;
@@ -216,13 +233,22 @@ module cmp_framer
       position        <= '0;
       seen            <= '0;
     end else begin
-      queue_bytes     <= bytes_next;
-      queue_frame_end <= frame_end_next;
-      queue_chain_end <= chain_end_next;
+      queue_bytes[8*QUEUE_HIGH-1:0] <= bytes_next[8*QUEUE_HIGH-1:0];
+      for (int i = QUEUE_HIGH; i < QUEUE_DEPTH; i++) begin
+        if (slot_load[i]) begin
+          queue_bytes[8*i +: 8] <= bytes_next[8*i +: 8];
+        end
+      end
+      if (end_load) begin
+        queue_frame_end <= frame_end_next;
+        queue_chain_end <= chain_end_next;
+      end
       queue_count     <= count_next;
       odd             <= odd_next;
       position        <= position + 15'(take);
-      seen            <= seen_sum[11] ? SEEN_MAX : seen_sum[10:0];
+      if (seen != SEEN_MAX) begin
+        seen <= seen_sum[11] ? SEEN_MAX : seen_sum[10:0];
+      end
     end
   end
 
