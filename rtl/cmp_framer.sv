@@ -137,6 +137,11 @@ module cmp_framer
     end
   end
 
+  // Once seen has saturated, an even step gives step_seen the value that it already holds.
+  logic seen_held;
+
+  assign seen_held = (seen == SEEN_MAX) & !odd & (step_seen == SEEN_MAX);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid     <= 1'b0;
@@ -156,7 +161,9 @@ module cmp_framer
         step_frame_end <= next_frame_end & next_present[2:0];
         step_chain_end <= next_chain_end & next_present[1:0];
         step_position  <= {position[14:1], 1'b0};
-        step_seen      <= odd ? seen - 11'd1 : seen;
+      end
+      if (issue & !seen_held) begin
+        step_seen <= odd ? seen - 11'd1 : seen;
       end
     end
   end

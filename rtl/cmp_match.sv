@@ -84,7 +84,6 @@ module cmp_match
   logic [1:0]       lookup_en;
   logic [1:0][8:0]  lookup_row;
   logic [1:0]       lookup_drop;
-  logic [1:0][14:0] lookup_position;
 
   logic [1:0]       insert_valid;
   logic [1:0][8:0]  insert_row;
@@ -98,7 +97,6 @@ module cmp_match
       bank_pick0[k]      = hash0_ok & (hash0[0] == k[0]) & !bank_pick1[k];
       lookup_en[k]       = bank_pick0[k] | bank_pick1[k];
       lookup_row[k]      = bank_pick1[k] ? hash1[9:1] : hash0[9:1];
-      lookup_position[k] = bank_pick1[k] ? step_position + 15'd1 : step_position;
       lookup_drop[k]     = insert_valid[k] & (insert_row[k] == lookup_row[k]);
     end
   end
@@ -157,6 +155,10 @@ module cmp_match
   assign history_wr_mask = step_position[1] ? {pair_mask, 16'h0000} : {16'h0000, pair_mask};
 
   // S1
+  // The seen count saturates, and a stage whose count and input both hold the saturated value
+  // is not loaded again.
+  logic [3:0]       seen_full;   // step, S1, S2 and S3 counts saturated
+
   logic             s1_valid;
   logic [1:0]       s1_lane;
   logic [3:0]       s1_present;
@@ -172,7 +174,7 @@ module cmp_match
   logic [1:0]       s1_read;
   logic [1:0]       s1_insert_valid;
   logic [1:0][8:0]  s1_insert_row;
-  logic [1:0][14:0] s1_insert_position;
+  logic [1:0]       s1_insert_odd;       // the insert of bank k is lane 1's
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,10 +193,13 @@ module cmp_match
       s1_read            <= '0;
       s1_insert_valid    <= '0;
       s1_insert_row      <= '0;
-      s1_insert_position <= '0;
+      s1_insert_odd      <= '0;
     end else begin
       s1_valid <= step_valid;
       s1_read  <= head_rd_en;
+      if (step_valid & !(seen_full[0] & seen_full[1])) begin
+        s1_seen <= step_seen;
+      end
       if (step_valid) begin
         s1_lane            <= step_lane;
         s1_present         <= step_present;
@@ -202,14 +207,13 @@ module cmp_match
         s1_frame_end       <= step_frame_end;
         s1_chain_end       <= step_chain_end;
         s1_position        <= step_position;
-        s1_seen            <= step_seen;
         s1_lookup0         <= bank_pick0[hash0[0]] & !lookup_drop[hash0[0]];
         s1_bank0           <= hash0[0];
         s1_lookup1         <= bank_pick1[hash1[0]] & !lookup_drop[hash1[0]];
         s1_bank1           <= hash1[0];
         s1_insert_valid    <= lookup_en;
         s1_insert_row      <= lookup_row;
-        s1_insert_position <= lookup_position;
+        s1_insert_odd      <= bank_pick1;
       end
     end
   end
@@ -245,7 +249,7 @@ module cmp_match
   logic [1:0][15:0] s2_head;
   logic [1:0]       s2_insert_valid;
   logic [1:0][8:0]  s2_insert_row;
-  logic [1:0][14:0] s2_insert_position;
+  logic [1:0]       s2_insert_odd;
   logic [10:0]      s2_low0;
   logic             s2_wrap0;        // the window of lane 0 wraps below a multiple of 2048
   logic [10:0]      s2_low1;
@@ -280,7 +284,7 @@ module cmp_match
       s2_bank1           <= 1'b0;
       s2_insert_valid    <= '0;
       s2_insert_row      <= '0;
-      s2_insert_position <= '0;
+      s2_insert_odd      <= '0;
       s2_low0            <= '0;
       s2_wrap0           <= 1'b0;
       s2_low1            <= '0;
@@ -288,6 +292,9 @@ module cmp_match
       s2_high_before     <= 4'hF;
     end else begin
       s2_valid <= s1_valid;
+      if (s1_valid & !(seen_full[1] & seen_full[2])) begin
+        s2_seen <= s1_seen;
+      end
       if (s1_valid) begin
         s2_lane            <= s1_lane;
         s2_present         <= s1_present;
@@ -295,14 +302,13 @@ module cmp_match
         s2_frame_end       <= s1_frame_end;
         s2_chain_end       <= s1_chain_end;
         s2_position        <= s1_position;
-        s2_seen            <= s1_seen;
         s2_lookup0         <= s1_lookup0;
         s2_bank0           <= s1_bank0;
         s2_lookup1         <= s1_lookup1;
         s2_bank1           <= s1_bank1;
         s2_insert_valid    <= s1_insert_valid;
         s2_insert_row      <= s1_insert_row;
-        s2_insert_position <= s1_insert_position;
+        s2_insert_odd      <= s1_insert_odd;
         s2_low0            <= low0_sum[10:0];
         s2_wrap0           <= low0_sum[11];
         s2_low1            <= low1_sum[10:0];
@@ -483,7 +489,10 @@ module cmp_match
   logic [1:0]       s3_read1_offset;
   logic [1:0]       s3_insert_valid;
   logic [1:0][8:0]  s3_insert_row;
-  logic [1:0][14:0] s3_insert_position;
+  logic [14:0]      s3_position;
+  logic [1:0]       s3_insert_odd;
+
+  assign seen_full = {&s3_seen, &s2_seen, &s1_seen, &step_seen};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,17 +512,20 @@ module cmp_match
       s3_read1_offset    <= '0;
       s3_insert_valid    <= '0;
       s3_insert_row      <= '0;
-      s3_insert_position <= '0;
+      s3_position        <= '0;
+      s3_insert_odd      <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_read  <= history_rd_en;
+      if (s2_valid & !(seen_full[2] & seen_full[3])) begin
+        s3_seen <= s2_seen;
+      end
       if (s2_valid) begin
         s3_lane            <= s2_lane;
         s3_present         <= s2_present;
         s3_bytes           <= s2_bytes;
         s3_frame_end       <= s2_frame_end;
         s3_chain_end       <= s2_chain_end;
-        s3_seen            <= s2_seen;
         s3_read0_distance  <= read0_distance;
         s3_read1_distance  <= read1_distance;
         s3_read0_mask      <= read0_mask;
@@ -522,7 +534,8 @@ module cmp_match
         s3_read1_offset    <= addr1[1:0];
         s3_insert_valid    <= s2_insert_valid;
         s3_insert_row      <= s2_insert_row;
-        s3_insert_position <= s2_insert_position;
+        s3_position        <= s2_position;
+        s3_insert_odd      <= s2_insert_odd;
       end
     end
   end
@@ -596,6 +609,8 @@ module cmp_match
   logic [3:0][3:0]  s4_pick1;
   logic [1:0]       s4_insert_valid;
   logic [1:0][8:0]  s4_insert_row;
+  logic [14:0]      s4_position;
+  logic [1:0]       s4_insert_odd;
   logic [1:0][14:0] s4_insert_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,7 +642,8 @@ module cmp_match
       s4_pick1           <= '0;
       s4_insert_valid    <= '0;
       s4_insert_row      <= '0;
-      s4_insert_position <= '0;
+      s4_position        <= '0;
+      s4_insert_odd      <= '0;
     end else begin
       s4_valid <= s3_valid;
       if (s3_valid) begin
@@ -645,8 +661,18 @@ module cmp_match
         s4_pick1           <= word_pick1;
         s4_insert_valid    <= s3_insert_valid;
         s4_insert_row      <= s3_insert_row;
-        s4_insert_position <= s3_insert_position;
+        s4_position        <= s3_position;
+        s4_insert_odd      <= s3_insert_odd;
       end
+    end
+  end
+
+  // S4 INSERT POSITIONS
+  // The pipeline carries the step position and one bit a bank in place of both insert
+  // positions. The lane 0 position is even, so lane 1's is the same with bit 0 set.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      s4_insert_position[k] = {s4_position[14:1], s4_position[0] | s4_insert_odd[k]};
     end
   end
 
