@@ -428,8 +428,15 @@ module cmp_match
   assign addr0 = continuation ? minus(s2_position[10:0], open_distance) : head0;
   assign addr1 = continuation ? minus({s2_position[10:1], 1'b1}, open_distance) : head1;
 
+  // A continuation reads copy 1 only when its word is the one after copy 0's. Otherwise both
+  // copies would return the same word, and copy 0 already gives every byte that lanes 1 to 3
+  // compare at the same distance, so copy 1 stays idle and its mask stays empty.
+  logic continuation_next_word;
+
+  assign continuation_next_word = addr1[1:0] == 2'd0;
+
   assign history_rd_en[0] = s2_valid & (continuation | candidate0_ok);
-  assign history_rd_en[1] = s2_valid & (continuation | candidate1_ok);
+  assign history_rd_en[1] = s2_valid & (continuation ? continuation_next_word : candidate1_ok);
 
   // The macros have no collision logic, so a read of the word being written is discarded.
   assign collide[0] = history_wr_en & (history_wr_addr == addr0[10:2]);
@@ -636,10 +643,6 @@ module cmp_match
       s4_read1_distance  <= '0;
       s4_read0_mask      <= '0;
       s4_read1_mask      <= '0;
-      s4_expect0         <= '0;
-      s4_expect1         <= '0;
-      s4_pick0           <= '0;
-      s4_pick1           <= '0;
       s4_insert_valid    <= '0;
       s4_insert_row      <= '0;
       s4_position        <= '0;
@@ -655,14 +658,30 @@ module cmp_match
         s4_read1_distance  <= s3_read1_distance;
         s4_read0_mask      <= s3_read0_mask;
         s4_read1_mask      <= s3_read1_mask;
-        s4_expect0         <= expect0;
-        s4_expect1         <= expect1;
-        s4_pick0           <= word_pick0;
-        s4_pick1           <= word_pick1;
         s4_insert_valid    <= s3_insert_valid;
         s4_insert_row      <= s3_insert_row;
         s4_position        <= s3_position;
         s4_insert_odd      <= s3_insert_odd;
+      end
+    end
+  end
+
+  // A copy that was not read has an empty mask, and the decision loop then compares nothing
+  // against its expected word and byte picks.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_expect0 <= '0;
+      s4_expect1 <= '0;
+      s4_pick0   <= '0;
+      s4_pick1   <= '0;
+    end else begin
+      if (s3_read[0]) begin
+        s4_expect0 <= expect0;
+        s4_pick0   <= word_pick0;
+      end
+      if (s3_read[1]) begin
+        s4_expect1 <= expect1;
+        s4_pick1   <= word_pick1;
       end
     end
   end
