@@ -18,6 +18,8 @@ UNIT_EQUIV_LIBS = $(UNIT_EQUIV_LIB) $(SRAM_MACROS:%=$(PLATFORM_DIR)/lib/%_slow_1
 UNIT_EQUIV_NEW ?=
 UNIT_FILES_cmp_packer = rtl/cmp_pkg.sv rtl/cmp_packer.sv
 UNIT_CLOCK_cmp_packer = clk
+UNIT_FILES_cmp_framer = rtl/cmp_pkg.sv rtl/cmp_framer.sv
+UNIT_CLOCK_cmp_framer = clk
 UNIT_CLOCK_cmp_match_near = clk
 UNIT_FILES_cmp_compressor = $(RTL_FILES)
 UNIT_CLOCK_cmp_compressor = clk
@@ -41,7 +43,7 @@ space := $(subst ,, )
 unit_files = $(or $(UNIT_FILES_$(1)),rtl/$(1).sv)
 unit_resets = $(subst =0,: 0,$(subst $(space),$(comma)$(space),$(patsubst %,%=0,$(or $(UNIT_RESET_$(1)),rst_n))))
 
-.PHONY: unit-equiv-selftest
+.PHONY: unit-equiv-selftest unit-lockstep-selftest
 
 unit-equiv-%: | $(PLATFORM_DIR)/memories.txt
 	rm -rf $(UNIT_EQUIV_DIR)/$*
@@ -79,3 +81,50 @@ unit-equiv-selftest: | $(PLATFORM_DIR)/memories.txt
 	grep -q "Verdict: NOT-EQUIVALENT" $(UNIT_EQUIV_DIR)/cmp_crc64/eqcheck.out \
 	  || { echo "unit-equiv-selftest: the checker did not find the change, see $(UNIT_EQUIV_DIR)/cmp_crc64/eqcheck.out" >&2; exit 1; }
 	@echo "unit-equiv-selftest: the changed polynomial is found different, as it must"
+
+# LOCKSTEP WITH THE EARLIER FORM
+# make unit-lockstep-NAME simulates tb/unit/NAME_lockstep_tb.sv with this commit's files of the
+# unit and those at UNIT_EQUIV_BASE, whose modules and package take the suffix _earlier, once for
+# each seed of LOCKSTEP_SEEDS. It passes only where every run ends in BENCH PASS. It covers a
+# change that the checker finds different at a macro pin while no port of the unit changes.
+# make unit-lockstep-selftest plants a continuation that never reads history copy 1, which the
+# bench must find different.
+LOCKSTEP_FILES_cmp_compressor = rtl/cmp_pkg.sv rtl/cmp_sram_2p_512x32.sv rtl/cmp_sram_2p_512x16.sv rtl/cmp_hash.sv \
+  rtl/cmp_framer.sv rtl/cmp_match_near.sv rtl/cmp_match_decide.sv rtl/cmp_match.sv rtl/cmp_packer.sv rtl/cmp_compressor.sv
+LOCKSTEP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LOCKSTEP_MODELS = $(LOCKSTEP_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(LOCKSTEP_KIT)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(LOCKSTEP_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LOCKSTEP_SEEDS ?= 1 2 3
+LOCKSTEP_PLANT ?=
+lockstep_dir = $(UNIT_EQUIV_DIR)/lockstep_$(1)
+
+unit-lockstep-%:
+	rm -rf $(call lockstep_dir,$*)
+	mkdir -p $(call lockstep_dir,$*)/earlier $(call lockstep_dir,$*)/current
+	$(foreach file,$(LOCKSTEP_FILES_$*),git show $(UNIT_EQUIV_BASE):$(file) > $(call lockstep_dir,$*)/earlier/$(notdir $(file)) &&) true
+	cp $(LOCKSTEP_FILES_$*) $(call lockstep_dir,$*)/current/
+	$(if $(LOCKSTEP_PLANT),cp $(LOCKSTEP_PLANT) $(call lockstep_dir,$*)/current/)
+	cd $(call lockstep_dir,$*)/earlier && names=$$(sed -n 's/^\(module\|package\) \([A-Za-z0-9_]*\).*/\2/p' *.sv | paste -sd '|') \
+	  && test -n "$$names" && sed -E -i "s/\b($$names)\b/\1_earlier/g" *.sv
+	$(foreach seed,$(LOCKSTEP_SEEDS),poppy sim --seed $(seed) --threads $(THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL \
+	  $(addprefix +define+,$(RTL_DEFINES)) $(addprefix -v ,$(LOCKSTEP_MODELS)) \
+	  $(foreach side,current earlier,$(addprefix $(call lockstep_dir,$*)/$(side)/,$(notdir $(LOCKSTEP_FILES_$*)))) \
+	  tb/unit/$*_lockstep_tb.sv --top $*_lockstep_tb > $(call lockstep_dir,$*)/seed_$(seed).log 2>&1 \
+	  && tail -n 1 $(call lockstep_dir,$*)/seed_$(seed).log | grep -qx 'BENCH PASS' \
+	  || { grep -h "^lockstep" $(call lockstep_dir,$*)/seed_$(seed).log; \
+	       echo "unit-lockstep: $*: FAIL at seed $(seed), see $(call lockstep_dir,$*)/seed_$(seed).log" >&2; exit 1; }; \
+	  grep -h "^lockstep" $(call lockstep_dir,$*)/seed_$(seed).log;)
+	@echo "unit-lockstep: $* runs in step with its form at $(UNIT_EQUIV_BASE)"
+
+unit-lockstep-selftest:
+	mkdir -p $(UNIT_EQUIV_DIR)/lockstep_planted
+	sed "s/continuation_next_word = addr1\[1:0\] == 2'd0;/continuation_next_word = 1'b0;/" rtl/cmp_match.sv \
+	  > $(UNIT_EQUIV_DIR)/lockstep_planted/cmp_match.sv
+	! cmp -s rtl/cmp_match.sv $(UNIT_EQUIV_DIR)/lockstep_planted/cmp_match.sv \
+	  || { echo "unit-lockstep-selftest: the copy 1 read term was not found in rtl/cmp_match.sv" >&2; exit 1; }
+	if $(MAKE) --no-print-directory unit-lockstep-cmp_compressor LOCKSTEP_SEEDS=1 \
+	  LOCKSTEP_PLANT=$(UNIT_EQUIV_DIR)/lockstep_planted/cmp_match.sv > $(UNIT_EQUIV_DIR)/lockstep_planted/check.log 2>&1; then \
+	  echo "unit-lockstep-selftest: the planted read passed in step" >&2; exit 1; fi
+	grep -q "cycles differ" $(call lockstep_dir,cmp_compressor)/seed_1.log \
+	  || { echo "unit-lockstep-selftest: the bench did not find a difference, see $(call lockstep_dir,cmp_compressor)/seed_1.log" >&2; exit 1; }
+	@echo "unit-lockstep-selftest: the planted read is found different, as it must"
