@@ -279,7 +279,7 @@ foreach node [lreverse $::tile_nodes] {
   }
   if { $least_tile ne "" && $least > $pad_step / 2.0 } {
     incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { [group_aim $least_tile] + [dict get $offsets $least_tile] }] \
-      $corner $lead_pad_cell [string map {. _} clock_$node_net] $pad_step 1]
+      $corner $lead_pad_cell [string map {. _ [ _ ] _ \\ _} clock_$node_net] $pad_step 1]
   }
 }
 set shared $padded
@@ -288,7 +288,7 @@ dict for {name net} [dict merge $groups $macro_trunks] {
   set aim [expr { [group_aim $name] + [dict get $offsets $name] }]
   set ahead [string match clock_tile_* $name]
   incr padded [pad_tree $net [dict get $probes $name] $aim $corner [expr { $ahead ? $lead_pad_cell : $pad_cell }] \
-    [string map {. _} clock_$name] $pad_step $ahead]
+    [string map {. _ [ _ ] _ \\ _} clock_$name] $pad_step $ahead]
 }
 
 # LATENCIES AFTER

@@ -65,7 +65,7 @@ if { [info exists ::env(CLOCK_PORT_ARRIVAL)] && $::env(CLOCK_PORT_ARRIVAL) ne ""
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $earliest] -filter "direction == output"]]
     unset_dont_touch $driver
     insert_buffer -load_pins [list [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]] \
-      -buffer_cell $lead_pad_cell -buffer_name [string map {. _} clock_$earliest]_port_pad -net_name [string map {. _} clock_$earliest]_port_pad
+      -buffer_cell $lead_pad_cell -buffer_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad -net_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad
     set_dont_touch $driver
     estimate_parasitics -placement
     incr port_pads
