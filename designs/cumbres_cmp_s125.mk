@@ -35,8 +35,9 @@ CLOCK_PORT_ARRIVAL := west 2.370 east 2.417
 SIGNOFF_LAYOUT = release-1.2 gds views views-check
 SIGNOFF_LAYOUT_WORK = $(LAYOUT_WORK)
 
-# The grade's LEF against release 1.2's, equal but for the obstruction shapes.
-OWN_CHECKS_EXTRA = dropin-lef-compare
+# The grade's LEF against release 1.2's, equal but for the obstruction shapes, and against the larger
+# of release 1.2's and release 3.0's antenna partial areas.
+OWN_CHECKS_EXTRA = dropin-lef-compare dropin-lef-compare-3.0
 
 # Synthesis at high effort takes about 1.5 minutes and gives about 10,700 um2 less standard-cell
 # area than medium effort at the same clock.

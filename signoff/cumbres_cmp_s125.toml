@@ -5,3 +5,10 @@ include = ["signoff/cumbres_cmp_s125_block.toml", "signoff/cumbres_cmp_s125_faul
 # a closed layout with --only drc and a folder of their own.
 [decks]
 extra_rules = false
+
+# POWER
+# Sign-off's power of the sustained workload's window at typical, at most 58 mW for each engine from
+# release 3.1 on (release 3.0 drew 63.88 mW).
+[[goal]]
+figure = "power_mw"
+max = 58.0
