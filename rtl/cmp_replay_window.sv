@@ -99,10 +99,10 @@ module cmp_replay_window
   assign end_one   = one_hot(sent_end[WW-1:0]);
 
   // The acknowledgment masks start at the tail of the cycle before, so the
-  // tail's decode is registered and leaves the ack's one-cycle path. The extra
-  // slots between the two tails are acknowledged already, and admission keeps
-  // them from being posted again within a cycle, so the masks change nothing
-  // there.
+  // tail's search stays off the ack's one-cycle path. The extra slots between
+  // the two tails are acknowledged already, and admission keeps them from
+  // being posted again within a cycle, so the masks change nothing there.
+  // The stored slot is decoded beside the ack slot's own decode.
   logic [WW-1:0] mask_tail_slot;
   logic [W-1:0]  mask_from_tail;
 
@@ -115,12 +115,12 @@ module cmp_replay_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_tail_slot <= '0;
-      mask_from_tail <= '1;
     end else if (tail_moved) begin
       mask_tail_slot <= tail_slot;
-      mask_from_tail <= from_tail;
     end
   end
+
+  cmp_replay_thermo #(.WIDTH(WW)) u_mask_from_tail (.value(mask_tail_slot), .at_least(mask_from_tail));
 
   assign ack_wraps   = mask_tail_slot > ack_slot;
   assign through_ack = ack_wraps ? (mask_from_tail | ~above_ack) : (mask_from_tail & ~above_ack);
