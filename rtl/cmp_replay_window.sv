@@ -56,24 +56,43 @@ module cmp_replay_window
   //
   // The acknowledgment of each edge is stored as its masks and its range check
   // apart, and the bits of the slots are their stored value ORed with the masks
-  // that passed the check. The range check thus drives a single flop instead of
+  // that passed the check. The range check thus drives a few flops instead of
   // every slot, and the slot bits in each cycle are those of a direct update.
-  logic [W-1:0]  acked;               // before the acknowledgment of the last edge
-  logic [W-1:0]  missing;
-  logic [W-1:0]  sets_taken;          // slots that the last acknowledgment acknowledges when in range
-  logic [W-1:0]  marks_taken;         // slots that it marks missing when in range
-  logic          marks_in_range;      // the last acknowledgment was applied and selective
-  logic [WW-1:0] newest [W];          // newest first-sent batch at the last replay, else the slot itself
+  //
+  // A cumulative acknowledgment sets a range and marks nothing, and a
+  // selective one sets a single slot, so one mask register holds either the
+  // range or the marks. The selective slot is kept decoded in two halves, and
+  // each of its bits is a single gate behind them. Its upper half takes the
+  // range check when it loads and is cleared at the next edge. Gated by the
+  // marks' range flop instead, it put the slot bits on that flop as well, and
+  // the candidate search missed the clock at placement.
+  localparam int LOW        = (WW + 1) / 2;
+  localparam int LOW_LINES  = 2**LOW;
+  localparam int HIGH_LINES = 2**(WW - LOW);
 
-  logic [W-1:0]  acked_now;
-  logic [W-1:0]  missing_now;
-  logic [W-1:0]  acked_next;
-  logic [W-1:0]  missing_next;
-  logic [W-1:0]  sets_next;
-  logic [W-1:0]  marks_next;
+  logic [W-1:0]          acked;            // before the acknowledgment of the last edge
+  logic [W-1:0]          missing;
+  logic [W-1:0]          taken;            // range of a cumulative acknowledgment, marks of a selective one
+  logic [HIGH_LINES-1:0] set_high_one;     // slot of an applied selective acknowledgment, zero if a commit cleared it
+  logic [LOW_LINES-1:0]  set_low_one;
+  logic                  range_in_range;   // the last acknowledgment was applied and cumulative
+  logic                  marks_in_range;   // applied and selective
+  logic [WW-1:0]         newest [W];       // newest first-sent batch at the last replay, else the slot itself
 
-  assign acked_now   = acked   | (sets_in_range  ? sets_taken  : '0);
-  assign missing_now = missing | (marks_in_range ? marks_taken : '0);
+  logic [W-1:0]          set_one;
+  logic [W-1:0]          acked_now;
+  logic [W-1:0]          missing_now;
+  logic [W-1:0]          acked_next;
+  logic [W-1:0]          missing_next;
+  logic [W-1:0]          taken_next;
+  logic [W-1:0]          marks_next;
+
+  for (genvar g = 0; g < HIGH_LINES; g++) begin : g_set_one
+    assign set_one[g*LOW_LINES +: LOW_LINES] = set_high_one[g] ? set_low_one : '0;
+  end
+
+  assign acked_now   = acked   | (range_in_range ? taken : '0) | set_one;
+  assign missing_now = missing | (marks_in_range ? taken : '0);
 
   // POSITIONS IN THE WINDOW
 
@@ -141,10 +160,6 @@ module cmp_replay_window
   // The waiting register takes hand_slot exactly when watch_hand is set, so
   // its slot is decoded in two halves into flops of its own at that edge, and
   // each bit of next_one is a single gate behind them.
-  localparam int LOW        = (WW + 1) / 2;
-  localparam int LOW_LINES  = 2**LOW;
-  localparam int HIGH_LINES = 2**(WW - LOW);
-
   logic [HIGH_LINES-1:0] next_high_one;
   logic [LOW_LINES-1:0]  next_low_one;
 
@@ -190,13 +205,13 @@ module cmp_replay_window
     // transmission clears the slot whatever the acknowledgment says, and a
     // replay keeps the acknowledged bit and clears the missing one.
     always_comb begin
-      sets_next[i]  = ack_selective ? ack_one[i] : through_ack[i];
       marks_next[i] = ack_selective & ~acked_now[i] & ack_later;
+      taken_next[i] = ack_selective ? marks_next[i] : through_ack[i];
       if (commit_one[i]) begin
         acked_next[i]   = commit_replay & acked_now[i];
         missing_next[i] = timer_one[i];
-        sets_next[i]    = commit_replay & sets_next[i];
         marks_next[i]   = 1'b0;
+        taken_next[i]   = ~ack_selective & commit_replay & through_ack[i];
       end else begin
         acked_next[i]   = acked_now[i];
         missing_next[i] = missing_now[i] | timer_one[i];
@@ -216,6 +231,15 @@ module cmp_replay_window
       |-> marks_next[i] == (before_ack[i] & ~acked_now[i] & ((ack_slot - WW'(i)) > (newest[i] - WW'(i)))));
   end
 
+  // SELECTIVE SLOT
+
+  // A first transmission committed in the same cycle clears the slot, as it
+  // clears the range of a cumulative acknowledgment.
+  logic set_cleared;
+
+  assign set_cleared = commit & ~commit_replay
+                     & next_high_one[ack_slot[WW-1:LOW]] & next_low_one[ack_slot[LOW-1:0]];
+
   // SLOT REGISTER ENABLES
 
   // The stored masks are read only behind the range flops, so they load on
@@ -224,23 +248,27 @@ module cmp_replay_window
   // commit or on an expiry. A flop of their own stands for the range flops in
   // their enables, because the range flops start the tail's search.
   logic ack_last;       // an acknowledgment word at the last edge
-  logic sets_load;
-  logic marks_load;
+  logic taken_load;
+  logic set_high_load;
+  logic set_low_load;
   logic acked_load;
   logic missing_load;
 
-  assign sets_load    = ack_pending;
-  assign marks_load   = ack_pending & ack_selective;
-  assign acked_load   = ack_last | commit;
-  assign missing_load = ack_last | commit | timer_due;
+  assign taken_load    = ack_pending;
+  assign set_high_load = ack_pending | ack_last;
+  assign set_low_load  = ack_pending & ack_selective;
+  assign acked_load    = ack_last | commit;
+  assign missing_load  = ack_last | commit | timer_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acked          <= '0;
       missing        <= '0;
-      sets_taken     <= '0;
-      marks_taken    <= '0;
+      taken          <= '0;
+      set_high_one   <= '0;
+      set_low_one    <= '0;
       sets_in_range  <= 1'b0;
+      range_in_range <= 1'b0;
       marks_in_range <= 1'b0;
       ack_last       <= 1'b0;
     end else begin
@@ -250,13 +278,17 @@ module cmp_replay_window
       if (missing_load) begin
         missing <= missing_next;
       end
-      if (sets_load) begin
-        sets_taken <= sets_next;
+      if (taken_load) begin
+        taken <= taken_next;
       end
-      if (marks_load) begin
-        marks_taken <= marks_next;
+      if (set_high_load) begin
+        set_high_one <= (ack_apply & ack_selective & ~set_cleared) ? HIGH_LINES'(1) << ack_slot[WW-1:LOW] : '0;
+      end
+      if (set_low_load) begin
+        set_low_one <= LOW_LINES'(1) << ack_slot[LOW-1:0];
       end
       sets_in_range  <= ack_apply;
+      range_in_range <= ack_apply & ~ack_selective;
       marks_in_range <= ack_apply & ack_selective;
       ack_last       <= ack_pending;
     end
