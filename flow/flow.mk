@@ -69,7 +69,7 @@ FLOORPLAN_INPUTS = \
   $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LAYOUT_TOOL) \
   $(LAYOUT_FLOW)/config.mk $(LAYOUT_FLOW)/sram.mk $(LAYOUT_FLOW)/floorplan.py $(LAYOUT_FLOW)/tracks.tcl \
   $(LAYOUT_FLOW)/fastroute.tcl $(LAYOUT_FLOW)/find_macro.tcl $(LAYOUT_FLOW)/macros.tcl \
-  $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl \
+  $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl $(LAYOUT_FLOW)/tie_groups.tcl \
   $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_macro_place.tcl \
   $(LAYOUT_FLOW)/hooks/tapcell.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
