@@ -12,6 +12,7 @@ set macro_lead 1.0
 # stage from them to the egress register gives it up.
 set capture_lag $::env(CLOCK_CAPTURE_LAG)
 set pad_cell sg13g2_buf_2
+set node_pad_cell sg13g2_buf_8
 
 # The ack group is padded ahead of its gate, so that the gate's clock comes late enough for
 # ack_valid, which arrives with the port budget counted from the registers' mean latency.
@@ -66,15 +67,26 @@ foreach name [dict keys $macro_trunks] {
 }
 puts "clock_balance: register target [format %.3f $target] ns at $corner"
 
+# The groups but the port registers' take CLOCK_MEAN_OFFSET more than the target, so that the mean
+# arrival over every register, from which the port budgets count, stays at the figure of the release
+# that the design replaces at every corner: the trees with smaller cells and pads carry more of
+# their delay at slow, and with the same target that mean came 9 ps early at slow and 25 ps at fast
+# against release 3.0. The macros keep the target less the lead, and the port registers are held
+# to that release's own arrivals (clock_ports.tcl).
+set ::clock_mean_offset [expr { [info exists ::env(CLOCK_MEAN_OFFSET)] && $::env(CLOCK_MEAN_OFFSET) ne "" ? $::env(CLOCK_MEAN_OFFSET) : 0.0 }]
+set ::port_tile_names {}
 proc group_aim { name } {
   upvar target target macro_lead macro_lead capture_lag capture_lag macro_trunks macro_trunks
   if { [dict exists $macro_trunks $name] } {
     return [expr { $target - $macro_lead }]
   }
-  if { [string match clock_tile_capture* $name] } {
-    return [expr { $target + $capture_lag }]
+  if { $name eq "ack" || $name in $::port_tile_names } {
+    return $target
   }
-  return $target
+  if { [string match clock_tile_capture* $name] } {
+    return [expr { $target + $capture_lag + $::clock_mean_offset }]
+  }
+  return [expr { $target + $::clock_mean_offset }]
 }
 
 # SMALLER CELLS BEFORE PADDING
@@ -176,18 +188,10 @@ proc try_cells { changes tiles } {
   return [llength $changes]
 }
 
-set smaller 0
-foreach node [lreverse $::tile_nodes] {
-  lassign $node node_net tiles
-  set driver [[[$block findNet $node_net] getFirstOutput] getInst]
-  set cell [load_cell $driver sg13g2_buf_4]
-  if { $cell ne [[$driver getMaster] getName] } {
-    incr smaller [try_cells [list [list $driver [[$driver getMaster] getName] $cell]] [lmap tile $tiles { $tile getName }]]
-  }
-}
-
-# Tiles that clock port registers keep their cells: the chip's clock branch is balanced to those
-# registers, and smaller cells inside a tile move its registers apart from the padded probe.
+# Tiles that clock port registers, and the nodes above them, keep release 3.0's cells and padding:
+# the chip's clock branch is balanced to those registers at every corner, and smaller cells and
+# sg13g2_buf_1 pads carry more of their delay at slow than the cells that they replace (in a trial
+# with them, the port registers came 24 ps early at fast with slow matched).
 set port_cells {}
 foreach {inputs outputs} {
   {in_valid in_data* in_keep* in_last in_eoc} {in_ready}
@@ -198,19 +202,42 @@ foreach {inputs outputs} {
     dict set port_cells [get_full_name $cell] 1
   }
 }
-set port_tiles 0
 set port_tile_nets {}
 foreach net $::tile_nets {
-  set holds_port 0
   foreach pin [lindex [clock_sinks [$net getName]] 0] {
     if { [dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]] } {
-      set holds_port 1
+      lappend port_tile_nets [$net getName]
       break
     }
   }
-  if { $holds_port } {
-    incr port_tiles
-    lappend port_tile_nets [$net getName]
+}
+set ::port_tile_names $port_tile_nets
+set port_nodes {}
+foreach node $::tile_nodes {
+  lassign $node node_net tiles
+  foreach tile $tiles {
+    if { [$tile getName] in $port_tile_nets } {
+      lappend port_nodes $node_net
+      break
+    }
+  }
+}
+
+set smaller 0
+foreach node [lreverse $::tile_nodes] {
+  lassign $node node_net tiles
+  if { $node_net in $port_nodes } {
+    continue
+  }
+  set driver [[[$block findNet $node_net] getFirstOutput] getInst]
+  set cell [load_cell $driver sg13g2_buf_4]
+  if { $cell ne [[$driver getMaster] getName] } {
+    incr smaller [try_cells [list [list $driver [[$driver getMaster] getName] $cell]] [lmap tile $tiles { $tile getName }]]
+  }
+}
+
+foreach net $::tile_nets {
+  if { [$net getName] in $port_tile_nets } {
     continue
   }
   set changes {}
@@ -228,7 +255,7 @@ foreach net $::tile_nets {
     incr smaller $kept
   }
 }
-puts "clock_balance: $smaller cells of the group trees made smaller ahead of padding, $port_tiles tiles with port registers kept"
+puts "clock_balance: $smaller cells of the group trees made smaller ahead of padding; [llength $port_tile_nets] port tiles and [llength $port_nodes] nodes above them kept"
 
 # PADDING
 # One buffer at a time, because the delay of each depends on the load that follows it. The first
@@ -236,7 +263,8 @@ puts "clock_balance: $smaller cells of the group trees made smaller ahead of pad
 # gets none. The group trees are padded ahead of the cell that drives a node or a tile, where the
 # fanout is one, so a small cell carries the delay. Release 3.0 padded on the node's or tap's own
 # net, which drove all of its loads: its sg13g2_buf_8 node pads drew 0.97 mW and the sg13g2_buf_2
-# tile pads 0.54 mW in the sustained window. The other trees are padded on their net.
+# tile pads 0.54 mW in the sustained window. The other trees, and the port tiles and the nodes above
+# them, are padded on their net as before.
 set pad_step 0.1
 set lead_pad_cell sg13g2_buf_1
 proc pad_tree { net probe aim corner cell name step ahead } {
@@ -278,15 +306,16 @@ foreach node [lreverse $::tile_nodes] {
     }
   }
   if { $least_tile ne "" && $least > $pad_step / 2.0 } {
+    set ahead [expr { $node_net ni $port_nodes }]
     incr padded [pad_tree $node_net [dict get $probes $least_tile] [expr { [group_aim $least_tile] + [dict get $offsets $least_tile] }] \
-      $corner $lead_pad_cell [string map {. _ [ _ ] _ \\ _} clock_$node_net] $pad_step 1]
+      $corner [expr { $ahead ? $lead_pad_cell : $node_pad_cell }] [string map {. _ [ _ ] _ \\ _} clock_$node_net] $pad_step $ahead]
   }
 }
 set shared $padded
 
 dict for {name net} [dict merge $groups $macro_trunks] {
   set aim [expr { [group_aim $name] + [dict get $offsets $name] }]
-  set ahead [string match clock_tile_* $name]
+  set ahead [expr { [string match clock_tile_* $name] && $name ni $port_tile_nets }]
   incr padded [pad_tree $net [dict get $probes $name] $aim $corner [expr { $ahead ? $lead_pad_cell : $pad_cell }] \
     [string map {. _ [ _ ] _ \\ _} clock_$name] $pad_step $ahead]
 }

@@ -4,7 +4,7 @@
 # the tree stage (CLOCK_PORT_ARRIVAL, edge and ns at slow, parasitics by placement, the mode's
 # constraints). That release padded some port tiles past the target, and a tree balanced closer
 # to it leaves them early: the earliest tile of the edge furthest below its figure takes one more
-# pad at a time, until every edge is within 5 ps.
+# pad on its net, release 3.0's padding, at a time, until every edge is within 5 ps.
 if { [info exists ::env(CLOCK_PORT_ARRIVAL)] && $::env(CLOCK_PORT_ARRIVAL) ne "" } {
   set edge_pins [dict create]
   foreach {edge inputs outputs} {
@@ -64,8 +64,8 @@ if { [info exists ::env(CLOCK_PORT_ARRIVAL)] && $::env(CLOCK_PORT_ARRIVAL) ne ""
     }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $earliest] -filter "direction == output"]]
     unset_dont_touch $driver
-    insert_buffer -load_pins [list [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]] \
-      -buffer_cell $lead_pad_cell -buffer_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad -net_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad
+    insert_buffer -net $earliest -buffer_cell $pad_cell \
+      -buffer_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad -net_name [string map {. _ [ _ ] _ \\ _} clock_$earliest]_port_pad
     set_dont_touch $driver
     estimate_parasitics -placement
     incr port_pads

@@ -12,6 +12,8 @@ CLOCK_CAPTURE_LAG ?= 0.0
 export CLOCK_CAPTURE_LAG
 CLOCK_PORT_ARRIVAL ?=
 export CLOCK_PORT_ARRIVAL
+CLOCK_MEAN_OFFSET ?=
+export CLOCK_MEAN_OFFSET
 # The core clock's period in the design's functional SDC, for checks that write their own clock.
 CORE_PERIOD_NS ?= 10.0
 PORT_GATE_LEF ?=
@@ -99,7 +101,7 @@ $(LAYOUT_STAMPS)/floorplan.key: layout-force
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
-	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL))
+	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL) mean offset $(CLOCK_MEAN_OFFSET))
 $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/power_sizing.key: $(LAYOUT_STAMPS)/route.key layout-force
