@@ -23,3 +23,11 @@ name = "thermo_level7_stuck"
 patch = "tb/mutants/thermo_level7_stuck.patch"
 command = "make -s -f tools/unit.mk unit-cmp_window_tail_tb DESIGN=cumbres_cmp_s125"
 says = "no batch missing after the expiry"
+
+# A counter that saturates below FFFF_FFFF (sign-off's surviving mutant 20 at release 3.1, in the
+# timeout counter), which the locked testbench never drives to its limit.
+[[fault]]
+name = "counter_saturation_bit8"
+patch = "tb/mutants/counter_saturation_bit8.patch"
+command = "make -s -f tools/unit.mk unit-cmp_counters_saturation_tb DESIGN=cumbres_cmp_s125"
+says = "counter 5 holds"
