@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. G1 to G4 are findings of a reading of the S125 grade's plan against its 8 ns budgets. Every fix is in *Cumbres-CMP specification*.
+The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. G1 to G4 are findings of a reading of the S125 grade's plan against its 8 ns budgets, and P1 to P5 of a reading of the plan for its power and area recovery (release 3.1). Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -303,3 +303,33 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - The acknowledgment and window paths were closed without a stage: an acknowledgment is stored as its slot masks with its range check apart, so every cycle rule stands as written.
      - the pipeline model (12 of 12), ``cmp_replay_read_tb``, ``cmp_replay_first_tb`` and ``cmp_replay_wrap_tb`` at both windows with the same logs as before, and the replay window run in lockstep with the code before (about 350,000 cycles)
      - passing
+   * - P1
+     - The sustained power window holds no replay, so a 58 mW result says nothing of replay while input runs, which the interface allows and which reads the replay banks on every cycle.
+     - high
+     - The 58 mW target names the sustained case. A new bench, ``cmp_replay_load_tb``, keeps input at two bytes a cycle with the egress full of replays and prints its own window, and ``make case-power`` measures it on a routed netlist with the same script for both releases.
+     - ``make DESIGN=cumbres_cmp_s125 case-power`` on release 3.0's layout (rebuilt from its commit) and on release 3.1's, run record r36; ``make case-power-selftest`` (fails on a failing bench and on a log without its window)
+     - passing
+   * - P2
+     - Retargeting the tree gives only about 0.1 ns, since the latest group arrives at 2.26 ns before padding against a target of 2.36 ns, so a lever ranked by it was overstated.
+     - medium
+     - Each lever is estimated from sign-off's per-instance power of release 3.0 before layout work and ranked, with the groups reconciled with the 63.88 mW total. The tree keeps its target and loses capacitance instead (smaller cells in place of padding, pads ahead of the driver). Macro places stay.
+     - the estimate table beside the measured results in *Cumbres-CMP specification*, section Power and area recovery, release 3.1; sign-off's power step on the tree alone (run r36)
+     - passing
+   * - P3
+     - A lower insertion delay moves the port registers against the chip's clock branch, which is balanced to release 3.0's: an ``in_`` path near its budget fails setup, and the ``eg_`` outputs come early against the chip's hold.
+     - medium
+     - Port tiles and the nodes above them keep release 3.0's cells and padding, a step at the end of the tree stage holds each edge's port registers to release 3.0's, and the other registers aim 22 ps after the target so that the mean over every register stays within 20 ps of 2.469, 1.577 and 1.071 ns.
+     - sign-off ``clocks`` (mean arrival and port skew) and the own clock report, runs r37 and r38, against release 3.0's figures
+     - passing
+   * - P4
+     - Sizing after routing cannot move the utilization at the floorplan, and new clock gates raise it (200 gates add about 6,200 um²).
+     - medium
+     - The area is recovered before the floorplan and budgeted net of the new gates: synthesis at high effort, 232 fewer flops in the replay window, 82 fewer in the match search, and tie cells shared by the macros' tied pins. It is checked at the floorplan before layout.
+     - the own clock report's utilization at the floorplan (runs r37 and r38) and ``make DESIGN=cumbres_cmp_s125 check-floorplan`` in CI
+     - passing
+   * - P5
+     - A count of larger LEF values lets a listed value grow further, and ignores gate area: sizing an input's port buffer down raises the chip's metal-to-gate ratio on that net, and a moved root takes the ``core_clk`` buffer from its pin.
+     - medium
+     - ``make dropin-lef-compare-3.0`` holds each pin's partial metal and cut areas, layer by layer, to the larger of release 1.2's and release 3.0's, and its gate and diffusion areas to release 1.2's. Port buffers and the ``core_clk`` buffer are kept out of the sizing after routing, and the root stays.
+     - ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0`` in the own checks (runs r37 and r38); ``dropin-lef-compare-3.0-selftest`` (fails on a planted larger value at a pin that release 3.0 already lists, on a planted smaller gate area, a dropped pin and a missing release 3.0 LEF)
+     - open: the comparison runs and fails on 8 values on 7 pins that release 3.1's routing made larger (a row of ``signoff/pending``); the sizing and the root hold as written

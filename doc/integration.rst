@@ -1,7 +1,7 @@
 Cumbres-CMP integration notes
 =============================
 
-Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0), with less power and area from release 3.1 (see Power and area recovery, release 3.1). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
 
 Changes at release 1.2
 ----------------------
@@ -227,6 +227,76 @@ What the chip must do:
      - ``ack_data[22]`` 1.224 → 2.382, ``ack_data[23]`` 1.036 → 2.382, ``ack_data[31]`` 0.821 → 2.382, ``ack_valid`` 1.202 → 2.382, ``in_last`` 2.055 → 4.206, ``core_clk`` 1.212 → 1.404, ``eg_data[15]`` and ``eg_data[53]`` 2.286 and 2.670 → 2.766, ``eg_data[25]`` and ``eg_data[29]`` 2.382 → 2.574, ``eg_data[28]`` 2.832 → 2.958, ``eg_data[32]`` and ``eg_data[38]`` 2.286 → 2.382
    * - Metal4
      - ``ring_clk`` 10.146 → 24.658
+
+Power and area recovery, release 3.1
+------------------------------------
+
+Release 3.1 is the S125 grade with less power and less area, the same drop-in as release 3.0. Its views are made as release 3.0's (``make DESIGN=cumbres_cmp_s125 gds views``, under release 1.2's names), so a chip takes them in place of release 3.0's. The figures below come from its sign-off with ``--record`` (run r37) and its release run (run r38); release 3.0's from run r33.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - power in the sustained workload (sign-off, typical, estimate)
+     - 63.88 mW
+     - 51.73 mW
+   * - power with replays filling the egress while input runs (``make case-power``, typical, estimate)
+     - 74.4 mW (86.3 mW with the macros counted from their clock edges)
+     - 60.8 mW (73.3 mW)
+   * - standard-cell power when idle, share of full load (typical, estimate)
+     - 1.87 mW, 4.7%
+     - 1.81 mW, 6.2%
+   * - flops, and behind gates
+     - 5,817, 96.4%
+     - 5,501, 96.6%
+   * - logic cells (sign-off's count)
+     - 28,503
+     - 27,369
+   * - cell area at the floorplan, utilization
+     - 616,470 um2, 53.07%
+     - 580,124 um2, 52.19%
+   * - worst setup slack inside the block at slow, hold at fast
+     - +0.471 ns, +0.085 ns
+     - +0.322 ns, +0.092 ns
+   * - port skew at slow
+     - 0.207 ns
+     - 0.163 ns
+   * - earliest clock-to-output of the outputs, fast Liberty view
+     - 1.255 ns
+     - 1.245 ns; single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns)
+   * - clock-to-output of ``eg_data[0]``, slow, typical, fast (Liberty view)
+     - 3.486, 2.168, 1.424 ns
+     - 3.338, 2.089, 1.380 ns
+   * - setup slack of ``in_data[0]`` arriving at the pin with the clock edge, slow, typical, fast
+     - 9.015, 8.580, 8.320 ns
+     - 8.908, 8.495, 8.256 ns
+   * - SRAM leads, slow and fast
+     - 1.077 to 1.140 ns, 0.452 to 0.509 ns
+     - 1.104 to 1.149 ns, 0.465 to 0.512 ns
+   * - static IR drop
+     - 0.08%
+     - 0.08%
+   * - pin antenna partial areas (LEF)
+     - 34 values on 32 pins larger than release 1.2's
+     - 33 larger than release 1.2's, and 8 on 7 pins larger than both releases' (below)
+
+What stays:
+
+* The cell name, ports, pins, pin places and order and the outline (frozen against release 1.2's DEF in sign-off), and the supply pins: 33 TopMetal1 stripes each for ``VDD`` and ``VSS``.
+* The clock arrival. Sign-off's mean ``core_clk`` arrival over every register is 2.483 / 1.573 / 1.054 ns at slow / typical / fast against release 3.0's 2.469 / 1.577 / 1.071 ns (within 20 ps), and the 143 port registers' mean is 2.495 / 1.592 / 1.085 ns against 2.495 / 1.593 / 1.086 ns. ``ring_clk`` arrives at 0.550 / 0.351 / 0.242 ns.
+* Hold at fast at least +0.05 ns (+0.092 ns), the port budgets, the crossings, ``ring_clk`` and the shift mode at 25 MHz.
+* Scan: eight chains on the same ports, chain 7 on ``ring_clk`` with 163 flops; the ``core_clk`` chains hold 5,338 flops in seven chains, 763 or 762 each, so a shift takes fewer cycles than in release 3.0.
+* Function, ``ID`` (32'h434D_5002), registers, latencies in cycles and rates in bytes a cycle: the locked testbench passes on the RTL and both netlists with release 3.0's figures (replay read latency 4 cycles, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle).
+* The nine SRAM macros and their places, and the kit set-up script.
+
+What the chip must do:
+
+* Take the new Liberty views, SPEF, netlist and GDS. The clock arrival and the port budgets are release 3.0's, but single output pins' clock-to-output moved with the new routing.
+* Run its antenna check again on the nets at the pins that ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare`` and ``dropin-lef-compare-3.0`` list. Larger than both releases: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``. Gate and diffusion areas are release 1.2's or larger.
+
+The short record: the withdrawn 2048x64 shape is absent from both netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_s125 withdrawn-shape``), the replay read latency in the unit bench is 4 cycles and the replay latency in the sustained workload 12 cycles, and idle power is 6.2% of full load with 96.6% of flops behind gates (typical corner, estimate).
 
 Hand-off views
 --------------

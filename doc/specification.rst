@@ -222,7 +222,7 @@ The window state is in flops, also indexed by sequence number modulo ``WINDOW``.
 
 The acknowledgment input register has a separate clock gate, enabled by ``ack_valid``. The placer puts the register by its fanout, west of the ``ack_`` pins near the manager in the release 1.1 layout, and the gate stands at its middle. It keeps bits 31 and 23:0 of the word. Its valid bit is on the ungated clock (see Changes from the architecture plan). An acknowledgment taken on the port at edge *a* is applied to the window at edge *a*\ +1, and the registered acknowledgment wakes the replay gate. One acknowledgment a cycle is sustained.
 
-The acknowledgment masks start from the tail of the cycle before, through a registered decode (r03). The slots between that tail and the current one are acknowledged already, and with nine slots kept free none of them can be posted again within the cycle, so the outcome is the same. The drop decision (another epoch, or outside the range from the tail to the newest batch sent) is taken one cycle later, against the tail that all earlier acknowledgments have moved. The check lags by one cycle, but the count in ``CNT_ACK_DROPPED`` is exact.
+The acknowledgment masks start from the tail of the cycle before, through a registered decode (r03); from release 3.1 the tail slot of the cycle before is registered and decoded where it is used, in place of the 128 flops of the registered decode. The slots between that tail and the current one are acknowledged already, and with nine slots kept free none of them can be posted again within the cycle, so the outcome is the same. The drop decision (another epoch, or outside the range from the tail to the newest batch sent) is taken one cycle later, against the tail that all earlier acknowledgments have moved. The check lags by one cycle, but the count in ``CNT_ACK_DROPPED`` is exact.
 
 A selective acknowledgment of *n* marks missing every unacknowledged batch *m* from the tail up to *n*\ −1 for which *n* comes after *r*, counted as distances from the tail (the distance of *r* is the *D* of releases 1.x and 2.0 plus that of *m*). A batch whose last replay went out after *n* was first sent has *r* at or after *n* and is left alone.
 
@@ -394,10 +394,10 @@ Standard-cell idle power must stay within 15% of full load, with at least 90% of
      - in ``u_ring``
      - register file
      - register access pending, core reset
-   * - ``u_ring.u_gate_count``
-     - in ``u_ring``
-     - counters
-     - register access or increment pending, core reset
+   * - ``u_ring.u_counters.g_counter[0..5].u_gate_low``, ``g_counter[0].g_bytes.u_gate_high`` (S125 grade from release 3.1)
+     - in ``u_ring.u_counters``, on ``core_clk``
+     - each counter; the upper three bytes of the input byte count on a gate of their own
+     - register access, that counter's increment (the byte count's upper bytes: a carry out of its low byte), core reset
    * - ``u_epoch.u_gate``
      - in ``u_epoch``
      - epoch register
@@ -1352,7 +1352,7 @@ Each class was fixed at its cause, and none needed a stage. Every change keeps e
      - +1.105
    * - ``ack_seq`` → ``next_acked``, window ``tail``, ``missing``
      - −0.277, −0.051, +0.059
-     - An acknowledgment is stored as its slot masks and, apart, its range check, and the window's bits are the stored bits ORed with the masks that passed. Each slot keeps the slot *r* of Replay manager, so a selective mark is a plain comparison, and lookups read by slot number.
+     - An acknowledgment is stored as its slot masks and, apart, its range check, and the window's bits are the stored bits ORed with the masks that passed (from release 3.1 one mask register holds either the range of a cumulative acknowledgment or the marks of a selective one, see Power and area recovery, release 3.1). Each slot keeps the slot *r* of Replay manager, so a selective mark is a plain comparison, and lookups read by slot number.
      - +1.922, +0.924, +2.382
 
 The grade's base netlist has 28,503 logic cells against 26,271 in release 1.2 (r28), mostly the replay window's stored masks (about 300 flops) and the parallel outcomes of the packer.
@@ -1391,7 +1391,7 @@ Sign-off's fault table for the grade (``signoff/cumbres_cmp_s125_faults.toml``) 
 Utilization in the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements set a 52% starting utilization, and the base's outline was sized to it at the base's RTL freeze (52.04%). The grade keeps that outline, as a drop-in must, and its netlist has 8.5% more logic cells, so it fills 53.07% of the core at the floorplan and 55.15% after routing (run r33). The plan foresees this (utilization rises with the grade's cells). The own clock report still holds every floorplan to 52% within half a point, and fails on the grade; the item stands in ``signoff/pending``. The grade routes without overflow and with no router violation, so the extra share costs nothing that the layout shows.
+The requirements set a 52% starting utilization, and the base's outline was sized to it at the base's RTL freeze (52.04%). The grade keeps that outline, as a drop-in must, and its netlist has 8.5% more logic cells, so it fills 53.07% of the core at the floorplan and 55.15% after routing (run r33). The plan foresees this (utilization rises with the grade's cells). The own clock report holds every floorplan to 52% within half a point, and failed on release 3.0; release 3.1 recovers the area and passes at 52.19% (see Power and area recovery, release 3.1). The grade routes without overflow and with no router violation, so the extra share costs nothing that the layout shows.
 
 Sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1402,6 +1402,269 @@ What each design builds at this commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz, and neither layout is signed off here. CI runs both benches and the base's placement and floorplan check. The derivative's netlist at this commit fills 53.52% of its frozen outline, so its floorplan check would fail here; CI checks release 2.0's floorplan from release 2.0's commit instead. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see the README's release history).
+
+Power and area recovery, release 3.1
+------------------------------------
+
+Release 3.1 is the S125 grade with less power and less area, as the same drop-in as release 3.0: the cell, ports, pin places and order, outline, TopMetal1 supply pins, function, ``ID`` and the clock arrival at the port registers stay. Its targets are sign-off's ``power_mw`` of the sustained workload at most 58.0 mW (a goal of ``signoff/cumbres_cmp_s125.toml``) and the utilization at the floorplan within the own clock report's 52% and half a point. The workload, its window (12,476 to 78,012 ns of the locked bench's ``workload`` run at 8 ns), the typical corner and the activity of the gate-level run are those of release 3.0, so power falls only by the design.
+
+Where the power went in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance power of release 3.0's layout (run r33, typical corner, sustained window), summed by group with ``scripts/power_groups.py``, reconciles with the 63.88 mW total:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - detail
+   * - history copies (two 512x32 two-port)
+     - 17.24
+     - copy 1 9.78, copy 0 7.45; writes on every cycle 10.6 of it
+   * - head banks (two 512x16 two-port)
+     - 6.03
+     - 3.06 and 2.97; reads and writes on about 75% of cycles
+   * - replay banks and descriptor
+     - 1.12
+     - writes only in this window
+   * - flops (5,817)
+     - 18.18
+     - match search 7.85 (1,109 flops), replay manager 2.93 (1,895), packer 2.03 (343), framer 1.83 (263), sequencer 0.77, ring counters 0.63, the rest 2.14
+   * - clock cells (2,896)
+     - 15.35
+     - nodes and taps of the group trees 3.70, tile leaves 2.21, leaf chains of registers on no gate 2.23, buffers and drivers behind the gates 2.43, gates 1.63, padding 1.51, the tree builder's trees 0.92, root, trunks and macro trunks 0.72
+   * - logic
+     - 2.75
+     -
+   * - data buffers and inverters
+     - 3.24
+     - repair, hold and port buffers
+   * - total
+     - 63.88
+     -
+
+A flop draws about 5.0 uW for each clock edge per cycle that reaches it, 7.2 uW per output toggle per cycle and 0.25 uW at rest (a fit over the 5,817 flops of the table). The window's five slot vectors (640 flops) took a clock edge on 80% of cycles without changing, and the ring counters' 192 flops on 61%.
+
+History copy 1 drew 2.33 mW more than copy 0 because it read more often. Lane 1 takes the head bank when both lanes hash to the same one, so in the window's 8,192 cycles lane 1 looked up a candidate in 8,102 cycles and lane 0 in 4,007, and a continuation (2,253 cycles) read both copies. Copy 1 therefore read in 7,716 cycles (94.2%) and copy 0 in 4,973 (60.7%). Sign-off's power tool takes a read's 36.0 pJ (typical Liberty) when ``A_MEN`` and ``A_REN`` are both high and treats the two pins, one net here, as independent, so a port's read power goes with the square of its duty: 4.5 mW × (0.942² − 0.607²) = 2.33 mW.
+
+The same independence undercounts the macros' reads against their clock edges. Counted edge by edge with each state's Liberty energy, release 3.0's window draws about 71.1 mW, not 63.88 mW (head banks 7.99 mW, replay banks 5.66 mW). The target is set in sign-off's terms, so releases 3.0 and 3.1 compare on the same footing, but a saving in macro reads shows smaller there than it is (see Open points).
+
+Levers, estimated before layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lever was estimated from the table above before any layout work, and is ranked by its estimate. The measured column comes from sign-off's power step on a layout with the lever alone where one was made (run r36 on release 3.0's netlist for the clock tree and for sizing), and otherwise from the change of the lever's groups between release 3.0 (run r33) and release 3.1 (run r37), which also holds part of the tree's saving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate, mW
+     - basis
+     - measured, mW
+   * - register enables on the replay window's slot vectors
+     - 3.4
+     - 640 flops at 80% and their leaf chains, less 81 gates
+     - 4.09 (manager flops 2.93 to 0.19, leaf chains of registers on no gate 2.23 to 0.87)
+   * - clock tree at the same arrival
+     - 3.2
+     - the flow's load model at the tree stage (15.6 to 12.5 mW)
+     - 3.04 (release 3.0's netlist, run r36 trial t8)
+   * - history copy 1 read only when its word is needed
+     - 1.6
+     - duty 0.942 to 0.730 by an RTL run, 4.5 mW × the change of the square
+     - 1.59 (copy 1 9.78 to 8.19)
+   * - packer and framer queue enables, seen counts, insert positions
+     - 2.2
+     - flop model on the RTL run's enable duties
+     - 1.98 (flops of the match search 0.81, packer 0.72, framer 0.45)
+   * - ring counter and timer enables
+     - 0.9
+     - per-counter gates, 160 flops kept still
+     - 0.66 (counters 0.63 to 0.07, timer 0.19 to 0.09)
+   * - sizing after routing, for power
+     - 0.3
+     - about 2,400 data cells above drive 1 with slack
+     - 0.08 (release 3.0's layout)
+
+Retargeting the tree was not a lever: the latest group arrives at 2.26 ns before padding against the odd-bank trunk plus lead of 2.36 ns, and a lower target would move the port registers (review rows P2 and P3). The history writes (10.6 mW) are fixed by the input rate and the history lead. The head banks read and write only for lookups and inserts: 1,140 of their 12,110 reads feed steps that become continuations, but that is known only two cycles after the read.
+
+Clock tree at the same arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunks, the macro trunks, the root and the group structure stay as in release 3.0. The balance after the tree sets its target with the full cells, as before (2.354 ns at slow in release 3.1's layout), and then takes delay out of the group trees' capacitance rather than adding pads:
+
+* Each node, and then each tile, takes the smallest buffers whose rated load (the load at which each size gives about 0.1 ns of output slew at typical) covers its pins and its wire by half-perimeter, and keeps them only where every tile below stays within its aim. In release 3.0 a tap drove 2.1 pins on average and a leaf 2.1 gates, and 1,229 cells came out smaller in release 3.1.
+* The padding that is still needed goes ahead of the cell that drives a node or a tile, where the fanout is one, as one sg13g2_buf_1 at a time. Release 3.0 padded on the node's or tap's own net, with sg13g2_buf_8 and sg13g2_buf_2 cells that drove every load of that net.
+* The tiles that clock port registers (9), and the nodes above them (15), keep release 3.0's cells and padding, because smaller cells and sg13g2_buf_1 pads carry more of their delay at slow than the cells that they replace.
+* The chip's clock branch is balanced to release 3.0's port registers. A step at the end of the tree stage (``flow/clock_ports.tcl``) pads the earliest port tile of an edge until the edge's mean arrival, with parasitics by placement, is within 5 ps of release 3.0's (``CLOCK_PORT_ARRIVAL``, west 2.370 ns and east 2.417 ns at slow there). Release 3.0 had padded some egress tiles past the target, which this reproduces.
+* The other groups aim 22 ps after the target (``CLOCK_MEAN_OFFSET``), so that the mean arrival over every register, from which the port budgets count, stays with release 3.0's at every corner. With the target alone it came 9 ps early at slow and 25 ps early at fast.
+
+The SRAM lead stays at about 1.0 ns and the replay capture flops' lag at 0.4 ns (review row G1). On release 3.0's own netlist, the tree alone took sign-off's power from 63.88 to 60.84 mW.
+
+Register and macro enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that took a clock edge in a cycle whose new value was not used now has an enable that synthesis turns into a clock gate, and a macro port is enabled only in a cycle whose data is used. No stage was added, and the window reservation, history lead and acknowledgment timing budgets of section Speed grade S125 stand as they were. Every latency at the ports stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers or port and their enable
+     - gates
+     - proof against release 3.0
+   * - replay window
+     - slot masks on an acknowledgment word (marks on a selective one), acknowledged bits after an applied acknowledgment (a flop one cycle after the word) or a commit, missing bits after those or an expiry, the tail slot of the cycle before when the tail moves
+     - 81
+     - ``make unit-equiv-cmp_replay_manager`` (the manager with the window inside): equivalent from reset
+   * - ring counters
+     - each counter on a gate of its own, opened by a register access or that counter's increment; the input byte count's upper three bytes on a carry out of its low byte
+     - 7 in the RTL, ``u_gate_count`` removed
+     - ``make unit-equiv-cmp_ring``: equivalent, the clock gates taken as enables
+   * - retransmission timer
+     - ``tail_seen`` when the tail moves, the prescaler while it counts
+     - 3
+     - ``make unit-equiv-cmp_rtx_timer``: equivalent
+   * - packer
+     - output queue entries while they hold a word or may take one; ``p1_vector``, ``partial`` and their counts skip an empty step
+     - 24
+     - ``make unit-equiv-cmp_packer`` and ``cmp_compressor``: equivalent
+   * - framer
+     - queue slots 8 to 11, the frame and chain end flags, the saturated seen count
+     - 10
+     - ``make unit-equiv-cmp_framer`` and ``cmp_compressor``: equivalent
+   * - match search
+     - the saturated seen counts; the insert positions ride the pipeline as the step position and one bit a bank (82 flops fewer)
+     - about −5
+     - ``make unit-equiv-cmp_compressor``: equivalent
+   * - match search, history copy 1
+     - a continuation reads copy 1 only when its bytes lie in the next word; the expected words and byte picks of S4 load only for a copy that was read
+     - −4
+     - undecided: the proof of the whole compressor was stopped without a verdict after 1,987 s, which is no pass. The change is covered by ``make unit-lockstep-cmp_compressor`` (``cmp_compressor_lockstep_tb``: the compressor beside its release 3.0 form, every port in every cycle, three seeds, continuations at all four byte offsets; its self-test plants a continuation that never reads copy 1 and must fail), the locked testbench, ``cmp_compressor_tb`` and ``cmp_match_bound_tb``
+
+Copy 1's read duty in the window falls from 94.2% to 73.0% (RTL run of the workload), copy 0's stays at 60.7%. The head banks read and write only for lookups and inserts, and stay as they were.
+
+Sizing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+A stage on the routed database (``flow/power_sizing.tcl``, between the route and the final report) sizes down the cells with more than 0.2 ns of setup slack at slow (``repair_timing -recover_power``), gives the slew and capacitance margins back with ``repair_design`` and routes the changed nets again incrementally. The clock network, every cell on a port's net (the port buffers and the ``core_clk`` buffer, whose gate area is part of the LEF's antenna data) and the spare cells are kept out of it. The stage fails if the result has less than +0.1 ns of setup at slow or +0.06 ns of hold at fast, a limit violation, a resized kept cell or an unrouted net. On release 3.0's layout it resized 858 cells and saved 0.08 mW (63.88 to 63.80 mW): most data cells are already the smallest size, and the larger buffers that stay are held by the slew and capacitance limits, not by timing.
+
+Area
+~~~~
+
+The utilization is taken at the floorplan of the scan-inserted netlist, so only synthesis and the floorplan move it. Going from 53.07% to at most 52.5% takes about 23,500 um² less cell area, net of the gates and enable logic that the enables add (77 more gates of synthesis, 2,372 um²). Sizing after routing does not move this figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - synthesized standard-cell area, um²
+     - cells at the floorplan, um²
+     - utilization
+   * - release 3.0 (synthesis at medium effort)
+     - 519,592
+     - 616,470
+     - 53.07%
+   * - the enables and the match's insert positions, synthesis at high effort (``SYNTH_EFFORT`` in the grade's design file)
+     - 507,870
+     - 603,551
+     - 52.75%
+   * - the window's masks: the tail decode where it is used (128 flops fewer) and one mask register for a cumulative or a selective acknowledgment (104 fewer)
+     - 498,389
+     - not built alone
+     -
+   * - the macros' tied pins share tie cells, eight pins of one macro a cell at most (``flow/tie_groups.tcl``): 219 tie cells in place of 1,678
+     - 498,389
+     - 580,124
+     - 52.19%
+
+At high effort synthesis also builds at medium and keeps the build that rates better by period times area. On release 3.1's RTL the high build stands (0.6% better); on a trial with the tail decode alone the medium build stood, 6,800 um² larger than the netlist before that change. A change of the RTL can therefore move the area by a few thousand um² through that choice, and the floorplan check shows it.
+
+The second power case
+~~~~~~~~~~~~~~~~~~~~~
+
+The sustained window holds no replay. A new bench, ``tb/cmp_replay_load_tb.sv``, keeps input at two bytes a cycle while replays fill the egress: its peer leaves every odd batch missing and acknowledges every even batch selectively at its first copy, which marks the odd ones missing again, with ``eg_ready`` high. In its window (102,580 to 233,652 ns, 16,384 cycles at 8 ns) the egress carries one word a cycle, 0.776 of them replays and 0.224 first copies, since first copies share the egress. The bench checks headers, trailers, CRC, each replay against its first copy, the input stop after a chain end, the rates and the registers at the end, and prints its window as ``FIGURE replay_load_start_ns`` and ``replay_load_end_ns``.
+
+``make DESIGN=cumbres_cmp_s125 case-power CASE_NETLIST=... CASE_SPEF=...`` runs the bench on a routed netlist, dumps its window and gives the typical-corner power by group with the layout's SPEF, beside the macros counted from their clock edges by enable state. Run on the locked bench's workload window of release 3.0's layout, the same script gives 64.28 mW against sign-off's 63.88 mW (64.05 mW with sign-off's own typical SPEF). The case is not held to 58 mW.
+
+.. list-table:: Replay while input runs, typical corner, estimates (``make case-power``, run r36)
+   :header-rows: 1
+
+   * - group
+     - release 3.0, mW
+     - release 3.1, mW
+   * - history copies
+     - 17.42
+     - 15.63
+   * - head banks
+     - 6.08
+     - 6.08
+   * - replay banks
+     - 4.91
+     - 4.91
+   * - flops
+     - 21.50
+     - 15.28
+   * - clock cells
+     - 17.69
+     - 12.09
+   * - logic and data buffers
+     - 6.83
+     - 6.77
+   * - total
+     - 74.42
+     - 60.76
+   * - total with the macros counted from their clock edges
+     - 86.29
+     - 73.34
+
+The replay banks read on every cycle of this window (16,380 reads) and draw 11.48 mW of reads and 3.04 mW of writes when counted from their clock edges, where the power tool gives 4.91 mW.
+
+Results
+~~~~~~~
+
+Sign-off of release 3.1's layout with ``--record`` (run r37) ends in SIGNOFF PASS with power_mw 51.73 mW against 63.88 mW. By group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 3.0, mW
+     - release 3.1, mW
+   * - history copies
+     - 17.24
+     - 15.65
+   * - head banks
+     - 6.03
+     - 6.03
+   * - replay banks and descriptor
+     - 1.12
+     - 1.12
+   * - flops
+     - 18.18 (5,817)
+     - 12.75 (5,501)
+   * - clock cells
+     - 15.35 (2,896 cells)
+     - 10.33 (2,827 cells)
+   * - logic
+     - 2.75
+     - 2.63
+   * - data buffers and inverters
+     - 3.24
+     - 3.22
+   * - total
+     - 63.88
+     - 51.73
+
+The mean ``core_clk`` arrival over every register is 2.483 / 1.573 / 1.054 ns at slow / typical / fast (release 3.0: 2.469 / 1.577 / 1.071 ns), the 143 port registers' mean 2.495 / 1.592 / 1.085 ns (2.495 / 1.593 / 1.086 ns) and the port skew 0.163 ns (0.207 ns). Setup is +0.322 ns at slow and hold +0.092 ns at fast. The SRAM leads are 1.10 to 1.15 ns at slow and 0.47 to 0.51 ns at fast, and hold into every macro input is at least +0.385 ns at slow and +0.159 ns at fast. Idle power is 6.2% of full load (1.81 against 29.27 mW of standard cells, estimate) with 96.6% of flops behind gates (5,314 of 5,501). The floorplan holds 52.19% of the core, and the routed layout 54.2%. The clock wire is 236,554 um against release 3.0's 217,017 um (``make clock-survey``, run r40): the 83 new gates at the registers open branches of their own and the pads stand on wires of their own, so clock power fell by cell and flop capacitance, not by wire. The clock slew at the flops rose from 71 to 132 ps at typical with the smaller cells, under sign-off's 150 ps.
+
+From a clean clone of the commit of that record, ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` (run r38) rebuilt the layout to the same DEF, byte for byte, and ended in SIGNOFF PASS cumbres_cmp_s125 with 32 passed (faults 9 of 9, record 28 of 28), and the own checks failed only on the two LEF comparisons of Open points. The kit's extra DRC rules (``signoff/cumbres_cmp_s125_extra.toml``, ``--only drc``, run r39) passed 3 of 3 on that layout; density is not checked by that run.
+
+Verification of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench (release 3.0's files, the two unit benches of release 3.0 among them) passes as it stands on the RTL and on the synthesized and final netlists (sign-off's ``bench`` 16 of 16 and ``gatesim`` 24 of 24, run r37), with the same figures as release 3.0: window peak 124, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle. The replay read bench, the replay unit benches and ``cmp_window_tail_tb`` pass. Sign-off's mutants catch 27 of 30 and 18 of 20 in control logic. The survivors are 9 (the tail decode's level 7, the kind of release 3.0's mutant 8, which ``cmp_window_tail_tb`` fails on), 93 (a lane-0 take term, the kind of release 3.0's mutant 92, which ``cmp_match_bound_tb`` fails on), 27 and 104 (argued equivalent in run r07), and 20, new: a bit of a saturated timeout count stuck at 0, which the locked bench never drives to its limit. A new unit bench, ``cmp_counters_saturation_tb``, saturates every counter and clears it on read, passes on the RTL and fails on that mutant (``tb/mutants/counter_saturation_bit8.patch``, a row of sign-off's fault table).
 
 Verification
 ------------
@@ -1474,7 +1737,13 @@ Open points
 * **Commit seen at the ports.** The top-level bench now accepts a replay after an acknowledgment that covers it only within 8 egress words of the acknowledgment, in every run (it was 32 outside the short-batch case). A cancel one cycle late still passes: the late header comes about six words after the acknowledgment, because with ``eg_ready`` high only about five words are in flight ahead of it. Catching it at the ports needs a check in cycles against the skid buffer's fill, which the interface does not give the bench. The replay read bench catches it (``batch 291 replayed after a cumulative ack of it``).
 * **Window peak.** The window's peak alone would pass an admission that stops up to about five slots early, because batches inside the compressor are still posted. The ``window_threshold`` case of the ``wrap`` run catches it, at both windows, by requiring the stop at exactly ``WINDOW`` − 8, and the ring unit bench drives the count across that threshold one batch at a time. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8.
 * **S125 grade, pin antenna data.** The grade's LEF has 34 antenna partial areas on 32 pins larger than release 1.2's (run r33): on Metal2 and Metal3 by at most 2.69 um2, and ``ring_clk`` on Metal4 by 14.5 um2, where the pin feeds the clock tree's root. Gate and diffusion areas are equal or larger at every pin. Three attempts lowered the count from 309 to 31 and 28; the adopted one puts each port buffer beside its pin. The chip must run its antenna check again on those nets (*Cumbres-CMP integration notes*, section Speed grade S125, release 3.0). Listed in ``signoff/pending``.
-* **S125 grade, utilization.** 53.07% at the floorplan in release 1.2's outline, against the 52% that the clock report holds (section Utilization in the fixed outline). Listed in ``signoff/pending``.
+* **S125 grade, utilization.** Release 3.0 filled 53.07% of release 1.2's outline at the floorplan, against the 52% that the clock report holds. Release 3.1 passes at 52.19% (run r37), and the row left ``signoff/pending``.
 * **S125 grade, mutant 8.** The equivalence tool left the tail decode's level-7 term stuck at 1 undecided at the ports, so it is neither proved equivalent nor shown different there; ``cmp_window_tail_tb`` fails on it.
 * **S125 grade, CRC proof.** Sign-off's ``rtl`` check proves all but 30 of 19,568 compare points; 30 ``crc_state`` bits of the matrix form rest on 20,000 random cycles. The equivalence tool proved the matrix form equal to the serial form at the unit's ports when it was written.
+* **Release 3.1, LEF against release 3.0.** ``make dropin-lef-compare-3.0`` finds 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's (run r37): Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``, which had none. The new layout routes those pins' nets otherwise, and no attempt to route them again was made. Listed in ``signoff/pending``; the comparison with release 1.2 finds 33 larger values (34 in release 3.0).
+* **Release 3.1, history copy 1 proof.** The read enable of copy 1 is not proved against release 3.0: the proof of the whole compressor ended without a verdict. The lockstep bench, the locked testbench and two unit benches cover it (section Register and macro enables).
+* **Release 3.1, power measure.** Sign-off's power tool takes a macro's enables as independent, so it undercounts reads against the clock edges: release 3.0's window counted edge by edge is about 71.1 mW, release 3.1's second case 73.3 mW against the tool's 60.8 mW. The 58 mW target is read in the tool's terms for both releases.
+* **Release 3.1, clock-to-output.** The clock arrivals are held, but the paths from the port registers to the pins are routed anew: in the fast Liberty view the earliest clock-to-output of the outputs is 1.245 ns against 1.255 ns, and single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns, ``eg_first`` 1.289 to 1.491 ns).
+* **Release 3.1, clock wire and slew.** The clock wire grew by 9% where the plan aimed at shorter clock wire, and the clock slew at the flops is 132 ps at typical, 18 ps under sign-off's limit (run r38), so a later change of the tree has little room for smaller cells.
+* **Release 3.1, synthesis draw.** At high effort synthesis keeps the better-rated of its high and medium builds, and on a trial RTL the medium build stood with 6,800 um2 more. The floorplan check in CI shows such a change.
 * **Derivative at this commit.** The shared RTL makes the derivative's netlist fill 53.52% of its frozen outline; release 2.0 stands as built from its commit.

@@ -27,3 +27,8 @@ r28_s125_place,82956ae,S125 at 8 ns: placement of the grade's RTL (working tree)
 r28_s125,82956ae,S125: sign-off with --record (working tree),0.606,0.00,0.090,0,0,28503,,,r26_speed_grade_s125.rst
 r31_s125,4e759b4,S125: sign-off with --record and own checks (two listed fails),0.471,0.00,0.085,0,0,28503,702815,55.1,r26_speed_grade_s125.rst
 r33_s125_release,70a1198,S125: release sign-off and own checks from a clean checkout (two listed fails),0.471,0.00,0.085,0,0,28503,702815,55.1,r26_speed_grade_s125.rst
+r36_s31_tree_trial,working tree on 33091d3,3.1 trial t8: the new clock tree on release 3.0's netlist (power only: 60.84 mW),,,,,,,,,r36_power_area_recovery.rst
+r36_s31_first,working tree,3.1 first working layout (power 51.66 mW; core_clk 24 ps early at fast),0.191,0.00,0.081,,,,,,r36_power_area_recovery.rst
+r36_s31_second,working tree,3.1 second working layout (power 51.75 mW; core_clk 25 ps early at fast),0.241,0.00,0.072,,,,,,r36_power_area_recovery.rst
+r37_s31,a29f021,3.1: sign-off with --record and own checks (two listed fails; power 51.73 mW),0.322,0.00,0.092,0,0,27369,663909,54.2,r36_power_area_recovery.rst
+r38_s31_release,a29f021,3.1: release sign-off and own checks from a clean checkout (two listed fails),0.322,0.00,0.092,0,0,27369,663909,54.2,r36_power_area_recovery.rst

@@ -1,0 +1,293 @@
+Power and area recovery, release 3.1
+====================================
+
+Release 3.1 is the S125 grade with less power and less area, the same drop-in as release 3.0. This record holds the trials that judged each lever before the full layout, the sign-off run that wrote the record, the release run from a clean checkout, the kit's extra DRC rules on that layout, and the measurements made on it. The changes and their reasons are in *Cumbres-CMP specification*, section Power and area recovery, release 3.1; release 3.0's figures are those of run record r26 (run r33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - result
+   * - r36
+     - 33091d3 and later, in working trees
+     - ``signoff run signoff/cumbres_cmp_s125.toml --only power`` with a folder of its own, on release 3.0's layout and on trial layouts; ``make DESIGN=cumbres_cmp_s125 case-power`` on release 3.0's layout (rebuilt from 33091d3 into a folder of its own, the same DEF) and on release 3.1's; synthesis and floorplan trials of each RTL change
+     - release 3.0's layout 63.88 mW; the new clock tree alone on release 3.0's netlist (trial t8) 60.84 mW; the sizing stage alone on release 3.0's layout 63.80 mW; three working layouts of release 3.1 at 51.66, 51.75 and 51.73 mW (below); the second case 74.42 mW (3.0) and 60.76 mW (3.1)
+   * - r37
+     - a29f021 (layout inputs as at bc8fe91; the record written at a29f021)
+     - ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--record THREADS=8 LAYOUT_THREADS=8`` in the working tree
+     - SIGNOFF PASS (31 passed; not applicable: rebuilt, levels, record), power_mw 51.73, setup +0.322 ns, hold +0.092 ns; own checks FAIL in ``dropin-lef-compare`` and ``dropin-lef-compare-3.0``, the two rows of ``signoff/pending``
+   * - r38
+     - a29f021
+     - ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release THREADS=8 LAYOUT_THREADS=8`` from a new clone into an empty build folder
+     - **SIGNOFF PASS cumbres_cmp_s125: 32 passed; not applicable: rebuilt, levels**; the same DEF as r37, byte for byte; own checks FAIL in the same two rows; 55 minutes with the rebuilds of releases 1.2 and 3.0
+   * - r39
+     - a29f021
+     - ``signoff run signoff/cumbres_cmp_s125_extra.toml --only drc -j 3`` with a folder of its own, on r37's layout
+     - drc PASS, 3 of 3 items, 67 minutes (``SIGNOFF PARTIAL``, as ``--only`` gives)
+   * - r40
+     - a29f021
+     - ``make DESIGN=cumbres_cmp_s125 final-timing picture-final congestion-picture clock-survey`` on r37's build, and ``clock-survey`` with ``SURVEY_ODB`` set to release 3.0's rebuilt layout
+     - the worst paths, the layout picture and the clock tree figures below
+
+Working layouts of r36
+----------------------
+
+Each was a full layout of the release 3.1 RTL of its day, judged by sign-off's power, slack and clock steps alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - power, mW
+     - setup slow, hold fast, ns
+     - mean ``core_clk`` arrival slow / typical / fast, ns
+     - port skew, ns
+   * - first
+     - the enables, the window's masks, the new tree
+     - 51.66
+     - +0.191, +0.081
+     - 2.468 / 1.564 / 1.047
+     - 0.203
+   * - second
+     - tie cells shared by the macros' tied pins; port tiles keep release 3.0's cells, and the port registers held to release 3.0's per edge
+     - 51.75
+     - +0.241, +0.072
+     - 2.460 / 1.559 / 1.046
+     - 0.232
+   * - third (r37)
+     - the other groups aim 22 ps after the target
+     - 51.73
+     - +0.322, +0.092
+     - 2.483 / 1.573 / 1.054
+     - 0.163
+
+Against release 3.0's 2.469 / 1.577 / 1.071 ns, the first two came 24 and 25 ps early at fast, outside the 20 ps of review row P3; the third is within 14, 4 and 17 ps.
+
+Before and after
+----------------
+
+Release 3.0 from run r33, release 3.1 from runs r37 and r38 (sign-off's figures are equal in both), the clock tree figures from r40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - power at full load, sign-off (typical, estimate)
+     - 63.88 mW
+     - 51.73 mW
+   * - history copies (copy 1, copy 0)
+     - 17.24 mW (9.78, 7.45)
+     - 15.65 mW (8.19, 7.45)
+   * - head banks; replay banks and descriptor
+     - 6.03 mW; 1.12 mW
+     - 6.03 mW; 1.12 mW
+   * - flops, power and count
+     - 18.18 mW, 5,817
+     - 12.75 mW, 5,501
+   * - of which the replay manager's; the match search's; the ring counters'
+     - 2.93; 7.85; 0.63 mW
+     - 0.19; 7.04; 0.07 mW
+   * - clock cells, power and count
+     - 15.35 mW, 2,896
+     - 10.33 mW, 2,827
+   * - clock cells by role: padding; nodes and taps; tile leaves; leaf chains of registers on no gate; gates
+     - 1.51 (230); 3.70 (244); 2.21 (352); 2.23 (450); 1.63 (569) mW (cells)
+     - 0.70 (351); 2.18 (232); 1.62 (244); 0.87 (198); 1.73 (652) mW (cells)
+   * - clock gates of synthesis at the registers (survey)
+     - 566
+     - 649
+   * - clock wire (survey, routed)
+     - 217,017 um
+     - 236,554 um
+   * - clock slew at the flops, typical (sign-off, at most 150 ps)
+     - 71 ps
+     - 132 ps
+   * - logic; data buffers and inverters
+     - 2.75; 3.24 mW
+     - 2.63; 3.22 mW
+   * - flops behind gates (``power-ratio``)
+     - 96.4% (5,608 of 5,817)
+     - 96.6% (5,314 of 5,501)
+   * - idle standard-cell power, share of full load (typical, estimate)
+     - 1.87 of 39.92 mW, 4.7%
+     - 1.81 of 29.27 mW, 6.2%
+   * - synthesized standard-cell area
+     - 519,592 um²
+     - 498,389 um²
+   * - cell area and utilization at the floorplan
+     - 616,470 um², 53.07%
+     - 580,124 um², 52.19%
+   * - cell area and utilization after routing (sign-off)
+     - 702,815 um², 55.15%
+     - 663,909 um², 54.2%
+   * - logic cells (sign-off)
+     - 28,503
+     - 27,369
+   * - mean ``core_clk`` arrival, slow / typical / fast
+     - 2.469 / 1.577 / 1.071 ns
+     - 2.483 / 1.573 / 1.054 ns
+   * - 143 port registers' mean arrival, slow / typical / fast
+     - 2.495 / 1.593 / 1.086 ns
+     - 2.495 / 1.592 / 1.085 ns
+   * - port skew at slow
+     - 0.207 ns
+     - 0.163 ns
+   * - setup slack at slow / typical / fast
+     - +0.471 / +1.970 / +2.603 ns
+     - +0.322 / +1.966 / +2.610 ns
+   * - hold slack at fast / typical / slow
+     - +0.085 / +0.168 / +0.307 ns
+     - +0.092 / +0.166 / +0.243 ns
+   * - routed wire length
+     - 2.995 × 10⁶ um
+     - 3.020 × 10⁶ um
+   * - static IR drop
+     - 0.08%
+     - 0.08% (0.96 mV)
+
+The clock wire grew by 9%, against the plan's aim of shorter clock wire: the gates of the new enables (83 more at the registers) each open a branch of their own, and the pads now stand ahead of the cell that drives a node or a tile, on a wire of their own. The clock power fell by the capacitance of the cells (1,229 smaller) and of the flops kept still, not by wire. The clock slew at the flops rose from 71 to 132 ps at typical with the smaller cells, 18 ps under sign-off's limit of 150 ps: a later change of the tree has little room there.
+
+Sign-off, run r38
+-----------------
+
+The clean clone of a29f021 built release 1.2 (release 1.1 from its commit, then the patch) and release 3.0 (from its commit) for the frozen check and both LEF comparisons, synthesized the grade, laid it out, made its views and read them back, and ran the whole sign-off with ``--release`` and then the own checks:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 224 s
+   PASS  slack        39 of 39 items passed, 336 s
+   PASS  clocks       16 of 16 items passed, 457 s
+   PASS  frozen       4 of 4 items passed, 450 s
+   PASS  power        4 of 4 items passed, 773 s
+   PASS  mutants      2 of 2 items passed, 1444 s
+   PASS  drc          3 of 3 items passed, 1614 s
+   PASS  lvs          13 of 13 items passed, 1678 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 312 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS cumbres_cmp_s125: 32 passed; not applicable: rebuilt, levels
+   own-checks: FAIL: dropin-lef-compare dropin-lef-compare-3.0
+
+``record`` compares the run's figures with those that run r37 wrote with ``--record`` (``runs/signoff.csv``), and all 28 are equal. The goals now include ``power_mw`` at most 58.0 (51.73). Sign-off's notes that bear on the release:
+
+* ``rtl``: 31 of 18,632 compare points rest on 20,000 random cycles, not a proof: ``crc_state`` bits of the sequencer, as in release 3.0.
+* ``mutants``: 27 of 30 caught (2 others proved equivalent), 18 of 20 in control logic. The survivors are 9 (the window tail decode's level-7 term stuck at 1, which ``cmp_window_tail_tb`` fails on), 20 (bit 8 of a saturated counter stuck at 0), 27 (argued equivalent in run r07), 93 (a lane-0 take term stuck at 0, which ``cmp_match_bound_tb`` fails on) and 104 (argued equivalent in run r07). Mutant 20 is new in release 3.1: the locked bench never drives a counter to its limit. ``cmp_counters_saturation_tb`` does, and the fault table names it for that mutant; ``faults`` passes 9 of 9.
+* ``power``: activity from a run without cell delays, so glitch power is left out; window 12,476 to 78,012 ns, as in release 3.0.
+* ``drc``: the main rules, with the SRAMs as black boxes; the extra rules are r39's, and density was not checked.
+* ``clocks``: clock slew at the flops 132.15 ps at typical (at most 150), at ``u_compressor.u_match.u_decide.insert_position[15]``.
+
+Worst paths, from sign-off's timing (``scripts/worst_paths.py --count 3`` on r38's folder):
+
+.. code-block:: text
+
+   func slow_1p08V_125C setup
+        0.322  core_clk  u_replay.u_manager.u_window.next_low_one[9]  ->  u_replay.u_manager.entry_seq[0][1]
+        0.323  core_clk  u_replay.u_manager.u_window.next_low_one[9]  ->  u_replay.u_manager.entry_seq[1][1]
+        0.360  core_clk  u_replay.u_manager.u_window.next_low_one[9]  ->  u_replay.u_manager.entry_seq[0][0]
+   func fast_1p32V_m40C hold
+        0.092  ring_clk  ring_in[0]  ->  u_ring.u_slave.entry_byte[0]
+        0.099  core_clk  u_compressor.u_match.s4_insert_odd[0]  ->  u_compressor.u_match.s2_low1[3]
+        0.100  ring_clk  ring_in[1]  ->  u_ring.u_slave.entry_byte[1]
+   shift slow_1p08V_125C setup
+        1.669  path delay  core_rst_n  ->  u_replay.u_bank_io.word_capture[45]
+   shift fast_1p32V_m40C hold
+        0.092  ring_clk  ring_in[0]  ->  u_ring.u_slave.entry_byte[0]
+
+(cell suffixes of the register names left out.) The worst setup path is now the window's search for the next missing batch (``next_low_one``) into the scheduler's sequence numbers; release 3.0's worst, ``oldest`` → ``next_acked_read``, is no longer among the first three. By unit and path class (``make final-timing``, r40, the flow's own extraction, worst +0.259 ns where sign-off reads +0.322 ns):
+
+.. code-block:: text
+
+   unit                     endpoints    worst
+   u_replay                       706   +0.259
+   u_compressor                   561   +0.327
+   (port)                          72   +0.419
+   u_sequencer                     65   +0.553
+   u_ring                         167   +0.720
+     worst  ends  class
+    +0.259     4  u_replay.u_manager.u_window.next_low_one[*] -> u_replay.u_manager.entry_seq[*][*]
+    +0.280     5  u_replay.u_read_issue.next_valid -> u_replay.u_manager.u_window.tail[*]
+    +0.327     2  u_compressor.u_framer.step_bytes[*] -> u_compressor.u_match.u_head0.u_macro
+
+Hold at fast under +0.2 ns, by class: ``ring_in`` into the ring's slave +0.094 ns (8 ends), the manager's descriptor write data +0.099, a match insert flag +0.099, the write buffer's entries +0.105 (110 ends), the egress skid words +0.107 (290 ends).
+
+Own checks, run r38
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-flush``
+     - PASS: 5,501 flops shifted through 8 chains at 40 ns (chains 0 to 6 of 762 or 763 flops on ``core_clk``, chain 7 of 163 on ``ring_clk``)
+   * - ``xcheck``
+     - PASS: no control output unknown after reset on the RTL and the netlist
+   * - ``power-ratio``
+     - PASS: idle 6.2% of full load (typical, estimate), 96.6% of flops gated (5,314 of 5,501); of the 187 ungated, 153 are the ring slave's (``u_ring.u_slave``) on ``ring_clk``
+   * - ``withdrawn-shape``
+     - PASS: absent from the synthesized and final netlists, the GDS and the platform copy
+   * - ``figures``
+     - PASS: replay read latency 4 cycles, 8.000 bytes a cycle across three-word batches, input 2.000 and replay 8.000 bytes a cycle, replay latency 12 cycles
+   * - ``clock-report``
+     - PASS: utilization at the floorplan 52.19% (29,012 cells, 580,124 um²; 9 macros 1,583,536 um²; core 4,145,759 um²; target 52.0% within 0.5 points); SRAM leads 1.104 to 1.149 ns at slow and 0.465 to 0.512 ns at fast, hold into every macro input at least +0.385 ns at slow and +0.159 ns at fast
+   * - ``dropin-lef-compare``
+     - FAIL, listed in ``signoff/pending``: 33 antenna partial areas larger than release 1.2's (34 in release 3.0)
+   * - ``dropin-lef-compare-3.0``
+     - FAIL, listed in ``signoff/pending``: 8 differences beyond the bound of the larger of release 1.2's and 3.0's values, 25 within it
+   * - ``views-check`` (part of the sign-off target)
+     - PASS: LEF read-back, SDC per mode, Liberty at three corners against flat timing within 0.2 ps (``in_data[0]`` slack 8.908, 8.495 and 8.256 ns, ``eg_data[0]`` out arrival 3.338, 2.089 and 1.379 ns at slow, typical and fast), each corner's view written in a session of its own from the mode SDC without ``set_driving_cell``
+
+The eight values beyond the bound of ``dropin-lef-compare-3.0``:
+
+.. code-block:: text
+
+   differs: pin test_mode: ANTENNAPARTIALCUTAREA on Via2: absent in old, absent in bound, 0.0722 in new, larger than old and bound
+   differs: pin test_mode: ANTENNAPARTIALMETALAREA on Metal3: absent in old, absent in bound, 0.636 in new, larger than old and bound
+   verdict: FAIL (8 differences, 25 within bound)
+
+(the other six: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um², Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um².) They come from where the router climbs layers at the pin in the new routing. No attempt to route those nets again was made in this release, so the row stays open with the values above.
+
+Second power case (review row P1), run r36
+------------------------------------------
+
+``make DESIGN=cumbres_cmp_s125 case-power`` runs ``tb/cmp_replay_load_tb.sv`` on the routed netlist, with input at two bytes a cycle while replays fill the egress (one word a cycle: 0.776 replay and 0.224 first words), and gives the power of its own 16,384-cycle window at typical with the layout's SPEF:
+
+.. code-block:: text
+
+   release 3.1         mW               with the macros from their clock events
+   history copies      15.629   25.7%           16.605
+   head banks           6.081   10.0%            8.028
+   replay banks         4.907    8.1%           14.519
+   flops               15.280   25.1%
+   clock               12.093   19.9%
+   logic                6.773   11.1%
+   total               60.765                   73.344
+
+Release 3.0's layout, by the same script: 74.42 mW, and 86.29 mW with the macros from their clock events. Both are estimates. The same script on the locked bench's sustained window of release 3.0's layout gives 64.28 mW against sign-off's 63.88 mW.
+
+Extra DRC rules, run r39
+------------------------
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4023 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, ... (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL cumbres_cmp_s125_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Density belongs to the chip's fill, as for the other cells (*Cumbres-CMP integration notes*, section Metal fill and density).
+
+Layout
+------
+
+.. image:: ../doc/figures/s31_layout.png
+   :width: 480
+   :alt: routed layout of release 3.1
+
+The macro places are release 3.0's (and 1.2's): the head and history macros north-west, the replay banks south-east in two rows, the descriptor macro north-east. The south-west quadrant holds no cells; no placed trial of another macro place was made, so it stays free. The picture is made by ``make DESIGN=cumbres_cmp_s125 picture-final`` (r40) and copied to ``doc/figures``.
