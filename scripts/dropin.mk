@@ -55,5 +55,9 @@ dropin-lef-compare-3.0: release-1.2 $(DROPIN_VIEWS) | $(RELEASE_3_0_LEF)
 	mkdir -p $(DROPIN_DIR)
 	$(DROPIN_LEF_3_0) --record $(DROPIN_DIR)/lef_compare_3_0.txt
 
-dropin-lef-compare-3.0-selftest: release-1.2 $(DROPIN_VIEWS) | $(RELEASE_3_0_LEF)
-	$(DROPIN_LEF_3_0) --selftest --scratch $(DROPIN_DIR)/selftest_3_0
+# The self-test plants its faults into copies of release 3.0's LEF, which passes the comparison by
+# its construction (its partial areas are the bound, and its gate and diffusion areas are release
+# 1.2's or larger), so that its result does not hang on whether the grade's own LEF passes.
+dropin-lef-compare-3.0-selftest: release-1.2 | $(RELEASE_3_0_LEF)
+	python3 scripts/lef_compare.py --old $(RELEASE_1_2_VIEWS)/cumbres_cmp.lef --bound $(RELEASE_3_0_LEF) \
+	  --new $(RELEASE_3_0_LEF) --selftest --scratch $(DROPIN_DIR)/selftest_3_0
