@@ -253,6 +253,8 @@ The eight values beyond the bound of ``dropin-lef-compare-3.0``:
 
 (the other six: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um², Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um².) They come from where the router climbs layers at the pin in the new routing. No attempt to route those nets again was made in this release, so the row stays open with the values above.
 
+The comparison's self-test (``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0-selftest``), run again on r37's build after the release run, failed: it planted its faults into copies of the grade's own LEF, and its cases that must pass then failed on the 8 values above. From commit 867da50 it plants them into copies of release 3.0's LEF, which passes by construction, and passes its 9 cases, each planted fault failing as it must. The check itself is unchanged.
+
 Second power case (review row P1), run r36
 ------------------------------------------
 
