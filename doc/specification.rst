@@ -1740,7 +1740,7 @@ Open points
 * **S125 grade, utilization.** Release 3.0 filled 53.07% of release 1.2's outline at the floorplan, against the 52% that the clock report holds. Release 3.1 passes at 52.19% (run r37), and the row left ``signoff/pending``.
 * **S125 grade, mutant 8.** The equivalence tool left the tail decode's level-7 term stuck at 1 undecided at the ports, so it is neither proved equivalent nor shown different there; ``cmp_window_tail_tb`` fails on it.
 * **S125 grade, CRC proof.** Sign-off's ``rtl`` check proves all but 30 of 19,568 compare points; 30 ``crc_state`` bits of the matrix form rest on 20,000 random cycles. The equivalence tool proved the matrix form equal to the serial form at the unit's ports when it was written.
-* **Release 3.1, LEF against release 3.0.** ``make dropin-lef-compare-3.0`` finds 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's (run r37): Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``, which had none. The new layout routes those pins' nets otherwise, and no attempt to route them again was made. Listed in ``signoff/pending``; the comparison with release 1.2 finds 33 larger values (34 in release 3.0).
+* **Release 3.1, LEF against release 3.0.** ``make dropin-lef-compare-3.0`` finds 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's (run r37): Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``, which had none. The port buffers and their routes moved with the new placement (read from both DEFs): the detailed placer flipped the buffers of ``eg_data[30]`` and ``ring_out[2]`` and moved those of ``eg_data[62]`` and ``test_mode`` by 1.92 and 0.96 um, ``in_last``'s buffer is a sg13g2_buf_1 3.84 um nearer the pin in place of a sg13g2_buf_2, ``ack_data[22]``'s pin drives a hold buffer at the input buffer's place, flipped, and ``in_data[15]``'s buffer stands where it stood while the router jogged on Metal3. No attempt to route them again was made: restoring release 3.0's places by ECO leaves ``in_data[15]``'s route to the router, and copying release 3.0's wires would tie the layout to its DEF, as was not adopted for release 1.2. Listed in ``signoff/pending``; the comparison with release 1.2 finds 33 larger values (34 in release 3.0).
 * **Release 3.1, history copy 1 proof.** The read enable of copy 1 is not proved against release 3.0: the proof of the whole compressor ended without a verdict. The lockstep bench, the locked testbench and two unit benches cover it (section Register and macro enables).
 * **Release 3.1, power measure.** Sign-off's power tool takes a macro's enables as independent, so it undercounts reads against the clock edges: release 3.0's window counted edge by edge is about 71.1 mW, release 3.1's second case 73.3 mW against the tool's 60.8 mW. The 58 mW target is read in the tool's terms for both releases.
 * **Release 3.1, clock-to-output.** The clock arrivals are held, but the paths from the port registers to the pins are routed anew: in the fast Liberty view the earliest clock-to-output of the outputs is 1.245 ns against 1.255 ns, and single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns, ``eg_first`` 1.289 to 1.491 ns).

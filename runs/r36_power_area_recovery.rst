@@ -251,7 +251,7 @@ The eight values beyond the bound of ``dropin-lef-compare-3.0``:
    differs: pin test_mode: ANTENNAPARTIALMETALAREA on Metal3: absent in old, absent in bound, 0.636 in new, larger than old and bound
    verdict: FAIL (8 differences, 25 within bound)
 
-(the other six: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um², Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um².) They come from where the router climbs layers at the pin in the new routing. No attempt to route those nets again was made in this release, so the row stays open with the values above.
+(the other six: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um², Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um².) The port buffers and their routes moved with the new placement (read from both DEFs): the detailed placer flipped the buffers of ``eg_data[30]`` and ``ring_out[2]`` and moved those of ``eg_data[62]`` and ``test_mode`` by 1.92 and 0.96 um, ``in_last``'s buffer is a sg13g2_buf_1 3.84 um nearer the pin in place of a sg13g2_buf_2, ``ack_data[22]``'s pin drives a hold buffer at the input buffer's place, flipped, and ``in_data[15]``'s buffer stands where it stood while the router jogged on Metal3. No attempt to route them again was made: restoring release 3.0's places by ECO leaves ``in_data[15]``'s route to the router, and copying release 3.0's wires would tie the layout to its DEF, as was not adopted for release 1.2. The row stays open with the values above.
 
 The comparison's self-test (``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0-selftest``), run again on r37's build after the release run, failed: it planted its faults into copies of the grade's own LEF, and its cases that must pass then failed on the 8 values above. From commit 867da50 it plants them into copies of release 3.0's LEF, which passes by construction, and passes its 9 cases, each planted fault failing as it must. The check itself is unchanged.
 
