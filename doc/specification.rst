@@ -1579,6 +1579,50 @@ The utilization is taken at the floorplan of the scan-inserted netlist, so only 
      - 580,124
      - 52.19%
 
+By unit at the floorplan (``scripts/unit_area.py`` on both floorplan DEFs, release 3.0's rebuilt from its commit, run r40). Synthesis is flat, so only the flops keep their unit's name; the logic, the tie and tap cells and the port buffers stand together in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 3.0, um² (flops)
+     - release 3.1, um² (flops)
+     - change, um²
+   * - logic, ties, taps and port buffers (flat)
+     - 237,454
+     - 231,331
+     - −6,124
+   * - replay manager with the window
+     - 120,447 (1,895)
+     - 105,832 (1,665)
+     - −14,615
+   * - match search
+     - 75,956 (1,109)
+     - 66,104 (1,027)
+     - −9,852
+   * - sequencer
+     - 34,363 (541)
+     - 34,363 (541)
+     - 0
+   * - egress, bank interface, packer, framer, write buffer, read issue, timer
+     - 110,625 (1,741)
+     - 110,622 (1,741)
+     - −3
+   * - ring counters, slave, crossing
+     - 25,812 (398)
+     - 26,028 (398)
+     - +216
+   * - the rest
+     - 11,814 (74)
+     - 5,844 (74)
+     - −5,970
+   * - total
+     - 616,470 (5,758 flops)
+     - 580,124 (5,446)
+     - −36,346
+
+Of the 36,346 um², the replay window's 230 fewer flops give 14,608 um² and the match search's 82 fewer 5,207 um²; the macros' shared tie cells (1,678 to 219) give 10,590 um², which the table counts under each macro's unit (the replay banks and the descriptor macro in the last rows, the head and history macros in the match search's row); and the flat logic row, which holds the gates and enable logic that the enables add, fell by 6,124 um² with synthesis at high effort.
+
 At high effort synthesis also builds at medium and keeps the build that rates better by period times area. On release 3.1's RTL the high build stands (0.6% better); on a trial with the tail decode alone the medium build stood, 6,800 um² larger than the netlist before that change. A change of the RTL can therefore move the area by a few thousand um² through that choice, and the floorplan check shows it.
 
 The second power case

@@ -28,8 +28,8 @@ Release 3.1 is the S125 grade with less power and less area, the same drop-in as
      - drc PASS, 3 of 3 items, 67 minutes (``SIGNOFF PARTIAL``, as ``--only`` gives)
    * - r40
      - a29f021
-     - ``make DESIGN=cumbres_cmp_s125 final-timing picture-final congestion-picture clock-survey`` on r37's build, and ``clock-survey`` with ``SURVEY_ODB`` set to release 3.0's rebuilt layout
-     - the worst paths, the layout picture and the clock tree figures below
+     - ``make DESIGN=cumbres_cmp_s125 final-timing picture-final congestion-picture clock-survey`` on r37's build, and ``clock-survey`` with ``SURVEY_ODB`` set to release 3.0's rebuilt layout; ``scripts/unit_area.py`` on both floorplan DEFs
+     - the worst paths, the layout picture, the clock tree figures below and the area by unit of *Cumbres-CMP specification*, section Power and area recovery, release 3.1
 
 Working layouts of r36
 ----------------------
