@@ -20,6 +20,11 @@ FROZEN_OUTLINE := 2512.80 1685.88
 # no chip net that passed its antenna check with release 1.2 fails it with the grade.
 PORT_GATE_LEF := $(CURDIR)/build/layout_patch/views/cumbres_cmp.lef
 
+# The cells on the seven pins whose antenna areas grew past both release 1.2's and release 3.0's
+# (dropin-lef-compare-3.0, run r37) go back to release 3.0's masters, places and orientations on the
+# routed layout, and the wires near them are routed again (flow/port_places.tcl).
+PORT_PLACES := flow/port_places_3_0.tsv
+
 # The replay capture flops take their clock 0.4 ns after the common target, because the banks'
 # data reaches them about 0.2 ns too late at 8 ns with the macro lead of 1.0 ns.
 CLOCK_CAPTURE_LAG := 0.4

@@ -84,8 +84,13 @@ CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_route.tcl $(LAYOUT_FLOW)/hooks/pre_detail_route.tcl \
   $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/route_repair.tcl
-POWER_SIZING_INPUTS = $(LAYOUT_STAMPS)/route.key $(LAYOUT_FLOW)/power_sizing.tcl
-GDS_INPUTS = $(LAYOUT_STAMPS)/power_sizing.key $(LAYOUT_FLOW)/final_timing.tcl
+POWER_SIZING_INPUTS = $(LAYOUT_STAMPS)/route.key $(LAYOUT_FLOW)/power_sizing.tcl $(LAYOUT_FLOW)/routed_checks.tcl
+# A design file may name a table of port cells to put back at an earlier release's places.
+PORT_PLACES ?=
+PORT_CLEARANCE ?= 1.0
+PORT_PLACES_INPUTS = $(LAYOUT_STAMPS)/power_sizing.key $(if $(PORT_PLACES),$(LAYOUT_FLOW)/port_places.tcl \
+  $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/routed_checks.tcl $(PORT_PLACES))
+GDS_INPUTS = $(LAYOUT_STAMPS)/port_places.key $(LAYOUT_FLOW)/final_timing.tcl
 # The views are made from the routed layout's final stage, or from another one, such as a patch.
 LAYOUT_FINAL_KEY ?= $(LAYOUT_STAMPS)/gds.key
 LAYOUT_FINAL_DONE ?= $(LAYOUT_STAMPS)/gds.done
@@ -106,7 +111,9 @@ $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/power_sizing.key: $(LAYOUT_STAMPS)/route.key layout-force
 	$(call content_key,$(POWER_SIZING_INPUTS))
-$(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/power_sizing.key layout-force
+$(LAYOUT_STAMPS)/port_places.key: $(LAYOUT_STAMPS)/power_sizing.key layout-force
+	$(call content_key,$(PORT_PLACES_INPUTS),clearance $(if $(PORT_PLACES),$(PORT_CLEARANCE)))
+$(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/port_places.key layout-force
 	$(call content_key,$(GDS_INPUTS))
 $(LAYOUT_STAMPS)/views.key: $(LAYOUT_FINAL_KEY) layout-force
 	$(call content_key,$(VIEWS_INPUTS))
@@ -156,13 +163,27 @@ $(LAYOUT_STAMPS)/power_sizing.done: $(LAYOUT_STAMPS)/power_sizing.key $(LAYOUT_S
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/power_sizing.tcl RUN_LOG_NAME_STEM=5_4_power
 	touch $@
 
+# PORT CELLS AT AN EARLIER RELEASE'S PLACES
+# The cells on the pins that PORT_PLACES lists take the master, place and orientation that an
+# earlier release gave them, so that their pins' antenna areas in the LEF stay within that
+# release's; the wires near them are routed again. Without a table the stage copies its input.
+$(LAYOUT_STAMPS)/port_places.done: $(LAYOUT_STAMPS)/port_places.key $(LAYOUT_STAMPS)/power_sizing.done
+ifneq ($(PORT_PLACES),)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/port_places.tcl RUN_LOG_NAME_STEM=5_5_ports \
+	  PORT_PLACES=$(abspath $(PORT_PLACES)) PORT_CLEARANCE=$(PORT_CLEARANCE)
+else
+	cp $(LAYOUT_RESULTS)/5_4_power.odb $(LAYOUT_RESULTS)/5_5_ports.odb
+	cp $(LAYOUT_RESULTS)/5_4_power.sdc $(LAYOUT_RESULTS)/5_5_ports.sdc
+endif
+	touch $@
+
 # FINAL REPORT AND GDS
 # The final report writes 6_final.odb, .def, .v and .spef, and KLayout merges the GDS. The
-# stage's timing report reads the SPEF at each corner's scale. The sized database takes the place
+# stage's timing report reads the SPEF at each corner's scale. The port stage's database takes the place
 # of the fill stage, which without density fill (USE_FILL) is a copy of 5_route.odb.
-$(LAYOUT_STAMPS)/gds.done: $(LAYOUT_STAMPS)/gds.key $(LAYOUT_STAMPS)/power_sizing.done
-	cp $(LAYOUT_RESULTS)/5_4_power.odb $(LAYOUT_RESULTS)/6_1_fill.odb
-	cp $(LAYOUT_RESULTS)/5_4_power.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+$(LAYOUT_STAMPS)/gds.done: $(LAYOUT_STAMPS)/gds.key $(LAYOUT_STAMPS)/port_places.done
+	cp $(LAYOUT_RESULTS)/5_5_ports.odb $(LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/5_5_ports.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
 	$(LAYOUT_MAKE) do-6_final.sdc do-6_report do-gds
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 	touch $@

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_FLOW_DIR)/routed_edits.tcl
+source $::env(PROJECT_FLOW_DIR)/routed_checks.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,32 +13,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin 0.2
 set setup_floor 0.1
 set hold_floor 0.06
-
-proc worst_slack { corner side } {
-  set option [expr { $side eq "setup" ? "-max_delay" : "-min_delay" }]
-  with_output_to_variable text [list report_check_types -scenes $corner $option -format slack_only]
-  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
-  if { [llength $slacks] == 0 } {
-    error "power_sizing: no $side slack at $corner"
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
-
-proc limit_violations { } {
-  expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-         + [sta::max_fanout_violation_count] }
-}
-
-proc timing_line { stage } {
-  format "%-7s setup at slow %7.3f ns   hold at fast %7.3f ns   limit violations %d" $stage \
-    [worst_slack slow setup] [worst_slack fast hold] [limit_violations]
-}
-
-proc read_extraction { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_corner_spefs $spef
-}
 
 define_process_corner -ext_model_index 0 X
 read_extraction $::env(RESULTS_DIR)/5_4_power_start.spef
@@ -136,20 +111,4 @@ puts $report "$resized cells resized, $added added"
 read_extraction $::env(RESULTS_DIR)/5_4_power.spef
 puts $report [timing_line after]
 close $report
-set setup [worst_slack slow setup]
-set hold [worst_slack fast hold]
-if { $setup < $setup_floor || $hold < $hold_floor || [limit_violations] > 0 } {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-  error "power_sizing: setup $setup ns at slow, hold $hold ns at fast and [limit_violations] limit violations\
-    against $setup_floor ns, $hold_floor ns and none"
-}
-
-# FILL AND SAVE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if { ![design_is_routed] } {
-  error "power_sizing: some nets are not routed"
-}
-write_db $::env(RESULTS_DIR)/5_4_power.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_power.sdc
+finish_routed_stage power_sizing 5_4_power $setup_floor $hold_floor

@@ -1,0 +1,52 @@
+# Slack and limit checks of the stages that edit the routed layout, on the parasitics read last.
+
+# The worst setup or hold slack at one corner.
+proc worst_slack { corner side } {
+  set option [expr { $side eq "setup" ? "-max_delay" : "-min_delay" }]
+  with_output_to_variable text [list report_check_types -scenes $corner $option -format slack_only]
+  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+  if { [llength $slacks] == 0 } {
+    error "worst_slack: no $side slack at $corner"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Slew, capacitance and fanout limit violations.
+proc limit_violations { } {
+  expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+         + [sta::max_fanout_violation_count] }
+}
+
+# Extracts the routed layout, writes the SPEF and reads it at every corner's scale.
+proc read_extraction { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corner_spefs $spef
+}
+
+# One line of a stage's report: setup at slow, hold at fast and the limit violations.
+proc timing_line { stage } {
+  format "%-7s setup at slow %7.3f ns   hold at fast %7.3f ns   limit violations %d" $stage \
+    [worst_slack slow setup] [worst_slack fast hold] [limit_violations]
+}
+
+# The end of a stage on the routed layout: it stops if setup at slow or hold at fast is under its
+# floor or a limit is broken; otherwise the filler cells go back and the database is written as
+# RESULTS_DIR/NAME.odb with its SDC.
+proc finish_routed_stage { stage name setup_floor hold_floor } {
+  set setup [worst_slack slow setup]
+  set hold [worst_slack fast hold]
+  if { $setup < $setup_floor || $hold < $hold_floor || [limit_violations] > 0 } {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+    error "$stage: setup $setup ns at slow, hold $hold ns at fast and [limit_violations] limit violations\
+      against $setup_floor ns, $hold_floor ns and none"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if { ![design_is_routed] } {
+    error "$stage: some nets are not routed"
+  }
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$name.sdc
+}
