@@ -38,19 +38,19 @@ cumbres_cmp_s125,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp_s125,bench_window_peak_batches,124
 cumbres_cmp_s125,bench_workload_end_ns,78012
 cumbres_cmp_s125,bench_workload_start_ns,12476
-cumbres_cmp_s125,cell_area_um2,663909
+cumbres_cmp_s125,cell_area_um2,663918
 cumbres_cmp_s125,core_area_um2,4.14576e+06
 cumbres_cmp_s125,die_area_um2,4.23628e+06
 cumbres_cmp_s125,excepted_endpoints,11942
 cumbres_cmp_s125,exceptions,10
-cumbres_cmp_s125,hold_slack_ns,0.091887
+cumbres_cmp_s125,hold_slack_ns,0.084228
 cumbres_cmp_s125,max_delays_ns,8
 cumbres_cmp_s125,period_ns,8
-cumbres_cmp_s125,power_mw,51.728
-cumbres_cmp_s125,setup_slack_ns,0.321862
+cumbres_cmp_s125,power_mw,51.7203
+cumbres_cmp_s125,setup_slack_ns,0.321849
 cumbres_cmp_s125,synth_cells,28526
 cumbres_cmp_s125,timed_endpoints,35207
-cumbres_cmp_s125,wire_length_um,3.01972e+06
+cumbres_cmp_s125,wire_length_um,3.016e+06
 cumbres_cmp_w256,bench_compression_ratio_random,0.887
 cumbres_cmp_w256,bench_compression_ratio_repeat,10.24
 cumbres_cmp_w256,bench_cycles,22074
