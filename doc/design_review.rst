@@ -319,17 +319,17 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - A lower insertion delay moves the port registers against the chip's clock branch, which is balanced to release 3.0's: an ``in_`` path near its budget fails setup, and the ``eg_`` outputs come early against the chip's hold.
      - medium
      - Port tiles and the nodes above them keep release 3.0's cells and padding, a step at the end of the tree stage holds each edge's port registers to release 3.0's, and the other registers aim 22 ps after the target so that the mean over every register stays within 20 ps of 2.469, 1.577 and 1.071 ns.
-     - sign-off ``clocks`` (mean arrival and port skew) and the own clock report, runs r37 and r38, against release 3.0's figures
+     - sign-off ``clocks`` (mean arrival and port skew) and the own clock report, runs r37, r42 and r43, against release 3.0's figures
      - passing
    * - P4
      - Sizing after routing cannot move the utilization at the floorplan, and new clock gates raise it (200 gates add about 6,200 um²).
      - medium
      - The area is recovered before the floorplan and budgeted net of the new gates: synthesis at high effort, 232 fewer flops in the replay window, 82 fewer in the match search, and tie cells shared by the macros' tied pins. It is checked at the floorplan before layout.
-     - the own clock report's utilization at the floorplan (runs r37 and r38) and ``make DESIGN=cumbres_cmp_s125 check-floorplan`` in CI
+     - the own clock report's utilization at the floorplan (runs r37, r42 and r43) and ``make DESIGN=cumbres_cmp_s125 check-floorplan`` in CI
      - passing
    * - P5
      - A count of larger LEF values lets a listed value grow further, and ignores gate area: sizing an input's port buffer down raises the chip's metal-to-gate ratio on that net, and a moved root takes the ``core_clk`` buffer from its pin.
      - medium
      - ``make dropin-lef-compare-3.0`` holds each pin's partial metal and cut areas, layer by layer, to the larger of release 1.2's and release 3.0's, and its gate and diffusion areas to release 1.2's. Port buffers and the ``core_clk`` buffer are kept out of the sizing after routing, and the root stays.
-     - ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0`` in the own checks (runs r37 and r38); ``dropin-lef-compare-3.0-selftest`` (fails on a planted larger value at a pin that release 3.0 already lists, on a planted smaller gate area, a dropped pin and a missing release 3.0 LEF)
-     - open: the comparison runs and fails on 8 values on 7 pins that release 3.1's routing made larger (a row of ``signoff/pending``); the sizing and the root hold as written
+     - ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0`` in the own checks (runs r37, r42 and r43); ``dropin-lef-compare-3.0-selftest`` (fails on a planted larger value at a pin that release 3.0 already lists, on a planted smaller gate area, a dropped pin and a missing release 3.0 LEF)
+     - passing: the first layout failed the comparison on 8 values on 7 pins (run r37); the port stage puts those pins' cells back to release 3.0's places and the comparison passes (runs r42 and r43). The sizing and the root hold as written

@@ -231,7 +231,7 @@ What the chip must do:
 Power and area recovery, release 3.1
 ------------------------------------
 
-Release 3.1 is the S125 grade with less power and less area, the same drop-in as release 3.0. Its views are made as release 3.0's (``make DESIGN=cumbres_cmp_s125 gds views``, under release 1.2's names), so a chip takes them in place of release 3.0's. The figures below come from its sign-off with ``--record`` (run r37) and its release run (run r38); release 3.0's from run r33.
+Release 3.1 is the S125 grade with less power and less area, the same drop-in as release 3.0. Its views are made as release 3.0's (``make DESIGN=cumbres_cmp_s125 gds views``, under release 1.2's names), so a chip takes them in place of release 3.0's. The figures below come from its sign-off with ``--record`` (run r42) and its release run from a clean checkout (run r43); release 3.0's from run r33.
 
 .. list-table:: What changes for the chip
    :header-rows: 1
@@ -241,13 +241,13 @@ Release 3.1 is the S125 grade with less power and less area, the same drop-in as
      - release 3.1
    * - power in the sustained workload (sign-off, typical, estimate)
      - 63.88 mW
-     - 51.73 mW
+     - 51.72 mW
    * - power with replays filling the egress while input runs (``make case-power``, typical, estimate)
      - 74.4 mW (86.3 mW with the macros counted from their clock edges)
      - 60.8 mW (73.3 mW)
    * - standard-cell power when idle, share of full load (typical, estimate)
      - 1.87 mW, 4.7%
-     - 1.81 mW, 6.2%
+     - 1.80 mW, 6.1%
    * - flops, and behind gates
      - 5,817, 96.4%
      - 5,501, 96.6%
@@ -259,7 +259,7 @@ Release 3.1 is the S125 grade with less power and less area, the same drop-in as
      - 580,124 um2, 52.19%
    * - worst setup slack inside the block at slow, hold at fast
      - +0.471 ns, +0.085 ns
-     - +0.322 ns, +0.092 ns
+     - +0.322 ns, +0.084 ns
    * - port skew at slow
      - 0.207 ns
      - 0.163 ns
@@ -268,35 +268,36 @@ Release 3.1 is the S125 grade with less power and less area, the same drop-in as
      - 1.245 ns; single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns)
    * - clock-to-output of ``eg_data[0]``, slow, typical, fast (Liberty view)
      - 3.486, 2.168, 1.424 ns
-     - 3.338, 2.089, 1.380 ns
+     - 3.338, 2.088, 1.379 ns
    * - setup slack of ``in_data[0]`` arriving at the pin with the clock edge, slow, typical, fast
      - 9.015, 8.580, 8.320 ns
-     - 8.908, 8.495, 8.256 ns
+     - 8.897, 8.488, 8.252 ns
    * - SRAM leads, slow and fast
      - 1.077 to 1.140 ns, 0.452 to 0.509 ns
-     - 1.104 to 1.149 ns, 0.465 to 0.512 ns
+     - 1.104 to 1.147 ns, 0.465 to 0.512 ns
    * - static IR drop
      - 0.08%
      - 0.08%
    * - pin antenna partial areas (LEF)
      - 34 values on 32 pins larger than release 1.2's
-     - 33 larger than release 1.2's, and 8 on 7 pins larger than both releases' (below)
+     - 29 values on 27 pins larger than release 1.2's (below), none larger than both releases'
 
 What stays:
 
 * The cell name, ports, pins, pin places and order and the outline (frozen against release 1.2's DEF in sign-off), and the supply pins: 33 TopMetal1 stripes each for ``VDD`` and ``VSS``.
-* The clock arrival. Sign-off's mean ``core_clk`` arrival over every register is 2.483 / 1.573 / 1.054 ns at slow / typical / fast against release 3.0's 2.469 / 1.577 / 1.071 ns (within 20 ps), and the 143 port registers' mean is 2.495 / 1.592 / 1.085 ns against 2.495 / 1.593 / 1.086 ns. ``ring_clk`` arrives at 0.550 / 0.351 / 0.242 ns.
-* Hold at fast at least +0.05 ns (+0.092 ns), the port budgets, the crossings, ``ring_clk`` and the shift mode at 25 MHz.
+* The clock arrival. Sign-off's mean ``core_clk`` arrival over every register is 2.484 / 1.573 / 1.054 ns at slow / typical / fast against release 3.0's 2.469 / 1.577 / 1.071 ns (within 20 ps), and the 143 port registers' mean was 2.495 / 1.592 / 1.085 ns against 2.495 / 1.593 / 1.086 ns (run r37, before the port stage, which moves no clock cell and takes off no clock wire; the mean over every register moved by less than 1 ps). ``ring_clk`` arrives at 0.550 / 0.351 / 0.242 ns.
+* Hold at fast at least +0.05 ns (+0.084 ns), the port budgets, the crossings, ``ring_clk`` and the shift mode at 25 MHz.
 * Scan: eight chains on the same ports, chain 7 on ``ring_clk`` with 163 flops; the ``core_clk`` chains hold 5,338 flops in seven chains, 763 or 762 each, so a shift takes fewer cycles than in release 3.0.
 * Function, ``ID`` (32'h434D_5002), registers, latencies in cycles and rates in bytes a cycle: the locked testbench passes on the RTL and both netlists with release 3.0's figures (replay read latency 4 cycles, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle).
 * The nine SRAM macros and their places, and the kit set-up script.
+* The port cells of ``eg_data[30]``, ``eg_data[62]``, ``in_data[15]``, ``in_last``, ``ring_out[2]`` and ``ack_data[22]`` are release 3.0's in master, place and orientation, and ``test_mode``'s cell is release 3.0's master turned over in its place, so that no pin's antenna partial area is larger than both release 1.2's and release 3.0's (``dropin-lef-compare-3.0``).
 
 What the chip must do:
 
 * Take the new Liberty views, SPEF, netlist and GDS. The clock arrival and the port budgets are release 3.0's, but single output pins' clock-to-output moved with the new routing.
-* Run its antenna check again on the nets at the pins that ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare`` and ``dropin-lef-compare-3.0`` list. Larger than both releases: Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``. Gate and diffusion areas are release 1.2's or larger.
+* Run its antenna check again on the nets at the pins whose partial areas are larger than release 1.2's (``make DESIGN=cumbres_cmp_s125 dropin-lef-compare``): Metal2 on ``ack_data[2]``, ``[3]``, ``[4]``, ``[17]``, ``ack_valid``, ``eg_last``, ``eg_valid``, ``in_data[8]``, ``[12]``, ``[15]``, ``in_last``, ``in_ready``, ``ring_out[2]``, ``scan_en``, ``scan_in[5]``, ``scan_out[3]``, ``[6]`` and ``[7]``; Metal3 on ``ack_data[22]``, ``[23]``, ``[31]``, ``ack_valid``, ``core_clk``, ``eg_data[15]``, ``[32]``, ``[38]``, ``[53]`` and ``in_last``; Metal4 on ``ring_clk``. None is larger than both release 1.2's and release 3.0's (``dropin-lef-compare-3.0``), so a chip that checked its nets against release 3.0's LEF needs no new check. Gate and diffusion areas are release 1.2's or larger.
 
-The short record: the withdrawn 2048x64 shape is absent from both netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_s125 withdrawn-shape``), the replay read latency in the unit bench is 4 cycles and the replay latency in the sustained workload 12 cycles, and idle power is 6.2% of full load with 96.6% of flops behind gates (typical corner, estimate).
+The short record: the withdrawn 2048x64 shape is absent from both netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_s125 withdrawn-shape``), the replay read latency in the unit bench is 4 cycles and the replay latency in the sustained workload 12 cycles, and idle power is 6.1% of full load with 96.6% of flops behind gates (typical corner, estimate).
 
 Hand-off views
 --------------

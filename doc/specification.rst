@@ -1550,6 +1550,13 @@ Sizing after routing
 
 A stage on the routed database (``flow/power_sizing.tcl``, between the route and the final report) sizes down the cells with more than 0.2 ns of setup slack at slow (``repair_timing -recover_power``), gives the slew and capacitance margins back with ``repair_design`` and routes the changed nets again incrementally. The clock network, every cell on a port's net (the port buffers and the ``core_clk`` buffer, whose gate area is part of the LEF's antenna data) and the spare cells are kept out of it. The stage fails if the result has less than +0.1 ns of setup at slow or +0.06 ns of hold at fast, a limit violation, a resized kept cell or an unrouted net. On release 3.0's layout it resized 858 cells and saved 0.08 mW (63.88 to 63.80 mW): most data cells are already the smallest size, and the larger buffers that stay are held by the slew and capacitance limits, not by timing.
 
+Port cells at release 3.0's places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout of release 3.1 (run r37) gave 8 pin antenna partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's (``make dropin-lef-compare-3.0``). Read from both DEFs, the port cells and their wires had moved with the new placement: the detailed placer flipped the buffers of ``eg_data[30]`` and ``ring_out[2]`` and moved those of ``eg_data[62]`` and ``test_mode`` by 1.92 and 0.96 um, ``in_last``'s buffer was a sg13g2_buf_1 3.84 um nearer the pin in place of a sg13g2_buf_2, ``ack_data[22]``'s pin drove a hold buffer at the input buffer's place, flipped, and ``in_data[15]``'s buffer stood where it stood while the router jogged on Metal3 round a hold buffer's net that ran 1.1 mm along that track.
+
+A stage on the routed database after the sizing (``flow/port_places.tcl``) puts the cell on each of those pins' nets back to release 3.0's master, place and orientation, from a committed table (``flow/port_places_3_0.tsv``, read from release 3.0's DEF with ``scripts/port_places.py``). Release 3.0's place for ``test_mode`` now overlaps the sg13g2_buf_8 that drives ``scan_en``'s net, which moved off its row when tried and then made ``scan_en``'s Metal2 area larger than both releases'; that cell is turned over in its own place instead, which puts its input 0.48 um from the pin's column against 1.44 um in release 3.0. A cell that a put-back cell covers slides along its row. The wires of each pin's net, of the nets of every moved cell and of every other signal net within 1 um of the path from a pin to its cell (66 nets) are taken off and routed again, clock nets excepted. ``in_last``'s sg13g2_buf_2 is faster than the sg13g2_buf_1 that it replaces, and hold at fast on ``in_last`` → ``u_compressor.u_framer.word_last`` fell from above +0.09 to +0.064 ns in the flow's extraction, so the stage puts one sg13g2_buf_1 ahead of that register input, on the net after the port cell, and holds each pin's net to its one cell. The stage stops on a table line that it cannot read, a pin whose net reaches more than one cell, a port whose hold fell, or setup, hold or limits under the floors of the sizing stage.
+
 Area
 ~~~~
 
@@ -1663,12 +1670,12 @@ The sustained window holds no replay. A new bench, ``tb/cmp_replay_load_tb.sv``,
      - 86.29
      - 73.34
 
-The replay banks read on every cycle of this window (16,380 reads) and draw 11.48 mW of reads and 3.04 mW of writes when counted from their clock edges, where the power tool gives 4.91 mW.
+Run on release 3.1's final layout, with the port stage (run r45), the script gives 60.76 and 73.34 mW as well. The replay banks read on every cycle of this window (16,380 reads) and draw 11.48 mW of reads and 3.04 mW of writes when counted from their clock edges, where the power tool gives 4.91 mW.
 
 Results
 ~~~~~~~
 
-Sign-off of release 3.1's layout with ``--record`` (run r37) ends in SIGNOFF PASS with power_mw 51.73 mW against 63.88 mW. By group:
+Sign-off of release 3.1's layout with ``--record`` (run r42, with the port stage) ends in SIGNOFF PASS with power_mw 51.72 mW against 63.88 mW. By group:
 
 .. list-table::
    :header-rows: 1
@@ -1699,16 +1706,16 @@ Sign-off of release 3.1's layout with ``--record`` (run r37) ends in SIGNOFF PAS
      - 3.22
    * - total
      - 63.88
-     - 51.73
+     - 51.72
 
-The mean ``core_clk`` arrival over every register is 2.483 / 1.573 / 1.054 ns at slow / typical / fast (release 3.0: 2.469 / 1.577 / 1.071 ns), the 143 port registers' mean 2.495 / 1.592 / 1.085 ns (2.495 / 1.593 / 1.086 ns) and the port skew 0.163 ns (0.207 ns). Setup is +0.322 ns at slow and hold +0.092 ns at fast. The SRAM leads are 1.10 to 1.15 ns at slow and 0.47 to 0.51 ns at fast, and hold into every macro input is at least +0.385 ns at slow and +0.159 ns at fast. Idle power is 6.2% of full load (1.81 against 29.27 mW of standard cells, estimate) with 96.6% of flops behind gates (5,314 of 5,501). The floorplan holds 52.19% of the core, and the routed layout 54.2%. The clock wire is 236,554 um against release 3.0's 217,017 um (``make clock-survey``, run r40): the 83 new gates at the registers open branches of their own and the pads stand on wires of their own, so clock power fell by cell and flop capacitance, not by wire. The clock slew at the flops rose from 71 to 132 ps at typical with the smaller cells, under sign-off's 150 ps.
+The mean ``core_clk`` arrival over every register is 2.484 / 1.573 / 1.054 ns at slow / typical / fast (release 3.0: 2.469 / 1.577 / 1.071 ns) and the port skew 0.163 ns (0.207 ns); the 143 port registers' mean was 2.495 / 1.592 / 1.085 ns in the first layout (run r37; release 3.0: 2.495 / 1.593 / 1.086 ns), and the port stage moves no clock cell and takes off no clock wire (the mean over every register moved by less than 1 ps, and the clock wire by 6 um, where the router redid wires beside it). Setup is +0.322 ns at slow and hold +0.084 ns at fast (``scan_in[4]`` → ``u_replay.u_manager.sent_end[10]``, whose wire the port stage routed again; +0.092 ns in run r37). The SRAM leads are 1.10 to 1.15 ns at slow and 0.47 to 0.51 ns at fast, and hold into every macro input is at least +0.378 ns at slow and +0.156 ns at fast. Idle power is 6.1% of full load (1.80 against 29.26 mW of standard cells, estimate) with 96.6% of flops behind gates (5,314 of 5,501). The floorplan holds 52.19% of the core, and the routed layout 54.2%. The clock wire is 236,554 um against release 3.0's 217,017 um (``make clock-survey``, run r40): the 83 new gates at the registers open branches of their own and the pads stand on wires of their own, so clock power fell by cell and flop capacitance, not by wire. The clock slew at the flops rose from 71 to 130 ps at typical with the smaller cells, under sign-off's 150 ps.
 
-From a clean clone of the commit of that record, ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` (run r38) rebuilt the layout to the same DEF, byte for byte, and ended in SIGNOFF PASS cumbres_cmp_s125 with 32 passed (faults 9 of 9, record 28 of 28), and the own checks failed only on the two LEF comparisons of Open points. The kit's extra DRC rules (``signoff/cumbres_cmp_s125_extra.toml``, ``--only drc``, run r39) passed 3 of 3 on that layout; density is not checked by that run.
+From a clean clone of the commit of that record, ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` (run r43) rebuilt the layout to r42's DEF, byte for byte, and ended in SIGNOFF PASS cumbres_cmp_s125 with 32 passed (faults 9 of 9, record 28 of 28); the own checks failed only on the comparison with release 1.2's LEF, the one row of ``signoff/pending``. The kit's extra DRC rules (``signoff/cumbres_cmp_s125_extra.toml``, ``--only drc``, run r44) passed 3 of 3 on r42's layout; density is not checked by that run. Release 3.1's first layout, without the port stage, signed off as well (run r37 with ``--record``, run r38 from a clean clone, run r39 with the extra rules), and its own checks failed on both LEF comparisons.
 
 Verification of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench (release 3.0's files, the two unit benches of release 3.0 among them) passes as it stands on the RTL and on the synthesized and final netlists (sign-off's ``bench`` 16 of 16 and ``gatesim`` 24 of 24, run r37), with the same figures as release 3.0: window peak 124, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle. The replay read bench, the replay unit benches and ``cmp_window_tail_tb`` pass. Sign-off's mutants catch 27 of 30 and 18 of 20 in control logic. The survivors are 9 (the tail decode's level 7, the kind of release 3.0's mutant 8, which ``cmp_window_tail_tb`` fails on), 93 (a lane-0 take term, the kind of release 3.0's mutant 92, which ``cmp_match_bound_tb`` fails on), 27 and 104 (argued equivalent in run r07), and 20, new: a bit of a saturated timeout count stuck at 0, which the locked bench never drives to its limit. A new unit bench, ``cmp_counters_saturation_tb``, saturates every counter and clears it on read, passes on the RTL and fails on that mutant (``tb/mutants/counter_saturation_bit8.patch``, a row of sign-off's fault table).
+The locked testbench (release 3.0's files, the two unit benches of release 3.0 among them) passes as it stands on the RTL and on the synthesized and final netlists (sign-off's ``bench`` 16 of 16 and ``gatesim`` 24 of 24, runs r37 and r42), with the same figures as release 3.0: window peak 124, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle. The replay read bench, the replay unit benches and ``cmp_window_tail_tb`` pass. Sign-off's mutants catch 27 of 30 and 18 of 20 in control logic. The survivors are 9 (the tail decode's level 7, the kind of release 3.0's mutant 8, which ``cmp_window_tail_tb`` fails on), 93 (a lane-0 take term, the kind of release 3.0's mutant 92, which ``cmp_match_bound_tb`` fails on), 27 and 104 (argued equivalent in run r07), and 20, new: a bit of a saturated timeout count stuck at 0, which the locked bench never drives to its limit. A new unit bench, ``cmp_counters_saturation_tb``, saturates every counter and clears it on read, passes on the RTL and fails on that mutant (``tb/mutants/counter_saturation_bit8.patch``, a row of sign-off's fault table).
 
 Verification
 ------------
@@ -1780,14 +1787,15 @@ Open points
 * **Oldest-missing search across the slot wrap.** No bench check sees a dropped wrap carry in ``candidate_seq``, and only the RTL's assertion ``a_candidate_in_window`` states the property. The carry reaches only the sequence's upper bits, and the replay path uses the slot bits alone, so no port can show it: the equivalence check proves the RTL with the mutant equal at the ports to the derivative's synthesized netlist (``make DESIGN=cumbres_cmp_w256 mutant-equiv-candidate_carry``, run r25), and finds a control mutant that drops ``ack_ready`` after each acknowledgment different at ``ack_ready`` (``make mutant-equiv-selftest``). Only an assertion can therefore catch it, and no stronger bench test exists.
 * **Commit seen at the ports.** The top-level bench now accepts a replay after an acknowledgment that covers it only within 8 egress words of the acknowledgment, in every run (it was 32 outside the short-batch case). A cancel one cycle late still passes: the late header comes about six words after the acknowledgment, because with ``eg_ready`` high only about five words are in flight ahead of it. Catching it at the ports needs a check in cycles against the skid buffer's fill, which the interface does not give the bench. The replay read bench catches it (``batch 291 replayed after a cumulative ack of it``).
 * **Window peak.** The window's peak alone would pass an admission that stops up to about five slots early, because batches inside the compressor are still posted. The ``window_threshold`` case of the ``wrap`` run catches it, at both windows, by requiring the stop at exactly ``WINDOW`` − 8, and the ring unit bench drives the count across that threshold one batch at a time. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8.
-* **S125 grade, pin antenna data.** The grade's LEF has 34 antenna partial areas on 32 pins larger than release 1.2's (run r33): on Metal2 and Metal3 by at most 2.69 um2, and ``ring_clk`` on Metal4 by 14.5 um2, where the pin feeds the clock tree's root. Gate and diffusion areas are equal or larger at every pin. Three attempts lowered the count from 309 to 31 and 28; the adopted one puts each port buffer beside its pin. The chip must run its antenna check again on those nets (*Cumbres-CMP integration notes*, section Speed grade S125, release 3.0). Listed in ``signoff/pending``.
+* **S125 grade, pin antenna data.** The grade's LEF has 34 antenna partial areas on 32 pins larger than release 1.2's (run r33): on Metal2 and Metal3 by at most 2.69 um2, and ``ring_clk`` on Metal4 by 14.5 um2, where the pin feeds the clock tree's root. Gate and diffusion areas are equal or larger at every pin. Three attempts lowered the count from 309 to 31 and 28; the adopted one puts each port buffer beside its pin. The chip must run its antenna check again on those nets (*Cumbres-CMP integration notes*, section Speed grade S125, release 3.0). Release 3.1 has 29 such values (run r42; 33 in its first layout, run r37). Listed in ``signoff/pending``.
 * **S125 grade, utilization.** Release 3.0 filled 53.07% of release 1.2's outline at the floorplan, against the 52% that the clock report holds. Release 3.1 passes at 52.19% (run r37), and the row left ``signoff/pending``.
 * **S125 grade, mutant 8.** The equivalence tool left the tail decode's level-7 term stuck at 1 undecided at the ports, so it is neither proved equivalent nor shown different there; ``cmp_window_tail_tb`` fails on it.
 * **S125 grade, CRC proof.** Sign-off's ``rtl`` check proves all but 30 of 19,568 compare points; 30 ``crc_state`` bits of the matrix form rest on 20,000 random cycles. The equivalence tool proved the matrix form equal to the serial form at the unit's ports when it was written.
-* **Release 3.1, LEF against release 3.0.** ``make dropin-lef-compare-3.0`` finds 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's (run r37): Metal2 on ``eg_data[30]``, ``in_data[15]``, ``in_last`` and ``ring_out[2]`` by at most 0.10 um2, Metal3 on ``ack_data[22]`` and ``eg_data[62]`` by at most 0.29 um2, and 0.636 um2 of Metal3 with 0.072 um2 of Via2 on ``test_mode``, which had none. The port buffers and their routes moved with the new placement (read from both DEFs): the detailed placer flipped the buffers of ``eg_data[30]`` and ``ring_out[2]`` and moved those of ``eg_data[62]`` and ``test_mode`` by 1.92 and 0.96 um, ``in_last``'s buffer is a sg13g2_buf_1 3.84 um nearer the pin in place of a sg13g2_buf_2, ``ack_data[22]``'s pin drives a hold buffer at the input buffer's place, flipped, and ``in_data[15]``'s buffer stands where it stood while the router jogged on Metal3. No attempt to route them again was made: restoring release 3.0's places by ECO leaves ``in_data[15]``'s route to the router, and copying release 3.0's wires would tie the layout to its DEF, as was not adopted for release 1.2. Listed in ``signoff/pending``; the comparison with release 1.2 finds 33 larger values (34 in release 3.0).
+* **Release 3.1, LEF against release 3.0.** Closed. The first layout (run r37) had 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's; the port stage (section Port cells at release 3.0's places) leaves none (run r42), and the comparison with release 1.2 finds 29 larger values in place of 33 (34 in release 3.0), which stay in ``signoff/pending``.
 * **Release 3.1, history copy 1 proof.** The read enable of copy 1 is not proved against release 3.0: the proof of the whole compressor ended without a verdict. The lockstep bench, the locked testbench and two unit benches cover it (section Register and macro enables).
 * **Release 3.1, power measure.** Sign-off's power tool takes a macro's enables as independent, so it undercounts reads against the clock edges: release 3.0's window counted edge by edge is about 71.1 mW, release 3.1's second case 73.3 mW against the tool's 60.8 mW. The 58 mW target is read in the tool's terms for both releases.
 * **Release 3.1, clock-to-output.** The clock arrivals are held, but the paths from the port registers to the pins are routed anew: in the fast Liberty view the earliest clock-to-output of the outputs is 1.245 ns against 1.255 ns, and single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns, ``eg_first`` 1.289 to 1.491 ns).
-* **Release 3.1, clock wire and slew.** The clock wire grew by 9% where the plan aimed at shorter clock wire, and the clock slew at the flops is 132 ps at typical, 18 ps under sign-off's limit (run r38), so a later change of the tree has little room for smaller cells.
+* **Release 3.1, clock wire and slew.** The clock wire grew by 9% where the plan aimed at shorter clock wire, and the clock slew at the flops is 130 ps at typical, 20 ps under sign-off's limit (run r42), so a later change of the tree has little room for smaller cells.
+* **Release 3.1, hold at fast.** Hold at fast is +0.084 ns (run r42), on ``scan_in[4]`` → ``u_replay.u_manager.sent_end[10]``, whose wire the port stage routed again; the first layout had +0.092 ns. The flow's extraction reads that path at +0.101 ns, 17 ps better than sign-off, where the sizing stage's floor of +0.06 ns assumed 5 ps.
 * **Release 3.1, synthesis draw.** At high effort synthesis keeps the better-rated of its high and medium builds, and on a trial RTL the medium build stood with 6,800 um2 more. The floorplan check in CI shows such a change.
 * **Derivative at this commit.** The shared RTL makes the derivative's netlist fill 53.52% of its frozen outline; release 2.0 stands as built from its commit.

@@ -32,3 +32,6 @@ r36_s31_first,working tree,3.1 first working layout (power 51.66 mW; core_clk 24
 r36_s31_second,working tree,3.1 second working layout (power 51.75 mW; core_clk 25 ps early at fast),0.241,0.00,0.072,,,,,,r36_power_area_recovery.rst
 r37_s31,a29f021,3.1: sign-off with --record and own checks (two listed fails; power 51.73 mW),0.322,0.00,0.092,0,0,27369,663909,54.2,r36_power_area_recovery.rst
 r38_s31_release,a29f021,3.1: release sign-off and own checks from a clean checkout (two listed fails),0.322,0.00,0.092,0,0,27369,663909,54.2,r36_power_area_recovery.rst
+r41_s31_ports,working tree on fd7c632,3.1 port stage trials on r37's build (LEF against release 3.0: 8 differences to none),,,,,,,,,r36_power_area_recovery.rst
+r42_s31,f3662b9,3.1 with the port stage: sign-off with --record and own checks (one listed fail; power 51.72 mW),0.322,0.00,0.084,0,0,27369,663918,54.2,r36_power_area_recovery.rst
+r43_s31_release,f3662b9,3.1: release sign-off and own checks from a clean checkout (one listed fail),0.322,0.00,0.084,0,0,27369,663918,54.2,r36_power_area_recovery.rst
