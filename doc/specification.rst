@@ -1541,7 +1541,7 @@ A register that took a clock edge in a cycle whose new value was not used now ha
    * - match search, history copy 1
      - a continuation reads copy 1 only when its bytes lie in the next word; the expected words and byte picks of S4 load only for a copy that was read
      - −4
-     - undecided: the proof of the whole compressor was stopped without a verdict after 1,987 s, which is no pass. The change is covered by ``make unit-lockstep-cmp_compressor`` (``cmp_compressor_lockstep_tb``: the compressor beside its release 3.0 form, every port in every cycle, three seeds, continuations at all four byte offsets; its self-test plants a continuation that never reads copy 1 and must fail), the locked testbench, ``cmp_compressor_tb`` and ``cmp_match_bound_tb``
+     - not proved: the proof of the whole compressor, which compares the macro pins as outputs, stopped without a verdict after 1,987 s, and with a budget of two hours (run r46) it found the change itself: copy 1's ``A_REN`` and ``A_MEN`` differ from release 3.0's (``make unit-equiv-cmp_compressor`` fails, with 391 points that differ, the registers of S4 that now load only for a copy that was read among them). Equality at the compressor's ports is therefore not proved by the checker. The change is covered by ``make unit-lockstep-cmp_compressor`` (``cmp_compressor_lockstep_tb``: the compressor beside its release 3.0 form, every port in every cycle, three seeds, continuations at all four byte offsets; its self-test plants a continuation that never reads copy 1 and must fail), the locked testbench, ``cmp_compressor_tb`` and ``cmp_match_bound_tb``
 
 Copy 1's read duty in the window falls from 94.2% to 73.0% (RTL run of the workload), copy 0's stays at 60.7%. The head banks read and write only for lookups and inserts, and stay as they were.
 
@@ -1788,11 +1788,11 @@ Open points
 * **Commit seen at the ports.** The top-level bench now accepts a replay after an acknowledgment that covers it only within 8 egress words of the acknowledgment, in every run (it was 32 outside the short-batch case). A cancel one cycle late still passes: the late header comes about six words after the acknowledgment, because with ``eg_ready`` high only about five words are in flight ahead of it. Catching it at the ports needs a check in cycles against the skid buffer's fill, which the interface does not give the bench. The replay read bench catches it (``batch 291 replayed after a cumulative ack of it``).
 * **Window peak.** The window's peak alone would pass an admission that stops up to about five slots early, because batches inside the compressor are still posted. The ``window_threshold`` case of the ``wrap`` run catches it, at both windows, by requiring the stop at exactly ``WINDOW`` − 8, and the ring unit bench drives the count across that threshold one batch at a time. The replay read bench prints the same results at both windows and never fills the window toward ``WINDOW`` − 8.
 * **S125 grade, pin antenna data.** The grade's LEF has 34 antenna partial areas on 32 pins larger than release 1.2's (run r33): on Metal2 and Metal3 by at most 2.69 um2, and ``ring_clk`` on Metal4 by 14.5 um2, where the pin feeds the clock tree's root. Gate and diffusion areas are equal or larger at every pin. Three attempts lowered the count from 309 to 31 and 28; the adopted one puts each port buffer beside its pin. The chip must run its antenna check again on those nets (*Cumbres-CMP integration notes*, section Speed grade S125, release 3.0). Release 3.1 has 29 such values (run r42; 33 in its first layout, run r37). Listed in ``signoff/pending``.
-* **S125 grade, utilization.** Release 3.0 filled 53.07% of release 1.2's outline at the floorplan, against the 52% that the clock report holds. Release 3.1 passes at 52.19% (run r37), and the row left ``signoff/pending``.
+* **S125 grade, utilization.** Release 3.0 filled 53.07% of release 1.2's outline at the floorplan, against the 52% that the clock report holds. Release 3.1 passes at 52.19% (runs r37, r42 and r43), and the row left ``signoff/pending``.
 * **S125 grade, mutant 8.** The equivalence tool left the tail decode's level-7 term stuck at 1 undecided at the ports, so it is neither proved equivalent nor shown different there; ``cmp_window_tail_tb`` fails on it.
 * **S125 grade, CRC proof.** Sign-off's ``rtl`` check proves all but 30 of 19,568 compare points; 30 ``crc_state`` bits of the matrix form rest on 20,000 random cycles. The equivalence tool proved the matrix form equal to the serial form at the unit's ports when it was written.
 * **Release 3.1, LEF against release 3.0.** Closed. The first layout (run r37) had 8 partial areas on 7 pins larger than the larger of release 1.2's and release 3.0's; the port stage (section Port cells at release 3.0's places) leaves none (run r42), and the comparison with release 1.2 finds 29 larger values in place of 33 (34 in release 3.0), which stay in ``signoff/pending``.
-* **Release 3.1, history copy 1 proof.** The read enable of copy 1 is not proved against release 3.0: the proof of the whole compressor ended without a verdict. The lockstep bench, the locked testbench and two unit benches cover it (section Register and macro enables).
+* **Release 3.1, history copy 1 proof.** The read enable of copy 1 is not proved against release 3.0. The checker compares the compressor with its macros' pins as outputs, so it finds the intended difference at copy 1's ``A_REN`` and ``A_MEN`` (run r46, after 2 hours) and cannot state equality at the ports; the lockstep bench, the locked testbench and two unit benches cover it (section Register and macro enables).
 * **Release 3.1, power measure.** Sign-off's power tool takes a macro's enables as independent, so it undercounts reads against the clock edges: release 3.0's window counted edge by edge is about 71.1 mW, release 3.1's second case 73.3 mW against the tool's 60.8 mW. The 58 mW target is read in the tool's terms for both releases.
 * **Release 3.1, clock-to-output.** The clock arrivals are held, but the paths from the port registers to the pins are routed anew: in the fast Liberty view the earliest clock-to-output of the outputs is 1.245 ns against 1.255 ns, and single pins moved by −0.25 to +0.20 ns (``eg_data[24]`` 1.532 to 1.279 ns, ``eg_first`` 1.289 to 1.491 ns).
 * **Release 3.1, clock wire and slew.** The clock wire grew by 9% where the plan aimed at shorter clock wire, and the clock slew at the flops is 130 ps at typical, 20 ps under sign-off's limit (run r42), so a later change of the tree has little room for smaller cells.

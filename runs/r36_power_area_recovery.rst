@@ -50,6 +50,10 @@ Release 3.1 is the S125 grade with less power and less area, the same drop-in as
      - f3662b9
      - ``make DESIGN=cumbres_cmp_s125 final-timing picture-final clock-survey`` on r42's build
      - the worst paths by class, the layout picture and the clock wire below
+   * - r46
+     - f3662b9 (the RTL of the release)
+     - ``make unit-equiv-cmp_compressor EQUIV_WALL_S=7200 THREADS=8`` (the whole compressor against release 3.0's, macro pins compared as outputs)
+     - NOT-EQUIVALENT after 1 h 23 min, at ``u_match.u_hist1.u_macro.A_REN`` (391 points differ, ``A_MEN`` among them): the change of copy 1's read enable itself, which a port-level claim would need the macro pins left out to state; the lockstep bench covers the ports
 
 Port stage, runs r41
 --------------------
