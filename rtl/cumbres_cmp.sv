@@ -1,8 +1,11 @@
 // Cumbres-CMP top: reset synchronizers, root clock gates, epoch and the four units.
-// The derivative's design file defines CMP_W256. Each module name is written out, because
-// the sign-off's mutant build finds the top by its name in the text.
+// The derivative W256's design file defines CMP_W256 and the portrait derivative P125's defines
+// CMP_P125, which builds this top under the cell name of its own outline. Each module name is
+// written out, because the sign-off's mutant build finds the top by its name in the text.
 `ifdef CMP_W256
 module cumbres_cmp_w256 (
+`elsif CMP_P125
+module cumbres_cmp_p125 (
 `else
 module cumbres_cmp (
 `endif
