@@ -169,6 +169,10 @@ while { [gets $input line] >= 0 } {
     continue
   }
   puts $output $line
+  # A design file that lets the chip mirror the cell (LEF_SYMMETRY, such as X) says so after its class.
+  if { [lrange $words 0 1] eq {CLASS BLOCK} && [info exists ::env(LEF_SYMMETRY)] && $::env(LEF_SYMMETRY) ne "" } {
+    puts $output "  SYMMETRY $::env(LEF_SYMMETRY) ;"
+  }
   if { $pin eq "" || [lindex $words 0] ne "USE" || ![dict exists $antenna $pin] } {
     continue
   }

@@ -35,7 +35,7 @@ foreach name $::local_gate_cells {
 }
 
 set macro_trunks {}
-foreach name {compressor_head compressor_history replay_even replay_odd descriptors} {
+foreach name $::clock_macro_groups {
   dict set macro_trunks macro_$name [trunk_end clock_macro_$name]
 }
 
@@ -223,8 +223,11 @@ foreach node $::tile_nodes {
   }
 }
 
+# The portrait outline (CLOCK_SMALLER_CELLS 0) keeps release 3.0's cells everywhere, because its
+# clock slew at the flops must stay within 120 ps at typical, and the smaller cells gave 130 ps.
 set smaller 0
-foreach node [lreverse $::tile_nodes] {
+set smaller_cells [expr { ![info exists ::env(CLOCK_SMALLER_CELLS)] || $::env(CLOCK_SMALLER_CELLS) ne "0" }]
+foreach node [expr { $smaller_cells ? [lreverse $::tile_nodes] : {} }] {
   lassign $node node_net tiles
   if { $node_net in $port_nodes } {
     continue
@@ -236,7 +239,7 @@ foreach node [lreverse $::tile_nodes] {
   }
 }
 
-foreach net $::tile_nets {
+foreach net [expr { $smaller_cells ? $::tile_nets : {} }] {
   if { [$net getName] in $port_tile_nets } {
     continue
   }

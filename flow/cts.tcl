@@ -155,6 +155,168 @@ set mouth_x [expr { [lindex $bank2 0] - $halo }]
 set band_y [expr { ([lindex $bank2 3] + [lindex $hist1 1]) / 2.0 }]
 set compressor_channel_y [expr { ([lindex $hist1 3] + [lindex $hist0 1]) / 2.0 }]
 
+# PORTRAIT OUTLINE
+# The derivative P125 (CLOCK_FLOORPLAN portrait) stands the banks in one column on the east edge,
+# banks 0 and 1 around the south channel and banks 2 and 3 around the north one, both open to the
+# west. A trunk that reaches below the column's top turns west above it and runs down its west
+# face, because repeaters cannot stand on the macros. The root moves east of the compressor block
+# by three gate pitches, so that the root gates beside it stand on rows.
+set portrait [expr { [info exists ::env(CLOCK_FLOORPLAN)] && $::env(CLOCK_FLOORPLAN) eq "portrait" }]
+if { $portrait } {
+  set bank1 [macro_box [find_macro u_replay u_bank1]]
+  set bank3 [macro_box [find_macro u_replay u_bank3]]
+  set mouth_x [expr { [lindex $bank0 0] - $halo }]
+  set ::column_west [expr { $mouth_x - 2 * $halo }]
+  set ::column_turn_y [expr { [lindex $bank3 3] + 2 * $halo }]
+  set ::replay_channels [list \
+    south [list [lindex $bank0 3] [lindex $bank1 1]] \
+    north [list [lindex $bank2 3] [lindex $bank3 1]]]
+  set root_x [expr { max($root_x, [lindex $hist0 2] + $halo + 36.0) }]
+  set ::trunk_pitch $::env(CLOCK_TRUNK_PITCH)
+}
+
+# Channel of the portrait outline that holds a point, or none. A point on the column, such as a gate
+# moved to the middle of its registers before legalization, counts to the nearer channel.
+proc portrait_channel { x y } {
+  upvar mouth_x mouth_x halo halo
+  if { $x <= $mouth_x - $halo || $y >= $::column_turn_y - 2 * $halo } {
+    return ""
+  }
+  set nearest ""
+  set distance Inf
+  foreach {name span} $::replay_channels {
+    lassign $span bottom top
+    set away [expr { $y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0.0) }]
+    if { $away < $distance } {
+      set nearest $name
+      set distance $away
+    }
+  }
+  return $nearest
+}
+
+# Trunks and trees of one root gate's registers in the portrait outline: those in each replay
+# channel take a trunk down the column's west face into the channel, those north of the column one
+# straight down from the root, and the rest one that turns west above the column.
+proc portrait_group { name root start registers } {
+  upvar root_x root_x mouth_x mouth_x halo halo
+  set parts [dict create]
+  foreach iterm $registers {
+    lassign [location $iterm] x y
+    set channel [portrait_channel $x $y]
+    if { $channel ne "" } {
+      dict lappend parts ${name}_channel_$channel $iterm
+    } elseif { $y >= $::column_turn_y } {
+      dict lappend parts ${name}_north $iterm
+    } else {
+      dict lappend parts $name $iterm
+    }
+  }
+  # A part that spans more than half a millimetre is halved once or twice more, each piece with a
+  # trunk of its own from the root, which takes the place of the upper nodes of its tree.
+  set pieces [dict create]
+  dict for {part sinks} $parts {
+    if { [string match *_channel_* $part] } {
+      dict set pieces $part [sink_points $sinks]
+      continue
+    }
+    set index 0
+    foreach piece [portrait_pieces [sink_points $sinks] 2] {
+      dict set pieces [expr { $index == 0 ? $part : "${part}_p$index" }] $piece
+      incr index
+    }
+  }
+  dict for {part points} $pieces {
+    if { [string match *_channel_* $part] } {
+      set channel [lindex [split $part _] end]
+      set span [dict get $::replay_channels $channel]
+      set channel_y [expr { ([lindex $span 0] + [lindex $span 1]) / 2.0 }]
+      set entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
+      set path [list $start [list $root_x $::column_turn_y] [list $mouth_x $::column_turn_y] [list $mouth_x $channel_y] $entry]
+    } else {
+      lassign [point_middle $points] tap_x tap_y
+      if { $tap_y >= $::column_turn_y } {
+        set path [list $start [list $root_x $tap_y] [list $tap_x $tap_y]]
+      } else {
+        set path [concat [list $start] [portrait_path [list $root_x [lindex $start 1]] [list $tap_x $tap_y]]]
+        if { [lindex $path end 0] != $tap_x } {
+          lappend path [list $tap_x $tap_y]
+        }
+      }
+    }
+    set tap [repeat_along clock_trunk_$part $root $path]
+    distribute clock_tile_$part $tap [lindex $path end] $points 0
+    puts "cts: [llength $points] sinks of $name on trunk $part"
+  }
+}
+
+proc portrait_pieces { points depth } {
+  if { $depth == 0 || [llength $points] <= 2 * $::tile_sinks || [box_span $points] <= 500.0 } {
+    return [list $points]
+  }
+  set pieces {}
+  foreach half [halve $points] {
+    lappend pieces {*}[portrait_pieces $half [expr { $depth - 1 }]]
+  }
+  return $pieces
+}
+
+# Waypoints from a point to another that keep west of the column below its top.
+proc portrait_path { from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if { $y1 >= $::column_turn_y || $x0 <= $::column_west } {
+    return [list $from [list $x0 $y1]]
+  }
+  set x [expr { min($x1, $::column_west) }]
+  return [list $from [list $x0 $::column_turn_y] [list $x $::column_turn_y] [list $x $y1]]
+}
+
+# GATES ACROSS THE REPLAY CHANNELS
+# In the portrait outline a gate of synthesis whose registers stand in both replay channels, or in a
+# channel and west of the column, would clock them across the column or along a channel, 0.7 to
+# 0.85 mm apart: in the first trees such gates' tiles came 0.1 to 0.45 ns after every other group and
+# set the target. Such a gate is copied, with the same clock, enable and test enable, for each area
+# beyond the one that holds most of its registers, and each copy clocks its own area's registers.
+set cloned_gates 0
+if { $portrait } {
+  foreach inst [$::clock_block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if { $gated eq "NULL" || [string match u_gate_*.u_cell [$inst getName]] || [$gated getNet] eq "NULL" } {
+      continue
+    }
+    set areas [dict create]
+    foreach iterm [clock_loads [$gated getNet]] {
+      lassign [location $iterm] x y
+      set channel [portrait_channel $x $y]
+      dict lappend areas [expr { $channel eq "" ? "west" : $channel }] $iterm
+    }
+    if { [dict size $areas] < 2 } {
+      continue
+    }
+    set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[dict map {area loads} $areas { llength $loads }]]] 0]
+    dict for {area loads} $areas {
+      if { $area eq $kept } {
+        continue
+      }
+      set copy [odb::dbInst_create $::clock_block [$inst getMaster] [$inst getName]_$area]
+      foreach pin {CLK GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if { $net ne "NULL" } {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set output [odb::dbNet_create $::clock_block [[$gated getNet] getName]_$area]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      move_loads $loads $output
+      incr cloned_gates
+    }
+  }
+  puts "cts: $cloned_gates copies of gates whose registers stand in more than one area of the replay column"
+}
+
 # GATES AT THEIR REGISTERS
 # The placer leaves some gates of synthesis far from their registers (one 400 um away), and a
 # gate's drive-1 output then cost up to 0.5 ns. Each gate below the root gates moves to the
@@ -380,7 +542,9 @@ proc build_tile { name net from points } {
 }
 
 # Carries net from a point to every tile of the given sinks.
-proc distribute { name net from points } {
+# With own_node 0 the given point is the first node, as at the end of a trunk that already stands
+# at the sinks' middle.
+proc distribute { name net from points { own_node 1 } } {
   if { [small_enough $points $::tile_sinks $::tile_span] } {
     build_tile $name $net $from $points
     return
@@ -394,8 +558,13 @@ proc distribute { name net from points } {
       lappend parts {*}[halve $half]
     }
   }
-  set node [point_middle $points]
-  set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
+  if { $own_node } {
+    set node [point_middle $points]
+    set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
+  } else {
+    set node $from
+    set node_net $net
+  }
   set first [llength $::tile_nets]
   set index 0
   foreach part $parts {
@@ -414,7 +583,8 @@ set compressor_middle [middle $compressor_registers]
 set replay_middle [middle $replay_registers]
 foreach iterm $spare_flops {
   lassign [location $iterm] x y
-  if { $x > $mouth_x - $halo && $y > [lindex $bank0 3] && $y < [lindex $bank2 1] } {
+  if { $portrait ? [portrait_channel $x $y] ne ""
+       : $x > $mouth_x - $halo && $y > [lindex $bank0 3] && $y < [lindex $bank2 1] } {
     lappend replay_registers $iterm
     continue
   }
@@ -431,24 +601,17 @@ puts "cts: [llength $spare_flops] spare flops join the trees of their regions"
 # COMPRESSOR TRUNK
 # Straight down the middle to the height of the compressor registers, then tapped.
 lassign [middle $compressor_registers] tap_x tap_y
-set tap [repeat_along clock_trunk_compressor $compressor_root \
-  [list $compressor_start [list $root_x $tap_y]]]
-distribute clock_tile_compressor $tap [list $root_x $tap_y] [sink_points $compressor_registers]
+if { $portrait } {
+  portrait_group compressor $compressor_root $compressor_start $compressor_registers
+} else {
+  set tap [repeat_along clock_trunk_compressor $compressor_root \
+    [list $compressor_start [list $root_x $tap_y]]]
+  distribute clock_tile_compressor $tap [list $root_x $tap_y] [sink_points $compressor_registers]
+}
 
 # REPLAY TRUNKS
 # The datapath registers in the channel take the trunk that enters at the west mouth. The
 # manager and window registers north of the banks take a trunk of their own.
-set channel_registers {}
-set manager_registers {}
-foreach iterm $replay_registers {
-  lassign [location $iterm] x y
-  if { $x > $mouth_x - $halo && $y > [lindex $bank0 3] && $y < [lindex $bank2 1] } {
-    lappend channel_registers $iterm
-  } else {
-    lappend manager_registers $iterm
-  }
-}
-
 # The capture flops under the bank pins take their clock later than the other registers (the
 # balance after the tree sets by how much), so they get tiles of their own on the channel trunk.
 # A sink is a capture sink if it is a capture flop or a gate that clocks capture flops alone.
@@ -468,28 +631,78 @@ proc capture_sink { iterm } {
 }
 
 set ::capture_pattern u_replay.u_bank_io.word_capture*
-set capture_registers {}
-set other_registers {}
-foreach iterm $channel_registers {
-  if { [capture_sink $iterm] } {
-    lappend capture_registers $iterm
-  } else {
-    lappend other_registers $iterm
+
+# Each channel of the portrait outline takes a trunk of its own down the column's west face, and
+# the manager's trunk turns west above the column where its registers lie lower.
+if { $portrait } {
+  set channel_registers [dict create south {} north {}]
+  set manager_registers {}
+  foreach iterm $replay_registers {
+    lassign [location $iterm] x y
+    set channel [portrait_channel $x $y]
+    if { $channel ne "" } {
+      dict lappend channel_registers $channel $iterm
+    } else {
+      lappend manager_registers $iterm
+    }
   }
+  set channel_paths [dict create]
+  foreach {channel span} $::replay_channels {
+    set capture_registers {}
+    set other_registers {}
+    foreach iterm [dict get $channel_registers $channel] {
+      if { [capture_sink $iterm] } {
+        lappend capture_registers $iterm
+      } else {
+        lappend other_registers $iterm
+      }
+    }
+    puts "cts: [llength $capture_registers] capture sinks under the bank pins of the $channel channel"
+    set channel_y [expr { ([lindex $span 0] + [lindex $span 1]) / 2.0 }]
+    set path [list $replay_start [list $root_x $::column_turn_y] [list $mouth_x $::column_turn_y] [list $mouth_x $channel_y]]
+    dict set channel_paths $channel $path
+    set channel_entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
+    set tap [repeat_along clock_trunk_channel_$channel $replay_root [concat $path [list $channel_entry]]]
+    distribute clock_tile_channel_$channel $tap $channel_entry [sink_points $other_registers]
+    distribute clock_tile_capture_$channel $tap $channel_entry [sink_points $capture_registers]
+  }
+
+  portrait_group manager $replay_root $replay_start $manager_registers
+} else {
+  set channel_registers {}
+  set manager_registers {}
+  foreach iterm $replay_registers {
+    lassign [location $iterm] x y
+    if { $x > $mouth_x - $halo && $y > [lindex $bank0 3] && $y < [lindex $bank2 1] } {
+      lappend channel_registers $iterm
+    } else {
+      lappend manager_registers $iterm
+    }
+  }
+
+  set capture_registers {}
+  set other_registers {}
+  foreach iterm $channel_registers {
+    if { [capture_sink $iterm] } {
+      lappend capture_registers $iterm
+    } else {
+      lappend other_registers $iterm
+    }
+  }
+  set channel_registers $other_registers
+  puts "cts: [llength $capture_registers] capture sinks under the bank pins"
+
+  set channel_path [list $replay_start [list $root_x $band_y] [list $mouth_x $band_y] [list $mouth_x $channel_y]]
+  set channel_entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
+  set tap [repeat_along clock_trunk_channel $replay_root [concat $channel_path [list $channel_entry]]]
+  distribute clock_tile_channel $tap $channel_entry [sink_points $channel_registers]
+  distribute clock_tile_capture $tap $channel_entry [sink_points $capture_registers]
+
+  lassign [middle $manager_registers] tap_x tap_y
+  set tap [repeat_along clock_trunk_manager $replay_root \
+    [list $replay_start [list $root_x $tap_y]]]
+  distribute clock_tile_manager $tap [list $root_x $tap_y] [sink_points $manager_registers]
 }
-set channel_registers $other_registers
-puts "cts: [llength $capture_registers] capture sinks under the bank pins"
-
-set channel_path [list $replay_start [list $root_x $band_y] [list $mouth_x $band_y] [list $mouth_x $channel_y]]
-set channel_entry [list [expr { $mouth_x + 2 * $halo }] $channel_y]
-set tap [repeat_along clock_trunk_channel $replay_root [concat $channel_path [list $channel_entry]]]
-distribute clock_tile_channel $tap $channel_entry [sink_points $channel_registers]
-distribute clock_tile_capture $tap $channel_entry [sink_points $capture_registers]
-
-lassign [middle $manager_registers] tap_x tap_y
-set tap [repeat_along clock_trunk_manager $replay_root \
-  [list $replay_start [list $root_x $tap_y]]]
-distribute clock_tile_manager $tap [list $root_x $tap_y] [sink_points $manager_registers]
 puts "cts: [llength $::tile_nets] tiles"
 
 # MACRO CLOCKS
@@ -498,12 +711,23 @@ puts "cts: [llength $::tile_nets] tiles"
 # Macros that face each other across a channel share one trunk, which ends between their pins.
 set compressor_path [list $compressor_start [list $root_x $compressor_channel_y]]
 set descriptor_path [list $replay_start [list $root_x [expr { [lindex $desc 1] - $halo }]]]
-foreach {name macros pins driver path} [list \
+if { $portrait } {
+  set replay_macro_trunks [list \
+    replay_south {u_bank0 u_bank1} $replay_macro_pins $replay_root [dict get $channel_paths south] \
+    replay_north {u_bank2 u_bank3} $replay_macro_pins $replay_root [dict get $channel_paths north]]
+} else {
+  set replay_macro_trunks [list \
+    replay_even {u_bank0 u_bank2} $replay_macro_pins $replay_root $channel_path \
+    replay_odd {u_bank1 u_bank3} $replay_macro_pins $replay_root $channel_path]
+}
+set macro_clock_trunks [concat [list \
   compressor_head {u_head0 u_head1} $compressor_macro_pins $compressor_root $compressor_path \
-  compressor_history {u_hist0 u_hist1} $compressor_macro_pins $compressor_root $compressor_path \
-  replay_even {u_bank0 u_bank2} $replay_macro_pins $replay_root $channel_path \
-  replay_odd {u_bank1 u_bank3} $replay_macro_pins $replay_root $channel_path \
-  descriptors {u_desc} $replay_macro_pins $replay_root $descriptor_path] {
+  compressor_history {u_hist0 u_hist1} $compressor_macro_pins $compressor_root $compressor_path] \
+  $replay_macro_trunks [list \
+  descriptors {u_desc} $replay_macro_pins $replay_root $descriptor_path]]
+set ::clock_macro_groups {}
+foreach {name macros pins driver path} $macro_clock_trunks {
+  lappend ::clock_macro_groups $name
   set pins [macro_pins $pins $macros]
   set pin_x [expr { [[[lindex $pins 0] getBBox] xCenter] / double($::clock_dbu) }]
   set end [list $pin_x [lindex $path end 1]]

@@ -35,10 +35,16 @@ LAYOUT_LIBS = \
   $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(SRAM_MACROS:%=$(LAYOUT_PLATFORM)/lib/%_$(corner).lib))
 
+# A design file of another outline names its own floorplan scripts as settings of the flow
+# (LAYOUT_SETTINGS, such as MACRO_PLACEMENT_TCL=...), and lists them in LAYOUT_FLOORPLAN_SCRIPTS
+# and LAYOUT_CTS_SCRIPTS, so that the stages' keys take their content.
+LAYOUT_SETTINGS ?=
+LAYOUT_FLOORPLAN_SCRIPTS ?=
+LAYOUT_CTS_SCRIPTS ?=
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_FLOW)/config.mk WORK_HOME=$(LAYOUT_WORK) DESIGN_NAME=$(LAYOUT_DESIGN) \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-  NUM_CORES=$(LAYOUT_THREADS)
+  NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_SETTINGS)
 
 # STAGE KEYS
 # A stage's key is a hash of the previous key, of its own inputs' content and of any settings
@@ -63,24 +69,26 @@ endef
 LAYOUT_TOOL = $(shell command -v $(OPENROAD_EXE))
 
 # Each design file gives the outline that was frozen with its RTL. Without one, floorplan.py sizes
-# the outline from the netlist.
+# the outline from the netlist, at the core's width over height FLOORPLAN_ASPECT (3:2 if unset).
 FROZEN_OUTLINE ?=
+FLOORPLAN_ASPECT ?=
 
 FLOORPLAN_INPUTS = \
   $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(sort $(wildcard $(dir $(LAYOUT_SDC))*.tcl $(LAYOUT_ROOT)/constraints/*.tcl)) \
   $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LAYOUT_TOOL) \
   $(LAYOUT_FLOW)/config.mk $(LAYOUT_FLOW)/sram.mk $(LAYOUT_FLOW)/floorplan.py $(LAYOUT_FLOW)/tracks.tcl \
   $(LAYOUT_FLOW)/fastroute.tcl $(LAYOUT_FLOW)/find_macro.tcl $(LAYOUT_FLOW)/macros.tcl \
+  $(LAYOUT_FLOW)/macro_frame.tcl $(LAYOUT_FLOW)/macros_north.tcl $(LAYOUT_FLOW)/pin_procs.tcl \
   $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl $(LAYOUT_FLOW)/tie_groups.tcl \
   $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_macro_place.tcl \
-  $(LAYOUT_FLOW)/hooks/tapcell.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl
+  $(LAYOUT_FLOW)/hooks/tapcell.tcl $(LAYOUT_FLOW)/hooks/post_pdn.tcl $(LAYOUT_FLOORPLAN_SCRIPTS)
 PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan.key \
   $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/capture_places.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_place.tcl
 CTS_INPUTS = $(LAYOUT_STAMPS)/place.key \
   $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/clock_procs.tcl $(LAYOUT_FLOW)/clock_balance.tcl $(LAYOUT_FLOW)/clock_ports.tcl \
   $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/port_buffers.tcl \
-  $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(PORT_GATE_LEF)
+  $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(PORT_GATE_LEF) $(LAYOUT_CTS_SCRIPTS)
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts.key $(LAYOUT_FLOW)/hooks/pre_global_route.tcl \
   $(LAYOUT_FLOW)/hooks/post_global_route.tcl $(LAYOUT_FLOW)/hooks/pre_detail_route.tcl \
   $(LAYOUT_FLOW)/routed_edits.tcl $(LAYOUT_FLOW)/route_repair.tcl
@@ -102,7 +110,7 @@ ECO_INPUTS = $(LAYOUT_STAMPS)/gds.key $(LAYOUT_FLOW)/eco.tcl $(ECO_EDITS)
 layout-force:
 
 $(LAYOUT_STAMPS)/floorplan.key: layout-force
-	$(call content_key,$(FLOORPLAN_INPUTS),outline $(FROZEN_OUTLINE))
+	$(call content_key,$(FLOORPLAN_INPUTS),outline $(FROZEN_OUTLINE)$(if $(FLOORPLAN_ASPECT), aspect $(FLOORPLAN_ASPECT))$(if $(LAYOUT_SETTINGS), settings $(LAYOUT_SETTINGS)))
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
@@ -116,14 +124,14 @@ $(LAYOUT_STAMPS)/port_places.key: $(LAYOUT_STAMPS)/power_sizing.key layout-force
 $(LAYOUT_STAMPS)/gds.key: $(LAYOUT_STAMPS)/port_places.key layout-force
 	$(call content_key,$(GDS_INPUTS))
 $(LAYOUT_STAMPS)/views.key: $(LAYOUT_FINAL_KEY) layout-force
-	$(call content_key,$(VIEWS_INPUTS))
+	$(call content_key,$(VIEWS_INPUTS),$(if $(LEF_SYMMETRY),symmetry $(LEF_SYMMETRY)))
 $(LAYOUT_STAMPS)/eco.key: $(LAYOUT_STAMPS)/gds.key layout-force
 	$(call content_key,$(ECO_INPUTS))
 
 # FLOORPLAN
 $(LAYOUT_STAMPS)/floorplan.done: $(LAYOUT_STAMPS)/floorplan.key
 	python3 $(LAYOUT_FLOW)/floorplan.py --netlist $(LAYOUT_NETLIST) --lef $(LAYOUT_LEFS) \
-	  $(if $(FROZEN_OUTLINE),--die $(FROZEN_OUTLINE)) --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
+	  $(if $(FROZEN_OUTLINE),--die $(FROZEN_OUTLINE)) $(if $(FLOORPLAN_ASPECT),--aspect $(FLOORPLAN_ASPECT)) --mk $(LAYOUT_WORK)/outline.mk --json $(LAYOUT_WORK)/outline.json
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -244,7 +252,19 @@ LIBERTY_OUT_PIN = eg_data[0]
 LIBERTY_OUT_LOAD = 0.020
 VIEWS_CHECK_INPUTS = $(LAYOUT_STAMPS)/views.key $(LAYOUT_ROOT)/constraints/derates.tcl \
   $(LAYOUT_FLOW)/lef_readback.tcl $(LAYOUT_FLOW)/sdc_slack.tcl $(LAYOUT_FLOW)/liberty_compare.tcl \
-  $(LAYOUT_ROOT)/scripts/pin_antenna_count.py $(LAYOUT_ROOT)/scripts/netlist.py $(LAYOUT_ROOT)/scripts/view_compare.py
+  $(LAYOUT_ROOT)/scripts/pin_antenna_count.py $(LAYOUT_ROOT)/scripts/netlist.py $(LAYOUT_ROOT)/scripts/view_compare.py \
+  $(if $(VIEWS_STACK_CHECK),$(LAYOUT_FLOW)/stack_readback.tcl)
+
+# A cell that the chip stacks in a column of two, the lower copy mirrored north-south (MX), sets
+# VIEWS_STACK_CHECK. Its LEF is then read back as such a pair, and every signal pin of both copies
+# must be on the pair's outline, none on the edge between them. The script is a key input only
+# for such cells, so that the other designs' keys stay as they were.
+VIEWS_STACK_CHECK ?=
+
+define stack_readback
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/stack_readback.tcl RUN_LOG_NAME_STEM=$(1) \
+	  STACK_DIR=$(2) STACK_LEF=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef STACK_LOWER_ORIENTATION=$(3)
+endef
 
 define sdc_slack
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/sdc_slack.tcl RUN_LOG_NAME_STEM=8_slack_$(notdir $(basename $(2))) \
@@ -273,6 +293,10 @@ $(LAYOUT_STAMPS)/views_check.done: $(LAYOUT_STAMPS)/views_check.key $(LAYOUT_STA
 	  READBACK_DIR=$(VIEWS_CHECK)/readback READBACK_LEF=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef \
 	  READBACK_NETLIST=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def > /dev/null
 	cat $(VIEWS_CHECK)/readback/readback.txt
+	$(if $(VIEWS_STACK_CHECK),mkdir -p $(VIEWS_CHECK)/stack && \
+	  { $(call stack_readback,8_stack_readback,$(VIEWS_CHECK)/stack,MX) > /dev/null || \
+	    { cat $(VIEWS_CHECK)/stack/stack.txt || tail -5 $(LAYOUT_LOGS)/8_stack_readback.log; exit 1; }; } && \
+	  cat $(VIEWS_CHECK)/stack/stack.txt)
 	$(foreach mode,func shift, \
 	  $(call sdc_slack,$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_view.txt) && \
 	  $(call sdc_slack,$(dir $(LAYOUT_SDC))cumbres_cmp_$(mode).sdc,$(VIEWS_CHECK)/slack_$(mode)_mode.txt) && \
@@ -321,6 +345,9 @@ views-check-selftest: $(LAYOUT_STAMPS)/views_check.done
 	  READBACK_NETLIST=$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).v READBACK_DEF=$(LAYOUT_RESULTS)/6_final.def, \
 	  $(VIEWS_PLANTED)/readback.log,lef read-back,touches no edge)
 	grep -q 'VDD has a shape on Metal5' $(VIEWS_PLANTED)/readback.log
+	$(if $(VIEWS_STACK_CHECK),mkdir -p $(VIEWS_PLANTED)/stack)
+	$(if $(VIEWS_STACK_CHECK),$(call expect_view_failure,$(call stack_readback,9_planted_stack,$(VIEWS_PLANTED)/stack,R0), \
+	  $(VIEWS_PLANTED)/stack.log,stack read-back,lower copy core_clk))
 	{ cat $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_PLANTED)/sourcing.sdc
 	$(call expect_view_failure,python3 $(LAYOUT_ROOT)/scripts/view_compare.py sdc --mode func --sdc $(VIEWS_PLANTED)/sourcing.sdc \
 	  --view $(VIEWS_CHECK)/slack_func_view.txt --reference $(VIEWS_CHECK)/slack_func_mode.txt \
@@ -370,18 +397,33 @@ congestion-picture: $(LAYOUT_STAMPS)/cts.done
 # written in full beside the table.
 PLACED_SLACK_MAX ?= 0.5
 PLACED_MACRO_LEAD ?= 1.0
-PLACED_TIMING = $(LAYOUT_REPORTS)/3_placed_timing
+# With PLACED_REPAIR=1 the same table after the tree stage's kind of repair (buffers and sizes).
+PLACED_REPAIR ?= 0
+PLACED_TIMING = $(LAYOUT_REPORTS)/3_placed_timing$(if $(filter 1,$(PLACED_REPAIR)),_repaired)
 
 placed-timing: $(LAYOUT_STAMPS)/place.done
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_timing \
 	  PLACED_TIMING_TSV=$(PLACED_TIMING).tsv PLACED_SLACK_MAX=$(PLACED_SLACK_MAX) \
-	  PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) > /dev/null
+	  PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) PLACED_REPAIR=$(PLACED_REPAIR) > /dev/null
 	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(PLACED_TIMING).tsv --ends $(PLACED_TIMING)_ends.txt > /dev/null
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_paths \
 	  PLACED_TIMING_TSV=$(PLACED_TIMING).tsv PLACED_SLACK_MAX=$(PLACED_SLACK_MAX) \
 	  PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) PLACED_PATH_ENDS=$(PLACED_TIMING)_ends.txt \
-	  PLACED_PATHS_RPT=$(PLACED_TIMING)_paths.rpt > /dev/null
+	  PLACED_PATHS_RPT=$(PLACED_TIMING)_paths.rpt PLACED_REPAIR=$(PLACED_REPAIR) > /dev/null
 	python3 $(LAYOUT_ROOT)/scripts/slack_classes.py $(PLACED_TIMING).tsv | tee $(PLACED_TIMING).txt
+
+# GLOBAL ROUTE OF THE PLACEMENT
+# The first judge of a floorplan beside the slack above: the overflow table of a global route of the
+# placement, before any tree, and the congestion report. The picture is congestion-picture's.
+PLACED_ROUTE = $(LAYOUT_REPORTS)/3_placed_route
+.PHONY: placed-route
+
+placed-route: $(LAYOUT_STAMPS)/place.done
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_FLOW)/placed_route.tcl RUN_LOG_NAME_STEM=3_placed_route \
+	  PLACED_ROUTE_REPORT=$(PLACED_ROUTE)_congestion.rpt > $(PLACED_ROUTE).log 2>&1 || { tail -20 $(PLACED_ROUTE).log; exit 1; }
+	{ sed -n '/Final congestion report/,/^Total /p' $(PLACED_ROUTE).log; grep 'GRT-9011\|GRT-0018' $(PLACED_ROUTE).log; } \
+	  | tee $(PLACED_ROUTE).txt
+	grep -q '^Total ' $(PLACED_ROUTE).txt || { echo "placed-route: no overflow table in $(PLACED_ROUTE).log" >&2; exit 1; }
 
 # SLACK OF THE ROUTED LAYOUT BY UNIT AND PATH CLASS
 # Setup at slow and hold at fast on the flow's final extraction, a session each, grouped as at
@@ -402,8 +444,13 @@ final-timing: $(LAYOUT_STAMPS)/gds.done
 	@head -20 $(FINAL_TIMING)_setup.txt; head -20 $(FINAL_TIMING)_hold.txt
 
 # FLOORPLAN AND SCAN CHECK
+# The check holds the layout to the landscape floorplan of the base and the grades, unless the
+# design file names another (CHECK_FLOORPLAN_STYLE := portrait).
+CHECK_FLOORPLAN_STYLE ?=
 check-floorplan: $(LAYOUT_STAMPS)/place.done
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --selftest \
+	  $(if $(CHECK_FLOORPLAN_STYLE),--floorplan $(CHECK_FLOORPLAN_STYLE)) \
 	  --def $(LAYOUT_RESULTS)/3_place.def --lef $(LAYOUT_LEFS) --config $(LAYOUT_FLOW)/config.mk \
 	  $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE)) \
-	  --scripts $(wildcard $(LAYOUT_FLOW)/*.tcl $(LAYOUT_FLOW)/hooks/*.tcl)
+	  --scripts $(wildcard $(LAYOUT_FLOW)/*.tcl $(LAYOUT_FLOW)/hooks/*.tcl) \
+	  $(sort $(LAYOUT_FLOORPLAN_SCRIPTS) $(LAYOUT_CTS_SCRIPTS))

@@ -9,28 +9,7 @@ set die_right [expr { [$die xMax] / double($dbu) }]
 set die_top [expr { [$die yMax] / double($dbu) }]
 set halo $::env(MACRO_HALO)
 
-proc ports { pattern } {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [string match $pattern [$bterm getName]] } {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# Spreads the ports evenly from one point to another along an edge.
-proc place_row { names layer x0 y0 x1 y1 } {
-  set count [llength $names]
-  set steps [expr { max($count - 1, 1) }]
-  set index 0
-  foreach name $names {
-    set x [expr { $x0 + ($x1 - $x0) * $index / double($steps) }]
-    set y [expr { $y0 + ($y1 - $y0) * $index / double($steps) }]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-    incr index
-  }
-}
+source [file join [file dirname [info script]] pin_procs.tcl]
 
 # WEST: INPUT STREAM AT THE COMPRESSOR CHANNEL MOUTH
 set channel_bottom [lindex [macro_box [find_macro u_match u_head1]] 3]
@@ -72,13 +51,4 @@ if { $west_end < $north_free_left || $east_end > $north_free_right } {
 place_row $west_names Metal2 [expr { $middle - $north_pitch }] $die_top $west_end $die_top
 place_row $east_names Metal2 [expr { $middle + $north_pitch }] $die_top $east_end $die_top
 
-# Every port needs a place above. A port that was added later must get one here.
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {
-    lappend unplaced [$bterm getName]
-  }
-}
-if { [llength $unplaced] > 0 } {
-  error "pins: no edge for [join $unplaced {, }]"
-}
+check_pins_placed

@@ -7,6 +7,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
+# With PLACED_REPAIR 1 the placement's long wires are buffered and cells sized first, as the tree
+# stage will, so that what remains is what the floorplan and the logic leave.
+if { [info exists ::env(PLACED_REPAIR)] && $::env(PLACED_REPAIR) eq "1" } {
+  repair_design
+  repair_timing -setup -setup_margin 0
+  estimate_parasitics -placement
+}
+
 set macro_clocks {}
 foreach cell [get_cells -hierarchical *] {
   if { [get_property $cell is_memory] || [get_property $cell is_macro] } {

@@ -30,21 +30,28 @@ puts $report ""
 
 # BRANCHES
 set ack_net [get_full_name [get_nets -of_objects [get_pins u_gate_ack.u_cell/GCLK]]]
-set branches [list \
+# The portrait outline has a channel trunk for each of its two replay channels.
+if { [info exists ::env(CLOCK_FLOORPLAN)] && $::env(CLOCK_FLOORPLAN) eq "portrait" } {
+  set channel_branches [list replay_south [trunk_end clock_trunk_channel_south] \
+    replay_north [trunk_end clock_trunk_channel_north]]
+} else {
+  set channel_branches [list replay_channel [trunk_end clock_trunk_channel]]
+}
+set branches [concat [list \
   compressor [get_full_name [get_nets -of_objects [get_pins u_gate_cmp.u_cell/GCLK]]] \
-  replay [get_full_name [get_nets -of_objects [get_pins u_gate_rep.u_cell/GCLK]]] \
-  replay_channel [trunk_end clock_trunk_channel] \
+  replay [get_full_name [get_nets -of_objects [get_pins u_gate_rep.u_cell/GCLK]]]] \
+  $channel_branches [list \
   replay_manager [trunk_end clock_trunk_manager] \
   ack $ack_net \
   ungated clock_ungated \
   local_gates clock_gates \
-  ring ring_clk]
+  ring ring_clk]]
 puts $report "Register clock latency by branch (ns, midway between early and late)"
 puts $report [format "%-16s %6s %-5s %7s %7s %7s %7s" branch pins corner least mean largest skew]
 set all_core {}
 foreach {name net} $branches {
   lassign [clock_sinks $net] registers macros
-  if { $name ni {replay_channel replay_manager ring} } {
+  if { $name ni {replay_channel replay_south replay_north replay_manager ring} } {
     lappend all_core {*}$registers
   }
   foreach corner $corners {

@@ -10,7 +10,7 @@ from collections import defaultdict
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 PLACEMENT_GROWTH = 0.04              # cells that placement repair may add, as a share of the core
-ASPECT = 1.5
+ASPECTS = {"landscape": (1.5, "3:2"), "portrait": (2 / 3, "2:3")}     # core width over height
 REPLAY_CHANNEL = 160.0
 COMPRESSOR_CHANNEL = 120.0
 CHANNEL_DENSITY = 0.50
@@ -22,6 +22,9 @@ PLAIN_FLOP = "sg13g2_df"
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 INVERTING = "sg13g2_inv_"
 FILLERS = ("sg13g2_fill", "sg13g2_decap")
+BANKS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3")
+BANK_ORIENTATIONS = {"landscape": ("FS", "FS", "N", "N"), "portrait": ("FS", "N", "FS", "N")}
+REGIONS = {"replay_manager": "u_replay.u_manager.", "ring": "u_ring."}
 NORTH_PREFIXES = ("ring_", "scan_", "test_mode", "core_clk", "core_rst_n", "ring_clk", "ring_rst_n")
 TOLERANCE = 0.01                     # um, for edges that must meet
 
@@ -89,6 +92,8 @@ class Layout:
         self.nets = {}                # name: list of (component or PIN, pin)
         self.net_layers = set()
         self.other_layers = set()     # layers named by tracks and supply wiring
+        self.regions = {}             # name: list of boxes
+        self.groups = {}              # name: [region, members]
 
 
 def read_def(path, lef):
@@ -167,6 +172,13 @@ def read_def(path, lef):
             for index, value in enumerate(words):
                 if value in ("ROUTED", "NEW", "FIXED", "COVER"):
                     layout.net_layers.add(words[index + 1])
+        elif section == "REGIONS":
+            numbers = [float(value) / layout.units for value in words if re.fullmatch(r"-?\d+", value)]
+            layout.regions[words[1]] = [numbers[index:index + 4] for index in range(0, len(numbers) - 3, 4)]
+        elif section == "GROUPS":
+            end = words.index("+") if "+" in words else len(words)
+            region = words[words.index("REGION") + 1] if "REGION" in words else None
+            layout.groups[words[1]] = [region, words[2:end]]
         elif section == "SPECIALNETS":
             for index, value in enumerate(words):
                 if value in ("ROUTED", "NEW", "FIXED", "COVER"):
@@ -175,8 +187,9 @@ def read_def(path, lef):
 
 
 class Checker:
-    def __init__(self, layout, lef, settings, scripts, outline=None):
+    def __init__(self, layout, lef, settings, scripts, outline=None, style="landscape"):
         self.layout = layout
+        self.style = style
         self.lef = lef
         self.settings = settings
         self.scripts = scripts
@@ -202,6 +215,9 @@ class Checker:
             return None
         return found[0]
 
+    def halo(self):
+        return float(self.settings.get("MACRO_HALO", "0").split()[0])
+
     def core(self):
         rows = self.layout.rows
         return (min(row[0] for row in rows), min(row[1] for row in rows),
@@ -221,10 +237,13 @@ class Checker:
         high = UTILIZATION + UTILIZATION_TOLERANCE + PLACEMENT_GROWTH
         if not low <= utilization <= high:
             self.fail("utilization", f"{100 * utilization:.2f}% of the core, outside {100 * low:.1f} to {100 * high:.1f}%")
-        if abs(width / height - ASPECT) > 0.01:
-            self.fail("utilization", f"core is {width:.1f} x {height:.1f} um, not 3:2")
-        if width < height:
+        aspect, written = ASPECTS[self.style]
+        if abs(width / height - aspect) > 0.01:
+            self.fail("utilization", f"core is {width:.1f} x {height:.1f} um, not {written}")
+        if self.style == "landscape" and width < height:
             self.fail("utilization", "long side of the core is not east-west")
+        if self.style == "portrait" and width > height:
+            self.fail("utilization", "long side of the core is not north-south")
         if self.outline:
             die = self.layout.die
             size = (die[2] - die[0], die[3] - die[1])
@@ -237,13 +256,13 @@ class Checker:
     def check_macros(self):
         left, bottom, right, top = self.core()
         names = {wrapper: self.macro(wrapper) for wrapper in
-                 ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_head0", "u_head1", "u_hist0", "u_hist1", "u_desc")}
+                 BANKS + ("u_head0", "u_head1", "u_hist0", "u_hist1", "u_desc")}
         if None in names.values():
             return
         box = {wrapper: self.box(name) for wrapper, name in names.items()}
         orientation = {wrapper: self.layout.components[name][3] for wrapper, name in names.items()}
-        expected = {"u_bank0": "FS", "u_bank1": "FS", "u_bank2": "N", "u_bank3": "N",
-                    "u_head0": "N", "u_hist0": "N", "u_head1": "FS", "u_hist1": "FS", "u_desc": "N"}
+        expected = dict(zip(BANKS, BANK_ORIENTATIONS[self.style]))
+        expected.update({"u_head0": "N", "u_hist0": "N", "u_head1": "FS", "u_hist1": "FS", "u_desc": "N"})
         for wrapper, orient in expected.items():
             if orientation[wrapper] != orient:
                 self.fail("macros", f"{wrapper} is {orientation[wrapper]}, must be {orient}")
@@ -252,12 +271,20 @@ class Checker:
             if abs(value - target) > TOLERANCE:
                 self.fail("macros", f"{check}: {value:.3f} um, must be {target:.3f}")
 
-        meet("u_bank1 east edge at the core's", box["u_bank1"][2], right)
-        meet("u_bank3 east edge at the core's", box["u_bank3"][2], right)
-        meet("u_bank0 south edge at the core's", box["u_bank0"][1], bottom)
-        meet("u_bank1 south edge at the core's", box["u_bank1"][1], bottom)
-        meet("replay channel", box["u_bank2"][1] - box["u_bank0"][3], REPLAY_CHANNEL)
-        meet("replay channel", box["u_bank3"][1] - box["u_bank1"][3], REPLAY_CHANNEL)
+        if self.style == "portrait":
+            for bank in BANKS:
+                meet(f"{bank} east edge at the core's", box[bank][2], right)
+            meet("u_bank0 south edge at the core's", box["u_bank0"][1], bottom)
+            meet("south replay channel", box["u_bank1"][1] - box["u_bank0"][3], REPLAY_CHANNEL)
+            meet("u_bank1 to u_bank2, back to back", box["u_bank2"][1] - box["u_bank1"][3], 2 * self.halo())
+            meet("north replay channel", box["u_bank3"][1] - box["u_bank2"][3], REPLAY_CHANNEL)
+        else:
+            meet("u_bank1 east edge at the core's", box["u_bank1"][2], right)
+            meet("u_bank3 east edge at the core's", box["u_bank3"][2], right)
+            meet("u_bank0 south edge at the core's", box["u_bank0"][1], bottom)
+            meet("u_bank1 south edge at the core's", box["u_bank1"][1], bottom)
+            meet("replay channel", box["u_bank2"][1] - box["u_bank0"][3], REPLAY_CHANNEL)
+            meet("replay channel", box["u_bank3"][1] - box["u_bank1"][3], REPLAY_CHANNEL)
         meet("u_head0 west edge at the core's", box["u_head0"][0], left)
         meet("u_head1 west edge at the core's", box["u_head1"][0], left)
         meet("u_head0 north edge at the core's", box["u_head0"][3], top)
@@ -266,21 +293,27 @@ class Checker:
         meet("compressor channel", box["u_hist0"][1] - box["u_hist1"][3], COMPRESSOR_CHANNEL)
         meet("u_desc east edge at the core's", box["u_desc"][2], right)
         meet("u_desc north edge at the core's", box["u_desc"][3], top)
-        for west, east in (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3"),
-                           ("u_head0", "u_hist0"), ("u_head1", "u_hist1")):
+        pairs = [("u_head0", "u_hist0"), ("u_head1", "u_hist1")]
+        if self.style == "landscape":
+            pairs = [("u_bank0", "u_bank1"), ("u_bank2", "u_bank3")] + pairs
+        for west, east in pairs:
             if box[west][2] > box[east][0]:
                 self.fail("macros", f"{west} is not west of {east}")
         self.boxes = box
 
     # KEEP-OUTS
     def check_keepouts(self):
-        halo = float(self.settings.get("MACRO_HALO", "0").split()[0])
+        halo = self.halo()
         left, bottom, right, top = self.core()
         macros = [self.box(name) for name, entry in self.layout.components.items() if entry[0] in self.lef.block]
         channels = {}
         box = getattr(self, "boxes", None)
-        if box:
+        if box and self.style == "portrait":
+            channels["south replay"] = (box["u_bank0"][0], box["u_bank0"][3], box["u_bank1"][2], box["u_bank1"][1])
+            channels["north replay"] = (box["u_bank2"][0], box["u_bank2"][3], box["u_bank3"][2], box["u_bank3"][1])
+        elif box:
             channels["replay"] = (box["u_bank0"][0], box["u_bank0"][3], box["u_bank1"][2], box["u_bank2"][1])
+        if box:
             channels["compressor"] = (box["u_head1"][0], box["u_head1"][3], box["u_hist1"][2], box["u_head0"][1])
         channel_area = defaultdict(float)
         for name, (master, x, y, orient) in self.layout.components.items():
@@ -316,6 +349,8 @@ class Checker:
     def check_pins(self):
         die = self.layout.die
         box = getattr(self, "boxes", None)
+        portrait = self.style == "portrait"
+        north = {}
         for name, (net, layers, x, y, direction) in self.layout.pins.items():
             if name in ("VDD", "VSS"):
                 continue
@@ -332,6 +367,8 @@ class Checker:
             else:
                 self.fail("pins", f"{name} has no edge in the targets")
                 continue
+            if want == "north":
+                north[name] = x
             side = self.side(x, y)
             if side != want:
                 self.fail("pins", f"{name} is on the {side} edge, must be {want}")
@@ -342,13 +379,64 @@ class Checker:
                 continue
             if base.startswith("in_") and not box["u_head1"][3] <= y <= box["u_head0"][1]:
                 self.fail("pins", f"{name} is outside the compressor channel's mouth")
+            if portrait:
+                if base.startswith("eg_") and not box["u_bank0"][3] <= y <= box["u_bank1"][1]:
+                    self.fail("pins", f"{name} is outside the south replay channel's mouth")
+                if base.startswith("ack_") and not box["u_bank3"][3] <= y <= box["u_desc"][1]:
+                    self.fail("pins", f"{name} is not between the replay column and the descriptor macro")
+                if want == "north" and not box["u_hist0"][2] <= x <= box["u_desc"][0]:
+                    self.fail("pins", f"{name} is not between the compressor block and the descriptor macro")
+                continue
             if base.startswith("eg_") and not box["u_bank1"][3] <= y <= box["u_bank3"][1]:
                 self.fail("pins", f"{name} is outside the replay channel's mouth")
             if base.startswith("ack_") and not box["u_bank3"][3] <= y <= box["u_desc"][1]:
                 self.fail("pins", f"{name} is not under the descriptor macro")
         clock = self.layout.pins.get("core_clk")
-        if clock and clock[2] is not None and abs(clock[2] - (die[0] + die[2]) / 2) > 10.0:
+        if portrait:
+            westmost = min(north, key=north.get) if north else None
+            if westmost != "core_clk":
+                self.fail("pins", f"core_clk is not the westmost north pin, {westmost} is")
+        elif clock and clock[2] is not None and abs(clock[2] - (die[0] + die[2]) / 2) > 10.0:
             self.fail("pins", f"core_clk is {clock[2] - (die[0] + die[2]) / 2:.1f} um off the middle of the north edge")
+
+    # PLACEMENT REGIONS
+    def check_regions(self):
+        if self.style != "portrait":
+            return
+        box = getattr(self, "boxes", None)
+        right = self.core()[2]
+        for region, prefix in REGIONS.items():
+            if region not in self.layout.regions:
+                self.fail("regions", f"no region {region}")
+                continue
+            boxes = self.layout.regions[region]
+            area = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                    max(b[2] for b in boxes), max(b[3] for b in boxes))
+            members = [name for group_region, names in self.layout.groups.values()
+                       if group_region == region for name in names]
+            if not members:
+                self.fail("regions", f"no cells in region {region}")
+            for name in members:
+                if name not in self.layout.components or self.layout.components[name][1] is None:
+                    self.fail("regions", f"{region} holds {name}, which is not a placed cell")
+                    continue
+                cell = self.box(name)
+                if cell[0] < area[0] - TOLERANCE or cell[1] < area[1] - TOLERANCE or \
+                   cell[2] > area[2] + TOLERANCE or cell[3] > area[3] + TOLERANCE:
+                    self.fail("regions", f"{name} lies outside region {region}")
+            held = set(members)
+            missing = [name for name in self.layout.components if name.startswith(prefix) and name not in held]
+            if missing:
+                self.fail("regions", f"{len(missing)} cells of {prefix}* not in region {region}, such as {missing[0]}")
+            if box is None:
+                continue
+            if region == "replay_manager":
+                if area[2] > box["u_bank2"][0] or area[1] < box["u_bank2"][1] - TOLERANCE or \
+                   area[3] > box["u_bank3"][3] + TOLERANCE:
+                    self.fail("regions", "replay_manager is not west of the north bank pair")
+            elif area[0] < box["u_hist0"][2] or area[1] < box["u_bank3"][3] or \
+                    area[2] > right + TOLERANCE or area[3] > box["u_desc"][1]:
+                self.fail("regions", "ring is not in the corner north of the replay column")
 
     # SCAN CHAINS
     def build_connectivity(self):
@@ -500,6 +588,7 @@ class Checker:
         self.check_macros()
         self.check_keepouts()
         self.check_pins()
+        self.check_regions()
         lengths = self.check_chains()
         self.check_layers()
         return utilization, lengths
@@ -538,7 +627,7 @@ def fault_halo(layout, checker):
 
 def fault_crowded_channel(layout, checker):
     low = checker.box(checker.macro("u_bank0"))
-    high = checker.box(checker.macro("u_bank2"))
+    high = checker.box(checker.macro("u_bank1" if checker.style == "portrait" else "u_bank2"))
     cells = [name for name, entry in layout.components.items()
              if entry[0] not in checker.lef.block and entry[1] is not None]
     step_x, step_y = 20.0, 4.0
@@ -596,19 +685,50 @@ def fault_top_layer(layout, checker):
     checker.settings["MAX_ROUTING_LAYER"] = "TopMetal2"
 
 
+def fault_banks_swapped(layout, checker):
+    first, second = checker.macro("u_bank1"), checker.macro("u_bank2")
+    layout.components[first][1:], layout.components[second][1:] = \
+        layout.components[second][1:], layout.components[first][1:]
+
+
+def fault_egress_mouth(layout, checker):
+    low = checker.box(checker.macro("u_bank2"))
+    high = checker.box(checker.macro("u_bank3"))
+    layout.pins["eg_valid"][3] = (low[3] + high[1]) / 2
+
+
+def fault_clock_pin(layout, checker):
+    north = [entry[2] for name, entry in layout.pins.items()
+             if name.startswith(NORTH_PREFIXES) and entry[2] is not None]
+    layout.pins["core_clk"][2] = max(north) + 2.0
+
+
+def fault_region(layout, checker):
+    area = layout.regions["replay_manager"][0]
+    cell = next(name for name in layout.groups["replay_manager"][1] if layout.components[name][1] is not None)
+    layout.components[cell][1] = area[0] - 50.0
+
+
+# Each fault must fail the named check with a message that holds the given text.
 FAULTS = [
-    ("macro orientation", fault_orientation, "macros"),
-    ("macro off the core edge", fault_position, "macros"),
-    ("egress pin on the west edge", fault_pin_side, "pins"),
-    ("cell inside a halo", fault_halo, "keep-outs"),
-    ("replay channel crowded", fault_crowded_channel, "keep-outs"),
-    ("chain cut after its input", fault_broken_chain, "chains"),
-    ("chain ends swapped", fault_swapped_ends, "chains"),
-    ("chain ends on a synchronizer", fault_synchronizer_end, "chains"),
-    ("flop without scan", fault_plain_flop, "chains"),
-    ("core larger than the outline", fault_utilization, "utilization"),
-    ("die wider than the design's outline", fault_outline, "utilization"),
-    ("signals up to TopMetal2", fault_top_layer, "layers"),
+    ("macro orientation", fault_orientation, "macros", "u_bank0 is"),
+    ("macro off the core edge", fault_position, "macros", "u_bank1 east edge"),
+    ("egress pin on the west edge", fault_pin_side, "pins", "eg_valid is on the west edge"),
+    ("cell inside a halo", fault_halo, "keep-outs", "of a macro"),
+    ("replay channel crowded", fault_crowded_channel, "keep-outs", "replay channel"),
+    ("chain cut after its input", fault_broken_chain, "chains", "chain 3 breaks"),
+    ("chain ends swapped", fault_swapped_ends, "chains", "chain 0 ends at scan_out[1]"),
+    ("chain ends on a synchronizer", fault_synchronizer_end, "chains", "synchronizer"),
+    ("flop without scan", fault_plain_flop, "chains", "not a scan flop"),
+    ("core larger than the outline", fault_utilization, "utilization", "of the core"),
+    ("die wider than the design's outline", fault_outline, "utilization", "die is"),
+    ("signals up to TopMetal2", fault_top_layer, "layers", "TopMetal2"),
+]
+PORTRAIT_FAULTS = [
+    ("banks 1 and 2 swapped", fault_banks_swapped, "macros", "u_bank1"),
+    ("egress pin at the north replay channel", fault_egress_mouth, "pins", "eg_valid is outside the south"),
+    ("core_clk at the east end of the north pins", fault_clock_pin, "pins", "core_clk is not the westmost"),
+    ("replay manager cell out of its region", fault_region, "regions", "outside region replay_manager"),
 ]
 
 
@@ -620,6 +740,8 @@ def main():
     parser.add_argument("--scripts", nargs="*", default=[], help="layout scripts that must not name TopMetal2")
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="the design's frozen outline, um")
+    parser.add_argument("--floorplan", choices=sorted(ASPECTS), default="landscape",
+                        help="the design's floorplan: landscape (base and grades) or portrait (P125)")
     parser.add_argument("--selftest", action="store_true", help="also plant each fault and see it caught")
     args = parser.parse_args()
 
@@ -629,7 +751,7 @@ def main():
     for path in args.scripts:
         with open(path) as script:
             scripts[path] = "\n".join(line.split("#")[0] for line in script)
-    checker = Checker(layout, lef, read_settings(args.config), scripts, args.outline)
+    checker = Checker(layout, lef, read_settings(args.config), scripts, args.outline, args.floorplan)
     utilization, lengths = checker.run()
 
     densities = ", ".join(f"{channel} channel {100 * density:.1f}%"
@@ -644,12 +766,14 @@ def main():
         if checker.failures:
             print("selftest: not run, the layout itself fails")
             return 1
-        for title, plant, check in FAULTS:
+        faults = FAULTS + (PORTRAIT_FAULTS if args.floorplan == "portrait" else [])
+        for title, plant, check, text in faults:
             faulty = copy.deepcopy(layout)
-            planted = Checker(faulty, lef, dict(checker.settings), scripts, checker.outline)
+            planted = Checker(faulty, lef, dict(checker.settings), scripts, checker.outline, args.floorplan)
             plant(faulty, planted)
             planted.run()
-            caught = [failure for failure in planted.failures if failure.startswith(check + ":")]
+            caught = [failure for failure in planted.failures
+                      if failure.startswith(check + ":") and text in failure]
             print(f"selftest: {title}: {'caught' if caught else 'MISSED'}"
                   + (f" ({caught[0]})" if caught else ""))
             if not caught:

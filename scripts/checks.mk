@@ -110,10 +110,22 @@ CLOCK_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 
+# A design file may set its own utilization target (percent, tolerance in points) and a die
+# aspect to check, as width over height such as 2:3 (tolerance in percent of the ratio). The
+# script's targets are 52% within 0.5 points, and no aspect.
+CLOCK_REPORT_UTILIZATION ?=
+CLOCK_REPORT_UTILIZATION_TOLERANCE ?=
+CLOCK_REPORT_ASPECT ?=
+CLOCK_REPORT_ASPECT_TOLERANCE ?=
+
 clock-report: | $(PLATFORM_DIR)/memories.txt
 	python3 scripts/clock_report.py --floorplan-def $(CLOCK_FLOORPLAN_DEF) --routed-def $(CLOCK_DEF) \
 	  --sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --macros $(SRAM_MACROS) --out $(CHECKS_DIR)/clock_report \
-	  $(if $(CLOCK_SPEF_SLOW),--spef-slow $(CLOCK_SPEF_SLOW)) $(if $(CLOCK_SPEF_FAST),--spef-fast $(CLOCK_SPEF_FAST))
+	  $(if $(CLOCK_SPEF_SLOW),--spef-slow $(CLOCK_SPEF_SLOW)) $(if $(CLOCK_SPEF_FAST),--spef-fast $(CLOCK_SPEF_FAST)) \
+	  $(if $(CLOCK_REPORT_UTILIZATION),--utilization $(CLOCK_REPORT_UTILIZATION)) \
+	  $(if $(CLOCK_REPORT_UTILIZATION_TOLERANCE),--utilization-tolerance $(CLOCK_REPORT_UTILIZATION_TOLERANCE)) \
+	  $(if $(CLOCK_REPORT_ASPECT),--aspect $(CLOCK_REPORT_ASPECT)) \
+	  $(if $(CLOCK_REPORT_ASPECT_TOLERANCE),--aspect-tolerance $(CLOCK_REPORT_ASPECT_TOLERANCE))
 
 # CLOCK TREE SURVEY
 # A measurement, not a check: for every clock sink of the final database, the cells and wire

@@ -13,6 +13,7 @@ SCRIPTS = Path(__file__).resolve().parent
 CORNERS = ("slow", "fast")
 UTILIZATION = 52.0                   # percent of the core at the floorplan
 UTILIZATION_TOLERANCE = 0.5          # percentage points
+ASPECT_TOLERANCE = 1.0               # percent of the target ratio
 BRANCHES = ("u_gate_cmp", "u_gate_rep")
 EDGES = ("west", "east", "north")
 
@@ -49,7 +50,7 @@ def number(text):
 
 
 # UTILIZATION AT THE FLOORPLAN
-def utilization(text):
+def utilization(text, target=UTILIZATION, tolerance=UTILIZATION_TOLERANCE):
     match = re.search(r"UTILIZATION cells (\d+) cell_area_um2 (\S+) macros (\d+) macro_area_um2 (\S+) "
                       r"core_area_um2 (\S+)", text)
     if not match:
@@ -57,11 +58,52 @@ def utilization(text):
     cells, cell_area, macros, macro_area, core_area = (float(value) for value in match.groups())
     percent = 100.0 * (cell_area + macro_area) / core_area
     lines = [f"utilization at the floorplan {percent:.2f}% ({cells:.0f} cells {cell_area:.0f} um2, "
-             f"{macros:.0f} macros {macro_area:.0f} um2, core {core_area:.0f} um2; target {UTILIZATION}% "
-             f"within {UTILIZATION_TOLERANCE} points)"]
+             f"{macros:.0f} macros {macro_area:.0f} um2, core {core_area:.0f} um2; target {target}% "
+             f"within {tolerance} points)"]
     problems = []
-    if abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
-        problems.append(f"utilization at the floorplan is {percent:.2f}%, not {UTILIZATION}%")
+    if abs(percent - target) > tolerance:
+        problems.append(f"utilization at the floorplan is {percent:.2f}%, not {target}%")
+    return lines, problems
+
+
+# DIE ASPECT AT THE FLOORPLAN
+def aspect_value(text):
+    width, colon, height = text.partition(":")
+    try:
+        value = float(width) / float(height) if colon else float(text)
+    except (ValueError, ZeroDivisionError):
+        return None
+    return value if value > 0 else None
+
+
+def die_size(path):
+    """Die width and height in um from the DIEAREA box of a DEF."""
+    units = None
+    with open(path, errors="replace") as def_file:
+        for line in def_file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+            if match:
+                units = int(match.group(1))
+            if re.match(r"\s*DIEAREA\b", line):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if units is None or len(points) != 2:
+                    raise ValueError(f"{path} has no DIEAREA box with units ({line.strip()})")
+                (x0, y0), (x1, y1) = points
+                return abs(x1 - x0) / units, abs(y1 - y0) / units
+            if re.match(r"\s*(COMPONENTS|END DESIGN)\b", line):
+                break
+    raise ValueError(f"{path} has no DIEAREA statement")
+
+
+def outline(die, aspect, tolerance=ASPECT_TOLERANCE):
+    width, height = die
+    target = aspect_value(aspect)
+    ratio = width / height
+    lines = [f"die at the floorplan {width:.2f} by {height:.2f} um, width over height {ratio:.4f} "
+             f"(target {aspect} = {target:.4f} within {tolerance}%)"]
+    problems = []
+    if abs(ratio / target - 1.0) > tolerance / 100.0:
+        problems.append(f"die width over height is {ratio:.4f}, not {aspect} ({target:.4f}) within {tolerance}%")
     return lines, problems
 
 
@@ -148,9 +190,14 @@ def corner_report(out, corner):
     return lines, problems
 
 
-def judge(out, utilization_text):
-    lines, problems = utilization(utilization_text)
+def judge(out, utilization_text, target=UTILIZATION, tolerance=UTILIZATION_TOLERANCE, die=None, aspect=None,
+          aspect_tolerance=ASPECT_TOLERANCE):
+    lines, problems = utilization(utilization_text, target, tolerance)
     lines = lines or []
+    if aspect:
+        outline_lines, outline_problems = outline(die, aspect, aspect_tolerance)
+        lines += outline_lines
+        problems += outline_problems
     for corner in CORNERS:
         try:
             corner_lines, corner_problems = corner_report(out, corner)
@@ -163,7 +210,8 @@ def judge(out, utilization_text):
 
 
 def selftest():
-    """A floorplan off its utilization, a macro input that misses hold and one left untimed must fail."""
+    """A floorplan off its utilization, a landscape die held to 2:3, a macro input that misses hold and one left
+    untimed must fail, and a portrait die at 52.3% must pass the outline checks."""
     header = {
         "arrivals": "kind\tpin\tclock\tgates\tlate\tearly",
         "port_registers": "edge\tinstance",
@@ -187,10 +235,28 @@ def selftest():
         for corner in CORNERS:
             for name in header:
                 (out / f"{name}_{corner}.tsv").write_text("\n".join([header[name]] + rows[name]) + "\n")
+        landscape = out / "landscape.def"
+        landscape.write_text("VERSION 5.8 ;\nDESIGN planted ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                             "DIEAREA ( 0 0 ) ( 2512800 1685880 ) ;\nEND DESIGN\n")
         lines, problems = judge(out, "UTILIZATION cells 10 cell_area_um2 40.0 macros 1 macro_area_um2 20.0 "
-                                     "core_area_um2 100.0")
+                                     "core_area_um2 100.0", die=die_size(landscape), aspect="2:3")
+
+    # One point over the target, then a portrait die within both targets.
+    off_lines, off_problems = utilization("UTILIZATION cells 10 cell_area_um2 33.0 macros 1 macro_area_um2 20.0 "
+                                          "core_area_um2 100.0", 52.0, 0.5)
+    lines += off_lines
+    problems += off_problems
+    good_lines, good_problems = utilization("UTILIZATION cells 10 cell_area_um2 32.3 macros 1 macro_area_um2 20.0 "
+                                            "core_area_um2 100.0", 52.0, 0.5)
+    portrait_lines, portrait_problems = outline((1675.2, 2512.8), "2:3", 1.0)
+    lines += good_lines + portrait_lines
     print("\n".join(lines))
-    expected = ["utilization at the floorplan is 60.00%", "miss hold", "without a hold check"]
+    if good_problems or portrait_problems:
+        print(f"clock_report: selftest FAIL: a portrait die at 52.3% was judged faulty "
+              f"({'; '.join(good_problems + portrait_problems)})")
+        sys.exit(1)
+    expected = ["utilization at the floorplan is 60.00%", "die width over height is 1.4905, not 2:3",
+                "utilization at the floorplan is 53.00%, not 52.0%", "miss hold", "without a hold check"]
     missed = [text for text in expected if not any(text in problem for problem in problems)]
     if missed:
         print(f"clock_report: selftest FAIL: the planted faults were not all found ({'; '.join(missed)})")
@@ -208,6 +274,11 @@ def main():
     parser.add_argument("--platform", type=Path)
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="target in percent of the core")
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE,
+                        help="in percentage points")
+    parser.add_argument("--aspect", help="the die's width over height, such as 2:3")
+    parser.add_argument("--aspect-tolerance", type=float, default=ASPECT_TOLERANCE, help="in percent of the ratio")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
@@ -222,6 +293,14 @@ def main():
     for corner, spef in spefs.items():
         if spef is not None and not spef.is_file():
             fail(f"the {corner} SPEF {spef} is missing")
+    die = None
+    if args.aspect:
+        if aspect_value(args.aspect) is None:
+            fail(f"the aspect target '{args.aspect}' is not a ratio such as 2:3")
+        try:
+            die = die_size(args.floorplan_def)
+        except ValueError as error:
+            fail(str(error))
     args.out.mkdir(parents=True, exist_ok=True)
     for stale in args.out.glob("*_*.tsv"):
         stale.unlink()
@@ -249,7 +328,8 @@ def main():
             fail(f"the {corner} session stopped ({errors[0] if errors else f'exit status {status}'}), "
                  f"see {args.out / f'arrivals_{corner}.log'}")
 
-    lines, problems = judge(args.out, floorplan)
+    lines, problems = judge(args.out, floorplan, args.utilization, args.utilization_tolerance, die, args.aspect,
+                            args.aspect_tolerance)
     lines = [f"floorplan {args.floorplan_def}", f"routed {args.routed_def}",
              "parasitics " + (", ".join(str(spef) for spef in spefs.values() if spef) or
                               "extracted from the routed DEF with the platform's rules"), ""] + lines
