@@ -159,18 +159,22 @@ model:
 # longest steps and take a lane each.
 CI_LANES := flow quality w256
 CI_LANE_flow := model-tests place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
-  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.0-check-floorplan
+  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.0-check-floorplan p125-check-floorplan \
+  p125-placed-route
 CI_LANE_quality := bench-quality
 CI_LANE_w256 := w256-bench-quality
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 
-# The derivative's and the S125 grade's steps, each in its own build folder.
+# The derivative's, the S125 grade's and the portrait derivative's steps, each in its own build folder.
 w256-%:
 	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_w256 $*
 
 s125-%:
 	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_s125 $*
+
+p125-%:
+	$(MAKE) --no-print-directory DESIGN=cumbres_cmp_p125 $*
 
 # RELEASE 2.0 AT ITS COMMIT
 # The S125 grade's RTL changes are shared, and with them the derivative no longer fits its frozen

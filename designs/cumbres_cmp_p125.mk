@@ -34,8 +34,13 @@ LAYOUT_SETTINGS := MACRO_PLACEMENT_TCL=$(CURDIR)/flow/portrait/macros.tcl \
   POST_MACRO_PLACE_TCL=$(CURDIR)/flow/portrait/pins.tcl CLOCK_FLOORPLAN=portrait CLOCK_SMALLER_CELLS=0 \
   CLOCK_TRUNK_PITCH=1000
 
-# The replay capture flops take their clock 0.4 ns after the common target, as in the grade.
+# The replay capture flops take their clock 0.4 ns after the common target, as in the grade. Banks 0
+# and 1 sit at the end of the longest trunk (about 2.77 mm): with the grade's lead of 1.0 ns their
+# trunk set the register target at 2.394 ns at slow, so they lead by 0.6 ns, their inputs take their
+# hold from delay cells, and their capture flops lag by 0.8 ns (target 2.352 ns).
 CLOCK_CAPTURE_LAG := 0.4
+CLOCK_MACRO_LEADS := replay_south 0.6
+CLOCK_CAPTURE_LAGS := south 0.8
 
 # Sign-off and the own checks read the derivative's own layout; its views are made and read back first.
 SIGNOFF_LAYOUT = gds views views-check

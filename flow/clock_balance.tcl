@@ -11,6 +11,27 @@ set macro_lead 1.0
 # whole target, so the capture tiles take their clock this much after the target instead, and the
 # stage from them to the egress register gives it up.
 set capture_lag $::env(CLOCK_CAPTURE_LAG)
+
+# A design file may give a macro trunk a lead of its own and a channel's capture tiles a lag of their
+# own (CLOCK_MACRO_LEADS, such as replay_south 0.6, and CLOCK_CAPTURE_LAGS, such as south 0.8), where
+# the farthest macros' trunk would otherwise set the target. Their inputs then take their hold from
+# delay cells, and the capture stage gives up the longer lag.
+set macro_leads [expr { [info exists ::env(CLOCK_MACRO_LEADS)] ? $::env(CLOCK_MACRO_LEADS) : {} }]
+set capture_lags [expr { [info exists ::env(CLOCK_CAPTURE_LAGS)] ? $::env(CLOCK_CAPTURE_LAGS) : {} }]
+proc trunk_lead { name } {
+  upvar macro_lead macro_lead macro_leads macro_leads
+  set trunk [string range $name [string length macro_] end]
+  return [expr { [dict exists $macro_leads $trunk] ? [dict get $macro_leads $trunk] : $macro_lead }]
+}
+proc tile_lag { name } {
+  upvar capture_lag capture_lag capture_lags capture_lags
+  dict for {channel lag} $capture_lags {
+    if { [string match clock_tile_capture_${channel}* $name] } {
+      return $lag
+    }
+  }
+  return $capture_lag
+}
 set pad_cell sg13g2_buf_2
 set node_pad_cell sg13g2_buf_8
 
@@ -63,7 +84,7 @@ dict for {name net} $macro_trunks {
 set lagged [dict filter $means key clock_tile_capture*]
 set target [tcl::mathfunc::max {*}[dict values [dict remove $means {*}[dict keys $macro_trunks] {*}[dict keys $lagged]]]]
 foreach name [dict keys $macro_trunks] {
-  set target [expr { max($target, [dict get $means $name] + $macro_lead) }]
+  set target [expr { max($target, [dict get $means $name] + [trunk_lead $name]) }]
 }
 puts "clock_balance: register target [format %.3f $target] ns at $corner"
 
@@ -76,15 +97,16 @@ puts "clock_balance: register target [format %.3f $target] ns at $corner"
 set ::clock_mean_offset [expr { [info exists ::env(CLOCK_MEAN_OFFSET)] && $::env(CLOCK_MEAN_OFFSET) ne "" ? $::env(CLOCK_MEAN_OFFSET) : 0.0 }]
 set ::port_tile_names {}
 proc group_aim { name } {
-  upvar target target macro_lead macro_lead capture_lag capture_lag macro_trunks macro_trunks
+  upvar target target macro_lead macro_lead capture_lag capture_lag macro_trunks macro_trunks \
+    macro_leads macro_leads capture_lags capture_lags
   if { [dict exists $macro_trunks $name] } {
-    return [expr { $target - $macro_lead }]
+    return [expr { $target - [trunk_lead $name] }]
   }
   if { $name eq "ack" || $name in $::port_tile_names } {
     return $target
   }
   if { [string match clock_tile_capture* $name] } {
-    return [expr { $target + $capture_lag + $::clock_mean_offset }]
+    return [expr { $target + [tile_lag $name] + $::clock_mean_offset }]
   }
   return [expr { $target + $::clock_mean_offset }]
 }
@@ -170,7 +192,7 @@ proc tile_cells { tap_net } {
 
 proc try_cells { changes tiles } {
   upvar db db corner corner probes probes offsets offsets target target macro_lead macro_lead \
-    capture_lag capture_lag macro_trunks macro_trunks
+    capture_lag capture_lag macro_trunks macro_trunks macro_leads macro_leads capture_lags capture_lags
   foreach change $changes {
     lassign $change inst before after
     $inst swapMaster [$db findMaster $after]

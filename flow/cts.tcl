@@ -198,9 +198,9 @@ proc portrait_channel { x y } {
 # Trunks and trees of one root gate's registers in the portrait outline: those in each replay
 # channel take a trunk down the column's west face into the channel, those north of the column one
 # straight down from the root, and the rest one that turns west above the column.
-proc portrait_group { name root start registers } {
+proc portrait_group { name root start registers trunks } {
   upvar root_x root_x mouth_x mouth_x halo halo
-  set parts [dict create]
+  set parts [dict create $name {}]
   foreach iterm $registers {
     lassign [location $iterm] x y
     set channel [portrait_channel $x $y]
@@ -212,19 +212,34 @@ proc portrait_group { name root start registers } {
       dict lappend parts $name $iterm
     }
   }
-  # A part that spans more than half a millimetre is halved once or twice more, each piece with a
-  # trunk of its own from the root, which takes the place of the upper nodes of its tree.
-  set pieces [dict create]
+  # A part smaller than a tile joins the registers west of the column, rather than take a trunk.
   dict for {part sinks} $parts {
-    if { [string match *_channel_* $part] } {
-      dict set pieces $part [sink_points $sinks]
-      continue
+    if { $part ne $name && [llength $sinks] < $::tile_sinks } {
+      dict lappend parts $name {*}$sinks
+      dict unset parts $part
     }
-    set index 0
-    foreach piece [portrait_pieces [sink_points $sinks] 2] {
-      dict set pieces [expr { $index == 0 ? $part : "${part}_p$index" }] $piece
-      incr index
+  }
+  # While the root can drive more trunks (trunks, within the fanout limit), the widest part over half
+  # a millimetre is halved, and each half takes a trunk of its own from the root in place of the
+  # upper nodes of its tree.
+  set pieces [dict map {part sinks} $parts { sink_points $sinks }]
+  set count 0
+  while { [dict size $pieces] < $trunks } {
+    set widest ""
+    set widest_span 500.0
+    dict for {part points} $pieces {
+      if { ![string match *_channel_* $part] && [llength $points] > 2 * $::tile_sinks
+           && [box_span $points] > $widest_span } {
+        set widest $part
+        set widest_span [box_span $points]
+      }
     }
+    if { $widest eq "" } {
+      break
+    }
+    lassign [halve [dict get $pieces $widest]] first second
+    dict set pieces $widest $first
+    dict set pieces ${name}_p[incr count] $second
   }
   dict for {part points} $pieces {
     if { [string match *_channel_* $part] } {
@@ -250,16 +265,6 @@ proc portrait_group { name root start registers } {
   }
 }
 
-proc portrait_pieces { points depth } {
-  if { $depth == 0 || [llength $points] <= 2 * $::tile_sinks || [box_span $points] <= 500.0 } {
-    return [list $points]
-  }
-  set pieces {}
-  foreach half [halve $points] {
-    lappend pieces {*}[portrait_pieces $half [expr { $depth - 1 }]]
-  }
-  return $pieces
-}
 
 # Waypoints from a point to another that keep west of the column below its top.
 proc portrait_path { from to } {
@@ -417,6 +422,15 @@ set compressor_start [list [expr { $root_x - 2 * $gate_pitch }] $root_y]
 set replay_start [list [expr { $root_x + 2 * $gate_pitch }] $root_y]
 set compressor_root [clock_buffer clock_compressor sg13g2_buf_16 [gate_output $gate_cmp] {*}$compressor_start]
 set replay_root [clock_buffer clock_replay sg13g2_buf_16 [gate_output $gate_rep] {*}$replay_start]
+
+# In the portrait outline each root gate drives a second strong buffer for the trunks of its register
+# trees, which take up to eight trunks by area, beside the macro and channel trunks on the first.
+if { $portrait } {
+  set compressor_trees [clock_buffer clock_compressor_trees sg13g2_buf_16 [gate_output $gate_cmp] \
+    [expr { [lindex $compressor_start 0] - $gate_pitch }] [lindex $compressor_start 1]]
+  set replay_trees [clock_buffer clock_replay_trees sg13g2_buf_16 [gate_output $gate_rep] \
+    [expr { [lindex $replay_start 0] + $gate_pitch }] [lindex $replay_start 1]]
+}
 
 # UNGATED TREE
 # Reset synchronizers, wake logic, timer and crossing. The gates of the epoch and ring counters
@@ -602,7 +616,7 @@ puts "cts: [llength $spare_flops] spare flops join the trees of their regions"
 # Straight down the middle to the height of the compressor registers, then tapped.
 lassign [middle $compressor_registers] tap_x tap_y
 if { $portrait } {
-  portrait_group compressor $compressor_root $compressor_start $compressor_registers
+  portrait_group compressor $compressor_trees $compressor_start $compressor_registers 8
 } else {
   set tap [repeat_along clock_trunk_compressor $compressor_root \
     [list $compressor_start [list $root_x $tap_y]]]
@@ -667,7 +681,7 @@ if { $portrait } {
     distribute clock_tile_capture_$channel $tap $channel_entry [sink_points $capture_registers]
   }
 
-  portrait_group manager $replay_root $replay_start $manager_registers
+  portrait_group manager $replay_trees $replay_start $manager_registers 8
 } else {
   set channel_registers {}
   set manager_registers {}

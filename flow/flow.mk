@@ -14,6 +14,10 @@ CLOCK_PORT_ARRIVAL ?=
 export CLOCK_PORT_ARRIVAL
 CLOCK_MEAN_OFFSET ?=
 export CLOCK_MEAN_OFFSET
+CLOCK_MACRO_LEADS ?=
+export CLOCK_MACRO_LEADS
+CLOCK_CAPTURE_LAGS ?=
+export CLOCK_CAPTURE_LAGS
 # The core clock's period in the design's functional SDC, for checks that write their own clock.
 CORE_PERIOD_NS ?= 10.0
 PORT_GATE_LEF ?=
@@ -114,7 +118,7 @@ $(LAYOUT_STAMPS)/floorplan.key: layout-force
 $(LAYOUT_STAMPS)/place.key: $(LAYOUT_STAMPS)/floorplan.key layout-force
 	$(call content_key,$(PLACE_INPUTS))
 $(LAYOUT_STAMPS)/cts.key: $(LAYOUT_STAMPS)/place.key layout-force
-	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL) mean offset $(CLOCK_MEAN_OFFSET))
+	$(call content_key,$(CTS_INPUTS),capture lag $(CLOCK_CAPTURE_LAG) port arrival $(CLOCK_PORT_ARRIVAL) mean offset $(CLOCK_MEAN_OFFSET)$(if $(CLOCK_MACRO_LEADS), macro leads $(CLOCK_MACRO_LEADS))$(if $(CLOCK_CAPTURE_LAGS), capture lags $(CLOCK_CAPTURE_LAGS)))
 $(LAYOUT_STAMPS)/route.key: $(LAYOUT_STAMPS)/cts.key layout-force
 	$(call content_key,$(ROUTE_INPUTS))
 $(LAYOUT_STAMPS)/power_sizing.key: $(LAYOUT_STAMPS)/route.key layout-force
@@ -424,6 +428,8 @@ placed-route: $(LAYOUT_STAMPS)/place.done
 	{ sed -n '/Final congestion report/,/^Total /p' $(PLACED_ROUTE).log; grep 'GRT-9011\|GRT-0018' $(PLACED_ROUTE).log; } \
 	  | tee $(PLACED_ROUTE).txt
 	grep -q '^Total ' $(PLACED_ROUTE).txt || { echo "placed-route: no overflow table in $(PLACED_ROUTE).log" >&2; exit 1; }
+	awk '/^Total / { if ($$NF != 0) { print "placed-route: " $$NF " overflow in the global route of the placement"; exit 1 } }' \
+	  $(PLACED_ROUTE).txt >&2
 
 # SLACK OF THE ROUTED LAYOUT BY UNIT AND PATH CLASS
 # Setup at slow and hold at fast on the flow's final extraction, a session each, grouped as at

@@ -25,6 +25,9 @@ FILLERS = ("sg13g2_fill", "sg13g2_decap")
 BANKS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3")
 BANK_ORIENTATIONS = {"landscape": ("FS", "FS", "N", "N"), "portrait": ("FS", "N", "FS", "N")}
 REGIONS = {"replay_manager": "u_replay.u_manager.", "ring": "u_ring."}
+# The descriptor's capture flops stay by its pins, outside the manager's region.
+REGION_KEEP_OUT = {"replay_manager": ("u_replay.u_manager.entry_start", "u_replay.u_manager.entry_words",
+                                      "u_replay.u_manager.rel_addr")}
 NORTH_PREFIXES = ("ring_", "scan_", "test_mode", "core_clk", "core_rst_n", "ring_clk", "ring_rst_n")
 TOLERANCE = 0.01                     # um, for edges that must meet
 
@@ -425,7 +428,8 @@ class Checker:
                    cell[2] > area[2] + TOLERANCE or cell[3] > area[3] + TOLERANCE:
                     self.fail("regions", f"{name} lies outside region {region}")
             held = set(members)
-            missing = [name for name in self.layout.components if name.startswith(prefix) and name not in held]
+            missing = [name for name in self.layout.components if name.startswith(prefix) and name not in held
+                       and not name.startswith(REGION_KEEP_OUT.get(region, ()))]
             if missing:
                 self.fail("regions", f"{len(missing)} cells of {prefix}* not in region {region}, such as {missing[0]}")
             if box is None:

@@ -50,7 +50,7 @@ create_blockage -region [list $core_left [expr { $compressor_bottom_row + $compr
 # clock root. The manager's window and scheduler therefore stand west of the column's north pair,
 # toward the read issue, with a density cap. The ring unit stays in the corner under its pins,
 # near the clock root, because its local gates hang on the root's own tree.
-proc placement_region { name box pattern } {
+proc placement_region { name box pattern { keep_out {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -60,7 +60,17 @@ proc placement_region { name box pattern } {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if { [string match $pattern [$inst getName]] } {
+    set inst_name [$inst getName]
+    if { ![string match $pattern $inst_name] } {
+      continue
+    }
+    set kept_out 0
+    foreach other $keep_out {
+      if { [string match $other $inst_name] } {
+        set kept_out 1
+      }
+    }
+    if { !$kept_out } {
       $group addInst $inst
       incr count
     }
@@ -72,9 +82,19 @@ set manager_width 480.0
 set manager_density 50
 set manager_box [list [expr { $bank_west - $halo - $manager_width }] $bank2_y \
   [expr { $bank_west - $halo }] [expr { $bank3_y + $bank_height }]]
-placement_region replay_manager $manager_box u_replay.u_manager.*
+# The descriptor's capture flops (entry_start, entry_words, rel_addr) stay by its pins: placed
+# with the window, its read data ran about 1 mm at 0.05 pF behind the macro's output, which left
+# setup +0.07 ns after routing and the output over its capacitance limit.
+placement_region replay_manager $manager_box u_replay.u_manager.* \
+  {u_replay.u_manager.entry_start* u_replay.u_manager.entry_words* u_replay.u_manager.rel_addr*}
 create_blockage -region $manager_box -max_density $manager_density
 
-set ring_box [list [expr { $hist_west + $hist_width + $halo }] [expr { $bank3_y + $bank_height + $halo }] \
-  $core_right [expr { $desc_south - $halo }]]
+# The placer keeps other cells out of a region, so the ring unit's is a strip at the corner's west
+# side, and the acknowledgment register, the descriptor's capture flops and the buffers on the
+# descriptor's outputs keep the rest. With the whole corner given to it the ring unit filled only its
+# west edge, and the descriptor's output buffers stood too far from its pins for their capacitance.
+set ring_width 180.0
+set ring_west [expr { $hist_west + $hist_width + $halo }]
+set ring_box [list $ring_west [expr { $bank3_y + $bank_height + $halo }] \
+  [expr { $ring_west + $ring_width }] [expr { $desc_south - $halo }]]
 placement_region ring $ring_box u_ring.*
