@@ -1,7 +1,7 @@
 Cumbres-CMP design review
 =========================
 
-The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. G1 to G4 are findings of a reading of the S125 grade's plan against its 8 ns budgets, and P1 to P5 of a reading of the plan for its power and area recovery (release 3.1). Every fix is in *Cumbres-CMP specification*.
+The cases below were worked against the Cumbres-CMP architecture plan before design work, from the requirements and the plan alone. Each case was worked step by step through the plan: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a concrete case are kept. R1 to R11 are the faults of the plan as first written, and S1 to S6 are cases against the plan as fixed for R1 to R11. M1 came from the pipeline model and B1 from the first top-level simulation, after the review. C1 to C6 are findings of a later review of the signed-off design as handed off, and V1 to V3 are cases worked cycle by cycle through the changed scheduler of C1. E1 to E5 are cases against the metal-only change of release 1.2. D1 to D5 are findings of a reading of the W256 derivative's plan against the specification, interface, model, bench and flow of release 1.2, and W1 to W5 are cases against the derivative. L1 is a case against holding both cells in one chip library at release 2.0. G1 to G4 are findings of a reading of the S125 grade's plan against its 8 ns budgets, P1 to P5 of a reading of the plan for its power and area recovery (release 3.1), and N1 to N5 of a reading of the plan for the portrait derivative P125 (release 4.0). Every fix is in *Cumbres-CMP specification*.
 
 The coverage column names runs of the top-level testbench (``+test=NAME``), the unit benches, the two protocol models and the reports of the layout flow. Passing means that the named runs pass on the current RTL or layout. Open means that a named check has not run yet, for the reason given.
 
@@ -333,3 +333,33 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
      - ``make dropin-lef-compare-3.0`` holds each pin's partial metal and cut areas, layer by layer, to the larger of release 1.2's and release 3.0's, and its gate and diffusion areas to release 1.2's. Port buffers and the ``core_clk`` buffer are kept out of the sizing after routing, and the root stays.
      - ``make DESIGN=cumbres_cmp_s125 dropin-lef-compare-3.0`` in the own checks (runs r37, r42 and r43); ``dropin-lef-compare-3.0-selftest`` (fails on a planted larger value at a pin that release 3.0 already lists, on a planted smaller gate area, a dropped pin and a missing release 3.0 LEF)
      - passing: the first layout failed the comparison on 8 values on 7 pins (run r37); the port stage puts those pins' cells back to release 3.0's places and the comparison passes (runs r42 and r43). The sizing and the root hold as written
+   * - N1
+     - Release 3.1's register target is 2.354 ns at slow and its port registers arrive 5 to 16 ps under the 2.5 ns bar, and a trunk costs about 0.27 ns a millimetre, so a longer trunk to banks 0 and 1 or a root at the east end of the north pins breaks the bar.
+     - high
+     - ``core_clk`` is the westmost north pin and the trunks to the replay channels turn at the column's north-west corner (2.77 mm to banks 0 and 1). The tree on the portrait floorplan needed more than the grade's: trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, and the plan's fallback for banks 0 and 1 (lead 0.6 ns, delay cells for their input hold, capture lag 0.8 ns). The target is 2.352 ns.
+     - the tree stage's register target and macro leads (runs r49, r51 and r53); sign-off ``clocks`` and the own clock report at each corner (run r54)
+     - passing: target 2.352 ns, port registers at 2.453 ns mean and 0.196 ns skew at slow; the grade's tree and lead gave 2.601 to 3.108 ns (runs r47 and r49)
+   * - N2
+     - In the chip's column of two copies, the lower copy's 38 north pins face the upper copy's south edge, which the LEF obstructs from Metal1 to TopMetal1.
+     - medium
+     - The lower copy is placed mirrored north-south. The LEF allows it (``SYMMETRY X``), and the integration notes state it.
+     - the views check's stack read-back (two copies, the lower in MX, every pin on the pair's outline) and its planted cases (the lower copy in R0, no symmetry), runs r54 and r55
+     - passing: 180 pins a copy, all on the pair's outline
+   * - N3
+     - North of the column and east of the compressor block there are about 0.46 mm2, too little for the replay manager beside the ring unit, the decision loop and the clock root.
+     - medium
+     - The window's and the scheduler's flops take a placement region west of the column's north pair at 50% density. The descriptor's capture flops stay by its pins, and the ring unit takes a strip at the corner's west side near the root.
+     - the first placement's congestion map without the region (hot spot in the corner, run r47) and with it, the placement's global route (no overflow, runs r48 and r53), placed timing after repair (runs r47, r48 and r53); ``make DESIGN=cumbres_cmp_p125 check-floorplan`` and ``placed-route`` in CI
+     - passing: no overflow, placed setup −0.034 ns after repair, routed setup +0.104 ns (run r54)
+   * - N4
+     - The plan kept release 3.1's smaller clock cells, which gave 130 ps of clock slew at the flops at typical, and also asked for 120 ps.
+     - medium
+     - 120 ps wins: the portrait tree keeps release 3.0's cells (``CLOCK_SMALLER_CELLS=0``). The power that this costs is at most the 3.0 mW that the smaller cells saved.
+     - sign-off's clock slew at typical and ``power_mw`` (run r54), beside release 3.1's
+     - passing: 82 ps at typical (release 3.1, 130 ps); the clock network draws 4.6 mW more than release 3.1's, more than the 3.0 mW estimated, and ``power_mw`` is 57.26 mW against 58.0
+   * - N5
+     - The portrait outline departs from the requirements' outline, and its locked band (4.20 to 4.30 mm2) is wider than the derivative W256's.
+     - low
+     - The specification records the outline as the chip revision's slot for ``cumbres_cmp_p125`` alone. It was computed once from release 3.1's netlist at the first floorplan and frozen in the design file, and the own checks hold the die to 2:3 within 1% and the utilization to 52% within half a point.
+     - the own clock report's aspect and utilization (run r54) and ``clock-report-selftest`` (fails on a 3:2 die and on 53% utilization)
+     - passing: 0.6682 (0.24% over 2:3) and 52.02%

@@ -299,6 +299,152 @@ What the chip must do:
 
 The short record: the withdrawn 2048x64 shape is absent from both netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_s125 withdrawn-shape``), the replay read latency in the unit bench is 4 cycles and the replay latency in the sustained workload 12 cycles, and idle power is 6.1% of full load with 96.6% of flops behind gates (typical corner, estimate).
 
+Derivative P125, release 4.0
+----------------------------
+
+Release 4.0 is ``cumbres_cmp_p125``, release 3.1 laid out again for the chip revision that stacks its two engines in a column along the chip's west side, between the channel adapters and the offload engine. Each engine's slot there is a 2:3 rectangle with the long side north-south, and the cell's die is 1,684.80 by 2,521.26 um (4.248 mm2). ``cumbres_cmp`` keeps release 3.1's landscape outline of 2,512.80 by 1,685.88 um for the chips that use it. The views carry the name ``cumbres_cmp_p125`` in module, GDS top cell, LEF macro, Liberty cell, library names (``cumbres_cmp_p125_slow`` and so on) and file names. They are made by ``make DESIGN=cumbres_cmp_p125 gds views`` in ``build/p125/layout/views``, and ``make DESIGN=cumbres_cmp_p125 views-check`` reads them back. The figures of the derivative come from run r54, sign-off's --record run on the layout of commit 3c9d4ee, and the measurements made on its build (run r53), and those of release 3.1 from runs r42 and r43 (r37 where named).
+
+Pins
+~~~~
+
+The pins stand on release 3.1's edges and layers, in its groups, at the channel mouths and macros of the new floorplan. The LEF gives each pin's place. In die coordinates, with the cell unmirrored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place (um)
+     - layer
+   * - west
+     - ``in_*`` (40)
+     - y 2,180 to 2,280
+     - Metal3
+   * - east
+     - ``eg_*`` (68)
+     - y 358 to 498
+     - Metal3
+   * - east
+     - ``ack_*`` (34)
+     - y 2,249 to 2,381, 4 um apart
+     - Metal3
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``, ``ring_*`` (38)
+     - x 1,128 to 1,235, 2.88 um apart
+     - Metal2
+
+On the west and east edges each group keeps release 3.1's order from south to north, with the ``eg_`` group south of the ``ack_`` group. On the north edge ``core_clk`` is at the west end, followed eastward by ``scan_out[7]`` to ``[0]``, ``scan_in[7]`` to ``[0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in[0]`` to ``[7]`` and ``ring_out[0]`` to ``[7]``. That is release 3.1's order, but for ``core_clk``, which sat between ``core_rst_n`` and ``ring_clk`` at the middle of the edge. The clock root now stands nearest the compressor block and the replay banks' north-west corner, where the block's clock trunks turn.
+
+Two copies in the chip's column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip places the upper copy unmirrored (R0) and the lower copy mirrored north-south (MX). Unmirrored, the lower copy's 38 north pins would face the upper copy's south edge, which the LEF obstructs from Metal1 to TopMetal1, and a slot sized to the die leaves no channel between the copies. Mirrored, the lower copy's north group faces south, out of the column, and its west and east groups stay on their edges with their places mirrored: ``in_`` and ``ack_`` near the copy's south end and ``eg_`` near its north end. ``core_clk`` of each copy stands 1,128 um from the west edge, on the column's north edge for the upper copy and on its south edge for the lower one. Nothing in the block depends on its orientation or on which copy it is.
+
+The views check reads the LEF back as that pair, two copies with no gap and the lower one mirrored, and requires every signal pin of both on the outside of the pair: 180 signal pins a copy, the lower copy's 40 west, 102 east and 38 south, the upper copy's 40 west, 102 east and 38 north, none on the shared edge (PASS, run r54). Its planted case, the lower copy unmirrored, must fail, and so must a LEF without the mirror's leave. The LEF's macro carries ``SYMMETRY X``, which allows the mirrored copy, where release 3.1's LEF has no symmetry statement.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+Clocks, modes and port budgets are release 3.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1 and P125
+   * - ``core_clk`` in ``func``, ``ring_clk``, both clocks in ``shift``
+     - 8.0 ns (125 MHz), 40 ns, 40 ns
+   * - ``in_`` budgets, in and out
+     - 3.2 ns
+   * - ``eg_`` and ``ack_`` budgets
+     - 4.0 ns in, 4.4 ns out
+   * - ``ring_`` budgets on ``ring_clk``
+     - 18 ns in and out
+   * - maximum delay of the crossings and the reset release
+     - 8 ns
+
+The budgets count from the cell's own insertion delay, and the tree is new, so the chip's clock branch to each copy must be set for this cell's figures, not release 3.1's. Both copies have the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - P125
+   * - ``core_clk`` insertion delay at the port registers (sign-off's mean of 156), slow, typical, fast
+     - 2.484, 1.573, 1.054 ns
+     - 2.453, 1.587, 1.086 ns
+   * - port skew, slow, typical, fast
+     - 0.163, 0.109, 0.095 ns
+     - 0.196, 0.132, 0.093 ns
+   * - ``ring_clk`` insertion delay, slow, typical, fast
+     - 0.550, 0.351, 0.242 ns
+     - 0.773, 0.496, 0.345 ns
+   * - clock-to-output of ``eg_data[0]`` from the clock edge at ``core_clk``, slow, typical, fast (Liberty view, 20 fF)
+     - 3.338, 2.088, 1.379 ns
+     - 3.754, 2.327, 1.515 ns
+   * - earliest clock-to-output of the outputs, fast Liberty view
+     - 1.245 ns (``eg_data[41]``)
+     - 1.317 ns (``eg_data[4]``)
+   * - setup slack of ``in_data[0]`` arriving at the pin with the clock edge, slow, typical, fast (Liberty view)
+     - 8.897, 8.488, 8.252 ns
+     - 8.156, 8.096, 8.057 ns
+   * - worst setup slack inside the block at slow (recovery, data), hold at fast
+     - +0.322 ns, +0.084 ns
+     - +0.104 ns, +0.185 ns, +0.079 ns
+
+The Liberty views hold the tree as clock-tree path arcs and need propagated clocks, and the chip derates the clock-to-output arcs as its own cells (late 1.05, early 0.95), as for every release (see Liberty views).
+
+Antenna data, supply and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin has a new place, so the LEF's antenna data are new at every pin, and the comparisons with release 1.2's and release 3.0's LEF do not apply. The port buffers stand beside their pins as in every release, without release 3.1's sizing to release 1.2's gate areas. The views check counts the areas at ``in_data[0]``, ``ack_data[11]``, ``core_clk`` and ``eg_data[0]`` again from the final netlist and finds the LEF's values (gate areas 0.1807, 0.1807 and 1.4508 um2 on the inputs, diffusion area 0.7086 um2 on ``eg_data[0]``).
+
+The supply pins are TopMetal1 stripes, 4 um wide at 75.6 um for each net, running north-south over the whole core, 22 for each net (374 VDD and 352 VSS feed points where the straps cross them). The chip joins them from TopMetal2 straps of each net running east-west 150 um apart, which must cross every stripe. Sign-off fed the block at those crossings, from feed points written from the final DEF, and reads a worst static drop of 0.13% on VDD and 0.07% on VSS (1.56 and 0.89 mV, at the compressor root buffer) against 0.08% for release 3.1, within the block's share of 3% on each rail.
+
+.. list-table:: Power, typical corner, estimates
+   :header-rows: 1
+
+   * - case
+     - release 3.1
+     - P125
+   * - sustained workload, sign-off's ``power_mw`` (bar 58.0 mW)
+     - 51.72 mW
+     - 57.26 mW (clock network 14.93 mW against 10.33 mW)
+   * - replays filling the egress while input runs (``make case-power``)
+     - 60.8 mW (73.3 mW with the macros counted from their clock edges)
+     - 67.0 mW (79.6 mW)
+   * - sustained workload, ``make case-power CASE=workload`` (the power tool in the same script, and with the macros counted from their clock edges)
+     - 52.0 mW, 59.5 mW
+     - 57.5 mW, 65.0 mW
+   * - standard-cell power when idle, share of full load
+     - 1.80 mW, 6.1%
+     - 2.31 mW, 6.6% (96.6% of flops gated)
+
+The group trees keep release 3.0's clock cells, which hold the clock slew at the flops within 120 ps at typical. Their clock slew at the flops is 82 ps at typical (release 3.1, 130 ps). The clock network draws 4.6 mW more than release 3.1's, more than the 3.0 mW that release 3.1's smaller cells saved, since the portrait tree also carries two more channel trunks, the trunks by area and 46 copies of gates.
+
+What stays and what the chip must do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What stays:
+
+* Function, ``ID`` (32'h434D_5002), registers, latencies in cycles and rates in bytes a cycle (*Cumbres-CMP interface*).
+* Ports, port names and widths, pin edges and layers, the groups, and the order along the west and east edges.
+* Clocks, modes, resets and their synchronizers, ``test_mode`` and the port budgets above.
+* Scan: eight chains on the same ports, chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk`` with 163 flops. The layout's stitching gives 5,497 flops, 762 on each of chains 0 to 6 and 163 on chain 7, which the scan flush shifts at 40 ns.
+* The nine SRAM macros, now at new places, and the kit set-up script.
+* The supply grid's layers, widths and pitches, its feed from TopMetal2, and the 3% IR share.
+
+What the chip must do:
+
+* Place the lower copy of its column mirrored north-south and the upper one unmirrored.
+* Set its ``core_clk`` branch to each copy for this cell's insertion delay at each corner.
+* Time the block with this cell's Liberty views, SPEF and SDCs.
+* Run its antenna check on the net of every pin with this cell's LEF.
+* Cross every TopMetal1 stripe of both copies with TopMetal2 straps of its net at most 150 um apart.
+
+The short record (run r54, own checks): the withdrawn 2048x64 shape is absent from the synthesized and final netlists, the GDS and the platform copy (``make DESIGN=cumbres_cmp_p125 withdrawn-shape``); the replay read takes 4 cycles in ``cmp_replay_read_tb`` (at most 4) and the workload's replay latency is 12 cycles (at most 16); idle power is 6.6% of full load with 96.6% of flops behind clock gates (at most 15% and at least 90%).
+
 Hand-off views
 --------------
 

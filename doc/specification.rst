@@ -1006,6 +1006,10 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Compressor logic.** The plan places the framer at the compressor channel's west mouth and the decision loop at its east mouth. The placer puts the compressor logic south of the compressor macros and leaves the channel nearly empty (see the figure under Floorplan). Timing closes this way, so we have not forced the logic into the channel. The compressor trunk ends at the middle of the compressor registers instead of at the channel's mouth.
 * **Window full at release 1.2.** The change of function of release 1.2 asks for ``WINDOW_FULL_SEEN`` to be set when the outstanding count equals the window. Admission keeps nine slots free, so the count never gets there (the ``wrap`` run holds the input at no more than 124 outstanding batches with every acknowledgment held back), and the bit would never be set. We set it from ``WINDOW`` − 8, where the window alone holds input back (see Register-ring slave and counters).
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
+* **North pin order of the derivative P125.** The plan keeps the same order along each edge and also puts ``core_clk`` at the west end of the north pin stretch, and the two cannot both hold, because the grade has ``core_clk`` between ``core_rst_n`` and ``ring_clk``. ``core_clk`` takes the west end, nearest the compressor block and the replay column's north-west corner where the trunks turn, and the other 37 north pins keep the grade's order east of it (see Pin places and order). A root at the east end would lengthen the trunk to the replay banks past the 2.5 ns arrival bar (review row N1).
+* **Clock tree of the derivative P125.** The plan keeps the grade's tree and moves only its trunks, with the lead of 1.0 ns for every macro. On the portrait floorplan that tree set the register target at 2.601 to 3.108 ns at slow (runs r47 and r49 in run record r47), because its group trees span the tall west band. The target of 2.352 ns needs trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, a second root buffer for the fanout limit, and the plan's fallback for banks 0 and 1 from the start (lead 0.6 ns, capture lag 0.8 ns), since with the grade's lead their 2.77 mm trunk alone set the target at 2.394 ns (run r51).
+* **Clock power of the derivative P125.** The plan estimates the cost of release 3.0's clock cells at most 3.0 mW. The portrait tree's clock network draws 4.6 mW more than release 3.1's (14.93 against 10.33 mW, run r54), with the extra trunks and gate copies, and ``power_mw`` is 57.26 mW, 0.74 mW under the bar.
+* **Placement regions of the derivative P125.** The placer keeps other cells out of a placement region, so a region is not a guide: the ring unit's region is a strip at the corner's west side and the descriptor's capture flops stay out of the manager's region (run r50).
 
 Derivative W256
 ---------------
@@ -1401,7 +1405,7 @@ From a clean checkout of commit 70a1198, ``make DESIGN=cumbres_cmp_s125 signoff 
 What each design builds at this commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz, and neither layout is signed off here. CI runs both benches and the base's placement and floorplan check. The derivative's netlist at this commit fills 53.52% of its frozen outline, so its floorplan check would fail here; CI checks release 2.0's floorplan from release 2.0's commit instead. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see the README's release history).
+The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz, and neither layout is signed off here. CI runs both benches and the base's placement and floorplan check. The derivative's netlist at this commit fills 53.52% of its frozen outline, so its floorplan check would fail here; CI checks release 2.0's floorplan from release 2.0's commit instead. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see *Cumbres-CMP release notes*, section Release history).
 
 Power and area recovery, release 3.1
 ------------------------------------
@@ -1717,6 +1721,400 @@ Verification of release 3.1
 
 The locked testbench (release 3.0's files, the two unit benches of release 3.0 among them) passes as it stands on the RTL and on the synthesized and final netlists (sign-off's ``bench`` 16 of 16 and ``gatesim`` 24 of 24, runs r37 and r42), with the same figures as release 3.0: window peak 124, replay latency 12 cycles, 2.0, 8.0 and 8.0 bytes a cycle. The replay read bench, the replay unit benches and ``cmp_window_tail_tb`` pass. Sign-off's mutants catch 27 of 30 and 18 of 20 in control logic. The survivors are 9 (the tail decode's level 7, the kind of release 3.0's mutant 8, which ``cmp_window_tail_tb`` fails on), 93 (a lane-0 take term, the kind of release 3.0's mutant 92, which ``cmp_match_bound_tb`` fails on), 27 and 104 (argued equivalent in run r07), and 20, new: a bit of a saturated timeout count stuck at 0, which the locked bench never drives to its limit. A new unit bench, ``cmp_counters_saturation_tb``, saturates every counter and clears it on read, passes on the RTL and fails on that mutant (``tb/mutants/counter_saturation_bit8.patch``, a row of sign-off's fault table).
 
+Derivative P125, portrait outline
+---------------------------------
+
+``cumbres_cmp_p125`` (release 4.0) is release 3.1 laid out again in a portrait outline. The chip's next revision stacks its two engines in a column along the chip's west side, between the channel adapters to the west and the TCP offload engine to the east. Each engine's slot is a 2:3 rectangle with its long side north-south, which release 3.1's landscape outline of 2,512.80 × 1,685.88 um does not fit. The landscape outline of the requirements stays the outline of ``cumbres_cmp``, and the portrait outline is the chip revision's slot for ``cumbres_cmp_p125`` only. Releases 1.2, 2.0, 3.0 and 3.1 stay as released.
+
+The derivative keeps release 3.1's RTL, function, ``ID``, netlist settings, clocks (``core_clk`` at 8.0 ns, ``ring_clk`` at 40 ns, 0.3 ns of setup and 50 ps of hold uncertainty), modes (``func`` and ``shift``), port names and budgets. Its power bar is release 3.1's, sign-off's ``power_mw`` at most 58.0 mW. The floorplan, the power grid and the clock tree are its own.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=cumbres_cmp_p125 TARGET`` builds the derivative in ``build/p125``. Its design JSON defines ``CMP_P125``, under which ``rtl/cumbres_cmp.sv`` names its module ``cumbres_cmp_p125``, as ``CMP_W256`` does for the derivative W256. No other RTL text changes. The netlist, DEF, GDS, LEF and Liberty cell therefore carry the cell's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1 (``cumbres_cmp_s125``)
+     - ``cumbres_cmp_p125``
+   * - cell and top module
+     - ``cumbres_cmp``
+     - ``cumbres_cmp_p125``
+   * - design file
+     - ``designs/cumbres_cmp_s125.mk``, ``designs/cumbres_cmp_s125.json``
+     - ``designs/cumbres_cmp_p125.mk``, ``designs/cumbres_cmp_p125.json``
+   * - defines
+     - none
+     - ``CMP_P125`` for the RTL, ``CMP_TOP=cumbres_cmp_p125`` for the bench
+   * - build folder
+     - ``build/s125``
+     - ``build/p125``
+   * - sign-off configuration and locked limits
+     - ``signoff/cumbres_cmp_s125.toml``, ``signoff/cumbres_cmp_s125.limits.toml``
+     - ``signoff/cumbres_cmp_p125.toml``, ``signoff/cumbres_cmp_p125.limits.toml``
+   * - constraints, synthesis
+     - ``constraints/s125``, high effort
+     - the same
+   * - outline
+     - 2,512.80 × 1,685.88 um, release 1.2's
+     - 1,684.80 × 2,521.26 um, sized from the netlist (see Outline from the netlist)
+   * - macro and pin places
+     - ``flow/macros.tcl``, ``flow/pins.tcl``
+     - ``flow/portrait/macros.tcl``, ``flow/portrait/pins.tcl``
+   * - clock tree
+     - ``flow/cts.tcl``, smaller cells in the group trees, port registers balanced to release 3.0's
+     - ``flow/cts.tcl`` with ``CLOCK_FLOORPLAN=portrait`` and ``CLOCK_SMALLER_CELLS=0``
+   * - replay capture lag
+     - 0.4 ns
+     - 0.4 ns
+
+The synthesized netlist equals release 3.1's but for the module name: with the name changed back, its md5 is release 3.1's. It has 28,526 cells, 5,446 flops and 652 clock gates.
+
+Some settings of the grade's design file tie it to earlier views, and the derivative leaves them out:
+
+* ``PORT_GATE_LEF`` sizes the port buffers to release 1.2's antenna areas, ``PORT_PLACES`` puts seven port cells back at release 3.0's places, and the own checks compare the LEF with those releases' LEFs. Every pin of the derivative has a new place, so no such comparison applies.
+* ``CLOCK_PORT_ARRIVAL`` and ``CLOCK_MEAN_OFFSET`` balance release 3.1's port registers to release 3.0's, because the chip's clock branch was balanced to them. The chip revision sets its branch for this cell, so the derivative's tree aims at its own target alone.
+
+Outline from the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` sized the outline once, from the synthesized netlist at the derivative's first floorplan, with the core's width over height at 2:3, and the result is written into the design file (``FROZEN_OUTLINE``). The netlist is frozen, so the outline does not change after. As for every design, the cells are counted at their LEF sizes and each flop at the size of the scan flop that replaces it (see Macro and core area), with the grade's core margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - value
+   * - standard cells of the netlist (28,526)
+     - LEF sizes
+     - 498,512 um²
+   * - scan flops in place of the 5,446 flops
+     - extra area
+     - 79,050 um²
+   * - macros (nine)
+     - see Macro and core area
+     - 1,583,537 um²
+   * - placed area
+     - sum
+     - 2,161,098 um²
+   * - core area at 52%
+     - 2,161,098 / 0.52
+     - 4.156 mm²
+   * - core width
+     - √(4.156 mm² × 2 / 3) = 1,664.5 um, snapped to 3,468 sites of 0.48 um
+     - 1,664.64 um
+   * - core height
+     - 1,664.64 × 3 / 2 = 2,496.96 um, snapped to 661 rows of 3.78 um
+     - 2,498.58 um
+   * - utilization at sizing
+     - 2,161,098 / (1,664.64 × 2,498.58)
+     - 51.96%
+   * - die
+     - core margins of 10.08 um east and west and 11.34 um north and south
+     - 1,684.80 × 2,521.26 um, 4.2478 mm²
+   * - die width over height
+     - 1,684.80 / 2,521.26
+     - 0.6682, 0.24% off 2:3
+
+The die area is within the locked band of 4.20 to 4.30 mm². It is nearly release 3.1's die turned by a quarter (1.08 um narrower than that die is tall, 8.46 um taller than it is wide) and 0.3% larger.
+
+The clock report takes the utilization from the floorplan DEF, which also holds the tap cells, the shared tie cells and the port buffers. From release 3.1's netlist the script counts 577,562 um² of cells, where release 3.1's floorplan holds 580,124 um² (see Area). The derivative's floorplan holds the same 580,124 um² of cells (29,012 cells) and 1,583,536 um² of macros in its core of 4,159,236 um², 52.02% by the clock report (run r54).
+
+Floorplan of the portrait outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the grade's orientation classes. Every macro has its pins on a long horizontal edge and none is turned by 90 degrees, so no signal crosses a macro north-south (see Floorplan). A replay block of two by two banks is 1,588.96 um wide and would leave 76 um of the 1,664.64 um core beside it for every wire into its channel. The four replay banks therefore stand in one column on the east edge, two facing pairs around channels of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro (wrapper instance)
+     - orientation
+     - lower-left corner in the core (um)
+   * - ``u_replay/u_bank0``
+     - MX
+     - (880.16, 0)
+   * - ``u_replay/u_bank1``
+     - R0
+     - (880.16, 496.46)
+   * - ``u_replay/u_bank2``
+     - MX
+     - (880.16, 852.92)
+   * - ``u_replay/u_bank3``
+     - R0
+     - (880.16, 1349.38)
+   * - ``u_compressor/u_match/u_head0``
+     - R0
+     - (0, 2278.81)
+   * - ``u_compressor/u_match/u_hist0``
+     - R0
+     - (422.61, 2278.81)
+   * - ``u_compressor/u_match/u_head1``
+     - MX
+     - (0, 1939.04)
+   * - ``u_compressor/u_match/u_hist1``
+     - MX
+     - (422.61, 1939.04)
+   * - ``u_replay/u_desc``
+     - R0
+     - (1248.00, 2379.80)
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - size (um)
+     - place
+   * - replay column
+     - 784.48 × 1,685.84 (4 × 336.46 + 2 × 160 + 20)
+     - flush with the east and south core edges
+   * - south replay channel, banks 0 and 1
+     - 160 tall
+     - core y 336.46 to 496.46
+   * - north replay channel, banks 2 and 3
+     - 160 tall
+     - core y 1,189.38 to 1,349.38
+   * - compressor block
+     - 1,108.10 × 559.54
+     - flush with the west and north core edges
+   * - descriptor macro
+     - 416.64 × 118.78
+     - flush with the north-east corner, pins facing south
+   * - west band, west of the column
+     - 880.16 wide, 870.16 clear of the halo
+     - from the south core edge to the compressor block
+   * - band between the column and the compressor block
+     - 253.20 tall
+     - core y 1,685.84 to 1,939.04
+
+Banks 1 and 2 stand back to back at two halos (20 um), so that no cell row is left between them. Every macro keeps its 10 um halo, and cells in the three channels are held to 50% density during global placement, as in the grade.
+
+The data flows from the north-west corner to the south-east corner, and the layout follows it:
+
+* The ``in_`` pins stand at the compressor channel's west mouth. The ingress framer, the match search, the token packer and the batch sequencer sit down the west band, south of the compressor block and west of the column.
+* The write buffer and the read issue stand at the column's west face, between the west mouths of the two replay channels, which both open into the west band. Each channel holds its banks' address registers and the capture flops under their pins.
+* The egress register, the skid buffer and the ``eg_`` pins stand at the south channel's east mouth, in the south-east corner of the die.
+* The replay manager's window and scheduler take a placement region that reaches west of the column's north pair toward the read issue, with a density cap. Only the acknowledgment input register and the descriptor's capture flops stay in the north-east corner, beside the ``ack_`` pins and under the descriptor macro's pins. That corner, north of the column and east of the compressor block, also holds the clock root and the ring slave, and it is too small for the window logic, which was the grade's congestion hot spot in a larger area (review row N3).
+* The ring slave sits under the ``ring_`` pins on the north edge.
+
+As built, the regions are two ``dbRegion`` boxes with their groups, written by ``flow/portrait/macros.tcl``:
+
+.. list-table:: placement regions (core coordinates, um)
+   :header-rows: 1
+
+   * - region
+     - box
+     - members
+     - density
+   * - ``replay_manager``
+     - 400.24, 864.26 to 880.24, 1,697.18 (480 wide, west of banks 2 and 3)
+     - the flops of ``u_replay.u_manager`` (the window and the scheduler) but the descriptor's capture flops ``entry_start``, ``entry_words`` and ``rel_addr``
+     - 50% during global placement
+   * - ``ring``
+     - 1,128.18, 1,707.18 to 1,308.18, 2,381.14 (a 180 um strip at the corner's west side)
+     - the cells of ``u_ring``
+     - the placer's
+
+The placer keeps other cells out of a region, so both are sized to their members. With the whole corner as the ring unit's region, the descriptor's output buffers stood too far from its pins (run r50), and with the descriptor's capture flops in the manager's region its read data ran about 1 mm behind the macro's output (setup +0.07 ns after routing, run r50). Regions of another shape were judged at placement and global route (runs r47 and r48 in run record r47): without a region the window sat in the corner and made it the congestion hot spot, half the height pulled the decision loop south of the compressor block, and an L round the column's north-west corner overflowed by 2,331 tracks.
+
+Pin places and order
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the grade's edges, layers and groups. ``flow/portrait/pins.tcl`` places them at the channel mouths and macros of the portrait floorplan (die coordinates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place (um)
+     - spacing
+   * - west, Metal3
+     - ``in_`` (40)
+     - y 2,180 to 2,280, the compressor channel's west mouth
+     - spread over the mouth, as in the grade
+   * - east, Metal3
+     - ``eg_`` (68)
+     - y 358 to 498, the south replay channel's east mouth, between banks 0 and 1
+     - spread over the mouth, as in the grade
+   * - east, Metal3
+     - ``ack_`` (34)
+     - y 2,249 to 2,381, below the descriptor macro and north of the column
+     - 4 um
+   * - north, Metal2
+     - the other 38
+     - x 1,128 to 1,235, between the compressor block and the descriptor macro
+     - 2.88 um
+
+The stretch of the north edge between the halos of the compressor block and the descriptor macro is 119.90 um. The script takes the widest multiple of the 0.48 um Metal2 track pitch, at most the grade's 4 um, that fits the 38 pins into it, which is 2.88 um. On the west and east edges each group keeps the grade's order from south to north, and the ``eg_`` group stays south of the ``ack_`` group.
+
+.. list-table:: North pins from west to east
+   :header-rows: 1
+
+   * - cell
+     - order
+   * - ``cumbres_cmp`` (all releases)
+     - ``scan_out[7]`` to ``[0]``, ``scan_in[7]`` to ``[0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``core_clk``, ``ring_clk``, ``ring_rst_n``, ``ring_in[0]`` to ``[7]``, ``ring_out[0]`` to ``[7]``
+   * - ``cumbres_cmp_p125``
+     - ``core_clk``, ``scan_out[7]`` to ``[0]``, ``scan_in[7]`` to ``[0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in[0]`` to ``[7]``, ``ring_out[0]`` to ``[7]``
+
+This is the one departure from the grade's order along each edge. ``core_clk`` moves from between ``core_rst_n`` and ``ring_clk`` to the west end of the stretch, so that the clock root stands nearest the compressor block and the replay column's north-west corner, where the trunks turn. With the root at the east end, the trunk to the replay banks would run longer and the registers would arrive after the 2.5 ns bar (review row N1).
+
+Clock tree of the portrait outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the grade's structure (see Clock tree, Group trees and Clock tree at the same arrival). One buffer below the port drives the root gates of the compressor and replay trees beside it, the group trees are cut into tiles of at most 32 sinks within 150 um, the macro trunks run ahead of the registers by the SRAM lead of 1.0 ns, the replay capture flops take their clock 0.4 ns after the target, and release 3.1's padding goes ahead of the driver where the fanout is one. The grade's tree on the portrait floorplan set a register target of 2.601 ns, and on the adopted floorplan 3.108 ns (runs r47 and r49 in run record r47), because its group trees span the tall west band five node levels deep. The portrait branch of ``flow/cts.tcl`` (``CLOCK_FLOORPLAN=portrait``) therefore changes the trunks and the root:
+
+* The root stands three gate pitches (36 um) east of the compressor block's halo, 36 um east of the ``core_clk`` pin, so that the root gates beside it stand on rows.
+* Each replay channel takes a trunk of its own, from the root straight south to two halos above the column's top, west to the line of the channels' west mouths, down the column's west face and into its channel. The macro clocks of banks 0 and 1 (south channel) and of banks 2 and 3 (north channel) take trunks of their own along the same paths, each ending between the pins of its pair. The trunk to banks 0 and 1 is about 2.77 mm.
+* The registers of each root gate take trunks by area: those in each replay channel, those north of the column, and the rest, and the widest area over 0.5 mm is halved until the gate's trunks number eight. Each trunk's end serves as the first node of its tree. A trunk that reaches below the column's top turns west above it, because no repeater can stand on a macro.
+* Each root gate drives a second ``sg13g2_buf_16`` for these register trunks beside the one for the macro and channel trunks, so that no root buffer drives more than eight pins (the fanout limit; run r50 had 12 and 10).
+* A gate of synthesis whose registers stand in more than one area of the column (both channels, or a channel and the west band) is copied with the same clock, enable and test enable, and each copy clocks one area's registers. The bank write data's gate clocked registers 0.85 mm apart across the column and set the target 0.45 ns above every other group (run r49). The adopted layout has 46 such copies.
+* Trunk repeaters stand 1,000 um apart, not 700 um, since a repeater costs about 0.13 ns and the wire between two little (target 2.398 to 2.340 ns, run r49).
+* Banks 0 and 1 take the plan's fallback. With the second root buffer their trunk arrives at 1.394 ns at slow and with the lead of 1.0 ns set the target at 2.394 ns, so they lead by 0.6 ns (``CLOCK_MACRO_LEADS``), their inputs take their hold from the tree stage's delay cells, and their capture flops lag by 0.8 ns (``CLOCK_CAPTURE_LAGS``), which the capture stage to the egress register gives up.
+* The compressor and descriptor macro trunks, the acknowledgment gate's trunk, the ungated and local gate nets and the ``ring_clk`` tree are built as in the grade.
+
+The register target is 2.352 ns at slow, under release 3.1's 2.354 ns, which its port registers need to stay under the 2.5 ns bar (review row N1).
+
+The group trees keep release 3.0's clock cells (``CLOCK_SMALLER_CELLS=0``). Release 3.1's smaller cells gave 130 ps of clock slew at the flops at typical (run r42), and the derivative holds it to 120 ps (review row N4). The power that this costs is at most the 3.0 mW that the smaller cells saved (see Levers, estimated before layout), against 6.28 mW between release 3.1's 51.72 mW and the bar.
+
+Power grid of the portrait outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` is unchanged (see Power grid). Metal1 follow-pins run along the rows, TopMetal1 stripes 4.0 um wide at a pitch of 75.6 um for each net cover the core as the block's supply pins, and Metal5 straps 2.0 um wide at a pitch of 20 um cross every macro. In the portrait outline the stripes run north-south along the long side, 22 for each net, and the chip's straps feed each VDD stripe at 17 points and each VSS stripe at 16 (374 and 352 feed points).
+
+The chip's TopMetal2 straps of each net run east-west 150 um apart and feed the block where they cross the TopMetal1 pins. Sign-off reads those feed points from a power sources file that ``scripts/power_sources.py`` writes from the final DEF. Each stripe is fed every 150 um as in the landscape outline, so every feed point serves the same area as before, and static IR drop must stay within 3% on each rail.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+The port budgets and the macros' access times are the grade's, and the column makes some internal paths longer than in the grade. All figures are at slow with 0.3 ns of setup uncertainty, counted as in Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arithmetic
+     - what is left
+   * - replay select, 4:1 mux and wire from bank 3's farthest bit to the egress register, about 2.4 mm (up to 1.7 mm in the grade)
+     - 8 − 0.3 − 0.4 clock to output − 0.1 setup − 0.4 capture lag
+     - about 6.8 ns, the stage's 7.2 ns less the lag
+   * - sequencer to the write buffer, about 1.5 mm north-south, registered at each end
+     - 8 − 0.3 − 0.4 − 0.1
+     - about 7.2 ns
+   * - write buffer and read issue into the banks' inputs, setup
+     - 8 − 0.3 − 1.0 early clock − 0.33 largest setup
+     - 6.37 ns
+   * - replay manager to the read issue, about 1.2 mm, one registered descriptor a batch
+     - 8 − 0.3 − 0.4 − 0.1
+     - about 7.2 ns
+   * - ``ack_valid``, ``ack_data`` to the acknowledgment input register or its gate
+     - 8 − 4.0 − 0.3
+     - 3.7 ns, with the register beside the pins
+   * - ``eg_ready`` to the egress register and the skid buffer
+     - 8 − 4.0 − 0.3
+     - 3.7 ns, at the south-east corner
+
+The acknowledgment register reaches the window in the manager's region one cycle later. The netlist is release 3.1's, so these paths are closed by the floorplan and the tree alone.
+
+Checks of the outline and the stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two own checks serve the derivative:
+
+* The clock report holds the die's width over height at 2:3 within 1% and the utilization at the floorplan at 52% within half a point (review row N5). Its self-test plants a landscape die of 2,512.80 × 1,685.88 um and a floorplan at 53.00%, requires the check to fail on each, and requires a portrait die at 52.30% to pass.
+* The views check reads the LEF back as the chip's column, two copies with no gap and the lower one mirrored north-south (MX), and requires every signal pin of both copies on the outline of the pair and none on the edge between them (review row N2). Its self-test places the lower copy unmirrored, which must fail on that copy's ``core_clk``.
+
+Placement, global route and tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan was judged at placement and global route before any tree (run record r47). ``make DESIGN=cumbres_cmp_p125 placed-timing`` reads setup at slow on the placement's estimated wires with scan flops, clock gates, 5% OCV and 0.3 ns of uncertainty, and with ``PLACED_REPAIR=1`` after the tree stage's kind of repair; ``make placed-route`` global-routes the placement at the route stage's adjustment and fails on any overflow.
+
+.. list-table:: floorplans at placement (run record r47)
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - setup at slow before, after repair
+     - global route
+   * - r47
+     - the plan's macros and pins, no regions
+     - −1.773, +0.419 ns
+     - the window in the north-east corner is the congestion map's hot spot
+   * - r48
+     - manager region 480 um wide west of banks 2 and 3, ring region the whole corner
+     - −1.977, +0.209 ns
+     - no overflow, 5.53 m of wire
+   * - r48 t2
+     - manager region of half that height
+     - not run, −0.168 ns (decision loop pulled south)
+     - no overflow, 5.22 m
+   * - r48 t3
+     - manager region as an L round the column's north-west corner
+     - not judged
+     - 2,331 tracks of overflow
+   * - r53
+     - as r48, with the descriptor's capture flops out of the manager's region and the ring unit's region a 180 um strip
+     - −2.036, −0.034 ns
+     - no overflow, 5.28 m, 3.2% of the die above what detailed routing can fill
+
+The worst paths before repair are long wires behind drive-1 cells (the replay mux, the ring counters' event inputs, the window's wide fanouts), which the tree stage's repair buffers. After repair the one path under zero, −0.034 ns, runs from the framer's ``step_present`` into head bank 1, with the macro's planned lead as ideal latency. The routed layout closes every such class (see Results of the derivative).
+
+The tree (see Clock tree of the portrait outline) reaches the register target of 2.352 ns at slow with the fallback for banks 0 and 1; the five variants on the way are in run record r47. Routing, the repair on the extracted layout, the sizing stage (1,320 cells resized) and the final report follow the grade's flow unchanged, without the port stage, which only a drop-in needs.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``--record`` run on the layout of commit 3c9d4ee (run r54) ends in SIGNOFF PASS cumbres_cmp_p125 with 30 passed, and the own checks pass. Run r55 is the release run from a clean checkout.
+
+.. list-table:: P125 against release 3.1 (sign-off runs r54 and r42; typical corner for power, estimates)
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - P125
+   * - die, utilization at the floorplan
+     - 2,512.80 x 1,685.88 um, 52.19%
+     - 1,684.80 x 2,521.26 um (0.6682), 52.02%
+   * - setup at slow (recovery, data), hold at fast
+     - +0.322 ns, +0.084 ns
+     - +0.104 ns, +0.185 ns, +0.079 ns
+   * - register target, slow
+     - 2.354 ns
+     - 2.352 ns
+   * - mean arrival at the port registers, slow, typical, fast
+     - 2.484, 1.573, 1.054 ns
+     - 2.453, 1.587, 1.086 ns
+   * - port skew, slow
+     - 0.163 ns
+     - 0.196 ns
+   * - clock slew at the flops, typical
+     - 130 ps
+     - 82 ps
+   * - ``power_mw``: clock, sequential, combinational, macros
+     - 51.72 mW: 10.33, 12.75, 5.85, 22.80
+     - 57.26 mW: 14.93, 12.73, 6.80, 22.80
+   * - idle share, gated flops
+     - 6.1%, 96.6%
+     - 6.6%, 96.6%
+   * - clock wire (survey at slow)
+     - 236,548 um
+     - 276,491 um
+   * - placed cells, cell area
+     - 38,242, 663,918 um2
+     - 40,345, 693,277 um2
+   * - signal wire
+     - 3.02 m
+     - 4.38 m
+   * - static IR drop, VDD and VSS
+     - 0.08%
+     - 0.13%, 0.07%
+
+The portrait outline costs wire and clock: the replay column makes the west band and the manager's region reach 2.5 mm from the root, the signal wire grows by 45%, and the clock network draws 4.6 mW more, of which release 3.0's cells (at most 3.0 mW, review row N4) are only part. The rest is two more channel trunks, the trunks by area and 46 copies of gates. The power stays under the bar by 0.74 mW. The recovery path from the core reset synchronizer to the window's flops, 2.2 mm away in the manager's region, is the worst setup path at +0.104 ns.
+
 Verification
 ------------
 
@@ -1778,6 +2176,7 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
+* **Derivative P125, release 4.0.** ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
 * **Sign-off.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
 * **New RTL's own layout.** The layout of the release 1.2 RTL from synthesis on (``make gds``) is placed in CI and built to GDS, with a setup slack of 1.11 ns and a hold slack of 0.09 ns in the flow's own final timing, but it has not been signed off. It is the start of the next change of the base layers.
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.

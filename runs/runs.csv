@@ -35,3 +35,11 @@ r38_s31_release,a29f021,3.1: release sign-off and own checks from a clean checko
 r41_s31_ports,working tree on fd7c632,3.1 port stage trials on r37's build (LEF against release 3.0: 8 differences to none),,,,,,,,,r36_power_area_recovery.rst
 r42_s31,f3662b9,3.1 with the port stage: sign-off with --record and own checks (one listed fail; power 51.72 mW),0.322,0.00,0.084,0,0,27369,663918,54.2,r36_power_area_recovery.rst
 r43_s31_release,f3662b9,3.1: release sign-off and own checks from a clean checkout (one listed fail),0.322,0.00,0.084,0,0,27369,663918,54.2,r36_power_area_recovery.rst
+r47_p125_first_place,working tree on 2cace16,P125 placement without regions (placed setup at slow before and after repair; tree target 2.601 ns),-1.773,,,,,27369,,52.02,r47_portrait_p125.rst
+r48_p125_regions,working tree on 2cace16,P125 placement with the manager and ring regions (before and after repair -1.977 and +0.209 ns; global route),0.209,,,0,,27369,,52.02,r47_portrait_p125.rst
+r49_p125_trees,working tree on 2cace16,P125 tree variants on r48's placement (register target 3.108 to 2.340 ns at slow),,,,,,27369,,52.02,r47_portrait_p125.rst
+r50_p125_first_layout,4e321be,P125 routed (setup +0.070 ns at slow after the route repair); the sizing stage stopped at -0.26 ns,0.070,,0.080,,0,27369,,52.02,r47_portrait_p125.rst
+r51_p125_trees,working tree on 4e321be,P125 final floorplan and tree trials t5 to t7 (register target 2.608 / 2.394 / 2.352 ns),,,,0,,27369,,52.02,r47_portrait_p125.rst
+r52_s31_rebuild,working tree on 4e321be,3.1 layout rebuilt with the shared portrait scripts (the same final DEF),0.322,0.00,0.084,0,0,27369,663918,52.19,r47_portrait_p125.rst
+r53_p125_layout,3c9d4ee,P125 layout to GDS (flow extraction; placed -0.034 ns after repair),0.210,0.00,0.100,0,0,27369,693277,52.02,r47_portrait_p125.rst
+r54_p125,3c9d4ee,P125 sign-off with --record and own checks (SIGNOFF PASS; power 57.26 mW),0.104,0.00,0.079,0,0,27369,693277,52.02,r47_portrait_p125.rst
