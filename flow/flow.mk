@@ -389,10 +389,12 @@ picture-final: $(LAYOUT_STAMPS)/gds.done
 	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
 
 # CONGESTION PICTURE
-# A heat map of the open layout tool's own global route of the clocked placement.
-congestion-picture: $(LAYOUT_STAMPS)/cts.done
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/4_cts.def \
-	  TRACKS_TCL=$(LAYOUT_FLOW)/tracks.tcl PICTURE_PNG=$(LAYOUT_REPORTS)/4_cts_congestion.png \
+# A heat map of the open layout tool's own global route of the clocked placement, or with
+# CONGESTION_STAGE=3_place of the placement before any tree.
+CONGESTION_STAGE ?= 4_cts
+congestion-picture: $(LAYOUT_STAMPS)/$(if $(filter 3_place,$(CONGESTION_STAGE)),place,cts).done
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/$(CONGESTION_STAGE).def \
+	  TRACKS_TCL=$(LAYOUT_FLOW)/tracks.tcl PICTURE_PNG=$(LAYOUT_REPORTS)/$(CONGESTION_STAGE)_congestion.png \
 	  $(PICTURE_EXE) -no_init -exit $(LAYOUT_FLOW)/congestion_picture.tcl
 
 # SLACK AT PLACEMENT BY UNIT AND PATH CLASS
