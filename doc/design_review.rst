@@ -336,9 +336,9 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
    * - N1
      - Release 3.1's register target is 2.354 ns at slow and its port registers arrive 5 to 16 ps under the 2.5 ns bar, and a trunk costs about 0.27 ns a millimetre, so a longer trunk to banks 0 and 1 or a root at the east end of the north pins breaks the bar.
      - high
-     - ``core_clk`` is the westmost north pin and the trunks to the replay channels turn at the column's north-west corner (2.77 mm to banks 0 and 1). The tree on the portrait floorplan needed more than the grade's: trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, and the plan's fallback for banks 0 and 1 (lead 0.6 ns, delay cells for their input hold, capture lag 0.8 ns). The target is 2.352 ns.
+     - ``core_clk`` is the westmost north pin and the trunks to the replay channels turn at the column's north-west corner (2.78 mm to banks 0 and 1). The tree on the portrait floorplan needed more than the grade's: trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, and the plan's fallback for banks 0 and 1 (lead 0.6 ns, delay cells for their input hold, capture lag 0.8 ns). The target is 2.352 ns.
      - the tree stage's register target and macro leads (runs r49, r51 and r53); sign-off ``clocks`` and the own clock report at each corner (run r54)
-     - passing: target 2.352 ns, port registers at 2.453 ns mean and 0.196 ns skew at slow; the grade's tree and lead gave 2.601 to 3.108 ns (runs r47 and r49)
+     - passing for the target and the arrival: target 2.352 ns, port registers at 2.453 ns mean and 0.196 ns skew at slow, where the grade's tree and lead gave 2.601 to 3.108 ns (runs r47 and r49). Open: the trunk to banks 0 and 1 is 2.78 mm against 2.75 mm
    * - N2
      - In the chip's column of two copies, the lower copy's 38 north pins face the upper copy's south edge, which the LEF obstructs from Metal1 to TopMetal1.
      - medium

@@ -1007,7 +1007,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 * **Window full at release 1.2.** The change of function of release 1.2 asks for ``WINDOW_FULL_SEEN`` to be set when the outstanding count equals the window. Admission keeps nine slots free, so the count never gets there (the ``wrap`` run holds the input at no more than 124 outstanding batches with every acknowledgment held back), and the bit would never be set. We set it from ``WINDOW`` − 8, where the window alone holds input back (see Register-ring slave and counters).
 * **Global-route derating.** We kept the plan's channel widths and route with no derating on any layer. With the derating of the kit notes (0.65, 0.5 and 0.15) the first global route overflowed by 5,255 tracks, in the channels, the bank gap and the strips beside the compressor macros. Any derating left a few tracks over in the 20 um gap between the replay banks, which carries the manager's nets into the channel. Without derating the final layout routes with no overflow and no detailed-routing violations.
 * **North pin order of the derivative P125.** The plan keeps the same order along each edge and also puts ``core_clk`` at the west end of the north pin stretch, and the two cannot both hold, because the grade has ``core_clk`` between ``core_rst_n`` and ``ring_clk``. ``core_clk`` takes the west end, nearest the compressor block and the replay column's north-west corner where the trunks turn, and the other 37 north pins keep the grade's order east of it (see Pin places and order). A root at the east end would lengthen the trunk to the replay banks past the 2.5 ns arrival bar (review row N1).
-* **Clock tree of the derivative P125.** The plan keeps the grade's tree and moves only its trunks, with the lead of 1.0 ns for every macro. On the portrait floorplan that tree set the register target at 2.601 to 3.108 ns at slow (runs r47 and r49 in run record r47), because its group trees span the tall west band. The target of 2.352 ns needs trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, a second root buffer for the fanout limit, and the plan's fallback for banks 0 and 1 from the start (lead 0.6 ns, capture lag 0.8 ns), since with the grade's lead their 2.77 mm trunk alone set the target at 2.394 ns (run r51).
+* **Clock tree of the derivative P125.** The plan keeps the grade's tree and moves only its trunks, with the lead of 1.0 ns for every macro. On the portrait floorplan that tree set the register target at 2.601 to 3.108 ns at slow (runs r47 and r49 in run record r47), because its group trees span the tall west band. The target of 2.352 ns needs trunks by area, copies of gates whose registers stand in two areas of the column, repeaters 1,000 um apart, a second root buffer for the fanout limit, and the plan's fallback for banks 0 and 1 from the start (lead 0.6 ns, capture lag 0.8 ns), since with the grade's lead their 2.78 mm trunk alone set the target at 2.394 ns (run r51).
 * **Clock power of the derivative P125.** The plan estimates the cost of release 3.0's clock cells at most 3.0 mW. The portrait tree's clock network draws 4.6 mW more than release 3.1's (14.93 against 10.33 mW, run r54), with the extra trunks and gate copies, and ``power_mw`` is 57.26 mW, 0.74 mW under the bar.
 * **Placement regions of the derivative P125.** The placer keeps other cells out of a placement region, so a region is not a guide: the ring unit's region is a strip at the corner's west side and the descriptor's capture flops stay out of the manager's region (run r50).
 
@@ -1969,7 +1969,7 @@ Clock tree of the portrait outline
 The tree keeps the grade's structure (see Clock tree, Group trees and Clock tree at the same arrival). One buffer below the port drives the root gates of the compressor and replay trees beside it, the group trees are cut into tiles of at most 32 sinks within 150 um, the macro trunks run ahead of the registers by the SRAM lead of 1.0 ns, the replay capture flops take their clock 0.4 ns after the target, and release 3.1's padding goes ahead of the driver where the fanout is one. The grade's tree on the portrait floorplan set a register target of 2.601 ns, and on the adopted floorplan 3.108 ns (runs r47 and r49 in run record r47), because its group trees span the tall west band five node levels deep. The portrait branch of ``flow/cts.tcl`` (``CLOCK_FLOORPLAN=portrait``) therefore changes the trunks and the root:
 
 * The root stands three gate pitches (36 um) east of the compressor block's halo, 36 um east of the ``core_clk`` pin, so that the root gates beside it stand on rows.
-* Each replay channel takes a trunk of its own, from the root straight south to two halos above the column's top, west to the line of the channels' west mouths, down the column's west face and into its channel. The macro clocks of banks 0 and 1 (south channel) and of banks 2 and 3 (north channel) take trunks of their own along the same paths, each ending between the pins of its pair. The trunk to banks 0 and 1 is about 2.77 mm.
+* Each replay channel takes a trunk of its own, from the root straight south to two halos above the column's top, west to the line of the channels' west mouths, down the column's west face and into its channel. The macro clocks of banks 0 and 1 (south channel) and of banks 2 and 3 (north channel) take trunks of their own along the same paths, each ending between the pins of its pair. The trunk to banks 0 and 1 is about 2.78 mm.
 * The registers of each root gate take trunks by area: those in each replay channel, those north of the column, and the rest, and the widest area over 0.5 mm is halved until the gate's trunks number eight. Each trunk's end serves as the first node of its tree. A trunk that reaches below the column's top turns west above it, because no repeater can stand on a macro.
 * Each root gate drives a second ``sg13g2_buf_16`` for these register trunks beside the one for the macro and channel trunks, so that no root buffer drives more than eight pins (the fanout limit; run r50 had 12 and 10).
 * A gate of synthesis whose registers stand in more than one area of the column (both channels, or a channel and the west band) is copied with the same clock, enable and test enable, and each copy clocks one area's registers. The bank write data's gate clocked registers 0.85 mm apart across the column and set the target 0.45 ns above every other group (run r49). The adopted layout has 46 such copies.
@@ -1977,7 +1977,7 @@ The tree keeps the grade's structure (see Clock tree, Group trees and Clock tree
 * Banks 0 and 1 take the plan's fallback. With the second root buffer their trunk arrives at 1.394 ns at slow and with the lead of 1.0 ns set the target at 2.394 ns, so they lead by 0.6 ns (``CLOCK_MACRO_LEADS``), their inputs take their hold from the tree stage's delay cells, and their capture flops lag by 0.8 ns (``CLOCK_CAPTURE_LAGS``), which the capture stage to the egress register gives up.
 * The compressor and descriptor macro trunks, the acknowledgment gate's trunk, the ungated and local gate nets and the ``ring_clk`` tree are built as in the grade.
 
-The register target is 2.352 ns at slow, under release 3.1's 2.354 ns, which its port registers need to stay under the 2.5 ns bar (review row N1).
+The register target is 2.352 ns at slow, under release 3.1's 2.354 ns, which its port registers need to stay under the 2.5 ns bar (review row N1). The trunk to banks 0 and 1 is 2.78 mm from the replay root buffer to the banks' clock pins, 0.03 mm over the plan's 2.75 mm, because the root stands 36 um east of the ``core_clk`` pin for its gates to sit on rows and the replay root buffer 24 um east of it. It was built once that way; with the fallback its delay no longer sets the target.
 
 The group trees keep release 3.0's clock cells (``CLOCK_SMALLER_CELLS=0``). Release 3.1's smaller cells gave 130 ps of clock slew at the flops at typical (run r42), and the derivative holds it to 120 ps (review row N4). The power that this costs is at most the 3.0 mW that the smaller cells saved (see Levers, estimated before layout), against 6.28 mW between release 3.1's 51.72 mW and the bar.
 
@@ -2176,7 +2176,7 @@ The project's own checks cover the rest. The four-state simulation passes on the
 Open points
 -----------
 
-* **Derivative P125, release 4.0.** ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
+* **Derivative P125, release 4.0.** The trunk to banks 0 and 1 is 2.78 mm against the plan's 2.75 mm (one layout, see Clock tree of the portrait outline). ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
 * **Sign-off.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
 * **New RTL's own layout.** The layout of the release 1.2 RTL from synthesis on (``make gds``) is placed in CI and built to GDS, with a setup slack of 1.11 ns and a hold slack of 0.09 ns in the flow's own final timing, but it has not been signed off. It is the start of the next change of the base layers.
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.

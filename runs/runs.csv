@@ -43,3 +43,6 @@ r51_p125_trees,working tree on 4e321be,P125 final floorplan and tree trials t5 t
 r52_s31_rebuild,working tree on 4e321be,3.1 layout rebuilt with the shared portrait scripts (the same final DEF),0.322,0.00,0.084,0,0,27369,663918,52.19,r47_portrait_p125.rst
 r53_p125_layout,3c9d4ee,P125 layout to GDS (flow extraction; placed -0.034 ns after repair),0.210,0.00,0.100,0,0,27369,693277,52.02,r47_portrait_p125.rst
 r54_p125,3c9d4ee,P125 sign-off with --record and own checks (SIGNOFF PASS; power 57.26 mW),0.104,0.00,0.079,0,0,27369,693277,52.02,r47_portrait_p125.rst
+r55_p125_release,e63b3a1,P125 release sign-off and own checks from a clean checkout (SIGNOFF PASS; the same DEF as r53),0.104,0.00,0.079,0,0,27369,693277,52.02,r47_portrait_p125.rst
+r56_p125_extra_drc,3c9d4ee,P125 the kit's extra DRC rules on r53's layout (drc PASS),,,,,0,,,,r47_portrait_p125.rst
+r57_s31_rebuild,326ae66,3.1 layout from a clean checkout with the scripts of release 4.0 (the same final DEF as release 3.1),0.322,0.00,0.084,0,0,27369,663918,52.19,r47_portrait_p125.rst
