@@ -11,6 +11,7 @@ from cmp_model.design import REPOSITORY, design_window
 # derives them wrongly fails.
 DESIGNS = {
     "design.json": (128, 0x434D5002),
+    "designs/cumbres_cmp_p125.json": (128, 0x434D5002),
     "designs/cumbres_cmp_s125.json": (128, 0x434D5002),
     "designs/cumbres_cmp_w256.json": (256, 0x434D6002),
 }
