@@ -69,6 +69,8 @@ Open on release 4.0:
 * The floorplan leaves about 0.8 mm2 at the south-west of the core nearly empty, since 52% utilization in a 2:3 core holds more area than the west band's logic needs.
 * Sign-off's power tool takes a macro's enables as independent, as for release 3.1.
 
+CI of release 4.0: at commit a4c412e, ``.ci/run`` from a clean clone with an empty ``HOME`` passed all fourteen steps in 868 s with ``THREADS=4``, among them the portrait derivative's floorplan check (157 s) and the global route of its placement (19 s). At 326ae66 it had passed 13 of 14 in 822 s: the model tests' check that every design file is tested found the portrait derivative's design file missing, and a4c412e adds it.
+
 Own checks of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -558,7 +560,7 @@ Tags are not kept in every clone, so each release is named by its commit.
      - power and area recovery of the S125 grade, the same drop-in: register and macro enables in the replay window, ring counters, timer, packer, framer and match search (history copy 1 read only when its word is needed), the window's masks decoded in place, a clock tree of smaller cells with the pads ahead of the drivers and the port registers held to release 3.0's arrival, a power sizing stage after routing, the port cells of seven pins put back at release 3.0's places, synthesis at high effort, the macros' tied pins sharing tie cells; 51.72 mW, 52.19% at the floorplan; one item open in ``signoff/pending``
      - ``make DESIGN=cumbres_cmp_s125 gds views`` in this checkout; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` to sign it off again (builds release 1.2 and release 3.0 first, for the frozen check and both LEF comparisons)
    * - 4.0
-     - the commit titled "Release 4.0" (sign-off on e63b3a1; the later commits add documents and the congestion picture's choice of stage, which no layout stage reads)
+     - the commit titled "Release 4.0" (sign-off on e63b3a1; the later commits add documents, the model tests' list of design files and the congestion picture's choice of stage, none of which a layout or sign-off stage reads)
      - r54 record, r55 release sign-off from a clean checkout, r56 extra DRC rules (record ``runs/r47_portrait_p125.rst``; r47 to r51 floorplan and tree trials, r50 the first full layout)
      - the portrait derivative ``cumbres_cmp_p125``: release 3.1's netlist under the cell's name, a 2:3 outline with the replay banks in one column, placement regions, a tree with trunks by area, copies of gates, a second root buffer and the fallback lead for banks 0 and 1, release 3.0's clock cells, ``SYMMETRY X`` in the LEF
      - ``make DESIGN=cumbres_cmp_p125 gds views`` in this checkout; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release THREADS=8 LAYOUT_THREADS=8``
