@@ -126,7 +126,7 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
    * - B1
      - A reset held low from time zero makes no edge. Registers behind a closed clock gate saw neither a reset edge nor a clock edge, and in simulation the register file came up with ``CONTROL.ENABLE`` at 0, so no input was taken.
      - medium
-     - Every clock gate open while its reset is asserted.
+     - Every clock gate except the acknowledgment gate is open while its reset is asserted. The acknowledgment word is used only when its ungated valid bit flags it.
      - Every top-level run starts from a power-up reset, ``ring`` reads the whole register map, the four-state check
      - passing
    * - C1
@@ -174,7 +174,7 @@ The coverage column names runs of the top-level testbench (``+test=NAME``), the 
    * - V2
      - In a burst of three-word replays, a cumulative acknowledgment covered the replays in the read issue and the older entry. Each was handed over and then cancelled, and the egress was idle for four cycles with later replays still missing.
      - low
-     - The interface states that a scheduled replay cancelled by an acknowledgment costs up to two cycles. The data stays correct.
+     - The interface states that a scheduled replay cancelled by an acknowledgment costs up to two cycles, and an acknowledgment that cancels all three scheduled batches at once up to seven. The data stays correct.
      - ``replay_short`` (second burst: 4 idle cycles for 5 cancelled replays, at most two each)
      - passing
    * - V3

@@ -50,7 +50,7 @@ All ports except the ring and the two ring-side resets are synchronous to ``core
      - in
      - 1
      - north
-     - register ring clock, 25 MHz, asynchronous to ``core_clk``
+     - register ring clock, 25 MHz, asynchronous to ``core_clk``. It may stop between ring accesses while the core runs, and the core is unaffected
    * - ``ring_rst_n``
      - in
      - 1
@@ -287,7 +287,7 @@ The offload engine returns one 32-bit word a transfer. ``ack_ready`` is high whe
      - sequence
      - sequence number of the batch acknowledged
 
-Outstanding batches are those first sent and not yet freed, from the oldest (the tail) to the newest sent. An acknowledgment whose epoch differs from the current one, or whose sequence number lies outside the outstanding range, has no effect on the window and adds one to ``CNT_ACK_DROPPED``. Within the range:
+A batch counts as sent from its first header read, which can come up to seven words before its header reaches ``eg_data``. An acknowledgment whose epoch differs from the current one, or whose sequence number lies outside the range of batches sent and not freed (from the tail to the newest batch sent), has no effect on the window and adds one to ``CNT_ACK_DROPPED``. Within the range:
 
 * a cumulative acknowledgment of *n* acknowledges every batch from the tail to *n*;
 * a selective acknowledgment of *n* acknowledges batch *n*, and marks missing every unacknowledged batch older than *n*, except a batch whose last replay went out after *n* was first sent (that replay may still be on its way).
@@ -301,16 +301,16 @@ Replay
 
 Missing batches are resent oldest first, ahead of any first transmission whose header has not yet been scheduled, one whole batch at a time, word for word as first sent (header, payload and trailer with the same CRC). A replay is committed when its header word is read from the buffer. At that moment the batch must still be outstanding and unacknowledged, otherwise it is not sent. Checking the acknowledged bit alone is not enough, because a cumulative acknowledgment in the cycle of the pick can free the batch and a new post can reuse its window row. Once committed, a replay is sent to its end, whatever acknowledgment arrives meanwhile, and its buffer space is kept until its last word has been read. A batch acknowledged during its own replay is freed after the replay.
 
-A retransmission timer watches the oldest unacknowledged batch. It runs only while batches are outstanding, restarts whenever the tail moves, and expires after ``RTX_INTERVAL`` × 64 cycles. On expiry the oldest unacknowledged batch is marked missing, whatever its replay history, and the timer restarts. So a lost last batch, or a lost replay, is always resent within one interval.
+A retransmission timer watches the oldest unacknowledged batch. It runs while any batch is sent and not freed, even one whose header ``eg_ready`` still holds back, and is held at its full interval while there is none. It restarts whenever the tail moves and expires after ``RTX_INTERVAL`` × 64 cycles, and a new ``RTX_INTERVAL`` takes effect at the next restart. On expiry the oldest unacknowledged batch is marked missing, whatever its replay history, and the timer restarts. So a lost last batch, or a lost replay, is always resent within one interval.
 
 The engine reads up to seven words ahead of ``eg_data`` (the egress register and a six-word skid buffer) and schedules up to three batches beyond those words. A first transmission already read or scheduled goes ahead of a replay marked later. So, after the seven words that were already read when its batch was marked missing, a replay waits behind at most three first transmissions.
 
-Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across batch boundaries too, for batches of any length. A scheduled replay that an acknowledgment cancels before its header leaves costs up to two cycles on the egress. From a selective acknowledgment taken on the ack port to the header of the batch that it marks missing on ``eg_data`` is at most 16 cycles, when the egress is idle, ``eg_ready`` is high and no first transmission is scheduled before the acknowledgment is applied. A first transmission scheduled in that window is sent first, which adds its length to the bound.
+Replay runs at one word (eight bytes) a cycle while ``eg_ready`` is high, across batch boundaries too, for batches of any length. A scheduled replay that an acknowledgment cancels before its header leaves costs up to two cycles on the egress, and an acknowledgment that cancels all three scheduled batches at once costs up to seven. From a selective acknowledgment taken on the ack port to the header of the batch that it marks missing on ``eg_data`` is at most 16 cycles, when the egress is idle, ``eg_ready`` is high and no first transmission is scheduled before the acknowledgment is applied. A first transmission scheduled in that window is sent first, which adds its length to the bound.
 
 Replay buffer and window
 ------------------------
 
-The replay buffer holds 4,096 words of 64 bits (32 KB) in both designs, and the window holds ``WINDOW`` outstanding batches, posted or sent: 128 in ``cumbres_cmp`` and 256 in ``cumbres_cmp_w256``. The engine takes input only while the buffer has room for two batches of the largest size (130 words each) beyond what is in use and the window has nine free slots (one always stays free, and eight cover batches still inside the compressor). The input therefore stops once ``WINDOW`` − 8 slots are in use, 120 or 248, and batches already inside the compressor may still be posted after that. So an input byte, once taken, is never stalled inside the engine, and the egress can always drain. With no acknowledgments the input stops after at most ``WINDOW`` − 1 batches or when the buffer is full, and goes on when acknowledgments free space.
+The replay buffer holds 4,096 words of 64 bits (32 KB) in both designs, and the window holds ``WINDOW`` outstanding batches (posted and not yet freed), 128 in ``cumbres_cmp`` and 256 in ``cumbres_cmp_w256``. The engine takes input only while the buffer has room for two batches of the largest size (130 words each) beyond what is in use and the window has nine free slots (one always stays free, and eight cover batches still inside the compressor). The input therefore stops once ``WINDOW`` − 8 slots are in use, 120 or 248, and batches already inside the compressor may still be posted after that. So an input byte, once taken, is never stalled inside the engine, and the egress can always drain. With no acknowledgments the input stops after at most ``WINDOW`` − 1 batches or when the buffer is full, and goes on when acknowledgments free space.
 
 Which of the two holds the input back depends on the batches. With 260 words and nine slots kept in reserve, the window binds first when batches average fewer than (4,096 − 260) / (``WINDOW`` − 9) words: 32 words at 128 and about 15.5 words at 256. Channel programs of short chained frames, such as command and status frames of a few bytes, make batches of three to five words, so the derivative holds twice as many of them outstanding.
 
@@ -336,8 +336,8 @@ Requests that meet
      - the lookup result is discarded (the step may emit literals). Not seen at the ports except as compression
    * - two ring requests to this engine while one is in progress
      - the second is answered busy and has no effect
-   * - ring access during core reset, or within 16 ``ring_clk`` cycles after it ends
-     - answered not-ready and has no effect (the core side's ready flag has to cross back first)
+   * - ring access during or shortly after a core reset
+     - answered not-ready and has no effect until the core's ready flag has crossed back, at most 16 ``ring_clk`` cycles after the reset ends
    * - core reset during a ring access
      - the access completes once or not at all, and the answer may be not-ready
    * - ring reset during a ring access
@@ -362,9 +362,9 @@ The ring carries one byte a ``ring_clk`` cycle. The idle symbol is 8'h00. A pack
    * - 3 to 6
      - data, least significant byte first (0 in a read request)
 
-A packet starts with a byte that has bit 7 set while the node is between packets. The engine passes every byte on three ``ring_clk`` cycles later (an entry register, one register to see the hop count behind a command byte, and the output register), except as follows. A request with a hop count above zero is passed on with the hop count less one. A request with hop count zero is for this engine: it is taken off the ring (idle bytes are sent in its place) and executed, and an answer packet is later put on the ring with the hop count 0, the same address and the data (the register value for a read, the written value for a write). A request with hop count zero that arrives while this engine still has an access in progress, or while the core is in reset or in the first 16 ``ring_clk`` cycles after it, is turned into a busy or not-ready answer in place and has no effect. Answers are passed on unchanged.
+A packet starts with a byte that has bit 7 set while the node is between packets. The engine passes every byte on three ``ring_clk`` cycles later (an entry register, one register to see the hop count behind a command byte, and the output register), except as follows. A request with a hop count above zero is passed on with the hop count less one. A request with hop count zero is for this engine: it is taken off the ring (idle bytes are sent in its place) and executed, and an answer packet is later put on the ring with the hop count 0, the same address and the data (the register value for a read, the written value for a write). A request with hop count zero that arrives while this engine still has an access in progress, or while the core is in reset or its ready flag has not yet crossed back (at most 16 ``ring_clk`` cycles after the reset ends), is turned into a busy or not-ready answer in place and has no effect. An access is in progress from its request's command byte until its answer's last byte has been put on the ring. An answer made in place is the request with only its command byte replaced, so its hop count is 0 and its address and data bytes are the request's. Answers are passed on unchanged.
 
-An answer is put on the ring in a cycle in which the engine would send idle. Bytes that arrive while an answer goes out are held in an eight-byte insertion buffer and sent after it, and the buffer empties by dropping idle bytes that arrive while it holds data. A ring master that keeps one request in flight on the ring never fills the buffer. An answer leaves within 40 ``ring_clk`` cycles of the request's last byte while the core runs.
+An answer is put on the ring in a cycle in which the engine would send idle. Bytes that arrive while an answer goes out are held in an eight-byte insertion buffer and sent after it, and the buffer empties by dropping idle bytes that arrive while it holds data. A ring master that keeps one request in flight on the ring never fills the buffer. An answer leaves within 40 ``ring_clk`` cycles of the request's last byte while the core runs, plus the cycles in which the engine passes non-idle bytes.
 
 Registers
 ---------
@@ -442,7 +442,7 @@ All registers are 32 bits and live in the core domain. Reserved bits read 0, wri
 
 ``STATUS`` bit 18, ``WINDOW_FULL_SEEN``, is sticky. It is set in every ``core_clk`` cycle in which the window is full, that is, in which the count in ``STATUS`` bits 8:0 is ``WINDOW`` − 8 or more (120 in ``cumbres_cmp``, 248 in ``cumbres_cmp_w256``). The window then has fewer than the nine free slots that the engine needs to take input (see Replay buffer and window), so no new batch can be started, whether or not input is waiting. A read of ``STATUS`` returns the bit as it was before the read and clears it, except that if the window is full in the cycle in which the read is executed, which the count returned by that read shows, the bit stays set: a set wins over the read's clear, as increments do for the RC counters. A core reset clears it; a ring reset does not. Firmware learns from it whether the window, rather than the channel, held input back since its last read of ``STATUS``, which a sampled outstanding count cannot show. The bit is kept while the replay side and the register file are asleep (see Clock gating and wake-up).
 
-RC counters saturate at 32'hFFFF_FFFF and clear on read: the read returns the count, and increments in the cycle of the read are kept in the new count. A write to an RC counter has no effect. ``BATCH_LIMIT`` and ``CONTROL`` take effect at the next batch that opens and the next input word.
+RC counters saturate at 32'hFFFF_FFFF and clear on read: the read returns the count, and increments in the cycle of the read are kept in the new count. A write to an RC counter has no effect. ``BATCH_LIMIT`` and ``CONTROL`` take effect at the next batch that opens and the next input word. A batch opens when its first payload bits are coded, a few cycles after the word with its first byte is taken.
 
 Resets
 ------

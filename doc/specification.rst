@@ -351,7 +351,7 @@ Each reset pin is asserted asynchronously and released through a two-stage synch
      - as for each alone
      - The epoch is cleared to 0 and becomes 1 when the core reset ends. The first epoch after power-up is therefore 1.
 
-Every clock gate (both root gates, the acknowledgment gate, and the register file, counter and epoch gates) is open while its reset is asserted, so every register sees clock edges during reset even when its reset net makes no edge. A reset that is low from time zero makes no edge, and in the first top-level simulation the registers behind a closed gate were never cleared. The register file came up with ``CONTROL.ENABLE`` at 0.
+Every clock gate except the acknowledgment gate (both root gates and the register file, counter and epoch gates) is open while its reset is asserted, so every register behind them sees clock edges during reset even when its reset net makes no edge. The acknowledgment gate is enabled by ``ack_valid`` alone, and the word behind it is used only when the ungated valid bit flags it. A reset that is low from time zero makes no edge, and in the first top-level simulation the registers behind a closed gate were never cleared. The register file came up with ``CONTROL.ENABLE`` at 0.
 
 The epoch register (8 bits) has a clock gate of its own that opens only for the advance. Its reset is the combination of both reset pins, asserted only while both are low, however they overlap. It advances by one in the first cycle after each core reset ends, and steps from 255 to 1, which keeps 0 out of all headers. Because the peer starts a new sequence space and an empty history only on a header with a new epoch, a replayed batch 0 cannot be taken for another reset.
 
@@ -389,7 +389,7 @@ Standard-cell idle power must stay within 15% of full load, with at least 90% of
    * - ``u_gate_ack``
      - at the middle of the acknowledgment input register
      - the data bits of the acknowledgment input register
-     - ``ack_valid``, core reset
+     - ``ack_valid``
    * - ``u_ring.u_gate_access``
      - in ``u_ring``
      - register file
