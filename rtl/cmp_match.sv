@@ -319,9 +319,9 @@ module cmp_match
   end
 
   // S2 CANDIDATES AND HISTORY READS
-  logic        open;
-  logic        extend;
-  logic [10:0] open_distance;
+  logic        follow_open;
+  logic        follow_extend;
+  logic [10:0] follow_distance;
 
   logic [10:0]      head0;
   logic [10:0]      head1;
@@ -404,9 +404,10 @@ module cmp_match
   assign candidate0_distance = s2_position[10:0] - head0;
   assign candidate1_distance = s2_position[10:0] + 11'd1 - head1;
 
-  // An open string of distance 16 or more reads its continuation in place of the head
-  // candidates. Shorter distances are served by the register copy.
-  assign continuation = open & extend & (open_distance[10:4] != 7'd0);
+  // A string of distance 16 or more that is open once the step in S4 is decided reads its
+  // continuation in place of the head candidates. Shorter distances are served by the register
+  // copy.
+  assign continuation = follow_open & follow_extend & (follow_distance[10:4] != 7'd0);
 
   // Continuation address a - b, with the carries by a prefix tree, for the same reason as in
   // order(). The lane 0 position is even, so lane 1 only sets bit 0 of a.
@@ -425,8 +426,8 @@ module cmp_match
     minus = (a ^ ~b) ^ {make[9:0], 1'b1};
   endfunction
 
-  assign addr0 = continuation ? minus(s2_position[10:0], open_distance) : head0;
-  assign addr1 = continuation ? minus({s2_position[10:1], 1'b1}, open_distance) : head1;
+  assign addr0 = continuation ? minus(s2_position[10:0], follow_distance) : head0;
+  assign addr1 = continuation ? minus({s2_position[10:1], 1'b1}, follow_distance) : head1;
 
   // A continuation reads copy 1 only when its word is the one after copy 0's. Otherwise both
   // copies would return the same word, and copy 0 already gives every byte that lanes 1 to 3
@@ -442,8 +443,8 @@ module cmp_match
   assign collide[0] = history_wr_en & (history_wr_addr == addr0[10:2]);
   assign collide[1] = history_wr_en & (history_wr_addr == addr1[10:2]);
 
-  assign read0_distance = continuation ? open_distance : candidate0_distance;
-  assign read1_distance = continuation ? open_distance : candidate1_distance;
+  assign read0_distance = continuation ? follow_distance : candidate0_distance;
+  assign read1_distance = continuation ? follow_distance : candidate1_distance;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -726,9 +727,9 @@ module cmp_match
     .step_insert_valid    (s4_insert_valid),
     .step_insert_row      (s4_insert_row),
     .step_insert_position (s4_insert_position),
-    .open                 (open),
-    .extend               (extend),
-    .open_distance        (open_distance),
+    .follow_open          (follow_open),
+    .follow_extend        (follow_extend),
+    .follow_distance      (follow_distance),
     .bundle_valid         (bundle_valid),
     .token_valid          (token_valid),
     .token_string         (token_string),

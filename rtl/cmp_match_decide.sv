@@ -36,9 +36,9 @@ module cmp_match_decide
   input  logic [1:0][8:0]  step_insert_row,
   input  logic [1:0][14:0] step_insert_position,
 
-  output logic             open,                 // a string is open after the last step
-  output logic             extend,               // the open string may take more bytes
-  output logic [10:0]      open_distance,
+  output logic             follow_open,          // a string is open after the step now decided
+  output logic             follow_extend,        // and it may take more bytes
+  output logic [10:0]      follow_distance,
 
   output logic             bundle_valid,
   output logic [2:0]       token_valid,
@@ -57,6 +57,9 @@ module cmp_match_decide
   localparam logic [4:0] LENGTH_MAX = 5'(MATCH_MAX);
 
   // STATE
+  logic        open;       // a string is open after the last step
+  logic        extend;     // the open string may take more bytes
+  logic [10:0] open_distance;
   logic [15:0] open_near;  // one-hot copy of a distance below 16
   logic        same0;      // copy0_distance equals open_distance
   logic        same1;
@@ -335,6 +338,12 @@ module cmp_match_decide
       end
     end
   end
+
+  // The next step's history read follows the string as this step leaves it. A string that
+  // this step opens then has its own distance read two steps on, where its look-ahead ends.
+  assign follow_open     = open_next;
+  assign follow_extend   = extend_next;
+  assign follow_distance = open_distance_next;
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

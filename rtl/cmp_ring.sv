@@ -52,6 +52,7 @@ module cmp_ring
   logic [5:0][31:0] counter_value;
   logic [5:0]       counter_clear;
   logic             clk_access;
+  logic             clk_answer;
 
   // RING SIDE
   cmp_ring_slave u_slave (
@@ -75,6 +76,7 @@ module cmp_ring
     .core_clk        (core_clk),
     .rst_core_n      (rst_core_n),
     .clk_access      (clk_access),
+    .clk_answer      (clk_answer),
     .launch          (launch),
     .core_ready_ring (core_ready_ring),
     .answer_event    (answer_event),
@@ -91,6 +93,14 @@ module cmp_ring
     .enable      (access_valid | !rst_core_n),
     .test_enable (scan_en),
     .clk_out     (clk_access)
+  );
+
+  // The held answer word has a gate of its own, closed during the core reset.
+  cmp_clock_gate u_gate_answer (
+    .clk_in      (core_clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .clk_out     (clk_answer)
   );
 
   // REGISTERS

@@ -4,7 +4,8 @@ module cmp_ring_cross (
   input  logic        rst_ring_n,
   input  logic        core_clk,
   input  logic        rst_core_n,
-  input  logic        clk_access,        // core_clk, gated open only on an access
+  input  logic        clk_access,        // core_clk, gated open on an access and in a core reset
+  input  logic        clk_answer,        // core_clk, gated open on an access only
 
   // RING SIDE
   input  logic        launch,
@@ -116,8 +117,6 @@ module cmp_ring_cross (
   assign access_valid = (request_sync != request_seen) && core_ready && ring_ready_core;
 
   // ANSWER WORD
-  // Held data only, never reset, so that a core reset cannot change a word that
-  // the ring side is loading.
   always_ff @(posedge clk_access or negedge rst_core_n) begin
     if (!rst_core_n) begin
       answer_toggle <= 1'b0;
@@ -126,7 +125,9 @@ module cmp_ring_cross (
     end
   end
 
-  always_ff @(posedge clk_access) begin
+  // The word is never reset, and its clock is closed during a core reset, so a reset
+  // cannot change a word that the ring side may be loading.
+  always_ff @(posedge clk_answer) begin
     answer_value_held <= answer_value;
   end
 
