@@ -150,7 +150,7 @@ The compressor's busy flag comes out of reset high, so that the root gate gives 
 Match search
 ~~~~~~~~~~~~
 
-One step a cycle consumes the bytes at *p* and *p*\ +1. A hash of the three bytes at each position gives 10 bits. Bit 0 selects the head bank and bits 9:1 its row. Each head bank does one lookup (port A) and one insert (port B) a cycle. When both positions of a step select the same bank, the lookup and insert of *p*\ +1 win and those of *p* are dropped. A lookup of the row that is being inserted in the same cycle is dropped too, since the macro gives no defined data for it.
+One step a cycle consumes the bytes at *p* and *p*\ +1. A hash of the three bytes at each position gives 10 bits, {*b0*, *b0*\ [7:6]} ⊕ {*b1*\ [4:0], *b1*\ [7:3]} ⊕ {*b2*\ [1:0], *b2*} for the bytes *b0*, *b1* and *b2* in stream order. Bit 0 selects the head bank and bits 9:1 its row. Each head bank does one lookup (port A) and one insert (port B) a cycle. When both positions of a step select the same bank, the lookup and insert of *p*\ +1 win and those of *p* are dropped. A lookup of the row that is being inserted in the same cycle is dropped too, since the macro gives no defined data for it.
 
 A head word holds a valid bit and the 15-bit position of the last insert for its hash. The candidate distance *d* is the position being matched minus the head word, modulo 2\ :sup:`15`. A candidate is accepted when 1 ≤ *d* ≤ min(2,042, stream bytes before its position).
 
