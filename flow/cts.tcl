@@ -162,6 +162,7 @@ set compressor_channel_y [expr { ([lindex $hist1 3] + [lindex $hist0 1]) / 2.0 }
 # face, because repeaters cannot stand on the macros. The root moves east of the compressor block
 # by three gate pitches, so that the root gates beside it stand on rows.
 set portrait [expr { [info exists ::env(CLOCK_FLOORPLAN)] && $::env(CLOCK_FLOORPLAN) eq "portrait" }]
+set ::portrait_tree $portrait
 if { $portrait } {
   set bank1 [macro_box [find_macro u_replay u_bank1]]
   set bank3 [macro_box [find_macro u_replay u_bank3]]
@@ -465,7 +466,9 @@ set ::tap_cell sg13g2_buf_8
 set ::match_cell sg13g2_buf_1
 set ::local_cell sg13g2_buf_4
 set ::tile_nets {}
-set ::tile_nodes {}
+set ::node_nets {}
+set ::planned_loads {}
+set ::clock_fanout 8
 
 proc sink_points { iterms } {
   return [lmap iterm $iterms { list $iterm {*}[location $iterm] }]
@@ -555,10 +558,24 @@ proc build_tile { name net from points } {
   lappend ::tile_nets $tap
 }
 
+# Loads on a net of the tree, counted from the database once and then as parts are given to it.
+proc planned_loads { net } {
+  set name [$net getName]
+  if { ![dict exists $::planned_loads $name] } {
+    dict set ::planned_loads $name [llength [lmap iterm [$net getITerms] {
+      expr { [$iterm isInputSignal] ? 1 : [continue] } }]]
+  }
+  return [dict get $::planned_loads $name]
+}
+
 # Carries net from a point to every tile of the given sinks.
 # With own_node 0 the given point is the first node, as at the end of a trunk that already stands
-# at the sinks' middle.
-proc distribute { name net from points { own_node 1 } } {
+# at the sinks' middle. Each part hangs on the nearest of the node, the incoming point and the
+# points above it (anchors, pairs of net and point). Through a node at the median, which can lie
+# far to one side, a part's clock would otherwise go out and come back. In the portrait outline a
+# part hangs only on its node or the incoming net: there the points above it drew more branches
+# through the manager's region than global routing could carry.
+proc distribute { name net from points { own_node 1 } { anchors {} } } {
   if { [small_enough $points $::tile_sinks $::tile_span] } {
     build_tile $name $net $from $points
     return
@@ -572,21 +589,89 @@ proc distribute { name net from points { own_node 1 } } {
       lappend parts {*}[halve $half]
     }
   }
+  set node [expr { $own_node ? [point_middle $points] : $from }]
+  set candidates [list [list [expr { $own_node ? "node" : $net }] $node]]
   if { $own_node } {
-    set node [point_middle $points]
-    set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
-  } else {
-    set node $from
-    set node_net $net
+    lappend candidates [list $net $from]
+    if { !$::portrait_tree } {
+      lappend candidates {*}$anchors
+    }
   }
-  set first [llength $::tile_nets]
-  set index 0
+  # A net above takes a part only within the fanout limit. A trunk's tap, seen here first, also
+  # counts the node's first repeater, which the caller counted for every other net.
+  set reserved [expr { $own_node && ![dict exists $::planned_loads [$net getName]] }]
+  if { $reserved } {
+    planned_loads $net
+    dict incr ::planned_loads [$net getName]
+  }
+  set picks {}
   foreach part $parts {
-    distribute ${name}_[string index abcd $index] $node_net $node $part
+    lassign [point_middle $part] x y
+    set pick 0
+    set nearest Inf
+    foreach candidate $candidates index [lsearch -all $candidates *] {
+      lassign $candidate candidate_net point
+      if { $candidate_net ne "node" && [planned_loads $candidate_net] >= $::clock_fanout } {
+        continue
+      }
+      set distance [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+      if { $distance < $nearest } {
+        set pick $index
+        set nearest $distance
+      }
+    }
+    if { [lindex $candidates $pick 0] ne "node" } {
+      dict incr ::planned_loads [[lindex $candidates $pick 0] getName]
+    }
+    lappend picks $pick
+  }
+  set node_net $net
+  if { $own_node && 0 in $picks } {
+    set node_net [repeat_along $name $net [list $from [list [lindex $node 0] $y0] $node]]
+    dict set ::planned_loads [$node_net getName] [llength [lsearch -all $picks 0]]
+  } elseif { $reserved } {
+    dict incr ::planned_loads [$net getName] -1
+  }
+  lset candidates 0 [list $node_net $node]
+  if { $own_node && 0 ni $picks } {
+    set candidates [lrange $candidates 1 end]
+    set picks [lmap pick $picks { expr { $pick - 1 } }]
+  }
+  set index 0
+  foreach part $parts pick $picks {
+    lassign [lindex $candidates $pick] part_net part_from
+    distribute ${name}_[string index abcd $index] $part_net $part_from $part 1 [lreplace $candidates $pick $pick]
     incr index
   }
-  # Each node with the tiles below it, for the shared padding after the tree.
-  lappend ::tile_nodes [list [$node_net getName] [lrange $::tile_nets $first end]]
+  if { $node_net ne $net || !$own_node } {
+    lappend ::node_nets $node_net
+  }
+}
+
+# The tiles below each node, found through the buffers of the tree, for the shared padding after
+# the tree. A node comes after the nodes below it.
+proc tiles_below { net } {
+  set tiles {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set below [$output getNet]
+      if { [dict exists $::tile_set [$below getName]] } {
+        lappend tiles $below
+      } else {
+        lappend nets $below
+      }
+    }
+  }
+  return $tiles
 }
 
 # SPARE FLOPS
@@ -717,6 +802,8 @@ if { $portrait } {
     [list $replay_start [list $root_x $tap_y]]]
   distribute clock_tile_manager $tap [list $root_x $tap_y] [sink_points $manager_registers]
 }
+set ::tile_set [dict create {*}[concat {*}[lmap tile $::tile_nets { list [$tile getName] 1 }]]]
+set ::tile_nodes [lmap net $::node_nets { list [$net getName] [tiles_below $net] }]
 puts "cts: [llength $::tile_nets] tiles"
 
 # MACRO CLOCKS
