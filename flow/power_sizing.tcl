@@ -109,6 +109,31 @@ puts $report "$resized cells resized, $added added"
 
 # ROUTED RESULT
 read_extraction $::env(RESULTS_DIR)/5_4_power.spef
+
+# LIMITS ON THE ROUTED WIRE
+# A net that the router leads round a congested region can pass its limits on the routed wire,
+# which the estimate before routing did not see (two nets of the portrait outline at 0.32 and
+# 0.34 pF against 0.30 pF). Their drivers are sized on the extracted parasitics, with the same cells
+# kept, and the touched nets are routed again.
+if { [limit_violations] > 0 } {
+  puts $report [timing_line routed]
+  foreach inst $marked {
+    $inst setDoNotTouch 1
+  }
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  puts $report "limits: [unroute_touched $snapshot] nets routed again"
+  global_route -end_incremental
+  route_and_repair_antennas $::env(REPORTS_DIR)/5_4_power_limits_drc.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_power_limits_antennas.log
+  foreach inst $marked {
+    $inst setDoNotTouch 0
+  }
+  read_extraction $::env(RESULTS_DIR)/5_4_power.spef
+}
 puts $report [timing_line after]
 close $report
 finish_routed_stage power_sizing 5_4_power $setup_floor $hold_floor
