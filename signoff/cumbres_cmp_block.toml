@@ -1,24 +1,22 @@
 include = ["signoff/cumbres_cmp.limits.toml", "signoff/cumbres_cmp_common.toml", "signoff/cumbres_cmp_modes.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Release 1.2 is the metal-only patch of the release 1.1 layout (make patch). The layout folder
-# can be pointed at another run with -D layout=FOLDER, such as build/layout for the new RTL's own
-# layout, with -D start=... for its [frozen] start.
+# The base at 100 MHz is the S125 grade's layout, which is closed at 125 MHz with the same RTL, cell
+# name, pins and outline, judged here under the base's limits and constraints. Release 1.2, the
+# metal-only patch of the release 1.1 layout (make patch), is the start of the drop-in check.
 [vars]
-layout = "build/layout_patch"
-start = "build/release_1_1/build/layout/results/ihp-sg13g2/cumbres_cmp/base/6_final.def"
+layout = "build/s125/layout"
+start = "build/layout_patch/results/ihp-sg13g2/cumbres_cmp/base/6_final.def"
 
 [files]
-synth = "build/synth/cumbres_cmp.v"
+synth = "build/s125/synth/cumbres_cmp.v"
 def = "$layout/results/ihp-sg13g2/cumbres_cmp/base/6_final.def"
 gds = "$layout/results/ihp-sg13g2/cumbres_cmp/base/6_final.gds"
 
-# METAL-ONLY CHANGE
-# Every cell, place, pin and clock tree cell of release 1.1 stays, and so do the masks from
-# Via4 up, which carry the supply grid and the Metal4/Metal5 clock trunks.
+# DROP-IN FOR RELEASE 1.2
+# The chip swaps the views without touching its floorplan: the same ports, pin places, pin order and
+# outline.
 [frozen]
 start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_35_flop"]
-reason = "release 1.2 is made in metal on the release 1.1 layout. Its one new register is the spare flop spare_35_flop, whose clock pin moves from its region's gated tree (clock_tile_manager_b_b_a_local0) to the ungated leaf clknet_leaf_5_clock_ungated, because WINDOW_FULL_SEEN must see a clock edge in every cycle in which the window is full or STATUS is read, while the replay side and the register file are gated"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the base is a drop-in for release 1.2: a new base layer inside the same cell boundary, ports and pin places"
