@@ -31,7 +31,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all platform files synth count equiv equiv-placed bench bench-quality model-tests early signoff model ci clean FORCE
+.PHONY: all platform files synth count equiv equiv-placed bench bench-quality model-tests fault-benches early signoff model ci clean FORCE
 
 all: count equiv
 
@@ -127,6 +127,13 @@ bench-quality:
 model-tests:
 	python3 -m pytest -q model/tests
 
+# Unit benches of the held answer word across a core reset, periodic data in the match search and
+# repeats across the lanes' hash rows, on the design's RTL.
+FAULT_BENCHES := cmp_ring_reset_answer_tb cmp_period_ratio_tb cmp_hash_rows_tb
+
+fault-benches:
+	$(foreach bench,$(FAULT_BENCHES),$(MAKE) --no-print-directory -f tools/unit.mk unit-$(bench) DESIGN=$(DESIGN) UNIT_DIR=$(BUILD_DIR)/unit &&) true
+
 # The placed design once the flow has one, else the synthesized netlist.
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
@@ -158,8 +165,8 @@ model:
 # stand in one lane to avoid two makes racing on it. The two benches with coverage and mutants are the
 # longest steps and take a lane each.
 CI_LANES := flow quality w256
-CI_LANE_flow := model-tests place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
-  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.0-check-floorplan p125-check-floorplan \
+CI_LANE_flow := model-tests fault-benches place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
+  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.1-check-floorplan p125-check-floorplan \
   p125-placed-route
 CI_LANE_quality := bench-quality
 CI_LANE_w256 := w256-bench-quality
@@ -188,6 +195,24 @@ release-2.0-%:
 	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
 	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
 	  $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) $*
+
+# RELEASE 2.1
+# Release 2.0's commit with the two mends of the shared RTL (the answer word's own clock gate and the
+# match search's read of a new string), their benches and their planted faults, from
+# designs/cumbres_cmp_w256_2_1.patch, laid out and signed off in a folder of its own. Its library
+# check reads the base's views of release 3.2 from this checkout's grade (make DESIGN=cumbres_cmp_s125
+# views).
+RELEASE_2_1_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_1.patch
+RELEASE_2_1_DIR := $(abspath build)/release_2_1
+
+release-2.1-%:
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_1_DIR)
+	patch -s -p1 -d $(RELEASE_2_1_DIR) < $(RELEASE_2_1_PATCH)
+	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
+	  $(MAKE) --no-print-directory -C $(RELEASE_2_1_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) \
+	  LIBRARY_BASE_VIEWS=$(CURDIR)/build/s125/layout/views $*
 
 # RELEASE 3.0 AT ITS COMMIT
 # Release 3.1 is compared with release 3.0's layout and views (LEF antenna values, power of the second

@@ -27,3 +27,18 @@ says = "set by one full cycle: WINDOW_FULL_SEEN 0, want 1"
 name = "id_version_6001"
 patch = "signoff/faults/id_version_6001.patch"
 fails = "bench"
+
+# HELD ANSWER WORD
+# The bench pulls the core reset at 4 ns steps after a read's last byte, across the answer's crossing.
+[[fault]]
+name = "ring_answer_load_in_reset"
+patch = "signoff/faults/ring_answer_load_in_reset.patch"
+command = "make -s -f tools/unit.mk unit-cmp_ring_reset_answer_tb DESIGN=cumbres_cmp_w256"
+says = "data 00000400"
+
+# MATCH READ OF A NEW STRING
+[[fault]]
+name = "match_follow_registered"
+patch = "signoff/faults/match_follow_registered.patch"
+command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
+says = "more than 256 bytes"
