@@ -134,6 +134,50 @@ if { [limit_violations] > 0 } {
   }
   read_extraction $::env(RESULTS_DIR)/5_4_power.spef
 }
+# RECOVERY OF THE CORE RESET
+# The reset reaches the replay window through a chain of the placement's slew buffers, which the
+# sizing above can make smaller, and the timing repairs do not mend a recovery path. In the portrait
+# outline with the mended RTL three window flops were left at -0.12 to -0.03 ns after routing. Each
+# buffer that drives a path from the reset into a flop under the setup floor takes the next size,
+# up to three times, and the touched nets are routed again.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+for { set round 0 } { $round < 3 && [worst_recovery slow] < $setup_floor } { incr round } {
+  puts $report [timing_line recovery]
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set sized {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -path_group asynchronous \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_floor] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    set net [[$inst findITerm RESET_B] getNet]
+    while { $net ne "NULL" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        break
+      }
+      if { [dict exists $larger [[$driver getMaster] getName]] && ![dict exists $sized [$driver getName]]
+           && ![$driver isDoNotTouch] } {
+        replace_cell [get_cells [$driver getName]] [dict get $larger [[$driver getMaster] getName]]
+        dict set sized [$driver getName] 1
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if { [dict size $sized] == 0 } {
+    error "power_sizing: recovery under [expr { $setup_floor }] ns with no buffer left to size on its paths"
+  }
+  detailed_placement
+  check_placement -verbose
+  puts $report "recovery: [dict size $sized] buffers sized, [unroute_touched $snapshot] nets routed again"
+  global_route -end_incremental
+  route_and_repair_antennas $::env(REPORTS_DIR)/5_4_power_recovery_drc.rpt
+  read_extraction $::env(RESULTS_DIR)/5_4_power.spef
+}
 puts $report [timing_line after]
 close $report
 finish_routed_stage power_sizing 5_4_power $setup_floor $hold_floor

@@ -11,6 +11,15 @@ proc worst_slack { corner side } {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
+# The worst recovery slack at one corner. Setup checks leave the asynchronous resets out.
+proc worst_recovery { corner } {
+  set paths [find_timing_paths -path_delay max -scenes $corner -path_group asynchronous -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "worst_recovery: no recovery path at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # Slew, capacitance and fanout limit violations.
 proc limit_violations { } {
   expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
@@ -26,15 +35,15 @@ proc read_extraction { spef } {
 
 # One line of a stage's report: setup at slow, hold at fast and the limit violations.
 proc timing_line { stage } {
-  format "%-7s setup at slow %7.3f ns   hold at fast %7.3f ns   limit violations %d" $stage \
-    [worst_slack slow setup] [worst_slack fast hold] [limit_violations]
+  format "%-7s setup at slow %7.3f ns   recovery %7.3f ns   hold at fast %7.3f ns   limit violations %d" \
+    $stage [worst_slack slow setup] [worst_recovery slow] [worst_slack fast hold] [limit_violations]
 }
 
 # The end of a stage on the routed layout: it stops if setup at slow or hold at fast is under its
 # floor or a limit is broken; otherwise the filler cells go back and the database is written as
 # RESULTS_DIR/NAME.odb with its SDC.
 proc finish_routed_stage { stage name setup_floor hold_floor } {
-  set setup [worst_slack slow setup]
+  set setup [expr { min([worst_slack slow setup], [worst_recovery slow]) }]
   set hold [worst_slack fast hold]
   if { $setup < $setup_floor || $hold < $hold_floor || [limit_violations] > 0 } {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
