@@ -42,3 +42,12 @@ name = "match_follow_registered"
 patch = "signoff/faults/match_follow_registered.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
 says = "more than 256 bytes"
+
+# MUTANT SURVIVOR OF THE DRAW WITH THE MENDED MATCH SEARCH
+# Lane 0's hash bit 1 stuck at 1 loses only compression. The bench plants repeats across the lanes
+# whose hashes have bit 1 clear.
+[[fault]]
+name = "hash_row_bit_stuck"
+patch = "tb/mutants/hash_row_bit_stuck.patch"
+command = "make -s -f tools/unit.mk unit-cmp_hash_rows_tb DESIGN=cumbres_cmp_w256"
+says = "no string for the repeat"
