@@ -154,9 +154,9 @@ One step a cycle consumes the bytes at *p* and *p*\ +1. A hash of the three byte
 
 A head word holds a valid bit and the 15-bit position of the last insert for its hash. The candidate distance *d* is the position being matched minus the head word, modulo 2\ :sup:`15`. A candidate is accepted when 1 ≤ *d* ≤ min(2,042, stream bytes before its position).
 
-Each history copy reads one 32-bit word a cycle on port A, copy 0 for the candidate of *p* and copy 1 for that of *p*\ +1, so both candidates are read in each cycle. While the registered match state holds an open string of distance 16 or more, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
+Each history copy reads one 32-bit word a cycle on port A, copy 0 for the candidate of *p* and copy 1 for that of *p*\ +1, so both candidates are read in each cycle. The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates. A string that the step in S4 opens is therefore read at its own distance from the step after next, where its look-ahead of up to two lanes ends. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
 
-The decision loop is the only single-cycle loop of the design. From the registered history words, the lookahead bytes, the register-copy compares and the registered match state it compares both candidates, extends the open string, chooses what the step emits, and registers the next match state, the tokens and the insert decision. The inserts are written to the heads in the cycle after the loop. Read addresses for later steps come from registered state only, so the SRAM address path stays outside the loop. Synthesis of the compressor group alone gives about 10,400 cells and about 6.2 ns for the loop.
+The decision loop is the only single-cycle loop of the design. From the registered history words, the lookahead bytes, the register-copy compares and the registered match state it compares both candidates, extends the open string, chooses what the step emits, and registers the next match state, the tokens and the insert decision. The inserts are written to the heads in the cycle after the loop. Because the reads of S2 follow the loop's next state, their address path starts at the loop's registered inputs and runs through the loop into the history address, the collision compare and the read masks. In the grade's layout at 8 ns this is the worst data path class (``s4_history`` to ``s3_read0_mask`` and to the history address). Synthesis of the compressor group alone gives about 10,400 cells and about 6.2 ns for the loop.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The ring side runs on ``ring_clk`` and is not gated. A byte on ``ring_in`` in ri
 * The insertion buffer has eight entries and never holds more than six bytes.
 * On a quiet ring the first answer byte leaves 8 ring cycles after the request's last byte, or 9 when the toggle lands on a ring edge (ring unit bench), against the 40 of the interface.
 
-A request crosses to the core as a held word (address, write flag and data, 41 bits) qualified by a request toggle, and the answer returns as a held 32-bit word and an answer toggle. The toggles cross through three-stage synchronizers and each side's ready flag through two. The held words (``u_slave.request_addr``, ``request_write``, ``request_data`` and ``u_cross.answer_value_held``) are not reset, because a reset of one side must not change a word that the other side may be reading. The resets of the crossing are under Resets. The crossing assumes that ``core_clk`` is at least as fast as ``ring_clk``.
+A request crosses to the core as a held word (address, write flag and data, 41 bits) qualified by a request toggle, and the answer returns as a held 32-bit word and an answer toggle. The toggles cross through three-stage synchronizers and each side's ready flag through two. The held words (``u_slave.request_addr``, ``request_write``, ``request_data`` and ``u_cross.answer_value_held``) are not reset, because a reset of one side must not change a word that the other side may be reading. The answer word is loaded only on an access, through a clock gate of its own (``u_ring.u_gate_answer``, enabled by ``access_valid`` alone). It cannot share the access gate ``u_ring.u_gate_access``, because that gate also opens while the core reset is asserted. The resets of the crossing are under Resets. The crossing assumes that ``core_clk`` is at least as fast as ``ring_clk``.
 
 The register file and the counters live in the core domain behind their own clock gates. Counters are 32 bits, saturate, and are sampled on a read. ``STATUS`` bit 17 (compressor idle) is high while neither the compressor nor the sequencer is busy.
 
@@ -351,13 +351,13 @@ Each reset pin is asserted asynchronously and released through a two-stage synch
      - as for each alone
      - The epoch is cleared to 0 and becomes 1 when the core reset ends. The first epoch after power-up is therefore 1.
 
-Every clock gate except the acknowledgment gate (both root gates and the register file, counter and epoch gates) is open while its reset is asserted, so every register behind them sees clock edges during reset even when its reset net makes no edge. The acknowledgment gate is enabled by ``ack_valid`` alone, and the word behind it is used only when the ungated valid bit flags it. A reset that is low from time zero makes no edge, and in the first top-level simulation the registers behind a closed gate were never cleared. The register file came up with ``CONTROL.ENABLE`` at 0.
+Every clock gate except the acknowledgment gate and the answer gate (both root gates and the register file, counter and epoch gates) is open while its reset is asserted, so every register behind them sees clock edges during reset even when its reset net makes no edge. The acknowledgment gate is enabled by ``ack_valid`` alone, and the word behind it is used only when the ungated valid bit flags it. The answer gate clocks only the held answer word of the ring crossing, which is never reset and must not be loaded during a reset. A reset that is low from time zero makes no edge, and in the first top-level simulation the registers behind a closed gate were never cleared. The register file came up with ``CONTROL.ENABLE`` at 0.
 
 The epoch register (8 bits) has a clock gate of its own that opens only for the advance. Its reset is the combination of both reset pins, asserted only while both are low, however they overlap. It advances by one in the first cycle after each core reset ends, and steps from 255 to 1, which keeps 0 out of all headers. Because the peer starts a new sequence space and an empty history only on a header with a new epoch, a replayed batch 0 cannot be taken for another reset.
 
 The register crossing is where a reset of one domain alone could fire a request or an answer. The rules are:
 
-* The held words are not reset, so no reset can change a word while the other side is reading it.
+* The held words are not reset, and the answer word's gate stays closed during a core reset, so no reset can change a word while the other side is reading it.
 * The toggle, synchronizer and last-seen flops of each side are reset only by that side's own synchronized reset.
 * Each side keeps a ready flag that is low during its reset. The ring side raises its flag one ring cycle after its reset ends, and the core side 32 core cycles after its reset ends. The flags come from the synchronized resets, so a very short reset pulse is still seen.
 * Each side detects a toggle change only while the other side's flag reads high, and otherwise tracks the toggle, so a toggle cleared by a reset is absorbed.
@@ -394,6 +394,10 @@ Standard-cell idle power must stay within 15% of full load, with at least 90% of
      - in ``u_ring``
      - register file
      - register access pending, core reset
+   * - ``u_ring.u_gate_answer``
+     - in ``u_ring``
+     - the held answer word of the ring crossing
+     - register access pending only
    * - ``u_ring.u_counters.g_counter[0..5].u_gate_low``, ``g_counter[0].g_bytes.u_gate_high`` (S125 grade from release 3.1)
      - in ``u_ring.u_counters``, on ``core_clk``
      - each counter; the upper three bytes of the input byte count on a gate of their own
@@ -572,9 +576,11 @@ Group trees
 
 The sinks of a group are the clock pins of its gates of synthesis and of its registers on no such gate. Before the trees are built, each gate moves to the middle of its registers, so that its drive-1 output has a short net. The sinks are then halved at the median along the longer side of their box until each part holds at most 32 sinks within 150 um. A node of trunk cells at the median of its sinks drives up to four parts (the halves halved once more), and a part that is small enough is a tile. The tile's tap, a ``sg13g2_buf_8`` at the median of the tile, drives one ``sg13g2_buf_4`` leaf for each cluster of up to eight sinks.
 
+A node at the median can lie far to one side of some of its parts, whose clock would then go out to the node and come back. Each part therefore hangs on the nearest of its own node, the point where the node's net comes in and, outside the portrait outline, the points above that (anchors), measured from the part's middle. A net above takes a part only within the Liberty fanout limit of 8, counted as the parts are given out, and a node that no part takes is not built. In the grade's first layout with the present RTL the compressor's east quarter, which holds the sequencer's write registers beside the banks, came back 0.8 mm past the trunk through its node and set the register target 0.07 ns over release 3.1's. In the portrait outline the anchors drew more branches through the manager's region than global routing could carry, so a part there hangs only on its node or the incoming net (run record r58).
+
 Every path from a tap to a register thus has the same cells: leaf, gate, cluster buffer (``sg13g2_buf_4``). Registers on no gate get a ``sg13g2_buf_1`` and a ``sg13g2_buf_4`` behind their leaf in place of the gate and its cluster buffer. A gate whose registers lie more than 150 um apart, as on both sides of a macro, drives one ``sg13g2_buf_8`` beside it that carries the wire to its cluster buffers, and hangs on the tap rather than on a leaf where the tap can drive it, which makes up for that level. The groups are thus built alike, and the padding evens out only what the distances leave.
 
-Synthesis gives a gate up to eight registers, the fanout limit, and layout gives it one cluster buffer (see Clock gating and wake-up). Each of the 177 tiles is a group of the balance after the tree. Delay that every tile below a node needs goes in once at the node (``sg13g2_buf_8``), and each tile then takes the rest at its head (``sg13g2_buf_2``).
+Synthesis gives a gate up to eight registers, the fanout limit, and layout gives it one cluster buffer (see Clock gating and wake-up). Each of the 177 tiles is a group of the balance after the tree. Delay that every tile below a node needs goes in once at the node (``sg13g2_buf_8``), and each tile then takes the rest at its head (``sg13g2_buf_2``). The tiles below a node are found by tracing the built tree's buffers down from it, since a part may hang above its node.
 
 The cells shrink toward the registers: trunks and nodes are ``sg13g2_buf_16``, taps ``sg13g2_buf_8``, and leaves and the buffers behind the gates ``sg13g2_buf_4``, each of which drives at most eight pins within 150 um. With ``sg13g2_buf_16`` taps and ``sg13g2_buf_8`` below them, the clock network took 15.9 mW over the workload window; with these it takes 12.3 mW (typical corner, estimate), and the port registers see the clock at the same time within 10 ps.
 
@@ -1014,7 +1020,7 @@ We depart from *Cumbres-CMP architecture plan* in the following, each with the c
 Derivative W256
 ---------------
 
-``cumbres_cmp_w256`` is the same design at ``WINDOW`` = 256, for channel programs of short chained frames, whose batches of three to five words fill a window of 128 long before they fill the buffer. It keeps the nine macros, the ports, clocks, modes, port prefixes, pin edges and pin order of ``cumbres_cmp``, and it gets an outline of its own. Release 1.2 of the base stays as released: the base and the derivative build from the same RTL files, and up to release 2.0 every change for the derivative sat under a ``generate`` on ``WINDOW`` whose 128 arm was the release 1.2 code. The timing changes of the S125 grade apply to every design (see Speed grade S125), and releases 1.2 and 2.0 are rebuilt from their own commits.
+``cumbres_cmp_w256`` is the same design at ``WINDOW`` = 256, for channel programs of short chained frames, whose batches of three to five words fill a window of 128 long before they fill the buffer. It keeps the nine macros, the ports, clocks, modes, port prefixes, pin edges and pin order of ``cumbres_cmp``, and it gets an outline of its own. Release 1.2 of the base stays as released: the base and the derivative build from the same RTL files, and up to release 2.0 every change for the derivative sat under a ``generate`` on ``WINDOW`` whose 128 arm was the release 1.2 code. The timing changes of the S125 grade apply to every design (see Speed grade S125). Releases 1.2 and 2.0 are rebuilt from their own commits, and release 2.1 from release 2.0's with the mends of the shared RTL (see What each design builds at this commit).
 
 Building each design
 ~~~~~~~~~~~~~~~~~~~~
@@ -1040,8 +1046,8 @@ Each design has a make include in ``designs/`` and a design JSON. The make inclu
      - ``signoff/cumbres_cmp.toml``
      - ``signoff/cumbres_cmp_w256.toml``
    * - layout judged by sign-off
-     - the release 1.2 patch (``make patch``)
-     - the design's own layout (``make DESIGN=cumbres_cmp_w256 gds``)
+     - the S125 grade's layout in ``build/s125``, under the base's constraints (see What each design builds at this commit)
+     - the design's own layout (``make DESIGN=cumbres_cmp_w256 gds``), release 2.1's in ``build/release_2_1``
 
 ``rtl/cumbres_cmp.sv`` names its module ``cumbres_cmp_w256`` under ``CMP_W256`` and stops elaboration unless the window is then 256, so the netlist, DEF, GDS, LEF and Liberty cell of the derivative are ``cumbres_cmp_w256`` and one chip library can hold both. Both sign-off configurations include ``signoff/cumbres_cmp_common.toml``, which holds the modes, macros, scan ports, crossings and power window that the two designs share.
 
@@ -1240,7 +1246,7 @@ Building the grade
    :header-rows: 1
 
    * - item
-     - 100 MHz (releases 1.2, 2.0)
+     - 100 MHz (releases 1.2, 2.0, 2.1, 3.2)
      - S125
    * - ``core_clk`` in ``func``
      - 10.0 ns
@@ -1405,7 +1411,11 @@ From a clean checkout of commit 70a1198, ``make DESIGN=cumbres_cmp_s125 signoff 
 What each design builds at this commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes of the grade are shared. ``make`` of the base (``design.json``, 10 ns) and of the derivative (``designs/cumbres_cmp_w256.json``) at this commit build the grade's RTL at 100 MHz, and neither layout is signed off here. CI runs both benches and the base's placement and floorplan check. The derivative's netlist at this commit fills 53.52% of its frozen outline, so its floorplan check would fail here; CI checks release 2.0's floorplan from release 2.0's commit instead. Release 1.2 is the patch of release 1.1 and is rebuilt by ``make release-1.2`` (or ``make patch``), which needs no RTL of this commit. Release 2.0 is rebuilt and signed off again from a checkout of its commit (see *Cumbres-CMP release notes*, section Release history).
+The RTL is shared by every design. The base at 100 MHz is signed off on the grade's layout (release 3.2): sign-off of ``cumbres_cmp`` (``signoff/cumbres_cmp.toml``) reads the layout and synthesized netlist of ``build/s125`` under the base's constraints and limits at 10 ns, and its drop-in check (ports, pins, pin order, outline) starts from release 1.2's DEF. Release 1.2, the metal patch of release 1.1 (``make release-1.2`` or ``make patch``), is built only as that reference and for the grade's port buffers (``PORT_GATE_LEF``). Release 3.0 is built from its commit only for the grade's LEF comparison.
+
+``make DESIGN=cumbres_cmp_w256`` builds the shared RTL, which is neither release of the derivative. With it the derivative's netlist fills 52.96% of its frozen outline, over the 52% within half a point that the own clock report holds it to. Release 2.1 is therefore release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch`` applied (the two mends of the shared RTL, their benches and their planted faults), which ``make release-2.1-TARGET`` builds in ``build/release_2_1`` (``make release-2.1-signoff`` for sign-off). Release 2.0 stays buildable from its commit (see *Cumbres-CMP release notes*, section Release history).
+
+CI runs the top-level bench of the base, the derivative and the grade, the fault benches (see Mends of the shared RTL), the base's placement and floorplan check, and the floorplan checks of the grade, of release 2.1 and of the derivative P125.
 
 Power and area recovery, release 3.1
 ------------------------------------
@@ -2173,12 +2183,27 @@ The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12
 
 The project's own checks cover the rest. The four-state simulation passes on the RTL and on the synthesized netlist. The power check gives the figures under Clock gating and wake-up. The figures check holds the bench's throughput and latency to their targets. The scan shift simulation through every chain, the clock report (utilization, clock arrival by group, hold into every macro input) and the withdrawn-shape check run on the final layout as part of the sign-off run.
 
+Mends of the shared RTL (releases 3.2, 2.1 and 4.1)
+---------------------------------------------------
+
+Release 3.2 of the S125 grade, whose layout is also signed off as the base at 100 MHz, release 2.1 of the derivative W256 and release 4.1 of the derivative P125 carry two mends of the RTL that every cell shares:
+
+* The held answer word of the register crossing has a clock gate of its own, ``u_ring.u_gate_answer``, which opens only on an access and stays closed during a core reset, so a core reset cannot load the reset value of the addressed register into a word whose answer toggle is still crossing (see Register-ring slave and counters).
+* The history reads of the step in S2 follow the match state as the decision loop leaves the step in S4, so a string that the loop opens is read at its own distance from the step after next, and periodic data is coded as strings at its period (see Match search).
+
+Three unit benches stand in files of their own beside the locked benches:
+
+* ``tb/unit/cmp_ring_reset_answer_tb.sv`` reads ``BATCH_LIMIT`` over the ring and asserts the core reset 0 to 316 ns after the request's last byte, in 4 ns steps. Each read must be answered not-ready (8'hBE) or with the written value 32'h0000_02B8.
+* ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, and requires each frame decoded and coded in at most 256 payload bytes.
+* ``tb/unit/cmp_hash_rows_tb.sv`` drives the compressor with two 3-byte repeats whose hashes have bit 1 clear, one from lane 1 to lane 0 and one from lane 0 to lane 1, and requires the decoded data and a string for each repeat.
+
+Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All three stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base.
+
 Open points
 -----------
 
 * **Derivative P125, release 4.0.** The trunk to banks 0 and 1 is 2.78 mm against the plan's 2.75 mm (one layout, see Clock tree of the portrait outline). ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
-* **Sign-off.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
-* **New RTL's own layout.** The layout of the release 1.2 RTL from synthesis on (``make gds``) is placed in CI and built to GDS, with a setup slack of 1.11 ns and a hold slack of 0.09 ns in the flow's own final timing, but it has not been signed off. It is the start of the next change of the base layers.
+* **Sign-off of release 1.2.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.
 * **IR drop and the TopMetal2 pitch.** The feed points every 150 um are an assumption of *Cumbres-CMP integration notes* until the chip fixes its TopMetal2 straps. The flow's own analysis in its final report, with supply points that it sets itself rather than those feed points, gives a worst static drop of 12.8% on VDD and 13.7% on VSS. Sign-off, fed at those points, reads 0.06% (r12).
 * **SRAM margins (estimate).** They rest on the kit's generic SRAM input tables.
@@ -2197,4 +2222,4 @@ Open points
 * **Release 3.1, clock wire and slew.** The clock wire grew by 9% where the plan aimed at shorter clock wire, and the clock slew at the flops is 130 ps at typical, 20 ps under sign-off's limit (run r42), so a later change of the tree has little room for smaller cells.
 * **Release 3.1, hold at fast.** Hold at fast is +0.084 ns (run r42), on ``scan_in[4]`` → ``u_replay.u_manager.sent_end[10]``, whose wire the port stage routed again; the first layout had +0.092 ns. The flow's extraction reads that path at +0.101 ns, 17 ps better than sign-off, where the sizing stage's floor of +0.06 ns assumed 5 ps.
 * **Release 3.1, synthesis draw.** At high effort synthesis keeps the better-rated of its high and medium builds, and on a trial RTL the medium build stood with 6,800 um2 more. The floorplan check in CI shows such a change.
-* **Derivative at this commit.** The shared RTL makes the derivative's netlist fill 53.52% of its frozen outline; release 2.0 stands as built from its commit.
+* **Derivative at this commit.** The shared RTL does not fit the derivative's frozen outline within the clock report's half point, so the derivative's release 2.1 is built from release 2.0's commit with the mends (see What each design builds at this commit).
