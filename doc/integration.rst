@@ -1,7 +1,18 @@
 Cumbres-CMP integration notes
 =============================
 
-Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0), with less power and area from release 3.1 (see Power and area recovery, release 3.1). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0), with less power and area from release 3.1 (see Power and area recovery, release 3.1). Releases 3.2, 2.1 and 4.1 mend two faults of the shared RTL and are the cells to use (see Releases 3.2, 2.1 and 4.1). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+
+Releases 3.2, 2.1 and 4.1
+-------------------------
+
+These releases mend two faults that every earlier release carries: a core reset during a register read could make the answer carry the register's reset value, and periodic data could compress at about 2:1. The function at the ports is otherwise that of the release each one replaces, and ``ID`` is unchanged. For the chip:
+
+* ``cumbres_cmp`` release 3.2 is one layout in release 1.2's outline, pins and pin order, signed off at 125 MHz and at 100 MHz. It replaces releases 1.2, 3.0 and 3.1 without a change of floorplan. Its hand-off views are the grade's (``build/s125/layout/views``), written at the 8 ns constraints, which a 100 MHz chip can read as they are. Sign-off's mean ``core_clk`` arrival is 2.491 / 1.574 / 1.053 ns at slow / typical / fast (release 3.1: 2.484 / 1.573 / 1.054 ns), and the port skew at slow 0.231 ns.
+* Its LEF has 30 pin partial areas over release 1.2's and three (``ack_data[17]``, ``core_rst_n``, ``scan_in[6]``) over both release 1.2's and release 3.0's, so the chip must rerun its antenna check on those nets.
+* ``cumbres_cmp_w256`` release 2.1 keeps release 2.0's outline, pins and flow. Sign-off's mean arrival is 2.469 / 1.571 / 1.061 ns and the port skew 0.192 ns. Its views and release 3.2's pass the library check as one chip library.
+* ``cumbres_cmp_p125`` release 4.1 keeps release 4.0's outline, pins and mirrored stack. Sign-off's mean arrival is 2.426 / 1.572 / 1.078 ns (release 4.0: 2.453 / 1.587 / 1.086 ns), and the port skew at slow 0.283 ns, over the bar of 0.25 ns: ``u_replay.u_egress.skid_level[2]`` arrives 0.28 ns before the mean, which the chip's budget for the egress ports must allow.
+* Power at full load (``power_mw``, typical, estimates): 40.76 mW for release 3.2 at 100 MHz, 50.88 mW at 125 MHz, 51.69 mW for release 2.1, 56.71 mW for release 4.1.
 
 Changes at release 1.2
 ----------------------
@@ -800,3 +811,4 @@ Open items
 * The SRAM macros are the kit's and are checked as black boxes.
 * S125 grade: 34 pin antenna partial areas on 32 pins are larger than release 1.2's (see Speed grade S125, release 3.0). The chip must run its antenna check again on those nets; the block's own attempts to keep every value at or below release 1.2's are in run record r26.
 * S125 grade: its power and idle figures are typical-corner estimates, like the other cells'. The kit's extra DRC rules found no marker in 862 rules on its release layout (run r34); density was not run.
+* Releases 3.2, 2.1 and 4.1: the kit's extra DRC and density rules were not run on their layouts. Release 3.2's LEF has the antenna values listed in Releases 3.2, 2.1 and 4.1, and release 4.1's port skew at slow is 0.283 ns, over the bar of 0.25 ns.

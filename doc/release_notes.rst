@@ -1,7 +1,108 @@
 Cumbres-CMP release notes
 =========================
 
-Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (release 2.0), the base's speed grade S125 at 125 MHz (releases 3.0 and 3.1) and ``cumbres_cmp_p125``, release 3.1 laid out again in a portrait outline (release 4.0). Each figure below names the run that made it, and the run records are in ``runs/``.
+Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (releases 2.0 and 2.1), the base's speed grade S125 at 125 MHz (releases 3.0 to 3.2, release 3.2 also signed off as the base at 100 MHz) and ``cumbres_cmp_p125``, the grade laid out again in a portrait outline (releases 4.0 and 4.1). Releases 3.2, 2.1 and 4.1 carry the mends of the shared RTL and are the ones offered; the earlier releases carry both faults. Each figure below names the run that made it, and the run records are in ``runs/``.
+
+Releases 3.2, 2.1 and 4.1, the mended RTL
+-----------------------------------------
+
+Two faults stood in the RTL that every cell shared, from release 1.2 on. A core reset could rewrite the held answer word of a register read whose answer toggle was still crossing to the ring side, so a read of ``BATCH_LIMIT`` could be answered with its reset value. Periodic data could lock the match search into strings of 3 and 4 bytes at the period and twice the period, so a 1,024-byte frame of a 31-byte pattern took 503 payload bytes against at most 256. The answer word now has a clock gate of its own that only an access opens, and the match search reads a new string at its own distance from the step after next (*Cumbres-CMP specification*, section Mends of the shared RTL). Each cell was laid out again and signed off (run record r58):
+
+* Release 3.2 is the S125 grade's layout with the mends, in release 1.2's outline, pins and pin order. It is signed off as the grade at 125 MHz (``signoff/cumbres_cmp_s125.toml``) and as the base at 100 MHz (``signoff/cumbres_cmp.toml``, the base's constraints and limits on the same layout), so it takes the place of releases 1.2, 3.0 and 3.1.
+* Release 2.1 is release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch`` (the mends, the three unit benches and their planted faults, its record and a library check against release 3.2's base views), laid out by release 2.0's flow (``make release-2.1-TARGET``). With the shared RTL of this checkout the derivative fills 52.96% of its frozen outline.
+* Release 4.1 is the portrait derivative with the mends, in release 4.0's outline and pins.
+
+The layouts also take two changes of the flow. The group trees hang a part on the nearest of its node and the points above it, which brought the grade's register target from 2.422 to 2.368 ns and the portrait derivative's from 2.410 to 2.313 ns at slow. The stages on the routed layout count the reset's recovery, and the sizing after routing mends limits and recovery that its reroute breaks: the portrait derivative's recovery into the replay window had fallen to −0.12 ns there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.2 at 100 MHz (r66)
+     - 3.2 at 125 MHz (r65)
+     - 2.1 (r63)
+     - 4.1 (r67)
+   * - setup at slow; hold at fast
+     - not negative; at least +0.05 ns
+     - +1.855; +0.092 ns
+     - +0.160; +0.092 ns (release 3.1: +0.322; +0.084)
+     - +0.498; +0.082 ns (2.0: +0.462; +0.087)
+     - +0.056; +0.102 ns (4.0: +0.104; +0.079)
+   * - utilization at the floorplan; logic cells
+     - 52% within half a point; at most 62,000
+     - 52.19%; 27,433
+     - 52.19%; 27,433 (27,369)
+     - 52.24%; 35,807 (35,819)
+     - 52.02%; 27,433
+   * - ``power_mw`` (typical, estimate); clock network
+     - at most 58.0 mW at 125 MHz
+     - 40.76 mW; 8.14 mW
+     - 50.88 mW (51.72); 10.14 mW
+     - 51.69 mW (52.91); 13.05 mW
+     - 56.71 mW (57.26); 14.70 mW
+   * - idle to full load, flops behind gates (own check)
+     - 15%, 90%
+     - 6.7%, 96.6%
+     - 6.4%, 96.6%
+     - 4.8%, 97.0%
+     - 5.5%, 96.6%
+   * - register target at slow (tree stage)
+     - at most 2.354 ns for 4.1
+     - 2.368 ns
+     - 2.368 ns (2.354)
+     - 2.359 ns
+     - 2.313 ns (2.352)
+   * - sign-off's mean ``core_clk`` arrival, slow / typical / fast
+     - at most 2.5 ns at slow
+     - 2.491 / 1.574 / 1.053 ns
+     - 2.491 / 1.574 / 1.053 ns (2.484 / 1.573 / 1.054)
+     - 2.469 / 1.571 / 1.061 ns
+     - 2.426 / 1.572 / 1.078 ns
+   * - port skew at slow; clock slew at the flops, typical
+     - at most 0.25 ns; at most 120 ps for 4.1
+     - 0.231 ns; 109 ps
+     - 0.231 ns (0.163); 109 ps (130)
+     - 0.192 ns; 79 ps
+     - **0.283 ns** (0.196); 90 ps (82)
+   * - static IR drop; DRC and LVS
+     - 3%; clean
+     - 0.05%; clean, main rules
+     - 0.06%; clean, main rules
+     - 0.05%; clean, main rules
+     - 0.14%; clean, main rules
+   * - window peak, replay latency, throughput (locked bench)
+     - at least 120 (248 at 256), at most 16 cycles, 2.0/8.0/8.0 bytes a cycle
+     - 124, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+     - 252, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+   * - mutants caught, all and control; planted faults
+     - sign-off's bars
+     - 26 of 30, 18 of 20; 8 of 8
+     - 26 of 30, 18 of 20; 12 of 12
+     - 28 of 30, 18 of 20; 8 of 8
+     - 26 of 30, 18 of 20; 12 of 12
+   * - the unit benches of the mends (``make fault-benches``)
+     - pass, and fail on each planted fault
+     - pass; the 31-byte pattern in 135 bytes (7.59:1), at most 232 bytes over 200 random periods
+     - as at 100 MHz
+     - pass at ``WINDOW`` 256
+     - as the grade
+
+.. image:: figures/p41_layout.png
+   :width: 320
+   :alt: routed layout of release 4.1 (make DESIGN=cumbres_cmp_p125 picture-final, reduced to 128 colours), the same floorplan as release 4.0
+
+From clean checkouts of 756a1ff the release runs ended in **SIGNOFF PASS cumbres_cmp_s125: 32 passed** (run r69), **SIGNOFF PASS cumbres_cmp: 32 passed** (run r70), **SIGNOFF PASS cumbres_cmp_p125: 31 passed** (run r71) and, in release 2.0's commit with the patch, **SIGNOFF PASS cumbres_cmp_w256: 30 passed** (run r68, the lock not applicable there, its limits equal to the locked ones). Runs r69 and r71 made the final DEFs of the record runs byte for byte. The own checks pass but for the grade's two LEF comparisons in ``signoff/pending``. The figures in brackets are the previous release's.
+
+Open on releases 3.2, 2.1 and 4.1:
+
+* Release 4.1's port skew at slow is 0.283 ns against the bar of 0.25 ns (sign-off's own limit, 0.5 ns, passes): ``u_replay.u_egress.skid_level[2]`` arrives 0.28 ns before the port registers' mean. One layout was made.
+* Release 3.2's LEF has 30 pin partial areas over release 1.2's and three (``ack_data[17]``, ``core_rst_n``, ``scan_in[6]``) over both release 1.2's and release 3.0's (``signoff/pending``). Putting two of those cells back at release 3.0's places stopped on an overlap (run r64).
+* Release 3.2's mean ``core_clk`` arrival at slow is 7 ps later than release 3.1's and 22 ps later than release 3.0's, 2 ps beyond the 20 ps that release 3.1 kept to release 3.0. A chip balanced to release 3.0 must allow for it.
+* The kit's extra DRC rules were run on none of the three layouts.
+* The lockstep run of ``cmp_compressor`` against its release 3.0 form (``make unit-lockstep-cmp_compressor``) no longer applies, since the match search's mend changes the compressor's output. The copy-1 read enable rests on the locked bench and the unit benches.
 
 Release 4.0
 -----------
@@ -558,32 +659,46 @@ Tags are not kept in every clone, so each release is named by its commit.
      - the commit titled "Release 3.1" (sign-off on f3662b9; the later commits add documents)
      - r42 record, r43 release sign-off from a clean checkout, r44 extra DRC rules (record ``runs/r36_power_area_recovery.rst``; r37 to r39 on the first layout, without the port stage)
      - power and area recovery of the S125 grade, the same drop-in: register and macro enables in the replay window, ring counters, timer, packer, framer and match search (history copy 1 read only when its word is needed), the window's masks decoded in place, a clock tree of smaller cells with the pads ahead of the drivers and the port registers held to release 3.0's arrival, a power sizing stage after routing, the port cells of seven pins put back at release 3.0's places, synthesis at high effort, the macros' tied pins sharing tie cells; 51.72 mW, 52.19% at the floorplan; one item open in ``signoff/pending``
-     - ``make DESIGN=cumbres_cmp_s125 gds views`` in this checkout; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` to sign it off again (builds release 1.2 and release 3.0 first, for the frozen check and both LEF comparisons)
+     - ``git checkout d7f6bb3`` (the commit titled "Release 3.1"), then ``make DESIGN=cumbres_cmp_s125 gds views``, or ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` to sign it off again (builds release 1.2 and release 3.0 first, for the frozen check and both LEF comparisons)
    * - 4.0
      - the commit titled "Release 4.0" (sign-off on e63b3a1; the later commits add documents, the model tests' list of design files and the congestion picture's choice of stage, none of which a layout or sign-off stage reads)
      - r54 record, r55 release sign-off from a clean checkout, r56 extra DRC rules (record ``runs/r47_portrait_p125.rst``; r47 to r51 floorplan and tree trials, r50 the first full layout)
      - the portrait derivative ``cumbres_cmp_p125``: release 3.1's netlist under the cell's name, a 2:3 outline with the replay banks in one column, placement regions, a tree with trunks by area, copies of gates, a second root buffer and the fallback lead for banks 0 and 1, release 3.0's clock cells, ``SYMMETRY X`` in the LEF
-     - ``make DESIGN=cumbres_cmp_p125 gds views`` in this checkout; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release THREADS=8 LAYOUT_THREADS=8``
+     - ``git checkout 2a95d8f`` (the commit titled "Release 4.0"), then ``make DESIGN=cumbres_cmp_p125 gds views``, or ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release THREADS=8 LAYOUT_THREADS=8``
+   * - 3.2
+     - the commit titled "Releases 3.2, 2.1 and 4.1" (sign-off on 756a1ff; the later commits add documents)
+     - r65 record at 125 MHz, r66 record at 100 MHz, r69 and r70 release sign-offs from a clean checkout (record ``runs/r58_shared_rtl_mends.rst``)
+     - the mends of the shared RTL (the answer word's own clock gate, the match search's read of a new string), the group trees' parts on the nearest point, the reset's recovery counted and mended after routing; one layout signed off as the grade at 125 MHz and as the base at 100 MHz, a drop-in for releases 1.2, 3.0 and 3.1; 50.88 mW at 125 MHz
+     - ``make DESIGN=cumbres_cmp_s125 gds views``; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` and ``make signoff SIGNOFF_FLAGS=--release``
+   * - 2.1
+     - as 3.2
+     - r63 record, r68 release sign-off (record ``runs/r58_shared_rtl_mends.rst``)
+     - release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch``: the mends, their unit benches and planted faults, a library check against release 3.2's base views; release 2.0's outline and layout flow; 51.69 mW
+     - ``make release-2.1-TARGET`` in ``build/release_2_1``; ``make release-2.1-signoff SIGNOFF_FLAGS=--release`` after release 3.2's views
+   * - 4.1
+     - as 3.2
+     - r67 record, r71 release sign-off (record ``runs/r58_shared_rtl_mends.rst``)
+     - the mends in the portrait derivative, with the same tree and sizing changes; release 4.0's outline and pins; 56.71 mW; port skew 0.283 ns, open
+     - ``make DESIGN=cumbres_cmp_p125 gds views``; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release``
 
 Open items of the released cells
 --------------------------------
 
-* Release 4.0: ``power_mw`` 0.74 mW under the bar, the clock network 4.6 mW above release 3.1's, and the reset recovery into the window at +0.104 ns (see section Release 4.0).
-* Release 3.1: the LEF antenna partial areas against release 1.2's (29), in ``signoff/pending``; the copy-1 read enable proved by no checker; the power tool's undercount of macro reads; the clock slew margin; hold at fast at +0.084 ns (see section Release 3.1, power and area recovery).
+* Release 4.1: the port skew at slow is 0.283 ns against the bar of 0.25 ns (see section Releases 3.2, 2.1 and 4.1).
+* Release 3.2: the LEF antenna partial areas against release 1.2's (30) and against both release 1.2's and release 3.0's (3), in ``signoff/pending``; the mean arrival 22 ps later than release 3.0's at slow; the copy-1 read enable proved by no checker, and the compressor's lockstep run against release 3.0's form no longer applicable after the match search's mend.
+* The kit's extra DRC rules were run on none of releases 3.2, 2.1 and 4.1. Sign-off runs the main DRC rules, as a release over 10,000 cells does.
 * Metal fill and density belong to the chip's assembly. No released cell holds fill, and the kit's density rules were run on none of them; ``make metal-coverage`` gives the figures that the chip's fill starts from (see *Cumbres-CMP integration notes*, section Metal fill and density).
-* The kit's extra DRC rules were not run on the release 1.2 patch (they found no marker on release 1.1); on the derivative's release layout they found no marker (run r24). Sign-off runs the main DRC rules, as a release over 10,000 cells does.
-* Weaknesses of the bench, listed in *Cumbres-CMP specification*, Open points: a dropped wrap carry in the oldest-missing search is seen by no bench run and only by RTL assertions, though it is proved equivalent at the ports; the top-level bench does not see a commit one cycle late after an acknowledgment (the replay read bench does); the window peak alone does not see an early stop (the window threshold check does).
-* The derivative's insertion delay leaves 47 ps under the 2.5 ns bar: a change to its tree or its buffers must keep it.
-* The power figures of both designs rest on the kit's typical Liberty and on the kit's functional SRAM models, so they are estimates.
-* Two mutants survive and are argued equivalent in run r07 (the compressor gate's reset term and the low bit of the chain-end spacing counter). Sign-off's draw puts no mutant in the new logic of release 1.2; the mutants of it that were tried by hand are in the r12 record.
+* Weaknesses of the bench, listed in *Cumbres-CMP specification*, Open points: a dropped wrap carry in the oldest-missing search is seen by no bench run and only by RTL assertions, though it is proved equivalent at the ports; the top-level bench does not see a commit one cycle late after an acknowledgment (the replay read bench does); the window peak alone does not see an early stop (the window threshold check does); the locked bench does not see lane 0's hash bit 1 stuck at 1 (``cmp_hash_rows_tb`` does).
+* The power figures rest on the kit's typical Liberty and on the kit's functional SRAM models, so they are estimates, and sign-off's power tool takes a macro's enables as independent.
+* Two mutants survive and are argued equivalent in run r07 (the compressor gate's reset term and the low bit of the chain-end spacing counter).
 * ``WINDOW_FULL_SEEN`` is set from ``WINDOW`` − 8 outstanding batches, not at ``WINDOW`` as the change was first asked: the window never holds ``WINDOW`` batches (see *Cumbres-CMP specification*, section Changes from the architecture plan).
-* The new RTL's own layout builds to GDS but is not signed off; release 1.2 is the patched release 1.1 layout.
-* The clock insertion delay (2.44 ns at slow) meets the release target of 2.5 ns but not the plan's estimate of 1.6 to 1.9 ns: the odd replay banks' clock trunk and the 1.0 ns lead that their address inputs need set it (see *Cumbres-CMP specification*, section Changes from the architecture plan).
+* The clock insertion delay meets the release target of 2.5 ns but not the plan's estimate of 1.6 to 1.9 ns: the odd replay banks' clock trunk and the 1.0 ns lead that their address inputs need set it (see *Cumbres-CMP specification*, section Changes from the architecture plan).
+* Releases 1.2, 2.0, 3.0, 3.1 and 4.0 carry both faults that releases 3.2, 2.1 and 4.1 mend, and are not offered.
 
 Outlines
 --------
 
-The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Two have been made since: to the replay scheduler (review row C1), and the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout.
+The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three have been made since: to the replay scheduler (review row C1), the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout, and the mends of releases 3.2, 2.1 and 4.1 (the held answer word, the match search's reads), each with a unit bench that fails without it. Release 3.2 fills 52.19% of the base's outline at the floorplan, release 2.1 52.24% of the derivative's and release 4.1 52.02% of the portrait outline.
 
 Make targets
 ------------
@@ -597,10 +712,12 @@ Besides building and signing off each cell, the make rules hold the project's ow
      - what it does
    * - ``make DESIGN=cumbres_cmp_s125 TARGET``
      - any target for the S125 grade, in ``build/s125``: ``signoff`` (with ``SIGNOFF_FLAGS=--release`` from a clean checkout), ``gds views views-check``, ``placed-timing`` and ``final-timing`` (slack by unit and path class at placement and on the routed layout), ``dropin-lef-compare`` and ``dropin-lef-compare-3.0``, ``case-power`` (the power of ``tb/cmp_replay_load_tb.sv``'s window on a routed netlist, ``CASE_NETLIST`` and ``CASE_SPEF``), ``picture-final`` and ``congestion-picture``, ``metal-coverage``; ``SYNTH_EFFORT`` in ``designs/cumbres_cmp_s125.mk`` sets the synthesis effort (high), and ``PORT_PLACES`` there names the table of the port stage (``flow/port_places_3_0.tsv``, rows read from release 3.0's DEF with ``scripts/port_places.py``)
-   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-3.0-TARGET``
-     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
+   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-2.1-TARGET``, ``make release-3.0-TARGET``
+     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 2.1, release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch``, in ``build/release_2_1``; TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
+   * - ``make fault-benches``
+     - the unit benches of the held answer word across a core reset, of periodic data in the match search and of repeats across the lanes' hash rows, at the design's defines (``DESIGN=...``)
    * - ``make unit-equiv-NAME``, ``make unit-equiv-selftest``, ``make unit-lockstep-NAME``, ``make unit-lockstep-selftest``
-     - a changed unit proved equal at its ports to its form at release 3.0 (``UNIT_EQUIV_BASE=$(RELEASE_2_0)`` for the grade's rewrites against release 2.0); the self-test's changed CRC polynomial bit must be found different. The lockstep run simulates a unit beside its release 3.0 form and compares every port in every cycle (``cmp_compressor``); its self-test's planted fault must be found
+     - a changed unit proved equal at its ports to its form at release 3.0 (``UNIT_EQUIV_BASE=$(RELEASE_2_0)`` for the grade's rewrites against release 2.0); the self-test's changed CRC polynomial bit must be found different. The lockstep run simulates a unit beside its release 3.0 form and compares every port in every cycle (``cmp_compressor``, which the match search's mend of release 3.2 makes differ, so it applies up to release 3.1); its self-test's planted fault must be found
    * - ``make DESIGN=cumbres_cmp_w256 TARGET``
      - any target below for the derivative, in ``build/w256`` (``make DESIGN=cumbres_cmp_w256 signoff`` for its whole sign-off and own checks; ``picture``, ``picture-final`` and ``congestion-picture`` for its pictures)
    * - ``make synth count``
@@ -610,13 +727,13 @@ Besides building and signing off each cell, the make rules hold the project's ow
    * - ``make patch patch-views``
      - the release 1.2 patch of release 1.1 in ``build/layout_patch``, then its LEF, Liberty, SPEF, netlist, SDC and GDS
    * - ``make signoff``
-     - the whole sign-off run on the patch and the project's own checks (``SIGNOFF_FLAGS=--record`` or ``--release`` passes options on)
+     - the whole sign-off run of the base at 100 MHz on the grade's layout (release 3.2) and the project's own checks (``SIGNOFF_FLAGS=--record`` or ``--release`` passes options on)
    * - ``make patch-views-check``, ``make patch-selftest``, ``make mask-xor``, ``make patch-picture``
      - reads the release views back as the chip will; plants faults in the splice; lists the masks changed against release 1.1; draws release 1.2's layout picture
    * - ``make lef-compare``, ``make lef-compare-selftest``
      - the patch's LEF against release 1.1's, and the comparison's own self-test
    * - ``make gds views``, ``make views-check``
-     - the new RTL's own layout to GDS and its views, the start of the next change of the base layers
+     - the shared RTL's layout at 10 ns in the base's own flow and its views, which no release uses
    * - ``make clock-survey``, ``make clock-power``
      - the clock tree by branch at three corners, and the clock network's power by kind after a sign-off run
    * - ``make DESIGN=cumbres_cmp_w256 gds views views-check``

@@ -2197,7 +2197,7 @@ Three unit benches stand in files of their own beside the locked benches:
 * ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, and requires each frame decoded and coded in at most 256 payload bytes.
 * ``tb/unit/cmp_hash_rows_tb.sv`` drives the compressor with two 3-byte repeats whose hashes have bit 1 clear, one from lane 1 to lane 0 and one from lane 0 to lane 1, and requires the decoded data and a string for each repeat.
 
-Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All three stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base.
+Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All three stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base. The layouts and their figures are in *Cumbres-CMP release notes*, section Releases 3.2, 2.1 and 4.1.
 
 Open points
 -----------

@@ -46,3 +46,18 @@ r54_p125,3c9d4ee,P125 sign-off with --record and own checks (SIGNOFF PASS; power
 r55_p125_release,e63b3a1,P125 release sign-off and own checks from a clean checkout (SIGNOFF PASS; the same DEF as r53),0.104,0.00,0.079,0,0,27369,693277,52.02,r47_portrait_p125.rst
 r56_p125_extra_drc,3c9d4ee,P125 the kit's extra DRC rules on r53's layout (drc PASS),,,,,0,,,,r47_portrait_p125.rst
 r57_s31_rebuild,326ae66,3.1 layout from a clean checkout with the scripts of release 4.0 (the same final DEF as release 3.1),0.322,0.00,0.084,0,0,27369,663918,52.19,r47_portrait_p125.rst
+r58_s32_first,working tree on 0e6ccb1,3.2 first layouts with the mended RTL: the answer word's enable form and its own gate (register target 2.359 and 2.422 ns),0.190,0.00,0.090,,,,,52.19,r58_shared_rtl_mends.rst
+r59_p41_first,working tree on 0e6ccb1,4.1 first layouts with the mended RTL (register target 3.063 ns with the enable form; 2.410 ns with the own gate),0.220,0.00,0.090,,,,,52.02,r58_shared_rtl_mends.rst
+r60_tree_trials,working trees on a52c1fc,group tree trials at both outlines (register targets 2.262 to 2.472 ns; see the record),,,,,,,,,r58_shared_rtl_mends.rst
+r61_s32_trial_signoff,working tree on 30d013d,3.2 trial layout (anchors; fanout counted twice): sign-off (SIGNOFF PASS; two own checks listed),0.160,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r62_base_trial_signoff,working tree on 30d013d,the base at 100 MHz on r61's layout (31 passed; record failed before --record),1.855,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r63_w21,working tree on 30d013d,2.1 sign-off with --record from release 2.0's commit and the patch (SIGNOFF PASS; library check failed in the extracted folder),0.498,0.00,0.082,0,0,35807,860604,52.24,r58_shared_rtl_mends.rst
+r64_s32_ports,working tree on 30d013d,3.2 port stage with core_rst_n and scan_in[6] at release 3.0's places (stopped on an overlap),,,,,,,,,r58_shared_rtl_mends.rst
+r65_s32,working tree (layout scripts as in 1484453),3.2 at 125 MHz: sign-off with --record and own checks (SIGNOFF PASS; two listed own checks),0.160,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r66_base32,working tree (layout scripts as in 1484453),3.2 at 100 MHz on the same layout: sign-off with --record and own checks (SIGNOFF PASS),1.855,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r67_p41,working tree (layout scripts as in 1484453),4.1: sign-off with --record and own checks (SIGNOFF PASS; port skew 0.283 ns over the bar),0.056,0.00,0.102,0,0,27433,697486,52.02,r58_shared_rtl_mends.rst
+r68_w21_release,756a1ff,2.1 release sign-off and own checks from release 2.0's commit with the patch (SIGNOFF PASS; own checks PASS),0.498,0.00,0.082,0,0,35807,860604,52.24,r58_shared_rtl_mends.rst
+r69_s32_release,756a1ff,3.2 at 125 MHz: release sign-off and own checks from a clean checkout (SIGNOFF PASS; two listed own checks),0.160,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r71_p41_release,756a1ff,4.1: release sign-off and own checks from a clean checkout (SIGNOFF PASS; own checks PASS),0.056,0.00,0.102,0,0,27433,697486,52.02,r58_shared_rtl_mends.rst
+r72_w21_faults,1392e32,2.1 fault table alone with the first-stop mutant (faults 9 of 9),,,,,,,,,r58_shared_rtl_mends.rst
+r70_base32_release,756a1ff,3.2 at 100 MHz: release sign-off and own checks from a clean checkout on r69's layout (SIGNOFF PASS; own checks PASS),1.855,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
