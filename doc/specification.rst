@@ -154,7 +154,7 @@ One step a cycle consumes the bytes at *p* and *p*\ +1. A hash of the three byte
 
 A head word holds a valid bit and the 15-bit position of the last insert for its hash. The candidate distance *d* is the position being matched minus the head word, modulo 2\ :sup:`15`. A candidate is accepted when 1 ≤ *d* ≤ min(2,042, stream bytes before its position).
 
-Each history copy reads one 32-bit word a cycle on port A, copy 0 for the candidate of *p* and copy 1 for that of *p*\ +1, so both candidates are read in each cycle. The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates. A string that the step in S4 opens is therefore read at its own distance from the step after next, where its look-ahead of up to two lanes ends. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
+Each history copy reads one 32-bit word a cycle on port A, copy 0 for the candidate of *p* and copy 1 for that of *p*\ +1, so both candidates are read in each cycle. The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates. A string that the step in S4 opens is therefore read at its own distance from the step after next. The step in between was read for the state before, so it meets the new string only through the look-ahead, which holds no lane when the candidate lies at byte 2 or 3 of its history word. A string of distance 16 or more that ends at the 22-byte maximum within its frame, with both lanes or on lane 0 alone, keeps the reads on its distance for the next step (``hold_far`` in the decision loop), where periodic data goes on. Its own continuation was read for the step that ends it, so a string that lane 1 opens in that step has the same distance or one below 16, which the register copy serves. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
 
 The decision loop is the only single-cycle loop of the design. From the registered history words, the lookahead bytes, the register-copy compares and the registered match state it compares both candidates, extends the open string, chooses what the step emits, and registers the next match state, the tokens and the insert decision. The inserts are written to the heads in the cycle after the loop. Because the reads of S2 follow the loop's next state, their address path starts at the loop's registered inputs and runs through the loop into the history address, the collision compare and the read masks. In the grade's layout at 8 ns this is the worst data path class (``s4_history`` to ``s3_read0_mask`` and to the history address). Synthesis of the compressor group alone gives about 10,400 cells and about 6.2 ns for the loop.
 
@@ -2183,21 +2183,22 @@ The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12
 
 The project's own checks cover the rest. The four-state simulation passes on the RTL and on the synthesized netlist. The power check gives the figures under Clock gating and wake-up. The figures check holds the bench's throughput and latency to their targets. The scan shift simulation through every chain, the clock report (utilization, clock arrival by group, hold into every macro input) and the withdrawn-shape check run on the final layout as part of the sign-off run.
 
-Mends of the shared RTL (releases 3.2, 2.1 and 4.1)
+Mends of the shared RTL (releases 3.3, 2.2 and 4.2)
 ---------------------------------------------------
 
-Release 3.2 of the S125 grade, whose layout is also signed off as the base at 100 MHz, release 2.1 of the derivative W256 and release 4.1 of the derivative P125 carry two mends of the RTL that every cell shares:
+Release 3.3 of the S125 grade, whose layout is also signed off as the base at 100 MHz, release 2.2 of the derivative W256 and release 4.2 of the derivative P125 carry three mends of the RTL that every cell shares:
 
 * The held answer word of the register crossing has a clock gate of its own, ``u_ring.u_gate_answer``, which opens only on an access and stays closed during a core reset, so a core reset cannot load the reset value of the addressed register into a word whose answer toggle is still crossing (see Register-ring slave and counters).
-* The history reads of the step in S2 follow the match state as the decision loop leaves the step in S4, so a string that the loop opens is read at its own distance from the step after next, and periodic data is coded as strings at its period (see Match search).
+* The history reads of the step in S2 follow the match state as the decision loop leaves the step in S4, so a string that the loop opens is read at its own distance from the step after next (see Match search).
+* A string of distance 16 or more that ends at the 22-byte maximum keeps those reads on its distance for the next step, so that the string after it, whose look-ahead may hold no lane, is still read at the period of periodic data (see Match search).
 
 Three unit benches stand in files of their own beside the locked benches:
 
 * ``tb/unit/cmp_ring_reset_answer_tb.sv`` reads ``BATCH_LIMIT`` over the ring and asserts the core reset 0 to 316 ns after the request's last byte, in 4 ns steps. Each read must be answered not-ready (8'hBE) or with the written value 32'h0000_02B8.
-* ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, and requires each frame decoded and coded in at most 256 payload bytes.
+* ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, then three fixed patterns of periods 96, 100 and 60 (the last of four byte values), each after a core reset with the words back to back, with up to one idle cycle before each word, and after a frame of the 31-byte pattern. It requires each frame decoded and coded in at most 256 payload bytes. In the patterns of periods 96 and 100 the strings at the period end at 22 bytes with both lanes, and in the pattern of period 60 also on lane 0 alone.
 * ``tb/unit/cmp_hash_rows_tb.sv`` drives the compressor with two 3-byte repeats whose hashes have bit 1 clear, one from lane 1 to lane 0 and one from lane 0 to lane 1, and requires the decoded data and a string for each repeat.
 
-Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All three stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base. The layouts and their figures are in *Cumbres-CMP release notes*, section Releases 3.2, 2.1 and 4.1.
+Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, the reads let go after a string at the maximum, the same after one that ends there on lane 0 alone, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All five stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base. The layouts and their figures are in *Cumbres-CMP release notes*, section Releases 3.3, 2.2 and 4.2.
 
 Open points
 -----------

@@ -340,10 +340,22 @@ module cmp_match_decide
   end
 
   // The next step's history read follows the string as this step leaves it. A string that
-  // this step opens then has its own distance read two steps on, where its look-ahead ends.
-  assign follow_open     = open_next;
-  assign follow_extend   = extend_next;
-  assign follow_distance = open_distance_next;
+  // this step opens is read at its own distance from the step after next. The step in between
+  // was read for the state before, so it meets the new string only through the look-ahead, which
+  // holds no lane when the candidate lies at byte 2 or 3 of its word.
+  // A string of distance 16 or more that ends at the length maximum, within its frame, keeps the
+  // reads on its distance, where the data goes on in periodic input. Its continuation was read
+  // for this step, so the new string that lane 1 may open here has that distance or one below 16,
+  // which the register copy serves.
+  logic hold_far;
+
+  assign hold_far = step_valid & can0 & (open_distance[10:4] != 7'd0)
+                  & ((can1 & length_two == LENGTH_MAX & !frame_end[1])
+                   | (length == LENGTH_MAX - 5'd1 & !frame_end[0]));
+
+  assign follow_open     = open_next | hold_far;
+  assign follow_extend   = extend_next | hold_far;
+  assign follow_distance = hold_far ? open_distance : open_distance_next;
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -43,6 +43,21 @@ patch = "signoff/faults/match_follow_registered.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
 says = "more than 256 bytes"
 
+# MATCH READS AFTER A STRING AT THE LENGTH MAXIMUM
+# The period bench sends the patterns of periods 96 and 100, whose strings end at 22 bytes with
+# both lanes, and of period 60, where they also end there on lane 0 alone.
+[[fault]]
+name = "match_max_reads_heads"
+patch = "signoff/faults/match_max_reads_heads.patch"
+command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
+says = "period 96 after reset  payload 260 bytes"
+
+[[fault]]
+name = "match_max_lane0_heads"
+patch = "signoff/faults/match_max_lane0_heads.patch"
+command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
+says = "period 60 after reset  payload"
+
 # MUTANT SURVIVOR OF THE DRAW WITH THE MENDED MATCH SEARCH
 # Lane 0's hash bit 1 stuck at 1 loses only compression. The bench plants repeats across the lanes
 # whose hashes have bit 1 clear.

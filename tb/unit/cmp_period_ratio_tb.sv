@@ -10,11 +10,49 @@ module cmp_period_ratio_tb;
   localparam int RESET_PERCENT = 25;
   localparam int SWEEP_END_CYCLES = 540;     // first word taken by then after a core release
   localparam int BATCH_TIMEOUT = 4000;       // core cycles after the last word
+  localparam int IDLE_MAX = 1;               // idle cycles before a word, at most
 
   localparam logic [7:0] PATTERN_31[31] = '{
     8'h30, 8'hc1, 8'h4a, 8'hba, 8'hc7, 8'hf2, 8'h86, 8'hff, 8'h70, 8'hb9, 8'hec,
     8'hfa, 8'ha1, 8'h3c, 8'h22, 8'h95, 8'hb3, 8'h0f, 8'h36, 8'h9a, 8'h9a, 8'h21,
     8'hb5, 8'h42, 8'h3c, 8'h44, 8'h46, 8'h01, 8'he3, 8'h6b, 8'h48
+  };
+
+  // Two patterns whose strings at the period's distance end at the 22-byte maximum in every
+  // period, with the new string's candidate at byte 2 or 3 of its history word.
+  localparam logic [7:0] PATTERN_96[96] = '{
+    8'had, 8'ha2, 8'h42, 8'hc2, 8'h96, 8'hf0, 8'h06, 8'h02, 8'h36, 8'h34, 8'h58,
+    8'hb1, 8'h2d, 8'h65, 8'h00, 8'hf8, 8'h32, 8'h16, 8'he6, 8'hb2, 8'hd4, 8'h40,
+    8'he7, 8'h58, 8'h78, 8'hef, 8'hb5, 8'h6b, 8'h93, 8'hcc, 8'h64, 8'h07, 8'hc5,
+    8'h8d, 8'h28, 8'h72, 8'h12, 8'hbb, 8'h7d, 8'hf7, 8'h91, 8'h1e, 8'h9b, 8'h23,
+    8'hda, 8'he0, 8'hf1, 8'hc5, 8'hf7, 8'h57, 8'hca, 8'h38, 8'h58, 8'hd4, 8'h23,
+    8'hbd, 8'h58, 8'h10, 8'h94, 8'h4a, 8'he9, 8'h0b, 8'hb6, 8'h2a, 8'h1a, 8'h9e,
+    8'h41, 8'he5, 8'h9b, 8'h89, 8'h37, 8'h87, 8'h12, 8'h3b, 8'hbb, 8'hd1, 8'h44,
+    8'h81, 8'hd7, 8'h85, 8'hd5, 8'h63, 8'hd2, 8'h98, 8'h6e, 8'hb1, 8'ha7, 8'h5c,
+    8'h5b, 8'hde, 8'h81, 8'ha2, 8'hc9, 8'h77, 8'hf9, 8'h8f
+  };
+
+  localparam logic [7:0] PATTERN_100[100] = '{
+    8'h50, 8'h2d, 8'h71, 8'h37, 8'h9f, 8'hfb, 8'h29, 8'h80, 8'hd8, 8'h57, 8'h06,
+    8'h47, 8'haf, 8'h7c, 8'h29, 8'he8, 8'h35, 8'hda, 8'h4e, 8'hc7, 8'h44, 8'h74,
+    8'hde, 8'h41, 8'h58, 8'h64, 8'h06, 8'h6f, 8'h58, 8'hac, 8'h72, 8'hfa, 8'he9,
+    8'h51, 8'h95, 8'h21, 8'haa, 8'hc7, 8'h06, 8'h94, 8'h7d, 8'h09, 8'h1b, 8'ha2,
+    8'hfb, 8'h08, 8'hed, 8'h94, 8'h2e, 8'hd1, 8'h7f, 8'hb0, 8'hb7, 8'h3c, 8'hee,
+    8'h3f, 8'h37, 8'h7c, 8'h95, 8'h5b, 8'h42, 8'hcb, 8'h9f, 8'h4c, 8'he4, 8'h85,
+    8'h3a, 8'he9, 8'h3d, 8'hda, 8'hc2, 8'hd0, 8'h3b, 8'hca, 8'hbe, 8'hf4, 8'hcc,
+    8'hfb, 8'h37, 8'h13, 8'hc7, 8'h5f, 8'hff, 8'h4e, 8'h71, 8'h10, 8'hca, 8'h5e,
+    8'hea, 8'h5d, 8'hc1, 8'h04, 8'h6c, 8'h85, 8'h8f, 8'he0, 8'h52, 8'hf8, 8'hb0,
+    8'h62
+  };
+
+
+  // A pattern of four byte values, where strings also end at the maximum on lane 0 alone.
+  localparam logic [7:0] PATTERN_60[60] = '{
+    8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h03, 8'h02, 8'h03, 8'h01, 8'h00,
+    8'h02, 8'h00, 8'h02, 8'h03, 8'h00, 8'h01, 8'h01, 8'h00, 8'h02, 8'h03, 8'h03, 8'h00,
+    8'h03, 8'h00, 8'h02, 8'h00, 8'h02, 8'h02, 8'h03, 8'h00, 8'h03, 8'h00, 8'h01, 8'h00,
+    8'h02, 8'h00, 8'h01, 8'h00, 8'h02, 8'h02, 8'h02, 8'h03, 8'h02, 8'h00, 8'h00, 8'h02,
+    8'h03, 8'h00, 8'h00, 8'h02, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00
   };
 
   // PORTS
@@ -93,6 +131,16 @@ module cmp_period_ratio_tb;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  // The idle cycles draw from a generator of their own, so the random frames stay as they were.
+  logic [31:0] idle_state = 32'h2545_F491;
+
+  function automatic int idle_cycles(int idle_max);
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return int'(idle_state % (idle_max + 1));
   endfunction
 
   // EXPECTED STREAM OF THE EPOCH
@@ -245,12 +293,19 @@ module cmp_period_ratio_tb;
   end
 
   // SOURCE
-  // Words go back to back, in_last and in_eoc together on the last word, so
-  // every frame is a chain and ends its own batch.
-  task automatic send_frame(const ref logic [7:0] data[$]);
+  // Words go back to back, or with up to idle_max idle cycles before each word after the first,
+  // in_last and in_eoc together on the last word, so every frame is a chain and ends its own batch.
+  task automatic send_frame(const ref logic [7:0] data[$], input int idle_max);
     for (int i = 0; i < data.size(); i += 4) begin
       int          left = data.size() - i;
       logic [31:0] word = 32'h0;
+      if (i > 0 && idle_max > 0) begin
+        int idle = idle_cycles(idle_max);
+        if (idle > 0) begin
+          in_valid <= 1'b0;
+          repeat (idle) @(posedge core_clk);
+        end
+      end
       for (int k = 0; k < 4 && k < left; k++) word[8 * k +: 8] = data[i + k];
       in_valid <= 1'b1;
       in_data <= word;
@@ -281,7 +336,8 @@ module cmp_period_ratio_tb;
   int frames = 0;
   int failures = 0;
 
-  task automatic run_frame(const ref logic [7:0] data[$], input int period, input bit after_reset);
+  task automatic run_frame(const ref logic [7:0] data[$], input int period, input bit after_reset,
+                           input int idle_max = 0);
     bit    timed_out;
     string verdict;
 
@@ -292,7 +348,7 @@ module cmp_period_ratio_tb;
     decode_broken = 1'b0;
     decode_error = "";
 
-    send_frame(data);
+    send_frame(data, idle_max);
     timed_out = 1'b1;
     for (int i = 0; i < BATCH_TIMEOUT; i++) begin
       @(posedge core_clk);
@@ -316,8 +372,8 @@ module cmp_period_ratio_tb;
       failures++;
       resync_history();
     end
-    $display("frame %0d period %0d %s payload %0d bytes (%0.2f:1) %s", frames, period,
-             after_reset ? "after reset " : "with history", frame_payload,
+    $display("frame %0d period %0d %s%s payload %0d bytes (%0.2f:1) %s", frames, period,
+             after_reset ? "after reset " : "with history", idle_max > 0 ? " idle" : "", frame_payload,
              real'(data.size()) / real'(frame_payload > 0 ? frame_payload : 1), verdict);
     frames++;
     repeat (20) @(posedge core_clk);
@@ -352,6 +408,26 @@ module cmp_period_ratio_tb;
       after_reset = int'(random32() % 100) < RESET_PERCENT;
       if (after_reset) core_reset();
       run_frame(data, period, after_reset);
+    end
+
+    // Periods 96, 100 and 60, each after a core reset: back to back, with idle cycles between
+    // the words, and after a frame of the 31-byte pattern in the history
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        core_reset();
+        if (variant == 2) begin
+          data.delete();
+          for (int i = 0; i < FRAME_BYTES; i++) data.push_back(PATTERN_31[i % 31]);
+          run_frame(data, 31, 1'b1);
+        end
+        data.delete();
+        period = pattern == 0 ? 96 : pattern == 1 ? 100 : 60;
+        for (int i = 0; i < FRAME_BYTES; i++) begin
+          data.push_back(pattern == 0 ? PATTERN_96[i % 96] : pattern == 1 ? PATTERN_100[i % 100]
+                                                           : PATTERN_60[i % 60]);
+        end
+        run_frame(data, period, variant != 2, variant == 1 ? IDLE_MAX : 0);
+      end
     end
 
     $display("%0d frames, %0d failed", frames, failures);
