@@ -329,9 +329,12 @@ if { $portrait } {
 # middle of its loads before the trees are built; legalization follows the trees.
 #
 # Each gate's loads are cut into clusters of at most the fanout limit and gate_span_um along the
-# longer side of their box (GATES BELOW THE ROOT GATES). A gate whose registers lie apart, as on
-# both sides of a macro, has more than one cluster and gets a driver of its own. It is marked
-# here, so that the tile trees can take it one level earlier.
+# longer side of their box, and then along the other side (GATES BELOW THE ROOT GATES). A gate
+# whose registers lie apart, as on both sides of a macro, has more than one cluster and gets a
+# driver of its own. It is marked here, so that the tile trees can take it one level earlier.
+# Without the second cut a cluster of six registers in the portrait outline spanned 134 by 397 um,
+# and its buffer gave those registers the worst clock slew of the layout (132 ps at typical against
+# the derivative's 120 ps).
 set gate_fanout 8
 set gate_buffer_cell sg13g2_buf_4
 set gate_driver_cell sg13g2_buf_8
@@ -357,7 +360,25 @@ proc load_clusters { loads size span } {
     lappend cluster $point
   }
   lappend clusters $cluster
-  return $clusters
+  set across [expr { 3 - $axis }]
+  set cut {}
+  foreach cluster $clusters {
+    set values [lmap point $cluster { lindex $point $across }]
+    if { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] <= $span } {
+      lappend cut $cluster
+      continue
+    }
+    set part {}
+    foreach point [lsort -real -index $across $cluster] {
+      if { [llength $part] > 0 && [lindex $point $across] - [lindex $part 0 $across] > $span } {
+        lappend cut $part
+        set part {}
+      }
+      lappend part $point
+    }
+    lappend cut $part
+  }
+  return $cut
 }
 
 set moved 0

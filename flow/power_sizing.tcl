@@ -110,6 +110,27 @@ puts $report "$resized cells resized, $added added"
 # ROUTED RESULT
 read_extraction $::env(RESULTS_DIR)/5_4_power.spef
 
+# A repair on the extracted parasitics, with the kept cells marked, after which the touched nets
+# are routed again and the layout extracted anew. The script runs in the caller's scope.
+proc repair_routed { marked report label stem script } {
+  foreach inst $marked {
+    $inst setDoNotTouch 1
+  }
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  uplevel 1 $script
+  detailed_placement
+  check_placement -verbose
+  puts $report "$label: [unroute_touched $snapshot] nets routed again"
+  global_route -end_incremental
+  route_and_repair_antennas $::env(REPORTS_DIR)/${stem}_drc.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+  foreach inst $marked {
+    $inst setDoNotTouch 0
+  }
+  read_extraction $::env(RESULTS_DIR)/5_4_power.spef
+}
+
 # LIMITS ON THE ROUTED WIRE
 # A net that the router leads round a congested region can pass its limits on the routed wire,
 # which the estimate before routing did not see (two nets of the portrait outline at 0.32 and
@@ -117,23 +138,24 @@ read_extraction $::env(RESULTS_DIR)/5_4_power.spef
 # kept, and the touched nets are routed again.
 if { [limit_violations] > 0 } {
   puts $report [timing_line routed]
-  foreach inst $marked {
-    $inst setDoNotTouch 1
+  repair_routed $marked $report limits 5_4_power_limits {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   }
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  puts $report "limits: [unroute_touched $snapshot] nets routed again"
-  global_route -end_incremental
-  route_and_repair_antennas $::env(REPORTS_DIR)/5_4_power_limits_drc.rpt
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_power_limits_antennas.log
-  foreach inst $marked {
-    $inst setDoNotTouch 0
-  }
-  read_extraction $::env(RESULTS_DIR)/5_4_power.spef
 }
+# SETUP ON THE ROUTED WIRE
+# The reroute of the sized cells can lead a net round a congested region, which the estimate of
+# the sizing did not see. In the portrait outline with the match search's reads held after a string
+# at the maximum, the history address path from s4_history (the decision loop) fell from 0.21 ns
+# in that estimate to 0.02 ns on the routed wire, the only path under the floor. Paths under the
+# floor are repaired on the extracted parasitics, with the same cells kept and without recovery,
+# and the touched nets are routed again, up to twice.
+for { set round 0 } { $round < 2 && [worst_slack slow setup] < $setup_floor } { incr round } {
+  puts $report [timing_line setup]
+  repair_routed $marked $report setup 5_4_power_setup {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+}
+
 # RECOVERY OF THE CORE RESET
 # The reset reaches the replay window through a chain of the placement's slew buffers, which the
 # sizing above can make smaller, and the timing repairs do not mend a recovery path. In the portrait

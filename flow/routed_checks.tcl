@@ -47,6 +47,12 @@ proc finish_routed_stage { stage name setup_floor hold_floor } {
   set hold [worst_slack fast hold]
   if { $setup < $setup_floor || $hold < $hold_floor || [limit_violations] > 0 } {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+    # The endpoints under each floor and the worst path of each, for the cause.
+    report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $setup_floor -format end
+    report_checks -path_delay max -scenes slow -group_path_count 1 -slack_max $setup_floor \
+      -fields {cap slew fanout} -digits 3
+    report_checks -path_delay min -scenes fast -group_path_count 1 -slack_max $hold_floor -digits 3
     error "$stage: setup $setup ns at slow, hold $hold ns at fast and [limit_violations] limit violations\
       against $setup_floor ns, $hold_floor ns and none"
   }
