@@ -56,7 +56,7 @@ says = "period 96 after reset  payload 260 bytes"
 name = "match_max_lane0_heads"
 patch = "signoff/faults/match_max_lane0_heads.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
-says = "period 60 after reset  payload"
+says = "period 60 after reset  payload 432 bytes"
 
 # MUTANT SURVIVOR OF THE DRAW WITH THE MENDED MATCH SEARCH
 # Lane 0's hash bit 1 stuck at 1 loses only compression. The bench plants repeats across the lanes
