@@ -166,7 +166,7 @@ model:
 # longest steps and take a lane each.
 CI_LANES := flow quality w256
 CI_LANE_flow := model-tests fault-benches place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
-  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.1-check-floorplan p125-check-floorplan \
+  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.2-check-floorplan p125-check-floorplan \
   p125-placed-route
 CI_LANE_quality := bench-quality
 CI_LANE_w256 := w256-bench-quality
@@ -196,23 +196,34 @@ release-2.0-%:
 	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
 	  $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) $*
 
-# RELEASE 2.1
-# Release 2.0's commit with the two mends of the shared RTL (the answer word's own clock gate and the
-# match search's read of a new string), their benches and their planted faults, from
-# designs/cumbres_cmp_w256_2_1.patch, laid out and signed off in a folder of its own. Its library
-# check reads the base's views of release 3.2 from this checkout's grade (make DESIGN=cumbres_cmp_s125
-# views).
+# RELEASES 2.1 AND 2.2
+# Release 2.0's commit with a patch, laid out and signed off in a folder of its own. Release 2.1's
+# patch holds the two mends of the shared RTL (the answer word's own clock gate and the match search's
+# read of a new string), their benches and their planted faults. Release 2.2's holds these and the
+# match search's reads after a string at the length maximum. The library check reads the base's views
+# from this checkout's grade (make DESIGN=cumbres_cmp_s125 views), release 3.3's from the commit that
+# offers it on.
 RELEASE_2_1_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_1.patch
 RELEASE_2_1_DIR := $(abspath build)/release_2_1
+RELEASE_2_2_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_2.patch
+RELEASE_2_2_DIR := $(abspath build)/release_2_2
+
+# $(call release_from_2_0,FOLDER,PATCH) in the recipe of a pattern rule, whose stem is the target.
+define release_from_2_0
+	rm -rf $(1)
+	mkdir -p $(1)
+	git archive $(RELEASE_2_0) | tar -x -C $(1)
+	patch -s -p1 -d $(1) < $(2)
+	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
+	  $(MAKE) --no-print-directory -C $(1) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) \
+	  LIBRARY_BASE_VIEWS=$(CURDIR)/build/s125/layout/views $*
+endef
 
 release-2.1-%:
-	rm -rf $(RELEASE_2_1_DIR)
-	mkdir -p $(RELEASE_2_1_DIR)
-	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_1_DIR)
-	patch -s -p1 -d $(RELEASE_2_1_DIR) < $(RELEASE_2_1_PATCH)
-	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
-	  $(MAKE) --no-print-directory -C $(RELEASE_2_1_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) \
-	  LIBRARY_BASE_VIEWS=$(CURDIR)/build/s125/layout/views $*
+	$(call release_from_2_0,$(RELEASE_2_1_DIR),$(RELEASE_2_1_PATCH))
+
+release-2.2-%:
+	$(call release_from_2_0,$(RELEASE_2_2_DIR),$(RELEASE_2_2_PATCH))
 
 # RELEASE 3.0 AT ITS COMMIT
 # Release 3.1 is compared with release 3.0's layout and views (LEF antenna values, power of the second
