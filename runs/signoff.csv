@@ -12,19 +12,19 @@ cumbres_cmp,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp,bench_window_peak_batches,124
 cumbres_cmp,bench_workload_end_ns,97505
 cumbres_cmp,bench_workload_start_ns,15585
-cumbres_cmp,cell_area_um2,667948
+cumbres_cmp,cell_area_um2,680690
 cumbres_cmp,core_area_um2,4.14576e+06
 cumbres_cmp,die_area_um2,4.23628e+06
 cumbres_cmp,excepted_endpoints,11942
 cumbres_cmp,exceptions,10
-cumbres_cmp,hold_slack_ns,0.092229
+cumbres_cmp,hold_slack_ns,0.055492
 cumbres_cmp,max_delays_ns,10
 cumbres_cmp,period_ns,10
-cumbres_cmp,power_mw,40.7616
-cumbres_cmp,setup_slack_ns,1.85482
-cumbres_cmp,synth_cells,28525
-cumbres_cmp,timed_endpoints,35193
-cumbres_cmp,wire_length_um,2.96262e+06
+cumbres_cmp,power_mw,40.8253
+cumbres_cmp,setup_slack_ns,1.59965
+cumbres_cmp,synth_cells,29975
+cumbres_cmp,timed_endpoints,35203
+cumbres_cmp,wire_length_um,2.97964e+06
 cumbres_cmp_p125,bench_compression_ratio_random,0.887
 cumbres_cmp_p125,bench_compression_ratio_repeat,10.24
 cumbres_cmp_p125,bench_cycles,22220
@@ -38,19 +38,19 @@ cumbres_cmp_p125,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp_p125,bench_window_peak_batches,124
 cumbres_cmp_p125,bench_workload_end_ns,78012
 cumbres_cmp_p125,bench_workload_start_ns,12476
-cumbres_cmp_p125,cell_area_um2,697486
+cumbres_cmp_p125,cell_area_um2,703657
 cumbres_cmp_p125,core_area_um2,4.15924e+06
 cumbres_cmp_p125,die_area_um2,4.24782e+06
-cumbres_cmp_p125,excepted_endpoints,11942
+cumbres_cmp_p125,excepted_endpoints,11944
 cumbres_cmp_p125,exceptions,10
-cumbres_cmp_p125,hold_slack_ns,0.101936
+cumbres_cmp_p125,hold_slack_ns,0.065925
 cumbres_cmp_p125,max_delays_ns,8
 cumbres_cmp_p125,period_ns,8
-cumbres_cmp_p125,power_mw,56.7128
-cumbres_cmp_p125,setup_slack_ns,0.055734
-cumbres_cmp_p125,synth_cells,28525
-cumbres_cmp_p125,timed_endpoints,35301
-cumbres_cmp_p125,wire_length_um,4.38011e+06
+cumbres_cmp_p125,power_mw,56.9211
+cumbres_cmp_p125,setup_slack_ns,0.058636
+cumbres_cmp_p125,synth_cells,29975
+cumbres_cmp_p125,timed_endpoints,35270
+cumbres_cmp_p125,wire_length_um,4.43212e+06
 cumbres_cmp_s125,bench_compression_ratio_random,0.887
 cumbres_cmp_s125,bench_compression_ratio_repeat,10.24
 cumbres_cmp_s125,bench_cycles,22220
@@ -64,19 +64,19 @@ cumbres_cmp_s125,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp_s125,bench_window_peak_batches,124
 cumbres_cmp_s125,bench_workload_end_ns,78012
 cumbres_cmp_s125,bench_workload_start_ns,12476
-cumbres_cmp_s125,cell_area_um2,667948
+cumbres_cmp_s125,cell_area_um2,680690
 cumbres_cmp_s125,core_area_um2,4.14576e+06
 cumbres_cmp_s125,die_area_um2,4.23628e+06
 cumbres_cmp_s125,excepted_endpoints,11942
 cumbres_cmp_s125,exceptions,10
-cumbres_cmp_s125,hold_slack_ns,0.092229
+cumbres_cmp_s125,hold_slack_ns,0.055492
 cumbres_cmp_s125,max_delays_ns,8
 cumbres_cmp_s125,period_ns,8
-cumbres_cmp_s125,power_mw,50.879
-cumbres_cmp_s125,setup_slack_ns,0.160222
-cumbres_cmp_s125,synth_cells,28525
-cumbres_cmp_s125,timed_endpoints,35193
-cumbres_cmp_s125,wire_length_um,2.96262e+06
+cumbres_cmp_s125,power_mw,50.9591
+cumbres_cmp_s125,setup_slack_ns,0.212233
+cumbres_cmp_s125,synth_cells,29975
+cumbres_cmp_s125,timed_endpoints,35203
+cumbres_cmp_s125,wire_length_um,2.97964e+06
 cumbres_cmp_w256,bench_compression_ratio_random,0.887
 cumbres_cmp_w256,bench_compression_ratio_repeat,10.24
 cumbres_cmp_w256,bench_cycles,22074
