@@ -1,7 +1,108 @@
 Cumbres-CMP release notes
 =========================
 
-Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (releases 2.0 and 2.1), the base's speed grade S125 at 125 MHz (releases 3.0 to 3.2, release 3.2 also signed off as the base at 100 MHz) and ``cumbres_cmp_p125``, the grade laid out again in a portrait outline (releases 4.0 and 4.1). Releases 3.2, 2.1 and 4.1 carry the mends of the shared RTL and are the ones offered; the earlier releases carry both faults. Each figure below names the run that made it, and the run records are in ``runs/``.
+Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (releases 2.0 to 2.2), the base's speed grade S125 at 125 MHz (releases 3.0 to 3.3, releases 3.2 and 3.3 also signed off as the base at 100 MHz) and ``cumbres_cmp_p125``, the grade laid out again in a portrait outline (releases 4.0 to 4.2). Releases 3.3, 2.2 and 4.2 carry the three mends of the shared RTL and are the ones offered; releases 3.2, 2.1 and 4.1 carry two of them, and the earlier releases none. Each figure below names the run that made it, and the run records are in ``runs/``.
+
+Releases 3.3, 2.2 and 4.2, match reads at the maximum
+-----------------------------------------------------
+
+Releases 3.2, 2.1 and 4.1 still let some periodic data take more than 256 payload bytes for a 1,024-byte frame: 260 bytes (3.94:1) for a pattern of period 96 and 275 bytes (3.72:1) for one of period 100, in every cell. Where a string at the period ended at the 22-byte maximum, the next history reads went to the hash heads while the data went on at the same distance, and the string after it, whose look-ahead held no lane, ended at 2 bytes. A string of distance 16 or more that ends at the maximum now keeps the reads on its distance for the next step (*Cumbres-CMP specification*, sections Match search and Mends of the shared RTL). The two frames take 202 and 210 bytes, and a pattern of period 60 of four byte values 220 bytes (432 before). Each cell was laid out again and signed off (run record r73):
+
+* Release 3.3 is the S125 grade's layout with the mend, in release 1.2's outline, pins and pin order, signed off as the grade at 125 MHz and as the base at 100 MHz. It takes the place of releases 1.2 and 3.0 to 3.2.
+* Release 2.2 is release 2.0's commit with ``designs/cumbres_cmp_w256_2_2.patch`` (release 2.1's patch and the mend, the period bench with the new patterns, the two new planted faults and its record), laid out by release 2.0's flow (``make release-2.2-TARGET``).
+* Release 4.2 is the portrait derivative with the mend, in release 4.0's outline and pins.
+
+The layouts take two changes of the flow. The sizing stage after routing repairs paths that its reroute takes under the setup floor: in the portrait derivative's first layout the history address path fell from 0.21 ns in the sizing's estimate to 0.02 ns. A gate's clusters of registers are cut along both sides of their box: in that layout one cluster of 134 by 397 um gave its registers 132 ps of clock slew at typical, over the derivative's 120 ps, and the second layout has 83 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.3 at 100 MHz (r80)
+     - 3.3 at 125 MHz (r77)
+     - 2.2 (r75)
+     - 4.2 (r79)
+   * - setup at slow; hold at fast
+     - not negative; at least +0.05 ns
+     - +1.600; +0.055 ns (3.2: +1.855; +0.092)
+     - +0.212; +0.055 ns (3.2: +0.160; +0.092)
+     - +0.551; +0.100 ns (2.1: +0.498; +0.082)
+     - +0.059; +0.066 ns (4.1: +0.056; +0.102)
+   * - utilization at the floorplan; logic cells
+     - 52% within half a point; at most 62,000
+     - 52.45%; 28,618
+     - 52.45%; 28,618 (52.19%; 27,433)
+     - 52.26%; 35,795 (52.24%; 35,807)
+     - 52.28%; 28,618 (52.02%; 27,433)
+   * - ``power_mw`` (typical, estimate); clock network
+     - at most 58.0 mW at 125 MHz
+     - 40.83 mW; 8.11 mW
+     - 50.96 mW (50.88); 10.11 mW
+     - 51.78 mW (51.69); 13.26 mW
+     - 56.92 mW (56.71); 14.75 mW
+   * - idle to full load, flops behind gates (own check)
+     - 15%, 90%
+     - 6.8%, 96.6%
+     - 6.5%, 96.6%
+     - 4.5%, 97.0%
+     - 6.3%, 96.6%
+   * - register target at slow (tree stage)
+     - at most 2.354 ns for 4.2
+     - 2.369 ns
+     - 2.369 ns (2.368)
+     - 2.360 ns
+     - 2.341 ns (2.313)
+   * - sign-off's mean ``core_clk`` arrival, slow / typical / fast
+     - at most 2.5 ns at slow
+     - 2.488 / 1.569 / 1.047 ns
+     - 2.488 / 1.569 / 1.047 ns (2.491 / 1.574 / 1.053)
+     - 2.473 / 1.574 / 1.064 ns
+     - 2.490 / 1.618 / 1.111 ns (2.426 / 1.572 / 1.078)
+   * - port skew at slow; clock slew at the flops, typical
+     - at most 0.25 ns; at most 120 ps for 4.2
+     - 0.173 ns; 114 ps
+     - 0.173 ns (0.231); 114 ps (109)
+     - **0.280 ns** (0.192); 71 ps (79)
+     - 0.205 ns (**0.283**); 83 ps (90)
+   * - static IR drop; DRC and LVS
+     - 3%; clean
+     - 0.05%; clean, main rules and extra rules (r86)
+     - 0.06%; clean, main rules and extra rules (r86)
+     - 0.07%; clean, main rules and extra rules (r85)
+     - 0.16%; clean, main rules and extra rules (r87)
+   * - window peak, replay latency, throughput (locked bench)
+     - at least 120 (248 at 256), at most 16 cycles, 2.0/8.0/8.0 bytes a cycle
+     - 124, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+     - 252, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+   * - mutants caught, all and control; planted faults
+     - sign-off's bars
+     - 26 of 30, 18 of 20; 10 of 10
+     - 26 of 30, 18 of 20; 14 of 14
+     - 28 of 30, 18 of 20; 11 of 11 (run alone)
+     - 26 of 30, 18 of 20; 14 of 14
+   * - the unit benches of the mends (``make fault-benches``)
+     - pass, and fail on each planted fault
+     - pass; periods 96, 100 and 60 in 202, 210 and 220 bytes, the 31-byte pattern in 135, at most 215 bytes over 200 random periods
+     - as at 100 MHz
+     - pass at ``WINDOW`` 256, the same bytes
+     - as the grade
+
+.. image:: figures/p42_layout.png
+   :width: 320
+   :alt: routed layout of release 4.2 (make DESIGN=cumbres_cmp_p125 picture-final, reduced to 128 colours), the same floorplan as releases 4.0 and 4.1
+
+From clean checkouts of 3f2f44d the release runs ended in **SIGNOFF PASS cumbres_cmp_s125: 32 passed** (run r81), **SIGNOFF PASS cumbres_cmp: 32 passed** (run r84) and **SIGNOFF PASS cumbres_cmp_p125: 31 passed** (run r83), and from a clean checkout of 35472e8, in release 2.0's commit with the patch, **SIGNOFF PASS cumbres_cmp_w256: 30 passed** (run r82, the lock not applicable there, its limits equal to the locked ones). Runs r81 and r83 made the final DEFs of the record runs byte for byte (md5 74122a0a and 9b8bff62). The own checks pass but for the grade's two LEF comparisons in ``signoff/pending``. The kit's extra DRC rules passed on each layout in a run of their own: release 2.2 (run r85, 2,752 s), release 3.3 (run r86, 4,355 s) and release 4.2 (run r87, 3,777 s), each 3 of 3 items; density was not checked. CI (``.ci/run``) passed all fifteen steps at 3f2f44d from a clean clone with an empty ``HOME``, in 440 s with ``THREADS=4``. The figures in brackets are the previous release's.
+
+Open on releases 3.3, 2.2 and 4.2:
+
+* Release 2.2's port skew at slow is 0.280 ns against the bar of 0.25 ns (sign-off's own limit, 0.5 ns, passes): the egress register ``eg_data[28]`` stands 430 um from its clock gate, in a cluster of its own behind a buffer, and arrives 0.28 ns after the port registers' mean. In a second layout (run r76) it hung on the gate driver's net without that buffer, and its clock slew at typical rose to 180 ps, over sign-off's 150 ps. Not adopted; two layouts were made.
+* Periodic data of few byte values still misses 4:1. In a probe of 909 frames whose patterns use four byte values, 243 take more than 256 payload bytes (up to 683), 415 before the mend; with random bytes or sixteen values none does. In the frame that the probe traced, a string from the register copy, at least as long as the run read at the period, takes the step, and the reads then leave the period. A trial that preferred the followed distance on such ties made a period-21 frame of random bytes take 653 bytes and was not adopted (run record r73).
+* Release 3.3's LEF has 28 pin partial areas over release 1.2's and two (``ack_valid`` on Metal2 and Metal3) over both release 1.2's and release 3.0's (``signoff/pending``).
+* Release 3.3's mean ``core_clk`` arrival is 19 ps later than release 3.0's at slow and 24 ps earlier at fast, against the 20 ps that release 3.1 kept. A chip balanced to release 3.0 must allow for it.
+* The kit's density rules were run on none of the three layouts; fill belongs to the chip.
 
 Releases 3.2, 2.1 and 4.1, the mended RTL
 -----------------------------------------
@@ -669,36 +770,52 @@ Tags are not kept in every clone, so each release is named by its commit.
      - the commit titled "Releases 3.2, 2.1 and 4.1" (sign-off on 756a1ff; the later commits add documents)
      - r65 record at 125 MHz, r66 record at 100 MHz, r69 and r70 release sign-offs from a clean checkout (record ``runs/r58_shared_rtl_mends.rst``)
      - the mends of the shared RTL (the answer word's own clock gate, the match search's read of a new string), the group trees' parts on the nearest point, the reset's recovery counted and mended after routing; one layout signed off as the grade at 125 MHz and as the base at 100 MHz, a drop-in for releases 1.2, 3.0 and 3.1; 50.88 mW at 125 MHz
-     - ``make DESIGN=cumbres_cmp_s125 gds views``; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` and ``make signoff SIGNOFF_FLAGS=--release``
+     - ``git checkout 5a605aa`` (the commit titled "Releases 3.2, 2.1 and 4.1"), then ``make DESIGN=cumbres_cmp_s125 gds views``; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` and ``make signoff SIGNOFF_FLAGS=--release``
    * - 2.1
      - as 3.2
      - r63 record, r68 release sign-off (record ``runs/r58_shared_rtl_mends.rst``)
      - release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch``: the mends, their unit benches and planted faults, a library check against release 3.2's base views; release 2.0's outline and layout flow; 51.69 mW
-     - ``make release-2.1-TARGET`` in ``build/release_2_1``; ``make release-2.1-signoff SIGNOFF_FLAGS=--release`` after release 3.2's views
+     - ``make release-2.1-TARGET`` in ``build/release_2_1``, outside CI; ``make release-2.1-signoff SIGNOFF_FLAGS=--release`` after the base's views, which are release 3.2's at 5a605aa
    * - 4.1
      - as 3.2
      - r67 record, r71 release sign-off (record ``runs/r58_shared_rtl_mends.rst``)
      - the mends in the portrait derivative, with the same tree and sizing changes; release 4.0's outline and pins; 56.71 mW; port skew 0.283 ns, open
+     - ``git checkout 5a605aa``, then ``make DESIGN=cumbres_cmp_p125 gds views``; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release``
+   * - 3.3
+     - the commit titled "Releases 3.3, 2.2 and 4.2" (sign-off on 3f2f44d, and for release 2.2 on 35472e8, whose patch 3f2f44d holds unchanged; the later commits add documents)
+     - r77 record at 125 MHz, r80 record at 100 MHz, r81 and r84 release sign-offs from a clean checkout (record ``runs/r73_match_reads_at_maximum.rst``)
+     - the match search's reads held after a string at the maximum, the sizing stage's setup round after its reroute, a gate's clusters cut along both sides; one layout signed off as the grade at 125 MHz and as the base at 100 MHz, a drop-in for releases 1.2 and 3.0 to 3.2; 50.96 mW at 125 MHz
+     - ``make DESIGN=cumbres_cmp_s125 gds views``; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` and ``make signoff SIGNOFF_FLAGS=--release``
+   * - 2.2
+     - as 3.3
+     - r75 record, r82 release sign-off (record ``runs/r73_match_reads_at_maximum.rst``)
+     - release 2.0's commit with ``designs/cumbres_cmp_w256_2_2.patch``: release 2.1's patch and the mend, the period bench's new patterns, two new planted faults, a library check against release 3.3's base views; release 2.0's outline and layout flow; 51.78 mW; port skew 0.280 ns, open
+     - ``make release-2.2-TARGET`` in ``build/release_2_2``; ``make release-2.2-signoff SIGNOFF_FLAGS=--release`` after release 3.3's views
+   * - 4.2
+     - as 3.3
+     - r79 record, r83 release sign-off (record ``runs/r73_match_reads_at_maximum.rst``)
+     - the mend in the portrait derivative, with the same flow changes; release 4.0's outline and pins; 56.92 mW; port skew 0.205 ns and clock slew 83 ps, within the bars
      - ``make DESIGN=cumbres_cmp_p125 gds views``; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release``
 
 Open items of the released cells
 --------------------------------
 
-* Release 4.1: the port skew at slow is 0.283 ns against the bar of 0.25 ns (see section Releases 3.2, 2.1 and 4.1).
-* Release 3.2: the LEF antenna partial areas against release 1.2's (30) and against both release 1.2's and release 3.0's (3), in ``signoff/pending``; the mean arrival 22 ps later than release 3.0's at slow; the copy-1 read enable proved by no checker, and the compressor's lockstep run against release 3.0's form no longer applicable after the match search's mend.
-* The kit's extra DRC rules were run on none of releases 3.2, 2.1 and 4.1. Sign-off runs the main DRC rules, as a release over 10,000 cells does.
+* Release 2.2: the port skew at slow is 0.280 ns against the bar of 0.25 ns (see section Releases 3.3, 2.2 and 4.2).
+* Periodic data of few byte values: 243 of 909 probe frames of four byte values take more than 256 payload bytes (see section Releases 3.3, 2.2 and 4.2).
+* Release 3.3: the LEF antenna partial areas against release 1.2's (28) and against both release 1.2's and release 3.0's (2), in ``signoff/pending``; the mean arrival 19 ps later than release 3.0's at slow and 24 ps earlier at fast; the copy-1 read enable proved by no checker, and the compressor's lockstep run against release 3.0's form no longer applicable after the match search's mends.
+* The kit's extra DRC rules passed on releases 3.3, 2.2 and 4.2 in runs of their own (r86, r85, r87); sign-off itself runs the main DRC rules, as a release over 10,000 cells does.
 * Metal fill and density belong to the chip's assembly. No released cell holds fill, and the kit's density rules were run on none of them; ``make metal-coverage`` gives the figures that the chip's fill starts from (see *Cumbres-CMP integration notes*, section Metal fill and density).
 * Weaknesses of the bench, listed in *Cumbres-CMP specification*, Open points: a dropped wrap carry in the oldest-missing search is seen by no bench run and only by RTL assertions, though it is proved equivalent at the ports; the top-level bench does not see a commit one cycle late after an acknowledgment (the replay read bench does); the window peak alone does not see an early stop (the window threshold check does); the locked bench does not see lane 0's hash bit 1 stuck at 1 (``cmp_hash_rows_tb`` does).
 * The power figures rest on the kit's typical Liberty and on the kit's functional SRAM models, so they are estimates, and sign-off's power tool takes a macro's enables as independent.
 * Two mutants survive and are argued equivalent in run r07 (the compressor gate's reset term and the low bit of the chain-end spacing counter).
 * ``WINDOW_FULL_SEEN`` is set from ``WINDOW`` − 8 outstanding batches, not at ``WINDOW`` as the change was first asked: the window never holds ``WINDOW`` batches (see *Cumbres-CMP specification*, section Changes from the architecture plan).
 * The clock insertion delay meets the release target of 2.5 ns but not the plan's estimate of 1.6 to 1.9 ns: the odd replay banks' clock trunk and the 1.0 ns lead that their address inputs need set it (see *Cumbres-CMP specification*, section Changes from the architecture plan).
-* Releases 1.2, 2.0, 3.0, 3.1 and 4.0 carry both faults that releases 3.2, 2.1 and 4.1 mend, and are not offered.
+* Releases 3.2, 2.1 and 4.1 carry the fault of the match reads after a string at the maximum, and releases 1.2, 2.0, 3.0, 3.1 and 4.0 that fault and the two that releases 3.2, 2.1 and 4.1 mend. None of them is offered.
 
 Outlines
 --------
 
-The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three have been made since: to the replay scheduler (review row C1), the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout, and the mends of releases 3.2, 2.1 and 4.1 (the held answer word, the match search's reads), each with a unit bench that fails without it. Release 3.2 fills 52.19% of the base's outline at the floorplan, release 2.1 52.24% of the derivative's and release 4.1 52.02% of the portrait outline.
+The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three have been made since: to the replay scheduler (review row C1), the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout, the mends of releases 3.2, 2.1 and 4.1 (the held answer word, the match search's reads) and the mend of releases 3.3, 2.2 and 4.2 (the reads after a string at the maximum), each with a unit bench that fails without it. Release 3.3 fills 52.45% of the base's outline at the floorplan, release 2.2 52.26% of the derivative's and release 4.2 52.28% of the portrait outline.
 
 Make targets
 ------------
@@ -712,8 +829,8 @@ Besides building and signing off each cell, the make rules hold the project's ow
      - what it does
    * - ``make DESIGN=cumbres_cmp_s125 TARGET``
      - any target for the S125 grade, in ``build/s125``: ``signoff`` (with ``SIGNOFF_FLAGS=--release`` from a clean checkout), ``gds views views-check``, ``placed-timing`` and ``final-timing`` (slack by unit and path class at placement and on the routed layout), ``dropin-lef-compare`` and ``dropin-lef-compare-3.0``, ``case-power`` (the power of ``tb/cmp_replay_load_tb.sv``'s window on a routed netlist, ``CASE_NETLIST`` and ``CASE_SPEF``), ``picture-final`` and ``congestion-picture``, ``metal-coverage``; ``SYNTH_EFFORT`` in ``designs/cumbres_cmp_s125.mk`` sets the synthesis effort (high), and ``PORT_PLACES`` there names the table of the port stage (``flow/port_places_3_0.tsv``, rows read from release 3.0's DEF with ``scripts/port_places.py``)
-   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-2.1-TARGET``, ``make release-3.0-TARGET``
-     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 2.1, release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch``, in ``build/release_2_1``; TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
+   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-2.1-TARGET``, ``make release-2.2-TARGET``, ``make release-3.0-TARGET``
+     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 2.1 or 2.2, release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch`` or ``designs/cumbres_cmp_w256_2_2.patch``, in ``build/release_2_1`` or ``build/release_2_2`` (release 2.1 outside CI); TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
    * - ``make fault-benches``
      - the unit benches of the held answer word across a core reset, of periodic data in the match search and of repeats across the lanes' hash rows, at the design's defines (``DESIGN=...``)
    * - ``make unit-equiv-NAME``, ``make unit-equiv-selftest``, ``make unit-lockstep-NAME``, ``make unit-lockstep-selftest``

@@ -578,7 +578,7 @@ The sinks of a group are the clock pins of its gates of synthesis and of its reg
 
 A node at the median can lie far to one side of some of its parts, whose clock would then go out to the node and come back. Each part therefore hangs on the nearest of its own node, the point where the node's net comes in and, outside the portrait outline, the points above that (anchors), measured from the part's middle. A net above takes a part only within the Liberty fanout limit of 8, counted as the parts are given out, and a node that no part takes is not built. In the grade's first layout with the present RTL the compressor's east quarter, which holds the sequencer's write registers beside the banks, came back 0.8 mm past the trunk through its node and set the register target 0.07 ns over release 3.1's. In the portrait outline the anchors drew more branches through the manager's region than global routing could carry, so a part there hangs only on its node or the incoming net (run record r58).
 
-Every path from a tap to a register thus has the same cells: leaf, gate, cluster buffer (``sg13g2_buf_4``). Registers on no gate get a ``sg13g2_buf_1`` and a ``sg13g2_buf_4`` behind their leaf in place of the gate and its cluster buffer. A gate whose registers lie more than 150 um apart, as on both sides of a macro, drives one ``sg13g2_buf_8`` beside it that carries the wire to its cluster buffers, and hangs on the tap rather than on a leaf where the tap can drive it, which makes up for that level. The groups are thus built alike, and the padding evens out only what the distances leave.
+Every path from a tap to a register thus has the same cells: leaf, gate, cluster buffer (``sg13g2_buf_4``). Registers on no gate get a ``sg13g2_buf_1`` and a ``sg13g2_buf_4`` behind their leaf in place of the gate and its cluster buffer. A gate's registers form clusters of at most eight within 150 um, cut along the longer side of their whole box and then, where a cluster is wider, along the other side. A gate whose registers lie more than 150 um apart, as on both sides of a macro, drives one ``sg13g2_buf_8`` beside it that carries the wire to its cluster buffers, and hangs on the tap rather than on a leaf where the tap can drive it, which makes up for that level. With the cut along one side only, six registers of the portrait derivative's read issue formed a cluster of 134 by 397 um, whose buffer gave them 132 ps of clock slew at typical, over the derivative's 120 ps (run r75). The groups are thus built alike, and the padding evens out only what the distances leave.
 
 Synthesis gives a gate up to eight registers, the fanout limit, and layout gives it one cluster buffer (see Clock gating and wake-up). Each of the 177 tiles is a group of the balance after the tree. Delay that every tile below a node needs goes in once at the node (``sg13g2_buf_8``), and each tile then takes the rest at its head (``sg13g2_buf_2``). The tiles below a node are found by tracing the built tree's buffers down from it, since a part may hang above its node.
 
@@ -1562,7 +1562,7 @@ Copy 1's read duty in the window falls from 94.2% to 73.0% (RTL run of the workl
 Sizing after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-A stage on the routed database (``flow/power_sizing.tcl``, between the route and the final report) sizes down the cells with more than 0.2 ns of setup slack at slow (``repair_timing -recover_power``), gives the slew and capacitance margins back with ``repair_design`` and routes the changed nets again incrementally. The clock network, every cell on a port's net (the port buffers and the ``core_clk`` buffer, whose gate area is part of the LEF's antenna data) and the spare cells are kept out of it. The stage fails if the result has less than +0.1 ns of setup at slow or +0.06 ns of hold at fast, a limit violation, a resized kept cell or an unrouted net. On release 3.0's layout it resized 858 cells and saved 0.08 mW (63.88 to 63.80 mW): most data cells are already the smallest size, and the larger buffers that stay are held by the slew and capacitance limits, not by timing.
+A stage on the routed database (``flow/power_sizing.tcl``, between the route and the final report) sizes down the cells with more than 0.2 ns of setup slack at slow (``repair_timing -recover_power``), gives the slew and capacitance margins back with ``repair_design`` and routes the changed nets again incrementally. The clock network, every cell on a port's net (the port buffers and the ``core_clk`` buffer, whose gate area is part of the LEF's antenna data) and the spare cells are kept out of it. After the reroute the stage repairs, on the extracted parasitics and with the same cells kept, what the reroute broke: nets over a slew or capacitance limit (``repair_design``), paths under the setup floor (``repair_timing -setup``, up to twice) and the reset's recovery (the buffers of its chain take the next size), and routes the touched nets again each time. In the portrait derivative's first layout with the match search's hold (run r74) the reroute took the history address path from ``s4_history`` from 0.21 ns in the sizing's estimate to 0.02 ns; the setup round routed 9 nets again and left +0.20 ns. The stage fails if the result has less than +0.1 ns of setup at slow or +0.06 ns of hold at fast, a limit violation, a resized kept cell or an unrouted net, and then prints the paths under its floors. On release 3.0's layout it resized 858 cells and saved 0.08 mW (63.88 to 63.80 mW): most data cells are already the smallest size, and the larger buffers that stay are held by the slew and capacitance limits, not by timing.
 
 Port cells at release 3.0's places
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2203,6 +2203,8 @@ Sign-off's fault table plants each fault again (the answer gate opened during a 
 Open points
 -----------
 
+* **Periodic data of few byte values.** *Cumbres-CMP interface* asks for 4:1 on any data with a period of 100 bytes or less over a 1,024-byte frame. Random patterns of every period from 10 to 100 meet it with the hold after a string at the maximum (none of 909 probe frames over 256 payload bytes, run r73), but patterns of four byte values do not: 243 of 909 probe frames take more, up to 683 bytes at period 20. In the frame that was traced, after a string of 22 bytes at the period, the register copy offers a 3-byte string at a shorter distance whose run is at least that of the copy read at the period, takes the step, and the reads then leave the period. Preferring the followed distance on such ties cut the failures to 6 of 909 but made a period-21 frame of random bytes take 653 bytes (strings of 3 and a literal throughout), so it was not adopted. Not mended.
+* **Release 2.2, port skew.** Sign-off's port skew at slow is 0.280 ns, over the project's bar of 0.25 ns: the egress register ``eg_data[28]`` stands 430 um from its gate, alone in a cluster behind its own buffer, in release 2.0's flow. Without that buffer its clock slew at typical was 180 ps, over sign-off's 150 ps (run r76). Two layouts were made.
 * **Derivative P125, release 4.0.** The trunk to banks 0 and 1 is 2.78 mm against the plan's 2.75 mm (one layout, see Clock tree of the portrait outline). ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
 * **Sign-off of release 1.2.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.

@@ -61,3 +61,20 @@ r69_s32_release,756a1ff,3.2 at 125 MHz: release sign-off and own checks from a c
 r71_p41_release,756a1ff,4.1: release sign-off and own checks from a clean checkout (SIGNOFF PASS; own checks PASS),0.056,0.00,0.102,0,0,27433,697486,52.02,r58_shared_rtl_mends.rst
 r72_w21_faults,1392e32,2.1 fault table alone with the first-stop mutant (faults 9 of 9),,,,,,,,,r58_shared_rtl_mends.rst
 r70_base32_release,756a1ff,3.2 at 100 MHz: release sign-off and own checks from a clean checkout on r69's layout (SIGNOFF PASS; own checks PASS),1.855,0.00,0.092,0,0,27433,667948,52.19,r58_shared_rtl_mends.rst
+r73_period_bench,265c7e2,period bench before and after the mend (9 of 213 frames failed before; all pass after) and probes,,,,,,,,,r73_match_reads_at_maximum.rst
+r74_s33_layout,265c7e2,3.3 first layout in the flow (gds),0.200,0.00,0.100,,,28618,,52.45,r73_match_reads_at_maximum.rst
+r74_w22_layout,265c7e2,2.2 first layout in the flow (gds; adopted),0.470,0.00,0.090,,,35795,,52.26,r73_match_reads_at_maximum.rst
+r74_p42_layout,265c7e2,4.2 first layout: sizing stage stopped at +0.02 ns; with its setup round +0.20 ns,0.200,0.00,0.080,,,28618,,,r73_match_reads_at_maximum.rst
+r75_w22_record,265c7e2,2.2 record sign-off of the first layout (SIGNOFF FAIL on the fault text alone; port skew 0.280 ns),0.551,0.00,0.100,0,0,35795,863527,52.26,r73_match_reads_at_maximum.rst
+r76_s33_layout,16f0a32,3.3 second layout with clusters cut on both sides (gds),0.250,0.00,0.100,,,28618,,52.45,r73_match_reads_at_maximum.rst
+r76_p42_layout,16f0a32,4.2 second layout with clusters cut on both sides (gds),0.150,0.00,0.070,,,28618,,52.28,r73_match_reads_at_maximum.rst
+r77_s33_record,16f0a32,3.3 at 125 MHz: record sign-off (SIGNOFF PASS; two listed own checks),0.212,0.00,0.055,0,0,28618,680690,52.45,r73_match_reads_at_maximum.rst
+r79_p42_record,16f0a32,4.2: record sign-off (SIGNOFF PASS; own checks PASS),0.059,0.00,0.066,0,0,28618,703657,52.28,r73_match_reads_at_maximum.rst
+r80_base33_record,16f0a32,3.3 at 100 MHz: record sign-off on r77's layout (SIGNOFF PASS; own checks PASS),1.600,0.00,0.055,0,0,28618,680690,52.45,r73_match_reads_at_maximum.rst
+r81_s33_release,3f2f44d,3.3 at 125 MHz: release sign-off and own checks from a clean checkout (SIGNOFF PASS; two listed own checks),0.212,0.00,0.055,0,0,28618,680690,52.45,r73_match_reads_at_maximum.rst
+r82_w22_release,35472e8,2.2 release sign-off and own checks from release 2.0's commit with the patch (SIGNOFF PASS; own checks PASS),0.551,0.00,0.100,0,0,35795,863527,52.26,r73_match_reads_at_maximum.rst
+r83_p42_release,3f2f44d,4.2: release sign-off and own checks from a clean checkout (SIGNOFF PASS; own checks PASS),0.059,0.00,0.066,0,0,28618,703657,52.28,r73_match_reads_at_maximum.rst
+r84_base33_release,3f2f44d,3.3 at 100 MHz: release sign-off and own checks from a clean checkout on r81's layout (SIGNOFF PASS; own checks PASS),1.600,0.00,0.055,0,0,28618,680690,52.45,r73_match_reads_at_maximum.rst
+r85_w22_extra_drc,35472e8,2.2 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
+r86_s33_extra_drc,3f2f44d,3.3 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
+r87_p42_extra_drc,3f2f44d,4.2 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
