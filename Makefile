@@ -127,9 +127,10 @@ bench-quality:
 model-tests:
 	python3 -m pytest -q model/tests
 
-# Unit benches of the held answer word across a core reset, periodic data in the match search and
-# repeats across the lanes' hash rows, on the design's RTL.
-FAULT_BENCHES := cmp_ring_reset_answer_tb cmp_period_ratio_tb cmp_hash_rows_tb
+# Unit benches of the held answer word across a core reset, periodic data in the match search, a
+# repeat that the reads following the decision loop must carry, and repeats across the lanes' hash
+# rows, on the design's RTL.
+FAULT_BENCHES := cmp_ring_reset_answer_tb cmp_period_ratio_tb cmp_match_follow_tb cmp_hash_rows_tb
 
 fault-benches:
 	$(foreach bench,$(FAULT_BENCHES),$(MAKE) --no-print-directory -f tools/unit.mk unit-$(bench) DESIGN=$(DESIGN) UNIT_DIR=$(BUILD_DIR)/unit &&) true

@@ -322,6 +322,8 @@ module cmp_match
   logic        follow_open;
   logic        follow_extend;
   logic [10:0] follow_distance;
+  logic        period_valid;
+  logic [10:0] period_distance;
 
   logic [10:0]      head0;
   logic [10:0]      head1;
@@ -426,8 +428,38 @@ module cmp_match
     minus = (a ^ ~b) ^ {make[9:0], 1'b1};
   endfunction
 
-  assign addr0 = continuation ? minus(s2_position[10:0], follow_distance) : head0;
-  assign addr1 = continuation ? minus({s2_position[10:1], 1'b1}, follow_distance) : head1;
+  // A step that does not continue a far string reads the period register's distance with copy 0,
+  // in place of lane 0's head, while the register holds one.
+  // Copy 1 of such a step reads the distance of copy 0's read in the step before (in S3), in place
+  // of lane 1's head, where that read was a head candidate of distance 16 or more or at the period's
+  // distance and its word ends before the step before's lane 3 (byte 1 or 2 for lane 0). A string
+  // that the step before opens there is then compared on both lanes of this step, which its
+  // look-ahead does not hold and the reads that follow the loop reach only from the step after.
+  logic        period_read;
+  logic        far_read;         // copy 0 reads a head candidate of distance 16 or more, or the period
+  logic        between_read;
+  logic        s3_far_read;
+  logic        s3_valid;
+  logic [10:0] s3_read0_distance;
+  logic [10:0] s3_read1_distance;
+  logic [1:0]  s3_read;
+  logic        s3_read0_period;    // copy 0 of the step in S3 was read at the period's distance
+  logic [1:0]  s3_read0_offset;
+  logic [1:0]  s3_read1_offset;
+
+  assign period_read = period_valid;
+
+  assign far_read = !continuation
+                  & (period_read | (candidate0_ok & (candidate0_distance[10:4] != 7'd0)));
+
+  assign s3_read0_period = s3_read[0] & period_valid & (s3_read0_distance == period_distance);
+  assign between_read    = s3_valid & (s3_read0_period | s3_far_read)
+                         & (s3_read0_offset[1] ^ s3_read0_offset[0]);
+
+  assign addr0 = continuation ? minus(s2_position[10:0], follow_distance)
+               : period_read  ? minus(s2_position[10:0], period_distance) : head0;
+  assign addr1 = continuation  ? minus({s2_position[10:1], 1'b1}, follow_distance)
+               : between_read ? minus({s2_position[10:1], 1'b1}, s3_read0_distance) : head1;
 
   // A continuation reads copy 1 only when its word is the one after copy 0's. Otherwise both
   // copies would return the same word, and copy 0 already gives every byte that lanes 1 to 3
@@ -436,21 +468,26 @@ module cmp_match
 
   assign continuation_next_word = addr1[1:0] == 2'd0;
 
-  assign history_rd_en[0] = s2_valid & (continuation | candidate0_ok);
-  assign history_rd_en[1] = s2_valid & (continuation ? continuation_next_word : candidate1_ok);
+  assign history_rd_en[0] = s2_valid & (continuation | period_read | candidate0_ok);
+  assign history_rd_en[1] = s2_valid & (continuation ? continuation_next_word
+                                                     : (between_read | candidate1_ok));
 
   // The macros have no collision logic, so a read of the word being written is discarded.
   assign collide[0] = history_wr_en & (history_wr_addr == addr0[10:2]);
   assign collide[1] = history_wr_en & (history_wr_addr == addr1[10:2]);
 
-  assign read0_distance = continuation ? follow_distance : candidate0_distance;
-  assign read1_distance = continuation ? follow_distance : candidate1_distance;
+  assign read0_distance = continuation ? follow_distance
+                        : period_read  ? period_distance : candidate0_distance;
+  assign read1_distance = continuation  ? follow_distance
+                        : between_read ? s3_read0_distance : candidate1_distance;
 
+  // Copy 1 compares lane 0 too where its word holds the byte before lane 1's.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       read0_mask[j] = history_rd_en[0] & !collide[0] & s2_present[j]
                     & ({1'b0, addr0[1:0]} <= 3'(3 - j));
-      read1_mask[j] = history_rd_en[1] & !collide[1] & s2_present[j] & (j != 0)
+      read1_mask[j] = history_rd_en[1] & !collide[1] & s2_present[j]
+                    & ((j != 0) | (addr1[1:0] != 2'd0))
                     & ({1'b0, addr1[1:0]} <= 3'(4 - j));
     end
   end
@@ -481,20 +518,14 @@ module cmp_match
   );
 
   // S3
-  logic             s3_valid;
   logic [1:0]       s3_lane;
   logic [3:0]       s3_present;
   logic [31:0]      s3_bytes;
   logic [2:0]       s3_frame_end;
   logic [1:0]       s3_chain_end;
   logic [10:0]      s3_seen;
-  logic [1:0]       s3_read;
-  logic [10:0]      s3_read0_distance;
-  logic [10:0]      s3_read1_distance;
   logic [3:0]       s3_read0_mask;
   logic [3:0]       s3_read1_mask;
-  logic [1:0]       s3_read0_offset;
-  logic [1:0]       s3_read1_offset;
   logic [1:0]       s3_insert_valid;
   logic [1:0][8:0]  s3_insert_row;
   logic [14:0]      s3_position;
@@ -522,6 +553,7 @@ module cmp_match
       s3_insert_row      <= '0;
       s3_position        <= '0;
       s3_insert_odd      <= '0;
+      s3_far_read        <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_read  <= history_rd_en;
@@ -544,6 +576,7 @@ module cmp_match
         s3_insert_row      <= s2_insert_row;
         s3_position        <= s2_position;
         s3_insert_odd      <= s2_insert_odd;
+        s3_far_read        <= far_read;
       end
     end
   end
@@ -620,6 +653,7 @@ module cmp_match
   logic [14:0]      s4_position;
   logic [1:0]       s4_insert_odd;
   logic [1:0][14:0] s4_insert_position;
+  logic             s4_read0_period;     // copy 0 was read at the period register's distance
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -648,6 +682,7 @@ module cmp_match
       s4_insert_row      <= '0;
       s4_position        <= '0;
       s4_insert_odd      <= '0;
+      s4_read0_period    <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
       if (s3_valid) begin
@@ -663,6 +698,7 @@ module cmp_match
         s4_insert_row      <= s3_insert_row;
         s4_position        <= s3_position;
         s4_insert_odd      <= s3_insert_odd;
+        s4_read0_period    <= s3_read0_period;
       end
     end
   end
@@ -711,6 +747,7 @@ module cmp_match
     .copy0_distance       (s4_read0_distance),
     .copy0_distance_next  (s3_valid ? s3_read0_distance : s4_read0_distance),
     .copy0_mask           (s4_read0_mask),
+    .copy0_period         (s4_read0_period),
     .copy1_data           (s4_history[1]),
     .copy1_expect         (s4_expect1),
     .copy1_pick           (s4_pick1),
@@ -730,6 +767,8 @@ module cmp_match
     .follow_open          (follow_open),
     .follow_extend        (follow_extend),
     .follow_distance      (follow_distance),
+    .period_valid         (period_valid),
+    .period_distance      (period_distance),
     .bundle_valid         (bundle_valid),
     .token_valid          (token_valid),
     .token_string         (token_string),

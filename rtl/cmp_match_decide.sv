@@ -17,6 +17,7 @@ module cmp_match_decide
   input  logic [10:0]      copy0_distance,
   input  logic [10:0]      copy0_distance_next,  // value of copy0_distance in the next cycle
   input  logic [3:0]       copy0_mask,
+  input  logic             copy0_period,         // copy 0 was read at the period's distance
   input  logic [31:0]      copy1_data,
   input  logic [31:0]      copy1_expect,
   input  logic [3:0][3:0]  copy1_pick,
@@ -39,6 +40,8 @@ module cmp_match_decide
   output logic             follow_open,          // a string is open after the step now decided
   output logic             follow_extend,        // and it may take more bytes
   output logic [10:0]      follow_distance,
+  output logic             period_valid,         // the period register holds a distance
+  output logic [10:0]      period_distance,
 
   output logic             bundle_valid,
   output logic [2:0]       token_valid,
@@ -105,9 +108,15 @@ module cmp_match_decide
   assign copy0_start0 = equal0[0] & equal0[1] & !frame_end[0];
   assign copy0_run0   = copy0_start0 ? (3'd2 + 3'(reach2_copy0) + 3'(reach3_copy0)) : 3'd0;
 
+  // A read at the period that meets every byte in its word, from lanes 0 and 1 on, wins over the
+  // register copy once the period is sure, as the data is then expected to go on at that distance
+  // beyond the word.
+  logic period_sure;
+  logic period_first;
   logic best0_near_source;
 
-  assign best0_near_source = near0_valid && near0_run >= copy0_run0;
+  assign period_first      = copy0_period & period_sure & copy0_start0 & (&(equal0 | ~copy0_mask));
+  assign best0_near_source = near0_valid && near0_run >= copy0_run0 && !period_first;
 
   always_comb begin
     if (best0_near_source) begin
@@ -137,6 +146,7 @@ module cmp_match_decide
 
   logic best1_near_source;
   logic best1_copy1_source;
+  logic best1_ends;          // lane 2 was compared at the chosen distance and misses there
 
   assign best1_near_source  = near1_valid && near1_run >= copy1_run1 && near1_run >= copy0_run1;
   assign best1_copy1_source = copy1_run1 != 2'd0 && copy1_run1 >= copy0_run1;
@@ -146,14 +156,17 @@ module cmp_match_decide
       best1_valid    = 1'b1;
       best1_distance = {7'd0, near1_distance};
       best1_run      = near1_run;
+      best1_ends     = near1_run == 2'd1;
     end else if (best1_copy1_source) begin
       best1_valid    = 1'b1;
       best1_distance = copy1_distance;
       best1_run      = copy1_run1;
+      best1_ends     = copy1_run1 == 2'd1 & copy1_mask[2];
     end else begin
       best1_valid    = copy0_run1 != 2'd0;
       best1_distance = copy0_distance;
       best1_run      = copy0_run1;
+      best1_ends     = copy0_run1 == 2'd1 & copy0_mask[2];
     end
   end
 
@@ -327,7 +340,7 @@ module cmp_match_decide
           slot_byte[2]  = lane_byte[1];
         end else begin
           open_next          = 1'b1;
-          extend_next        = best1_valid;
+          extend_next        = best1_valid & !best1_ends;
           open_distance_next = best1_distance;
           same_next          = next_same_best1;
           open_near_next     = best1_near;
@@ -339,23 +352,65 @@ module cmp_match_decide
     end
   end
 
-  // The next step's history read follows the string as this step leaves it. A string that
+  // The next step's history read follows the string as this step leaves it, so a string that
   // this step opens is read at its own distance from the step after next. The step in between
-  // was read for the state before, so it meets the new string only through the look-ahead, which
-  // holds no lane when the candidate lies at byte 2 or 3 of its word.
-  // A string of distance 16 or more that ends at the length maximum, within its frame, keeps the
-  // reads on its distance, where the data goes on in periodic input. Its continuation was read
-  // for this step, so the new string that lane 1 may open here has that distance or one below 16,
-  // which the register copy serves.
-  logic hold_far;
+  // meets it through copy 1, which reads the distance of this step's far candidate or period read
+  // (see cmp_match), and through the look-ahead.
+  assign follow_open     = open_next;
+  assign follow_extend   = extend_next;
+  assign follow_distance = open_distance_next;
 
-  assign hold_far = step_valid & can0 & (open_distance[10:4] != 7'd0)
-                  & ((can1 & length_two == LENGTH_MAX & !frame_end[1])
-                   | (length == LENGTH_MAX - 5'd1 & !frame_end[0]));
+  // PERIOD REGISTER
+  // The register holds a far distance at which the data is expected to go on: that of a string of
+  // distance 16 or more that reaches 8 bytes, which makes it sure at once, or, while no distance is
+  // held and the open string is below 16, that of a far copy 1 read whose word meets lanes 1 to 3.
+  // A later copy 0 read at the distance whose word meets lanes 0 and 1 and every other lane that it
+  // holds makes it sure, and one that misses lane 0 or lane 1 within the frame empties it.
+  localparam logic [4:0] PERIOD_LENGTH = 5'd8;
 
-  assign follow_open     = open_next | hold_far;
-  assign follow_extend   = extend_next | hold_far;
-  assign follow_distance = hold_far ? open_distance : open_distance_next;
+  logic [1:0] period_miss;
+  logic       period_set;
+  logic       period_clear;
+  logic       period_meet;
+  logic       period_learn;
+  logic       near_open;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      period_miss[j] = copy0_mask[j] & !(|(copy0_pick[j] & word0_equal));
+    end
+  end
+
+  assign near_open     = open & (open_distance[10:4] == 7'd0);
+  assign period_set    = step_valid & can1 & (open_distance[10:4] != 7'd0)
+                       & (length_two >= PERIOD_LENGTH);
+  assign period_clear  = step_valid & copy0_period
+                       & (period_miss[0] | (period_miss[1] & !frame_end[0]));
+  assign period_meet   = step_valid & copy0_period & copy0_mask[0] & copy0_mask[1]
+                       & (&(equal0 | ~copy0_mask));
+  assign period_learn  = step_valid & !period_valid & near_open & !(|frame_end)
+                       & (copy1_distance[10:4] != 7'd0) & (&copy1_mask[3:1]) & (&equal1[3:1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_valid    <= 1'b0;
+      period_distance <= '0;
+      period_sure     <= 1'b0;
+    end else if (period_set) begin
+      period_valid    <= 1'b1;
+      period_distance <= open_distance;
+      period_sure     <= 1'b1;
+    end else if (period_clear) begin
+      period_valid    <= 1'b0;
+      period_sure     <= 1'b0;
+    end else if (period_learn) begin
+      period_valid    <= 1'b1;
+      period_distance <= copy1_distance;
+      period_sure     <= 1'b0;
+    end else if (period_meet) begin
+      period_sure     <= 1'b1;
+    end
+  end
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -36,26 +36,34 @@ command = "make -s -f tools/unit.mk unit-cmp_ring_reset_answer_tb DESIGN=cumbres
 says = "data 00000400"
 
 # MATCH READ OF A NEW STRING
+# The follow bench sends a repeat whose later texts were inserted last elsewhere, so that its
+# third step meets the string only through the reads that follow the decision loop.
 [[fault]]
 name = "match_follow_registered"
 patch = "signoff/faults/match_follow_registered.patch"
-command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp"
-says = "more than 256 bytes"
+command = "make -s -f tools/unit.mk unit-cmp_match_follow_tb DESIGN=cumbres_cmp"
+says = "first string of 4 bytes"
 
-# MATCH READS AFTER A STRING AT THE LENGTH MAXIMUM
-# The period bench sends the patterns of periods 96 and 100, whose strings end at 22 bytes with
-# both lanes, and of period 60, where they also end there on lane 0 alone.
+# MATCH READS AT THE PERIOD
+# The period bench sends patterns of two byte values at period 28, four at period 60 and sixteen
+# at period 85, each after a core reset.
 [[fault]]
-name = "match_max_reads_heads"
-patch = "signoff/faults/match_max_reads_heads.patch"
+name = "match_period_unread"
+patch = "signoff/faults/match_period_unread.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp"
-says = "period 96 after reset  payload 260 bytes"
+says = "period 28 after reset  payload 374 bytes"
 
 [[fault]]
-name = "match_max_lane0_heads"
-patch = "signoff/faults/match_max_lane0_heads.patch"
+name = "match_period_unlearned"
+patch = "signoff/faults/match_period_unlearned.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp"
-says = "period 60 after reset  payload 432 bytes"
+says = "period 28 after reset  payload 374 bytes"
+
+[[fault]]
+name = "match_between_unread"
+patch = "signoff/faults/match_between_unread.patch"
+command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp"
+says = "period 85 after reset  payload 260 bytes"
 
 # MUTANT SURVIVOR OF THE DRAW WITH THE MENDED MATCH SEARCH
 # Lane 0's hash bit 1 stuck at 1 loses only compression. The bench plants repeats across the lanes

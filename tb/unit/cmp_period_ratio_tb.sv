@@ -55,6 +55,32 @@ module cmp_period_ratio_tb;
     8'h03, 8'h00, 8'h00, 8'h02, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00
   };
 
+  // Three patterns of few byte values: two values at period 28, three at period 36 and sixteen at
+  // period 85. Their strings at the period are entered after strings from the register copy and
+  // from far candidates whose look-ahead holds one lane or none.
+  localparam logic [7:0] PATTERN_28[28] = '{
+    8'h6a, 8'h6a, 8'h6a, 8'h28, 8'h6a, 8'h28, 8'h6a, 8'h6a, 8'h28, 8'h28, 8'h28, 8'h28,
+    8'h28, 8'h28, 8'h28, 8'h28, 8'h6a, 8'h28, 8'h6a, 8'h6a, 8'h6a, 8'h6a, 8'h28, 8'h6a,
+    8'h28, 8'h28, 8'h28, 8'h6a
+  };
+
+  localparam logic [7:0] PATTERN_36[36] = '{
+    8'h07, 8'hf7, 8'hf7, 8'h64, 8'h64, 8'h64, 8'hf7, 8'hf7, 8'h64, 8'h07, 8'h64, 8'hf7,
+    8'hf7, 8'hf7, 8'hf7, 8'hf7, 8'h07, 8'hf7, 8'hf7, 8'h07, 8'h07, 8'h07, 8'h64, 8'h07,
+    8'h64, 8'hf7, 8'h64, 8'hf7, 8'h07, 8'hf7, 8'hf7, 8'h64, 8'h64, 8'hf7, 8'h64, 8'h64
+  };
+
+  localparam logic [7:0] PATTERN_85[85] = '{
+    8'hf3, 8'hb9, 8'h29, 8'h60, 8'h4d, 8'h35, 8'hcf, 8'h07, 8'h82, 8'h4d, 8'h38, 8'h38,
+    8'h60, 8'h65, 8'h4d, 8'hb9, 8'h38, 8'hb9, 8'h77, 8'h4f, 8'h4d, 8'h65, 8'hf7, 8'h4f,
+    8'hb4, 8'h77, 8'h60, 8'h5f, 8'h35, 8'h29, 8'h35, 8'h29, 8'h4f, 8'h38, 8'h65, 8'hf7,
+    8'h38, 8'h65, 8'hf7, 8'hf7, 8'h4d, 8'h65, 8'h82, 8'hb9, 8'h82, 8'hcf, 8'h82, 8'h5f,
+    8'h29, 8'h77, 8'h60, 8'h4d, 8'h35, 8'hb9, 8'h07, 8'h4d, 8'h07, 8'h35, 8'h65, 8'h65,
+    8'h29, 8'h07, 8'hf7, 8'hf3, 8'h5f, 8'h29, 8'h35, 8'hb9, 8'h07, 8'h38, 8'h29, 8'h65,
+    8'h4d, 8'h82, 8'hb9, 8'h4f, 8'h35, 8'h07, 8'h4d, 8'h77, 8'h82, 8'h07, 8'h38, 8'h35,
+    8'hb9
+  };
+
   // PORTS
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -410,10 +436,10 @@ module cmp_period_ratio_tb;
       run_frame(data, period, after_reset);
     end
 
-    // Periods 96, 100 and 60, each after a core reset: back to back, with idle cycles between
-    // the words, and after a frame of the 31-byte pattern in the history
+    // Periods 96, 100, 60, 28, 36 and 85, each after a core reset: back to back, with idle cycles
+    // between the words, and after a frame of the 31-byte pattern in the history
     for (int variant = 0; variant < 3; variant++) begin
-      for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int pattern = 0; pattern < 6; pattern++) begin
         core_reset();
         if (variant == 2) begin
           data.delete();
@@ -421,10 +447,23 @@ module cmp_period_ratio_tb;
           run_frame(data, 31, 1'b1);
         end
         data.delete();
-        period = pattern == 0 ? 96 : pattern == 1 ? 100 : 60;
+        case (pattern)
+          0:       period = 96;
+          1:       period = 100;
+          2:       period = 60;
+          3:       period = 28;
+          4:       period = 36;
+          default: period = 85;
+        endcase
         for (int i = 0; i < FRAME_BYTES; i++) begin
-          data.push_back(pattern == 0 ? PATTERN_96[i % 96] : pattern == 1 ? PATTERN_100[i % 100]
-                                                           : PATTERN_60[i % 60]);
+          case (pattern)
+            0:       data.push_back(PATTERN_96[i % 96]);
+            1:       data.push_back(PATTERN_100[i % 100]);
+            2:       data.push_back(PATTERN_60[i % 60]);
+            3:       data.push_back(PATTERN_28[i % 28]);
+            4:       data.push_back(PATTERN_36[i % 36]);
+            default: data.push_back(PATTERN_85[i % 85]);
+          endcase
         end
         run_frame(data, period, variant != 2, variant == 1 ? IDLE_MAX : 0);
       end
