@@ -167,7 +167,7 @@ model:
 # longest steps and take a lane each.
 CI_LANES := flow quality w256
 CI_LANE_flow := model-tests fault-benches place check-floorplan equiv-placed early mutant-equiv-candidate_carry \
-  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.2-check-floorplan p125-check-floorplan \
+  mutant-equiv-selftest s125-check-floorplan s125-bench release-2.3-check-floorplan p125-check-floorplan \
   p125-placed-route
 CI_LANE_quality := bench-quality
 CI_LANE_w256 := w256-bench-quality
@@ -197,17 +197,20 @@ release-2.0-%:
 	env -u LAYOUT_WORK -u DESIGN -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
 	  $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) DESIGN=cumbres_cmp_w256 THREADS=$(THREADS) $*
 
-# RELEASES 2.1 AND 2.2
+# RELEASES 2.1, 2.2 AND 2.3
 # Release 2.0's commit with a patch, laid out and signed off in a folder of its own. Release 2.1's
 # patch holds the two mends of the shared RTL (the answer word's own clock gate and the match search's
 # read of a new string), their benches and their planted faults. Release 2.2's holds these and the
-# match search's reads after a string at the length maximum. The library check reads the base's views
-# from this checkout's grade (make DESIGN=cumbres_cmp_s125 views), release 3.3's from the commit that
-# offers it on.
+# match search's reads after a string at the length maximum. Release 2.3's holds release 2.1's and
+# the match search's period register and copy 1's read for the step after a new far string, which
+# take the place of release 2.2's hold, with their benches and faults. The library check reads the
+# base's views from this checkout's grade (make DESIGN=cumbres_cmp_s125 views).
 RELEASE_2_1_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_1.patch
 RELEASE_2_1_DIR := $(abspath build)/release_2_1
 RELEASE_2_2_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_2.patch
 RELEASE_2_2_DIR := $(abspath build)/release_2_2
+RELEASE_2_3_PATCH := $(CURDIR)/designs/cumbres_cmp_w256_2_3.patch
+RELEASE_2_3_DIR := $(abspath build)/release_2_3
 
 # $(call release_from_2_0,FOLDER,PATCH) in the recipe of a pattern rule, whose stem is the target.
 define release_from_2_0
@@ -225,6 +228,9 @@ release-2.1-%:
 
 release-2.2-%:
 	$(call release_from_2_0,$(RELEASE_2_2_DIR),$(RELEASE_2_2_PATCH))
+
+release-2.3-%:
+	$(call release_from_2_0,$(RELEASE_2_3_DIR),$(RELEASE_2_3_PATCH))
 
 # RELEASE 3.0 AT ITS COMMIT
 # Release 3.1 is compared with release 3.0's layout and views (LEF antenna values, power of the second

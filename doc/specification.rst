@@ -154,7 +154,9 @@ One step a cycle consumes the bytes at *p* and *p*\ +1. A hash of the three byte
 
 A head word holds a valid bit and the 15-bit position of the last insert for its hash. The candidate distance *d* is the position being matched minus the head word, modulo 2\ :sup:`15`. A candidate is accepted when 1 ≤ *d* ≤ min(2,042, stream bytes before its position).
 
-Each history copy reads one 32-bit word a cycle on port A, copy 0 for the candidate of *p* and copy 1 for that of *p*\ +1, so both candidates are read in each cycle. The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates. A string that the step in S4 opens is therefore read at its own distance from the step after next. The step in between was read for the state before, so it meets the new string only through the look-ahead, which holds no lane when the candidate lies at byte 2 or 3 of its history word. A string of distance 16 or more that ends at the 22-byte maximum within its frame, with both lanes or on lane 0 alone, keeps the reads on its distance for the next step (``hold_far`` in the decision loop), where periodic data goes on. Its own continuation was read for the step that ends it, so a string that lane 1 opens in that step has the same distance or one below 16, which the register copy serves. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
+Each history copy reads one 32-bit word a cycle on port A, copy 0 for lane 0 (*p*) and copy 1 for lane 1 (*p*\ +1). The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more that may take more bytes, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates, and copy 1 reads only when its word is the one after copy 0's. Otherwise copy 0 reads the period register's distance while the register holds one, else the head candidate of *p*; and copy 1 reads the distance of copy 0's read in the step before (the step in S3), where that read was a head candidate of distance 16 or more or at the period register's distance and its word ends at byte 1 or 2 of the step before's lanes, else the head candidate of *p*\ +1. Copy 1 compares lane 0 as well where its word holds the byte before lane 1's. A string that the step in S4 opens is thus read at its own distance from the step after next, and the step in between meets it through copy 1's read and the look-ahead. A one-byte string of lane 1 whose lane 2 a history copy read at its distance and found different cannot go on, and it is not followed.
+
+The period register in the decision loop holds a distance at which the data is expected to go on. A string of distance 16 or more that reaches 8 bytes writes its distance and makes it sure. While the register is empty and the open string's distance is below 16, a copy 1 read of distance 16 or more whose word meets lanes 1 to 3 writes its distance, not yet sure. A copy 0 read at the distance that meets lanes 0 and 1 and every other lane of its word makes it sure; one that misses lane 0, or lane 1 within the frame, empties it. The register copy's string wins lane 0's new string on an equal or longer run, except against a copy 0 read at a sure period that meets every lane of its word, where the data is expected to go on beyond the word. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
 
 The decision loop is the only single-cycle loop of the design. From the registered history words, the lookahead bytes, the register-copy compares and the registered match state it compares both candidates, extends the open string, chooses what the step emits, and registers the next match state, the tokens and the insert decision. The inserts are written to the heads in the cycle after the loop. Because the reads of S2 follow the loop's next state, their address path starts at the loop's registered inputs and runs through the loop into the history address, the collision compare and the read masks. In the grade's layout at 8 ns this is the worst data path class (``s4_history`` to ``s3_read0_mask`` and to the history address). Synthesis of the compressor group alone gives about 10,400 cells and about 6.2 ns for the loop.
 

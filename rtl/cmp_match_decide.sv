@@ -146,7 +146,7 @@ module cmp_match_decide
 
   logic best1_near_source;
   logic best1_copy1_source;
-  logic best1_ends;          // lane 2 was compared at the chosen distance and misses there
+  logic best1_ends;          // a history copy read lane 2 at the chosen distance, and it misses
 
   assign best1_near_source  = near1_valid && near1_run >= copy1_run1 && near1_run >= copy0_run1;
   assign best1_copy1_source = copy1_run1 != 2'd0 && copy1_run1 >= copy0_run1;
@@ -156,7 +156,7 @@ module cmp_match_decide
       best1_valid    = 1'b1;
       best1_distance = {7'd0, near1_distance};
       best1_run      = near1_run;
-      best1_ends     = near1_run == 2'd1;
+      best1_ends     = 1'b0;
     end else if (best1_copy1_source) begin
       best1_valid    = 1'b1;
       best1_distance = copy1_distance;
@@ -333,7 +333,8 @@ module cmp_match_decide
       end
 
       // A byte in lane 1 is held as a one-byte string, so it costs no bits in this step
-      // unless its frame ends here.
+      // unless its frame ends here. A string that a history copy shows to miss at lane 2 cannot go
+      // on, so it is not followed and the reads of the step after next stay on the heads.
       if (lane1_free && step_lane[1]) begin
         if (frame_end[1]) begin
           slot_valid[2] = 1'b1;
