@@ -66,6 +66,16 @@ patch = "signoff/faults/match_between_unread.patch"
 command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
 says = "period 85 after reset  payload 260 bytes"
 
+# MUTANT SURVIVOR OF THE DRAW WITH THE PERIOD REGISTER
+# Survivor 99 of the base's draw (control logic) at the shared RTL: the sure period's read no longer
+# wins over the register copy. It loses only compression, which the locked bench does not bound per
+# frame.
+[[fault]]
+name = "period_first_inverted"
+patch = "tb/mutants/period_first_inverted.patch"
+command = "make -s -f tools/unit.mk unit-cmp_period_ratio_tb DESIGN=cumbres_cmp_w256"
+says = "period 20 after reset  payload 370 bytes"
+
 # MUTANT SURVIVOR OF THE DRAW WITH THE MENDED MATCH SEARCH
 # Lane 0's hash bit 1 stuck at 1 loses only compression. The bench plants repeats across the lanes
 # whose hashes have bit 1 clear.

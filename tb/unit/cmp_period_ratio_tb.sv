@@ -55,9 +55,10 @@ module cmp_period_ratio_tb;
     8'h03, 8'h00, 8'h00, 8'h02, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00
   };
 
-  // Three patterns of few byte values: two values at period 28, three at period 36 and sixteen at
-  // period 85. Their strings at the period are entered after strings from the register copy and
-  // from far candidates whose look-ahead holds one lane or none.
+  // Four patterns of few byte values: two values at periods 28 and 20, three at period 36 and
+  // sixteen at period 85. Their strings at the period are entered after strings from the register
+  // copy and from far candidates whose look-ahead holds one lane or none. In the period-20 pattern
+  // a read at the period must win over the register copy's string of an equal run.
   localparam logic [7:0] PATTERN_28[28] = '{
     8'h6a, 8'h6a, 8'h6a, 8'h28, 8'h6a, 8'h28, 8'h6a, 8'h6a, 8'h28, 8'h28, 8'h28, 8'h28,
     8'h28, 8'h28, 8'h28, 8'h28, 8'h6a, 8'h28, 8'h6a, 8'h6a, 8'h6a, 8'h6a, 8'h28, 8'h6a,
@@ -79,6 +80,11 @@ module cmp_period_ratio_tb;
     8'h29, 8'h07, 8'hf7, 8'hf3, 8'h5f, 8'h29, 8'h35, 8'hb9, 8'h07, 8'h38, 8'h29, 8'h65,
     8'h4d, 8'h82, 8'hb9, 8'h4f, 8'h35, 8'h07, 8'h4d, 8'h77, 8'h82, 8'h07, 8'h38, 8'h35,
     8'hb9
+  };
+
+  localparam logic [7:0] PATTERN_20[20] = '{
+    8'hb2, 8'hb2, 8'hb2, 8'hb2, 8'h2f, 8'hb2, 8'hb2, 8'h2f, 8'h2f, 8'hb2, 8'hb2, 8'h2f,
+    8'hb2, 8'hb2, 8'hb2, 8'hb2, 8'h2f, 8'h2f, 8'h2f, 8'hb2
   };
 
   // PORTS
@@ -436,10 +442,10 @@ module cmp_period_ratio_tb;
       run_frame(data, period, after_reset);
     end
 
-    // Periods 96, 100, 60, 28, 36 and 85, each after a core reset: back to back, with idle cycles
-    // between the words, and after a frame of the 31-byte pattern in the history
+    // Periods 96, 100, 60, 28, 36, 85 and 20, each after a core reset: back to back, with idle
+    // cycles between the words, and after a frame of the 31-byte pattern in the history
     for (int variant = 0; variant < 3; variant++) begin
-      for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int pattern = 0; pattern < 7; pattern++) begin
         core_reset();
         if (variant == 2) begin
           data.delete();
@@ -453,7 +459,8 @@ module cmp_period_ratio_tb;
           2:       period = 60;
           3:       period = 28;
           4:       period = 36;
-          default: period = 85;
+          5:       period = 85;
+          default: period = 20;
         endcase
         for (int i = 0; i < FRAME_BYTES; i++) begin
           case (pattern)
@@ -462,7 +469,8 @@ module cmp_period_ratio_tb;
             2:       data.push_back(PATTERN_60[i % 60]);
             3:       data.push_back(PATTERN_28[i % 28]);
             4:       data.push_back(PATTERN_36[i % 36]);
-            default: data.push_back(PATTERN_85[i % 85]);
+            5:       data.push_back(PATTERN_85[i % 85]);
+            default: data.push_back(PATTERN_20[i % 20]);
           endcase
         end
         run_frame(data, period, variant != 2, variant == 1 ? IDLE_MAX : 0);
