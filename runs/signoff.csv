@@ -27,9 +27,9 @@ cumbres_cmp,timed_endpoints,35203
 cumbres_cmp,wire_length_um,2.97964e+06
 cumbres_cmp_p125,bench_compression_ratio_random,0.887
 cumbres_cmp_p125,bench_compression_ratio_repeat,10.24
-cumbres_cmp_p125,bench_cycles,22220
-cumbres_cmp_p125,bench_idle_end_ns,170600
-cumbres_cmp_p125,bench_idle_start_ns,150600
+cumbres_cmp_p125,bench_cycles,22210
+cumbres_cmp_p125,bench_idle_end_ns,170512
+cumbres_cmp_p125,bench_idle_start_ns,150512
 cumbres_cmp_p125,bench_input_bytes_per_cycle,2
 cumbres_cmp_p125,bench_replay_bytes_per_cycle,8
 cumbres_cmp_p125,bench_replay_bytes_per_ready_cycle,8
@@ -38,19 +38,19 @@ cumbres_cmp_p125,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp_p125,bench_window_peak_batches,124
 cumbres_cmp_p125,bench_workload_end_ns,78012
 cumbres_cmp_p125,bench_workload_start_ns,12476
-cumbres_cmp_p125,cell_area_um2,703657
+cumbres_cmp_p125,cell_area_um2,699898
 cumbres_cmp_p125,core_area_um2,4.15924e+06
 cumbres_cmp_p125,die_area_um2,4.24782e+06
-cumbres_cmp_p125,excepted_endpoints,11944
+cumbres_cmp_p125,excepted_endpoints,11972
 cumbres_cmp_p125,exceptions,10
-cumbres_cmp_p125,hold_slack_ns,0.065925
+cumbres_cmp_p125,hold_slack_ns,0.06745
 cumbres_cmp_p125,max_delays_ns,8
 cumbres_cmp_p125,period_ns,8
-cumbres_cmp_p125,power_mw,56.9211
-cumbres_cmp_p125,setup_slack_ns,0.058636
-cumbres_cmp_p125,synth_cells,29975
-cumbres_cmp_p125,timed_endpoints,35270
-cumbres_cmp_p125,wire_length_um,4.43212e+06
+cumbres_cmp_p125,power_mw,57.6097
+cumbres_cmp_p125,setup_slack_ns,0.12871
+cumbres_cmp_p125,synth_cells,28713
+cumbres_cmp_p125,timed_endpoints,35389
+cumbres_cmp_p125,wire_length_um,4.27901e+06
 cumbres_cmp_s125,bench_compression_ratio_random,0.887
 cumbres_cmp_s125,bench_compression_ratio_repeat,10.24
 cumbres_cmp_s125,bench_cycles,22220
