@@ -1,9 +1,9 @@
 name,figure,value
 cumbres_cmp,bench_compression_ratio_random,0.887
 cumbres_cmp,bench_compression_ratio_repeat,10.24
-cumbres_cmp,bench_cycles,22042
-cumbres_cmp,bench_idle_end_ns,213240
-cumbres_cmp,bench_idle_start_ns,188240
+cumbres_cmp,bench_cycles,22030
+cumbres_cmp,bench_idle_end_ns,213130
+cumbres_cmp,bench_idle_start_ns,188130
 cumbres_cmp,bench_input_bytes_per_cycle,2
 cumbres_cmp,bench_replay_bytes_per_cycle,8
 cumbres_cmp,bench_replay_bytes_per_ready_cycle,8
@@ -12,19 +12,19 @@ cumbres_cmp,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp,bench_window_peak_batches,124
 cumbres_cmp,bench_workload_end_ns,97505
 cumbres_cmp,bench_workload_start_ns,15585
-cumbres_cmp,cell_area_um2,680690
+cumbres_cmp,cell_area_um2,673041
 cumbres_cmp,core_area_um2,4.14576e+06
 cumbres_cmp,die_area_um2,4.23628e+06
-cumbres_cmp,excepted_endpoints,11942
+cumbres_cmp,excepted_endpoints,11972
 cumbres_cmp,exceptions,10
-cumbres_cmp,hold_slack_ns,0.055492
+cumbres_cmp,hold_slack_ns,0.070213
 cumbres_cmp,max_delays_ns,10
 cumbres_cmp,period_ns,10
-cumbres_cmp,power_mw,40.8253
-cumbres_cmp,setup_slack_ns,1.59965
-cumbres_cmp,synth_cells,29975
-cumbres_cmp,timed_endpoints,35203
-cumbres_cmp,wire_length_um,2.97964e+06
+cumbres_cmp,power_mw,41.0911
+cumbres_cmp,setup_slack_ns,1.52381
+cumbres_cmp,synth_cells,28713
+cumbres_cmp,timed_endpoints,35297
+cumbres_cmp,wire_length_um,3.06496e+06
 cumbres_cmp_p125,bench_compression_ratio_random,0.887
 cumbres_cmp_p125,bench_compression_ratio_repeat,10.24
 cumbres_cmp_p125,bench_cycles,22210
@@ -53,9 +53,9 @@ cumbres_cmp_p125,timed_endpoints,35389
 cumbres_cmp_p125,wire_length_um,4.27901e+06
 cumbres_cmp_s125,bench_compression_ratio_random,0.887
 cumbres_cmp_s125,bench_compression_ratio_repeat,10.24
-cumbres_cmp_s125,bench_cycles,22220
-cumbres_cmp_s125,bench_idle_end_ns,170600
-cumbres_cmp_s125,bench_idle_start_ns,150600
+cumbres_cmp_s125,bench_cycles,22210
+cumbres_cmp_s125,bench_idle_end_ns,170512
+cumbres_cmp_s125,bench_idle_start_ns,150512
 cumbres_cmp_s125,bench_input_bytes_per_cycle,2
 cumbres_cmp_s125,bench_replay_bytes_per_cycle,8
 cumbres_cmp_s125,bench_replay_bytes_per_ready_cycle,8
@@ -64,19 +64,19 @@ cumbres_cmp_s125,bench_replay_short_bytes_per_cycle,8
 cumbres_cmp_s125,bench_window_peak_batches,124
 cumbres_cmp_s125,bench_workload_end_ns,78012
 cumbres_cmp_s125,bench_workload_start_ns,12476
-cumbres_cmp_s125,cell_area_um2,680690
+cumbres_cmp_s125,cell_area_um2,673041
 cumbres_cmp_s125,core_area_um2,4.14576e+06
 cumbres_cmp_s125,die_area_um2,4.23628e+06
-cumbres_cmp_s125,excepted_endpoints,11942
+cumbres_cmp_s125,excepted_endpoints,11972
 cumbres_cmp_s125,exceptions,10
-cumbres_cmp_s125,hold_slack_ns,0.055492
+cumbres_cmp_s125,hold_slack_ns,0.070213
 cumbres_cmp_s125,max_delays_ns,8
 cumbres_cmp_s125,period_ns,8
-cumbres_cmp_s125,power_mw,50.9591
-cumbres_cmp_s125,setup_slack_ns,0.212233
-cumbres_cmp_s125,synth_cells,29975
-cumbres_cmp_s125,timed_endpoints,35203
-cumbres_cmp_s125,wire_length_um,2.97964e+06
+cumbres_cmp_s125,power_mw,51.2922
+cumbres_cmp_s125,setup_slack_ns,0.15326
+cumbres_cmp_s125,synth_cells,28713
+cumbres_cmp_s125,timed_endpoints,35297
+cumbres_cmp_s125,wire_length_um,3.06496e+06
 cumbres_cmp_w256,bench_compression_ratio_random,0.887
 cumbres_cmp_w256,bench_compression_ratio_repeat,10.24
 cumbres_cmp_w256,bench_cycles,22074
