@@ -1,7 +1,18 @@
 Cumbres-CMP integration notes
 =============================
 
-Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0), with less power and area from release 3.1 (see Power and area recovery, release 3.1). Releases 3.3, 2.2 and 4.2 mend three faults of the shared RTL and are the cells to use (see Releases 3.3, 2.2 and 4.2). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+Cumbres-CMP is delivered as hardened blocks: ``cumbres_cmp`` (release 1.2, 100 MHz), from release 2.0 the derivative ``cumbres_cmp_w256`` with a window of 256 batches, and from release 3.0 the speed grade S125, a ``cumbres_cmp`` closed at 125 MHz that takes release 1.2's place (see Speed grade S125, release 3.0), with less power and area from release 3.1 (see Power and area recovery, release 3.1). Releases 3.4, 2.3 and 4.3 mend the faults of the shared RTL and are the cells to use (see Releases 3.4, 2.3 and 4.3). The extender chip places two copies of one GDS. Nothing in the block depends on which copy it is: a copy's ring address is its hop count on the register ring. These notes give what the chip needs to place, power, clock and time the block. The ports and their protocols are in *Cumbres-CMP interface*, and how the block is built is in *Cumbres-CMP specification*.
+
+Releases 3.4, 2.3 and 4.3
+-------------------------
+
+These releases mend the match search's reads of periodic data of few byte values, with which releases 3.3, 2.2 and 4.2 coded some such data worse than 4:1 (374 payload bytes for a 1,024-byte frame of period 28 in two byte values). The function at the ports is otherwise that of the release each one replaces, and ``ID`` is unchanged. For the chip:
+
+* ``cumbres_cmp`` release 3.4 is one layout in release 1.2's outline, pins and pin order, signed off at 125 MHz and at 100 MHz. It replaces releases 1.2 and 3.0 to 3.3 without a change of floorplan. Its hand-off views are the grade's (``build/s125/layout/views``), written at the 8 ns constraints, which a 100 MHz chip can read as they are. Sign-off's mean ``core_clk`` arrival is 2.484 / 1.578 / 1.063 ns at slow / typical / fast (release 3.0: 2.469 / 1.577 / 1.071 ns, release 3.3: 2.488 / 1.569 / 1.047 ns), and the port skew at slow 0.205 ns.
+* Its LEF has 32 pin partial areas over release 1.2's and 6 values on 4 pins (``core_rst_n``, ``ring_clk``, ``scan_en``, ``scan_in[1]``) over both release 1.2's and release 3.0's, so the chip must rerun its antenna check on those nets.
+* ``cumbres_cmp_w256`` release 2.3 keeps release 2.0's outline, pins and flow. Sign-off's mean arrival is 2.443 / 1.560 / 1.059 ns and the port skew at slow 0.239 ns. Its views and release 3.4's pass the library check as one chip library.
+* ``cumbres_cmp_p125`` release 4.3 keeps release 4.0's outline, pins and mirrored stack. Sign-off's mean arrival is 2.430 / 1.572 / 1.076 ns (release 4.2: 2.490 / 1.618 / 1.111 ns), and the port skew at slow 0.268 ns, over the bar of 0.25 ns: the compressor's busy register arrives 0.267 ns before the mean, which the chip's budget for the ports must allow.
+* Power at full load (``power_mw``, typical, estimates): 41.09 mW for release 3.4 at 100 MHz, 51.29 mW at 125 MHz, 52.89 mW for release 2.3, 57.61 mW for release 4.3.
 
 Releases 3.3, 2.2 and 4.2
 -------------------------
@@ -822,4 +833,5 @@ Open items
 * The SRAM macros are the kit's and are checked as black boxes.
 * S125 grade: 34 pin antenna partial areas on 32 pins are larger than release 1.2's (see Speed grade S125, release 3.0). The chip must run its antenna check again on those nets; the block's own attempts to keep every value at or below release 1.2's are in run record r26.
 * S125 grade: its power and idle figures are typical-corner estimates, like the other cells'. The kit's extra DRC rules found no marker in 862 rules on its release layout (run r34); density was not run.
+* Releases 3.4, 2.3 and 4.3: neither the kit's extra DRC rules nor its density rules were run on their layouts; sign-off ran the main rules. Release 3.4's LEF has the antenna values listed in Releases 3.4, 2.3 and 4.3, and release 4.3's port skew at slow is 0.268 ns, over the bar of 0.25 ns.
 * Releases 3.3, 2.2 and 4.2: the kit's extra DRC rules passed on their layouts (runs r86, r85 and r87), and its density rules were not run. Release 3.3's LEF has the antenna values listed in Releases 3.3, 2.2 and 4.2, and release 2.2's port skew at slow is 0.280 ns, over the bar of 0.25 ns.

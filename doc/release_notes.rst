@@ -1,7 +1,106 @@
 Cumbres-CMP release notes
 =========================
 
-Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (releases 2.0 to 2.2), the base's speed grade S125 at 125 MHz (releases 3.0 to 3.3, releases 3.2 and 3.3 also signed off as the base at 100 MHz) and ``cumbres_cmp_p125``, the grade laid out again in a portrait outline (releases 4.0 to 4.2). Releases 3.3, 2.2 and 4.2 carry the three mends of the shared RTL and are the ones offered; releases 3.2, 2.1 and 4.1 carry two of them, and the earlier releases none. Each figure below names the run that made it, and the run records are in ``runs/``.
+Cumbres-CMP is the compression and replay engine of one channel port of the extender chip, released as hard cells on IHP SG13G2: the base ``cumbres_cmp`` (releases 1.0 to 1.2), the derivative ``cumbres_cmp_w256`` with a window of 256 batches (releases 2.0 to 2.3), the base's speed grade S125 at 125 MHz (releases 3.0 to 3.4, releases 3.2 to 3.4 also signed off as the base at 100 MHz) and ``cumbres_cmp_p125``, the grade laid out again in a portrait outline (releases 4.0 to 4.3). Releases 3.4, 2.3 and 4.3 carry the mends of the shared RTL, the reads of periodic data at the period among them, and are the ones offered; releases 3.3, 2.2 and 4.2 lack that last mend, releases 3.2, 2.1 and 4.1 the hold after a string at the maximum as well, and the earlier releases all of them. Each figure below names the run that made it, and the run records are in ``runs/``.
+
+Releases 3.4, 2.3 and 4.3, match reads at the period
+----------------------------------------------------
+
+Releases 3.3, 2.2 and 4.2 still let periodic data of few byte values take more than 256 payload bytes for a 1,024-byte frame: 374 bytes (2.74:1) for a pattern of period 28 in two byte values, 284 (3.61:1) for period 36 in three and 261 (3.92:1) for period 85 in sixteen, in every cell. The step after the one that opened a far string met it only through the look-ahead, the register copy won lane 0's new string on equal and word-cut runs against the distance at which the data goes on, and after any string off the period the reads went back to the heads, which with few byte values seldom point one period back. A period register in the decision loop now holds that distance, copy 0 reads it where no far string is open, copy 1 reads the distance of the step before's far read for the step between, and a read at a sure period wins over the register copy (*Cumbres-CMP specification*, sections Match search and Mends of the shared RTL). They take the place of release 3.3's hold after a string at the maximum, which made the same reads. The three frames take 123, 127 and 196 bytes, and a pattern of period 20 in two byte values 113 (370 before). Each cell was laid out again and signed off (run record r88):
+
+* Release 3.4 is the S125 grade's layout with the mend, in release 1.2's outline, pins and pin order, signed off as the grade at 125 MHz and as the base at 100 MHz. It takes the place of releases 1.2 and 3.0 to 3.3. Its port stage puts back release 3.0's cells on four more pins (``ack_valid``, ``eg_first``, ``eg_valid``, ``scan_in[2]``).
+* Release 2.3 is release 2.0's commit with ``designs/cumbres_cmp_w256_2_3.patch`` (release 2.1's mends, the period mend, the period and follow benches and their planted faults, and its record), laid out by release 2.0's flow (``make release-2.3-TARGET``).
+* Release 4.3 is the portrait derivative with the mend, in release 4.0's outline and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.4 at 100 MHz (r100)
+     - 3.4 at 125 MHz (r99)
+     - 2.3 (r94)
+     - 4.3 (r95)
+   * - setup at slow; hold at fast
+     - not negative; at least +0.05 ns
+     - +1.524; +0.070 ns (3.3: +1.600; +0.055)
+     - +0.153; +0.070 ns (3.3: +0.212; +0.055)
+     - +0.334; +0.088 ns (2.2: +0.551; +0.100)
+     - +0.129; +0.067 ns (4.2: +0.059; +0.066)
+   * - utilization at the floorplan; logic cells
+     - 52% within half a point; at most 62,000
+     - 52.21%; 27,555
+     - 52.21%; 27,555 (52.45%; 28,618)
+     - 52.04%; 36,163 (52.26%; 35,795)
+     - 52.04%; 27,555 (52.28%; 28,618)
+   * - ``power_mw`` (typical, estimate); clock network
+     - at most 58.0 mW at 125 MHz
+     - 41.09 mW (40.83); 8.20 mW
+     - 51.29 mW (50.96); 10.22 mW
+     - 52.89 mW (51.78); 14.26 mW
+     - 57.61 mW (56.92); 15.20 mW
+   * - idle to full load, flops behind gates (own check)
+     - 15%, 90%
+     - 6.3%, 96.6% (6.8%, 96.6%)
+     - 6.1%, 96.6% (6.5%, 96.6%)
+     - 4.6%, 97.0% (4.5%, 97.0%)
+     - 5.7%, 96.6%
+   * - register target at slow (tree stage)
+     - at most 2.354 ns for 4.3
+     - 2.359 ns
+     - 2.359 ns (2.369)
+     - 2.366 ns (2.360)
+     - 2.330 ns (2.341)
+   * - sign-off's mean ``core_clk`` arrival, slow / typical / fast
+     - at most 2.5 ns at slow
+     - 2.484 / 1.578 / 1.063 ns
+     - 2.484 / 1.578 / 1.063 ns (2.488 / 1.569 / 1.047)
+     - 2.443 / 1.560 / 1.059 ns (2.473 / 1.574 / 1.064)
+     - 2.430 / 1.572 / 1.076 ns (2.490 / 1.618 / 1.111)
+   * - port skew at slow; clock slew at the flops, typical
+     - at most 0.25 ns; at most 120 ps for 4.3
+     - 0.205 ns (0.173); 124 ps (114)
+     - 0.205 ns (0.173); 124 ps (114)
+     - 0.239 ns (**0.280**); 75 ps (71)
+     - **0.268 ns** (0.205); 89 ps (83)
+   * - static IR drop; DRC and LVS
+     - 3%; clean
+     - 0.06%; clean, main rules
+     - 0.07%; clean, main rules
+     - 0.06%; clean, main rules
+     - 0.20%; clean, main rules
+   * - window peak, replay latency, throughput (locked bench)
+     - at least 120 (248 at 256), at most 16 cycles, 2.0/8.0/8.0 bytes a cycle
+     - 124, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+     - 252, 12, 2.0/8.0/8.0
+     - 124, 12, 2.0/8.0/8.0
+   * - mutants caught, all and control; planted faults
+     - sign-off's bars
+     - 26 of 30, 17 of 20; 12 of 12
+     - 26 of 30, 17 of 20; 16 of 16
+     - 28 of 30, 17 of 20; 13 of 13
+     - 26 of 30, 17 of 20; 16 of 16
+   * - the unit benches of the mends (``make fault-benches``)
+     - pass, and fail on each planted fault
+     - pass; periods 96, 100, 60, 28, 36, 85 and 20 in 202, 210, 140, 123, 127, 196 and 113 bytes, the 31-byte pattern in 135, at most 215 bytes over 200 random periods
+     - as at 100 MHz
+     - pass at ``WINDOW`` 256, the same bytes
+     - as the grade
+
+.. image:: figures/p43_layout.png
+   :width: 320
+   :alt: routed layout of release 4.3 (make DESIGN=cumbres_cmp_p125 picture-final, reduced to 128 colours), the same floorplan as releases 4.0 to 4.2
+
+From clean checkouts the release runs ended in **SIGNOFF PASS cumbres_cmp_s125: 32 passed** (run r105, e4e936b), **SIGNOFF PASS cumbres_cmp: 32 passed** (run r106, e4e936b) and **SIGNOFF PASS cumbres_cmp_p125: 31 passed** (run r108, d302d92), and in release 2.0's commit with the patch of d302d92, **SIGNOFF PASS cumbres_cmp_w256: 30 passed** (run r107, the lock not applicable there, its limits equal to the locked ones). Their first attempts (runs r101 to r104) built the same final DEFs as the record runs byte for byte (md5 6012f523, 69adac37 and 24a92e50), but four sign-offs side by side filled the disk during the fault and mutant checks; the runs r105 to r108 repeated the sign-off in the same clones once space was made, without laying out again, the stages' inputs being unchanged. The own checks pass but for the grade's two LEF comparisons in ``signoff/pending``. The kit's extra DRC rules were not run on these layouts. CI (``.ci/run``) passed all fifteen steps at e4e936b from a clean clone with an empty ``HOME``, in 425 s with ``THREADS=4``. The figures in brackets are the previous release's.
+
+Open on releases 3.4, 2.3 and 4.3:
+
+* Release 4.3's port skew at slow is 0.268 ns against the bar of 0.25 ns (sign-off's own limit, 0.5 ns, passes): the compressor's busy register ``u_compressor.cmp_busy`` takes its clock at 2.163 ns against the port registers' mean of 2.430 ns. One layout was made. Release 2.3's is 0.239 ns, so release 2.2's excess is gone.
+* Periodic data of two or three byte values with long periods still misses 4:1: 3 of 909 probe frames of four values (up to 271 bytes) and 10 of 200 frames of 2 to 16 values (up to 408 bytes), all of two or three values, where the heads point one period back at no more than 7% of the positions and the period register has no read to learn the period from (*Cumbres-CMP specification*, Open points).
+* Release 3.4's LEF has 32 pin partial areas over release 1.2's and 6 values on 4 pins (``core_rst_n``, ``ring_clk``, ``scan_en`` on Metal1, Via1 and Metal2, ``scan_in[1]``) over both release 1.2's and 3.0's, against 28 and 2 in release 3.3 (``signoff/pending``): this listed item is worse than release 3.3's. The chip must rerun its antenna check on those nets.
+* Periodic frames apart, the mend costs a little compression: the compressor bench's random data over four letters codes at 1.61:1 against 1.65:1, and all its phases at 1.67:1 against 1.68:1; text frames take 0.4% less.
+* The kit's extra DRC rules and its density rules were not run on the three layouts; fill belongs to the chip.
 
 Releases 3.3, 2.2 and 4.2, match reads at the maximum
 -----------------------------------------------------
@@ -99,7 +198,7 @@ From clean checkouts of 3f2f44d the release runs ended in **SIGNOFF PASS cumbres
 Open on releases 3.3, 2.2 and 4.2:
 
 * Release 2.2's port skew at slow is 0.280 ns against the bar of 0.25 ns (sign-off's own limit, 0.5 ns, passes): the egress register ``eg_data[28]`` stands 430 um from its clock gate, in a cluster of its own behind a buffer, and arrives 0.28 ns after the port registers' mean. In a second layout (run r76) it hung on the gate driver's net without that buffer, and its clock slew at typical rose to 180 ps, over sign-off's 150 ps. Not adopted; two layouts were made.
-* Periodic data of few byte values still misses 4:1. In a probe of 909 frames whose patterns use four byte values, 243 take more than 256 payload bytes (up to 683), 415 before the mend; with random bytes or sixteen values none does. In the frame that the probe traced, a string from the register copy, at least as long as the run read at the period, takes the step, and the reads then leave the period. A trial that preferred the followed distance on such ties made a period-21 frame of random bytes take 653 bytes and was not adopted (run record r73).
+* Periodic data of few byte values still misses 4:1. In a probe of 909 frames whose patterns use four byte values, 243 take more than 256 payload bytes (up to 683), 415 before the mend; none of the probe's frames of random bytes or of sixteen values does, but other patterns of sixteen values do, such as one of period 85 that takes 261 bytes (mended in releases 3.4, 2.3 and 4.3). In the frame that the probe traced, a string from the register copy, at least as long as the run read at the period, takes the step, and the reads then leave the period. A trial that preferred the followed distance on such ties made a period-21 frame of random bytes take 653 bytes and was not adopted (run record r73).
 * Release 3.3's LEF has 28 pin partial areas over release 1.2's and two (``ack_valid`` on Metal2 and Metal3) over both release 1.2's and release 3.0's (``signoff/pending``).
 * Release 3.3's mean ``core_clk`` arrival is 19 ps later than release 3.0's at slow and 24 ps earlier at fast, against the 20 ps that release 3.1 kept. A chip balanced to release 3.0 must allow for it.
 * The kit's density rules were run on none of the three layouts; fill belongs to the chip.
@@ -796,26 +895,41 @@ Tags are not kept in every clone, so each release is named by its commit.
      - r79 record, r83 release sign-off (record ``runs/r73_match_reads_at_maximum.rst``)
      - the mend in the portrait derivative, with the same flow changes; release 4.0's outline and pins; 56.92 mW; port skew 0.205 ns and clock slew 83 ps, within the bars
      - ``make DESIGN=cumbres_cmp_p125 gds views``; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release``
+   * - 3.4
+     - the commit titled "Releases 3.4, 2.3 and 4.3" (sign-off on e4e936b, releases 2.3 and 4.3 on d302d92, to which e4e936b adds only the grade's and the base's records; the later commits add documents, run records, the picture, a comment of the port table and the pending rows)
+     - r99 record at 125 MHz, r100 record at 100 MHz, r105 and r106 release sign-offs from a clean checkout (record ``runs/r88_match_period_register.rst``)
+     - the match search's period register, copy 1's read for the step between and the sure period's precedence, in place of the hold after a string at the maximum; release 3.0's cells put back on four more pins; one layout signed off as the grade at 125 MHz and as the base at 100 MHz
+     - ``make DESIGN=cumbres_cmp_s125 gds views``; ``make DESIGN=cumbres_cmp_s125 signoff SIGNOFF_FLAGS=--release`` and ``make signoff SIGNOFF_FLAGS=--release``
+   * - 2.3
+     - as 3.4
+     - r94 record, r107 release sign-off (record ``runs/r88_match_period_register.rst``)
+     - release 2.0's commit with ``designs/cumbres_cmp_w256_2_3.patch``: release 2.1's patch and the period mend, the period and follow benches, their planted faults, a library check against release 3.4's base views; release 2.0's outline and layout flow; 52.89 mW; port skew 0.239 ns
+     - ``make release-2.3-TARGET`` in ``build/release_2_3``; ``make release-2.3-signoff SIGNOFF_FLAGS=--release`` after release 3.4's views
+   * - 4.3
+     - as 3.4
+     - r95 record, r108 release sign-off (record ``runs/r88_match_period_register.rst``)
+     - the mend in the portrait derivative; release 4.0's outline and pins; 57.61 mW; port skew 0.268 ns, open
+     - ``make DESIGN=cumbres_cmp_p125 gds views``; ``make DESIGN=cumbres_cmp_p125 signoff SIGNOFF_FLAGS=--release``
 
 Open items of the released cells
 --------------------------------
 
-* Release 2.2: the port skew at slow is 0.280 ns against the bar of 0.25 ns (see section Releases 3.3, 2.2 and 4.2).
-* Periodic data of few byte values: 243 of 909 probe frames of four byte values take more than 256 payload bytes (see section Releases 3.3, 2.2 and 4.2).
-* Release 3.3: the LEF antenna partial areas against release 1.2's (28) and against both release 1.2's and release 3.0's (2), in ``signoff/pending``; the mean arrival 19 ps later than release 3.0's at slow and 24 ps earlier at fast; the copy-1 read enable proved by no checker, and the compressor's lockstep run against release 3.0's form no longer applicable after the match search's mends.
-* The kit's extra DRC rules passed on releases 3.3, 2.2 and 4.2 in runs of their own (r86, r85, r87); sign-off itself runs the main DRC rules, as a release over 10,000 cells does.
+* Release 4.3: the port skew at slow is 0.268 ns against the bar of 0.25 ns (see section Releases 3.4, 2.3 and 4.3).
+* Periodic data of two or three byte values with long periods: 3 of 909 probe frames of four byte values and 10 of 200 of 2 to 16 values take more than 256 payload bytes (see section Releases 3.4, 2.3 and 4.3).
+* Release 3.4: the LEF antenna partial areas against release 1.2's (32) and against both release 1.2's and release 3.0's (6 values on 4 pins, against 2 in release 3.3), in ``signoff/pending``; the copy-1 read enable proved by no checker, and the compressor's lockstep run against release 3.0's form no longer applicable after the match search's mends.
+* The kit's extra DRC rules were not run on releases 3.4, 2.3 and 4.3 (they passed on releases 3.3, 2.2 and 4.2, runs r86, r85 and r87); sign-off itself runs the main DRC rules, as a release over 10,000 cells does.
 * Metal fill and density belong to the chip's assembly. No released cell holds fill, and the kit's density rules were run on none of them; ``make metal-coverage`` gives the figures that the chip's fill starts from (see *Cumbres-CMP integration notes*, section Metal fill and density).
 * Weaknesses of the bench, listed in *Cumbres-CMP specification*, Open points: a dropped wrap carry in the oldest-missing search is seen by no bench run and only by RTL assertions, though it is proved equivalent at the ports; the top-level bench does not see a commit one cycle late after an acknowledgment (the replay read bench does); the window peak alone does not see an early stop (the window threshold check does); the locked bench does not see lane 0's hash bit 1 stuck at 1 (``cmp_hash_rows_tb`` does).
 * The power figures rest on the kit's typical Liberty and on the kit's functional SRAM models, so they are estimates, and sign-off's power tool takes a macro's enables as independent.
 * Two mutants survive and are argued equivalent in run r07 (the compressor gate's reset term and the low bit of the chain-end spacing counter).
 * ``WINDOW_FULL_SEEN`` is set from ``WINDOW`` − 8 outstanding batches, not at ``WINDOW`` as the change was first asked: the window never holds ``WINDOW`` batches (see *Cumbres-CMP specification*, section Changes from the architecture plan).
 * The clock insertion delay meets the release target of 2.5 ns but not the plan's estimate of 1.6 to 1.9 ns: the odd replay banks' clock trunk and the 1.0 ns lead that their address inputs need set it (see *Cumbres-CMP specification*, section Changes from the architecture plan).
-* Releases 3.2, 2.1 and 4.1 carry the fault of the match reads after a string at the maximum, and releases 1.2, 2.0, 3.0, 3.1 and 4.0 that fault and the two that releases 3.2, 2.1 and 4.1 mend. None of them is offered.
+* Releases 3.3, 2.2 and 4.2 carry the fault of the match reads of periodic data of few byte values, releases 3.2, 2.1 and 4.1 that fault and the one of the match reads after a string at the maximum, and releases 1.2, 2.0, 3.0, 3.1 and 4.0 those two and the two that releases 3.2, 2.1 and 4.1 mend. None of them is offered.
 
 Outlines
 --------
 
-The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three have been made since: to the replay scheduler (review row C1), the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout, the mends of releases 3.2, 2.1 and 4.1 (the held answer word, the match search's reads) and the mend of releases 3.3, 2.2 and 4.2 (the reads after a string at the maximum), each with a unit bench that fails without it. Release 3.3 fills 52.45% of the base's outline at the floorplan, release 2.2 52.26% of the derivative's and release 4.2 52.28% of the portrait outline.
+The derivative's outline is frozen with its RTL at 2,609.28 by 1,750.14 um (core 2,589.12 by 1,727.46 um, 51.97% at the floorplan), in ``designs/cumbres_cmp_w256.mk``. The base's outline is frozen with the RTL: die 2,512.80 by 1,685.88 um (4.236 mm2), core 2,492.64 by 1,663.20 um, 52.04% utilization at the floorplan and 54.2% after routing (r10, unchanged by the patch). The floorplan takes this outline as given. From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three have been made since: to the replay scheduler (review row C1), the change of function of release 1.2 (``ID`` and ``WINDOW_FULL_SEEN``, review rows E1 to E5), made in metal on the release 1.1 layout, the mends of releases 3.2, 2.1 and 4.1 (the held answer word, the match search's reads) the mend of releases 3.3, 2.2 and 4.2 (the reads after a string at the maximum) and that of releases 3.4, 2.3 and 4.3 (the reads at the period), each with a unit bench that fails without it. Release 3.4 fills 52.21% of the base's outline at the floorplan, release 2.3 52.04% of the derivative's and release 4.3 52.04% of the portrait outline.
 
 Make targets
 ------------
@@ -829,10 +943,10 @@ Besides building and signing off each cell, the make rules hold the project's ow
      - what it does
    * - ``make DESIGN=cumbres_cmp_s125 TARGET``
      - any target for the S125 grade, in ``build/s125``: ``signoff`` (with ``SIGNOFF_FLAGS=--release`` from a clean checkout), ``gds views views-check``, ``placed-timing`` and ``final-timing`` (slack by unit and path class at placement and on the routed layout), ``dropin-lef-compare`` and ``dropin-lef-compare-3.0``, ``case-power`` (the power of ``tb/cmp_replay_load_tb.sv``'s window on a routed netlist, ``CASE_NETLIST`` and ``CASE_SPEF``), ``picture-final`` and ``congestion-picture``, ``metal-coverage``; ``SYNTH_EFFORT`` in ``designs/cumbres_cmp_s125.mk`` sets the synthesis effort (high), and ``PORT_PLACES`` there names the table of the port stage (``flow/port_places_3_0.tsv``, rows read from release 3.0's DEF with ``scripts/port_places.py``)
-   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-2.1-TARGET``, ``make release-2.2-TARGET``, ``make release-3.0-TARGET``
-     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 2.1 or 2.2, release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch`` or ``designs/cumbres_cmp_w256_2_2.patch``, in ``build/release_2_1`` or ``build/release_2_2`` (release 2.1 outside CI); TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
+   * - ``make release-1.2``, ``make release-2.0-TARGET``, ``make release-2.1-TARGET``, ``make release-2.2-TARGET``, ``make release-2.3-TARGET``, ``make release-3.0-TARGET``
+     - release 1.2 with its views in ``build/layout_patch`` (the grade's frozen check and LEF comparisons read them); TARGET of release 2.0's derivative, built from its commit in ``build/release_2_0``; TARGET of release 2.1, 2.2 or 2.3, release 2.0's commit with ``designs/cumbres_cmp_w256_2_1.patch``, ``designs/cumbres_cmp_w256_2_2.patch`` or ``designs/cumbres_cmp_w256_2_3.patch``, in ``build/release_2_1``, ``build/release_2_2`` or ``build/release_2_3`` (releases 2.1 and 2.2 outside CI); TARGET of release 3.0's grade, built from its commit in ``build/release_3_0`` (``views`` for the LEF comparison with release 3.0)
    * - ``make fault-benches``
-     - the unit benches of the held answer word across a core reset, of periodic data in the match search and of repeats across the lanes' hash rows, at the design's defines (``DESIGN=...``)
+     - the unit benches of the held answer word across a core reset, of periodic data in the match search, of a repeat that the reads following the decision loop carry, and of repeats across the lanes' hash rows, at the design's defines (``DESIGN=...``)
    * - ``make unit-equiv-NAME``, ``make unit-equiv-selftest``, ``make unit-lockstep-NAME``, ``make unit-lockstep-selftest``
      - a changed unit proved equal at its ports to its form at release 3.0 (``UNIT_EQUIV_BASE=$(RELEASE_2_0)`` for the grade's rewrites against release 2.0); the self-test's changed CRC polynomial bit must be found different. The lockstep run simulates a unit beside its release 3.0 form and compares every port in every cycle (``cmp_compressor``, which the match search's mend of release 3.2 makes differ, so it applies up to release 3.1); its self-test's planted fault must be found
    * - ``make DESIGN=cumbres_cmp_w256 TARGET``

@@ -156,7 +156,7 @@ A head word holds a valid bit and the 15-bit position of the last insert for its
 
 Each history copy reads one 32-bit word a cycle on port A, copy 0 for lane 0 (*p*) and copy 1 for lane 1 (*p*\ +1). The reads of the step in S2 follow the match state that the decision loop computes for the step in S4 (``follow_open``, ``follow_extend`` and ``follow_distance``, the loop's next state). While that state holds an open string of distance 16 or more that may take more bytes, the two reads fetch the continuation positions *p*\ −\ *d* and *p*\ +1−\ *d* in place of the head candidates, and copy 1 reads only when its word is the one after copy 0's. Otherwise copy 0 reads the period register's distance while the register holds one, else the head candidate of *p*; and copy 1 reads the distance of copy 0's read in the step before (the step in S3), where that read was a head candidate of distance 16 or more or at the period register's distance and its word ends at byte 1 or 2 of the step before's lanes, else the head candidate of *p*\ +1. Copy 1 compares lane 0 as well where its word holds the byte before lane 1's. A string that the step in S4 opens is thus read at its own distance from the step after next, and the step in between meets it through copy 1's read and the look-ahead. A one-byte string of lane 1 whose lane 2 a history copy read at its distance and found different cannot go on, and it is not followed.
 
-The period register in the decision loop holds a distance at which the data is expected to go on. A string of distance 16 or more that reaches 8 bytes writes its distance and makes it sure. While the register is empty and the open string's distance is below 16, a copy 1 read of distance 16 or more whose word meets lanes 1 to 3 writes its distance, not yet sure. A copy 0 read at the distance that meets lanes 0 and 1 and every other lane of its word makes it sure; one that misses lane 0, or lane 1 within the frame, empties it. The register copy's string wins lane 0's new string on an equal or longer run, except against a copy 0 read at a sure period that meets every lane of its word, where the data is expected to go on beyond the word. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
+The period register in the decision loop holds a distance at which the data is expected to go on. A string of distance 16 or more that reaches 8 bytes writes its distance and makes it sure. While the register is empty and the open string's distance is below 16, a copy 1 read of distance 16 or more whose word meets lanes 1 to 3 writes its distance, not yet sure. A copy 0 read at the distance that meets lanes 0 and 1 and every other lane of its word makes it sure; one that misses lane 0, or lane 1 within the frame, empties it. The register copy's string wins lane 0's new string on an equal or longer run, except against a copy 0 read at a sure period that meets lanes 0 and 1 and every other lane of its word, where the data is expected to go on beyond the word. Shorter distances are served by the 16-byte register copy, so those steps keep their head lookups. Inserts reach the heads 12 bytes late, and distances below 16 are therefore found only through the register copy.
 
 The decision loop is the only single-cycle loop of the design. From the registered history words, the lookahead bytes, the register-copy compares and the registered match state it compares both candidates, extends the open string, chooses what the step emits, and registers the next match state, the tokens and the insert decision. The inserts are written to the heads in the cycle after the loop. Because the reads of S2 follow the loop's next state, their address path starts at the loop's registered inputs and runs through the loop into the history address, the collision compare and the read masks. In the grade's layout at 8 ns this is the worst data path class (``s4_history`` to ``s3_read0_mask`` and to the history address). Synthesis of the compressor group alone gives about 10,400 cells and about 6.2 ns for the loop.
 
@@ -2185,28 +2185,29 @@ The two protocol models pass. The message model (``WINDOW`` 3, sequence space 12
 
 The project's own checks cover the rest. The four-state simulation passes on the RTL and on the synthesized netlist. The power check gives the figures under Clock gating and wake-up. The figures check holds the bench's throughput and latency to their targets. The scan shift simulation through every chain, the clock report (utilization, clock arrival by group, hold into every macro input) and the withdrawn-shape check run on the final layout as part of the sign-off run.
 
-Mends of the shared RTL (releases 3.3, 2.2 and 4.2)
+Mends of the shared RTL (releases 3.4, 2.3 and 4.3)
 ---------------------------------------------------
 
-Release 3.3 of the S125 grade, whose layout is also signed off as the base at 100 MHz, release 2.2 of the derivative W256 and release 4.2 of the derivative P125 carry three mends of the RTL that every cell shares:
+Release 3.4 of the S125 grade, whose layout is also signed off as the base at 100 MHz, release 2.3 of the derivative W256 and release 4.3 of the derivative P125 carry three mends of the RTL that every cell shares:
 
 * The held answer word of the register crossing has a clock gate of its own, ``u_ring.u_gate_answer``, which opens only on an access and stays closed during a core reset, so a core reset cannot load the reset value of the addressed register into a word whose answer toggle is still crossing (see Register-ring slave and counters).
 * The history reads of the step in S2 follow the match state as the decision loop leaves the step in S4, so a string that the loop opens is read at its own distance from the step after next (see Match search).
-* A string of distance 16 or more that ends at the 22-byte maximum keeps those reads on its distance for the next step, so that the string after it, whose look-ahead may hold no lane, is still read at the period of periodic data (see Match search).
+* The period register, copy 0's read at its distance, copy 1's read for the step after a new far string and the register copy's loss of precedence to a sure period keep the reads on the distance at which periodic data goes on (see Match search). They take the place of the hold after a string at the 22-byte maximum of releases 3.3, 2.2 and 4.2, which made the same reads: with and without the hold every probe frame took the same payload.
 
-Three unit benches stand in files of their own beside the locked benches:
+Four unit benches stand in files of their own beside the locked benches:
 
 * ``tb/unit/cmp_ring_reset_answer_tb.sv`` reads ``BATCH_LIMIT`` over the ring and asserts the core reset 0 to 316 ns after the request's last byte, in 4 ns steps. Each read must be answered not-ready (8'hBE) or with the written value 32'h0000_02B8.
-* ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, then three fixed patterns of periods 96, 100 and 60 (the last of four byte values), each after a core reset with the words back to back, with up to one idle cycle before each word, and after a frame of the 31-byte pattern. It requires each frame decoded and coded in at most 256 payload bytes. In the patterns of periods 96 and 100 the strings at the period end at 22 bytes with both lanes, and in the pattern of period 60 also on lane 0 alone.
-* ``tb/unit/cmp_hash_rows_tb.sv`` drives the compressor with two 3-byte repeats whose hashes have bit 1 clear, one from lane 1 to lane 0 and one from lane 0 to lane 1, and requires the decoded data and a string for each repeat.
+* ``tb/unit/cmp_period_ratio_tb.sv`` sends 1,024-byte frames of a 31-byte pattern and of 200 random periods from 19 to 100 bytes, then seven fixed patterns, each after a core reset with the words back to back, with up to one idle cycle before each word, and after a frame of the 31-byte pattern. It requires each frame decoded and coded in at most 256 payload bytes. In the patterns of periods 96 and 100 (random bytes) the strings at the period end at 22 bytes with both lanes, and in the pattern of period 60 (four byte values) also on lane 0 alone. The patterns of periods 28 and 20 (two byte values), 36 (three) and 85 (sixteen) are entered after strings from the register copy and from far candidates whose look-ahead holds one lane or none.
+* ``tb/unit/cmp_match_follow_tb.sv`` drives the compressor with a 24-byte block, then each of its three-byte texts but the first behind a random byte, then the block again, so that only the repeat's first step finds the block through the heads and its third step meets the string only through the reads that follow the decision loop. It requires the repeat's first string at the block's offset to run at least 20 bytes.
+* ``tb/unit/cmp_hash_rows_tb.sv`` drives the compressor with two 3-byte repeats whose hashes have bit 1 clear, one from lane 1 to lane 0 and one from lane 0 to lane 1, and requires the decoded data and a string for each repeat. Its LZS decoder and stimulus stand in ``tb/unit/cmp_compressor_decode.svh``, which the follow bench includes too.
 
-Sign-off's fault table plants each fault again (the answer gate opened during a core reset, the S2 reads on the registered match state, the reads let go after a string at the maximum, the same after one that ends there on lane 0 alone, and lane 0's hash bit 1 stuck at 1) and names the bench that must fail on it. All five stand in every design's table. ``make fault-benches`` runs the three benches at the design's defines, and CI runs them for the base. The layouts and their figures are in *Cumbres-CMP release notes*, section Releases 3.3, 2.2 and 4.2.
+Sign-off's fault table plants each fault again and names the bench that must fail on it: the answer gate opened during a core reset, the S2 reads on the registered match state (follow bench), the period register never read, never written from a copy 1 read, copy 1's read for the step between lost (period bench), the sure period's precedence inverted (sign-off's surviving mutant 99, period bench), and lane 0's hash bit 1 stuck at 1 (hash-rows bench). All stand in the base's and W256's tables, and the S125 grade and P125 include the base's. ``make fault-benches`` runs the four benches at the design's defines, and CI runs them for the base. The layouts and their figures are in *Cumbres-CMP release notes*, section Releases 3.4, 2.3 and 4.3.
 
 Open points
 -----------
 
-* **Periodic data of few byte values.** *Cumbres-CMP interface* asks for 4:1 on any data with a period of 100 bytes or less over a 1,024-byte frame. Random patterns of every period from 10 to 100 meet it with the hold after a string at the maximum (none of 909 probe frames over 256 payload bytes, run r73), but patterns of four byte values do not: 243 of 909 probe frames take more, up to 683 bytes at period 20. In the frame that was traced, after a string of 22 bytes at the period, the register copy offers a 3-byte string at a shorter distance whose run is at least that of the copy read at the period, takes the step, and the reads then leave the period. Preferring the followed distance on such ties cut the failures to 6 of 909 but made a period-21 frame of random bytes take 653 bytes (strings of 3 and a literal throughout), so it was not adopted. Not mended.
-* **Release 2.2, port skew.** Sign-off's port skew at slow is 0.280 ns, over the project's bar of 0.25 ns: the egress register ``eg_data[28]`` stands 430 um from its gate, alone in a cluster behind its own buffer, in release 2.0's flow. Without that buffer its clock slew at typical was 180 ps, over sign-off's 150 ps (run r76). Two layouts were made.
+* **Periodic data of few byte values.** *Cumbres-CMP interface* asks for 4:1 on any data with a period of 100 bytes or less over a 1,024-byte frame. With the period register and copy 1's read for the step between (run record r88), random bytes at every period from 10 to 100 and patterns of sixteen byte values meet it in the probes (none of 909 frames each over 256 payload bytes), and the period bench's patterns of two, three, four and sixteen values take 113 to 196 bytes. Patterns of two or three byte values with long periods still miss it: 3 of 909 probe frames of four values (up to 271 bytes), 10 of 200 frames of 2 to 16 values (all of two or three values, up to 408 bytes at period 28) and 4 of 120 frames of such a stream with idle cycles in every other frame (up to 417 bytes). In each of those frames the heads point one period back at no more than 7% of the positions, since every three-byte text recurs within the period and the head holds its last insert, and the period register learns a distance only from reads that the heads, the register itself or the step before give. A read that stepped through the distances 16 to 100 while the register was empty, in place of lane 0's head, made random-byte frames fail and text grow by 21%; taken only where lane 0 had no far candidate and the open string was below 16, it brought the few-value failures from 14 to 11 of 200 and made the text frames grow by 1.2% (run record r88). It was not adopted. Not mended.
+* **Release 4.3, port skew.** Sign-off's port skew at slow is 0.268 ns, over the project's bar of 0.25 ns: the compressor's busy register ``u_compressor.cmp_busy`` takes its clock at 2.163 ns against the port registers' mean of 2.430 ns (run r95). One layout was made. Release 2.3 has 0.239 ns, so release 2.2's 0.280 ns is gone with it.
 * **Derivative P125, release 4.0.** The trunk to banks 0 and 1 is 2.78 mm against the plan's 2.75 mm (one layout, see Clock tree of the portrait outline). ``power_mw`` is 57.26 mW, 0.74 mW under the bar, with the clock network 4.6 mW above release 3.1's, and the worst setup path is the reset recovery into the replay window at +0.104 ns (run r54). The south-west of the core, about 0.8 mm2, holds almost no cells.
 * **Sign-off of release 1.2.** The whole sign-off run passes on the release 1.2 patch of the release 1.1 layout, and so do the project's own checks (run r12). The kit's extra DRC rules were run once on the release 1.1 layout in a run of their own and found no marker (run r10), but not on the patch, and the density rules were not run.
 * **Idle power ratio (estimate).** 5.0% idle against full load and 96.2% of flops gated (run r12; 4.9% and 96.2% at release 1.1, 5.5% and 96.2% at release 1.0), on the final netlist with its parasitics, at the typical corner only.

@@ -78,3 +78,24 @@ r84_base33_release,3f2f44d,3.3 at 100 MHz: release sign-off and own checks from 
 r85_w22_extra_drc,35472e8,2.2 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
 r86_s33_extra_drc,3f2f44d,3.3 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
 r87_p42_extra_drc,3f2f44d,4.2 extra DRC rules (drc PASS),,,,,,,,,r73_match_reads_at_maximum.rst
+r88_period_probes,3f020e8,RTL benches and probes before and after the period mend (period bench 12 of 229 frames failed before; all pass after),,,,,,,,,r88_match_period_register.rst
+r89_p125_intermediate,working trees,4.3 layouts of two intermediate netlists: stopped in the route stage's global route (overflow 377 and 409),,,,409,,,,,r88_match_period_register.rst
+r90_s34_mutants,82aa308,3.4 record sign-off at 125 and 100 MHz (SIGNOFF FAIL: mutants 25 of 30),0.240,0.00,0.092,0,0,27488,667270,52.20,r88_match_period_register.rst
+r91_w23_first,82aa308,2.3 first layout and record sign-off (SIGNOFF FAIL: electrical; eg_data[48] port buffer 321.7 fF),,,,0,0,,,,r88_match_period_register.rst
+r92_quality,8705a34,bench with coverage and mutants (PASS: 26 of 30; 17 of 20),,,,,,,,,r88_match_period_register.rst
+r93_s34_first,8705a34,3.4 layout and record sign-off (SIGNOFF PASS; own checks: LEF 33 and 10),0.153,0.00,0.070,0,0,27555,673042,52.21,r88_match_period_register.rst
+r94_w23_record,8705a34,2.3 layout and record sign-off (SIGNOFF PASS; own checks PASS),0.334,0.00,0.088,0,0,36163,875114,52.04,r88_match_period_register.rst
+r95_p43_record,8705a34,4.3 layout and record sign-off (SIGNOFF PASS; own checks PASS; port skew 0.268 ns),0.129,0.00,0.067,0,0,27555,699898,52.04,r88_match_period_register.rst
+r96_base34_stopped,b5531f3,3.4 at 100 MHz record sign-off on r93's layout (stopped by hand),,,,,,,,,r88_match_period_register.rst
+r97_s34_ports5,b5531f3,3.4 port stage with five more pins (stopped: overlap),,,,,,,,,r88_match_period_register.rst
+r98_s34_ports4,efcbdf2,3.4 port stage with four more pins (LEF 32 and 6; adopted),0.150,,0.090,0,0,27555,,52.21,r88_match_period_register.rst
+r99_s34_record,efcbdf2,3.4 at 125 MHz record sign-off on r98's layout (SIGNOFF PASS; own checks: LEF 32 and 6),0.153,0.00,0.070,0,0,27555,673041,52.21,r88_match_period_register.rst
+r100_base34_record,efcbdf2,3.4 at 100 MHz record sign-off on r98's layout (SIGNOFF PASS; own checks PASS),1.524,0.00,0.070,0,0,27555,673041,52.21,r88_match_period_register.rst
+r101_s34_release_full_disk,e4e936b,3.4 at 125 MHz release sign-off (SIGNOFF FAIL: faults not run on a full disk),,,,,,,,,r88_match_period_register.rst
+r102_base34_release_full_disk,e4e936b,3.4 at 100 MHz release sign-off (stopped: full disk),,,,,,,,,r88_match_period_register.rst
+r103_w23_release_full_disk,d302d92,2.3 release sign-off (SIGNOFF FAIL: mutants and faults on a full disk),,,,,,,,,r88_match_period_register.rst
+r104_p43_release_full_disk,d302d92,4.3 release sign-off (stopped: full disk),,,,,,,,,r88_match_period_register.rst
+r105_s34_release,e4e936b,3.4 at 125 MHz release sign-off and own checks in r101's clone (SIGNOFF PASS; own checks: LEF 32 and 6 in signoff/pending),0.153,0.00,0.070,0,0,27555,673041,52.21,r88_match_period_register.rst
+r106_base34_release,e4e936b,3.4 at 100 MHz release sign-off and own checks in r102's clone (SIGNOFF PASS; own checks PASS),1.524,0.00,0.070,0,0,27555,673041,52.21,r88_match_period_register.rst
+r107_w23_release,d302d92,2.3 release sign-off and own checks in r103's extracted tree (SIGNOFF PASS; own checks PASS),0.334,0.00,0.088,0,0,36163,875114,52.04,r88_match_period_register.rst
+r108_p43_release,d302d92,4.3 release sign-off and own checks in r104's clone (SIGNOFF PASS; own checks PASS),0.129,0.00,0.067,0,0,27555,699898,52.04,r88_match_period_register.rst
